@@ -1,0 +1,642 @@
+Home engine specification
+=========================
+
+The home engine keeps the lines of one address-interleaved home slice coherent for up
+to 64 nodes. Requests arrive from the hub crossbar, each one takes a handler context,
+and microcode runs the protocol: it reads and updates the directory, sends messages
+to nodes or to home memory, and suspends the context until the reply comes back. The
+hub carries four copies. The block is closed once, flat, as ``home_engine``, in
+ASAP7 at 900 MHz, with 22 SRAM macros.
+
+What is seen at the ports and registers is in ``doc/interface.rst``; this document
+says how the engine produces it, and derives the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - main state
+   * - inbound port
+     - ``he_inbound``
+     - input register, one four-flit buffer per virtual channel, credit return,
+       ``xbar_link_up``
+     - 2 x 4 flits
+   * - lock table
+     - ``he_lock_table``
+     - one line address per context and per victim entry, one lookup a cycle
+     - 52 x (valid, holder, tail, successor, address)
+   * - dispatcher
+     - ``he_dispatcher``
+     - allocates contexts, records replies, wakes contexts, selects one a cycle
+     - state, program counter, resume base, reply record per context
+   * - write-back stream
+     - ``he_writeback``
+     - carries unlocked PUTX beats from the west to the memory port
+     - three stations of 256 bits
+   * - line buffers
+     - ``he_line_buffer``
+     - one line per context, byte-masked, one read and one write port
+     - 4 macros of 128 x 64
+   * - outbound port
+     - ``he_outbound``
+     - request and response queues, credit counters, output register
+     - 2 x 4 entries
+   * - memory port
+     - ``he_memory_port``
+     - request queue, write data, read return into the line buffers,
+       ``mem_link_up``
+     - 4 entries
+   * - fetch
+     - ``he_fetch``
+     - microcode store, run-time microcode writes
+     - 2 macros of 256 x 128
+   * - context store
+     - ``he_context_store``
+     - registers r1 to r7 and the request header of every context
+     - 8 macros of 64 x 64
+   * - execute
+     - ``he_execute``
+     - decode, operands, ALU, bit fields, find-next-sharer, branches, commands
+     - stage registers
+   * - directory
+     - ``he_directory``
+     - 8 ways of 256 sets, tag compare, hit select, SEC-DED, victim choice,
+       initialization, correction
+     - 8 macros of 256 x 128
+   * - ring node
+     - ``he_ring_node``
+     - ring forwarding, ring registers, the ring side of the handshake
+     - ring-clock domain
+   * - core registers
+     - ``he_core_registers``
+     - control, status, error, injection, counters, microcode commit
+     - core domain
+   * - resets
+     - ``he_reset``
+     - two-flop reset synchronizers of both domains
+     -
+
+``he_front`` groups the first seven units, ``he_pipeline`` the next four and
+``he_ring`` the ring node and core registers. SRAMs (``he_sram_*``), clock gates
+(``he_clock_gate``) and synchronizers (``he_sync``, ``he_reset_sync``) sit behind
+wrappers.
+
+``CONTEXTS`` is 48. Context 47 is kept for unlocked write-backs; contexts 0 to 46
+serve requests and write-backs.
+
+Sizes
+-----
+
+Contexts. A request holds its context for the 240-cycle reply latency plus its
+handler. With the pipeline issuing a context's instructions about four cycles apart
+and a handler of about eight instructions, a request takes about 280 cycles. 48
+contexts then carry 48 / 280 = 0.17 requests a cycle, above the pipeline's limit of
+one request per handler length (1/8 = 0.125 for eight instructions, 1/6 = 0.167 for
+six). With 40 contexts the bound would be 40 / 280 = 0.143, below one request per
+six cycles. At saturation about 0.125 x 240 = 30 contexts wait for replies and the
+other 18 are ready or running, enough to cover the pipeline's four-cycle issue
+interval per context.
+
+Directory entry. The entry holds a 32-bit tag, a 2-bit state, a 6-bit owner and a
+64-bit sharer mask: 104 bits, padded to 120 with zeros. A SEC-DED code over 120 data
+bits needs 7 Hamming check bits and one overall parity bit, so the entry fills the
+128-bit word exactly.
+
+Line buffers. 48 contexts x 2 beats = 96 entries of 256 bits, held as 64-bit lanes
+in four 128 x 64 macros addressed by ``{context, beat}``.
+
+Microcode. 1,024 instructions of 64 bits fill two 256 x 128 macros: bit 9 of the
+program counter selects the macro, bits 8:1 the word and bit 0 the half.
+
+Flits
+-----
+
+Header layout, message codes, beats and credits are in ``doc/interface.rst``.
+
+Protocol
+--------
+
+The engine runs a home-centric (four-hop) MSI protocol. A node holds a line in I, S
+or M, or in WB (write-back pending) between sending PUTX and receiving WB_ACK. Data
+that a node receives always comes from the home's line buffers; only an unlocked
+write-back streams to memory without them.
+
+Node rules, which the testbench's node model follows:
+
+- A node has at most one request per line outstanding, and sends no request for a
+  line while in WB.
+- A node may drop an S copy silently; it answers INV in any state but M and WB with
+  INV_ACK and goes to I.
+- In M, RECALL_S is answered with RECALL_DATA and the node goes to S; RECALL_X is
+  answered with RECALL_DATA and the node goes to I.
+- In WB, RECALL_S and RECALL_X are answered with RECALL_RACE, and the node stays in
+  WB until WB_ACK.
+- A node in M evicts with PUTX, carrying the line, and enters WB.
+
+Directory states: I (free way), S (sharers), M (one owner, whose copy may be dirty)
+and T (transient: a handler has claimed the way for a new line and is evicting the
+old one). Memory holds the line's value whenever the state is I or S.
+
+Handlers
+~~~~~~~~
+
+Every handler runs with its line locked. The line address, requester and request
+type are in the context's request header.
+
+GETS
+   - Hit in S: add the requester to the sharers, read memory, wait, send DATA_S.
+   - Hit in M: send RECALL_S to the owner and wait for the recall. With RECALL_DATA,
+     send DATA_S, write the line to memory and make the owner and the requester the
+     sharers. With RECALL_RACE and the PUTX, send DATA_S and WB_ACK to the old
+     owner, write the line to memory, and make the requester the only sharer.
+   - Miss: claim a free way (or evict, below), read memory, wait, send DATA_S and
+     make the requester the only sharer.
+
+GETX
+   - Hit in S: send INV to every sharer but the requester, raise the acknowledgement
+     count by the number sent, read memory, wait for the acknowledgements and the
+     data, send DATA_X and make the requester the owner.
+   - Hit in M: send RECALL_X to the owner and wait. With RECALL_DATA send DATA_X;
+     with RECALL_RACE and the PUTX send DATA_X and WB_ACK. The requester becomes the
+     owner; memory is not written.
+   - Miss: as GETS, ending in M with the requester as owner.
+
+PUTX, unlocked
+   The beats stream to memory. The handler reads the directory, writes the way
+   invalid if the sender is its owner, and sends WB_ACK.
+
+Eviction
+   A miss with no free way gets a victim way from the directory read (never a T
+   way). The handler locks the victim line with LOCK; if that fails it reads the set
+   again, which offers another way. It then claims the way by a conditional write
+   that sets it to T with the new tag and keeps the victim's owner and sharers in its
+   registers. S victims are invalidated like a GETX's sharers; an M victim is
+   recalled with RECALL_X and its data (from RECALL_DATA or the raced PUTX, which
+   then gets WB_ACK) is written to memory. The handler unlocks the victim entry and
+   goes on as for a miss into a free way.
+
+Directory errors
+   A directory read whose eight ways carry a single-bit error is cancelled, the
+   first such way is rewritten corrected, and the read is retried. An uncorrectable
+   error parks the context with its line locked, blocks its writes and records set,
+   way and context in ``ERROR`` and ``ERROR_CONTEXT``.
+
+The handlers are microcode source in ``ucode/handlers.uc``; ``ucode/assemble.tcl``
+builds ``ucode/handlers.hex``, which the testbench loads over the ring.
+
+Microinstructions
+-----------------
+
+A microinstruction is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 63:58
+     - opcode
+     -
+   * - 57:55
+     - rd
+     - destination register; third source of DIRWR
+   * - 54:52
+     - ra
+     - first source register
+   * - 51:49
+     - rb
+     - second source register
+   * - 48
+     - b_imm
+     - the second operand *b* is the immediate instead of ``rb``
+   * - 47:42
+     - pos
+     - bit position
+   * - 41:36
+     - len
+     - field length minus one
+   * - 35:32
+     - aux
+     - message type, flag mask, wait condition or special operand
+   * - 31:0
+     - imm
+     - immediate, sign-extended to 64 bits; bits 9:0 are a branch target or a resume
+       base
+
+Register 0 reads as zero and ignores writes; r1 to r7 are 64-bit registers of the
+context. *a* is register ``ra``, *b* is register ``rb`` or the immediate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - name
+     - operation
+   * - 0x00
+     - NOP
+     -
+   * - 0x01
+     - ADD
+     - rd = a + b
+   * - 0x02
+     - SUB
+     - rd = a - b
+   * - 0x03
+     - AND
+     - rd = a & b
+   * - 0x04
+     - OR
+     - rd = a | b
+   * - 0x05
+     - XOR
+     - rd = a ^ b
+   * - 0x06
+     - ANDN
+     - rd = a & ~b
+   * - 0x07
+     - SHL
+     - rd = a << b[5:0]
+   * - 0x08
+     - SHR
+     - rd = a >> b[5:0] (logical)
+   * - 0x09
+     - SETB
+     - rd = a | (1 << b[5:0])
+   * - 0x0A
+     - CLRB
+     - rd = a & ~(1 << b[5:0])
+   * - 0x0B
+     - EXT
+     - rd = (a >> pos) & (2^(len+1) - 1)
+   * - 0x0C
+     - INS
+     - rd = a with bits pos+len:pos replaced by b[len:0]; bits above 63 are dropped
+   * - 0x0D
+     - FNS
+     - rd = index of the lowest set bit of a, or 64 if a is zero
+   * - 0x10
+     - BEQ
+     - branch to imm[9:0] if a == b
+   * - 0x11
+     - BNE
+     - branch if a != b
+   * - 0x12
+     - BBS
+     - branch if a[pos] is 1
+   * - 0x13
+     - BBC
+     - branch if a[pos] is 0
+   * - 0x14
+     - JMP
+     - branch always
+   * - 0x15
+     - BLTU
+     - branch if a < b, unsigned
+   * - 0x18
+     - RDS
+     - rd = special operand aux: 0 request header, 1 line address (header bits
+       61:22), 2 requesting node (header bits 9:4), 3 reply record, 4 last replier,
+       5 own context number
+   * - 0x20
+     - DIRRD
+     - read the set of line a: rd = status word, rd+1 = sharers of the status way
+       (rd from 1 to 6)
+   * - 0x21
+     - DIRWR
+     - write way rd.way of the set of line a: tag from a, state and owner from rd,
+       sharers b (register rb). With aux bit 0 (claim) the write happens only if no
+       other write reached the set since this context's last DIRRD; otherwise
+       nothing is written and the instruction branches to imm[9:0]
+   * - 0x22
+     - LBRD
+     - rd = word imm[2:0] of the context's line (word w is bytes 8w+7:8w)
+   * - 0x23
+     - LBWR
+     - write a into word imm[2:0] of the context's line, bytes enabled by imm[15:8]
+   * - 0x24
+     - LOCK
+     - lock line a in a free victim entry: rd = entry + 1 (1 to 4); 0 if the line is
+       locked already; 0x10 if every victim entry is busy
+   * - 0x25
+     - UNLOCK
+     - free victim entry a - 1; a request waiting behind it starts
+   * - 0x28
+     - SEND
+     - send message aux to node b[5:0] for line a, on the channel of its type, with
+       this context's number; DATA_S and DATA_X carry the context's line
+   * - 0x29
+     - MEMRD
+     - read line a from memory into the context's line buffer; FLAG_MEM is set when
+       both beats are in
+   * - 0x2A
+     - MEMWR
+     - write the context's line to memory at line a, all bytes
+   * - 0x2C
+     - CLRF
+     - clear the reply flags named in aux
+   * - 0x2D
+     - ACK
+     - add b[7:0], signed, to the acknowledgement count
+   * - 0x30
+     - WAIT
+     - suspend until every condition in aux holds, then continue at imm[9:0] +
+       reply index
+   * - 0x31
+     - END
+     - free the context and its lock entry; the next request for the line starts
+
+Status word of DIRRD (and source of DIRWR):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - hit
+   * - 1
+     - free: miss, and ``way`` is invalid
+   * - 2
+     - none: miss, no free way and every valid way is T
+   * - 5:3
+     - way: the hit way, else the first free way, else the victim
+   * - 7:6
+     - state of ``way`` (0 I, 1 S, 2 M, 3 T)
+   * - 14:9
+     - owner of ``way``
+   * - 63:24
+     - line address held by ``way`` (its tag and the set)
+
+The victim is the first valid way that is not T, starting from a pointer that
+advances by one at every DIRRD that reports a victim.
+
+Reply record of a context (RDS 3): bits 3:0 the flags (bit 0 FLAG_MEM, bit 1
+FLAG_WB, bit 2 FLAG_RACE, bit 3 FLAG_DATA), bits 15:8 the acknowledgement count
+(signed). The last replier (RDS 4) is the source of the last RECALL_DATA,
+RECALL_RACE or delivered PUTX.
+
+Wait conditions (aux): bit 0 the acknowledgement count is zero; bit 1 FLAG_MEM;
+bit 2 FLAG_DATA, or FLAG_RACE and FLAG_WB. The reply index is the flags at the wake,
+``{FLAG_DATA, FLAG_RACE, FLAG_WB, FLAG_MEM}``, so a wait resumes at one of 16
+entries from its base.
+
+A context's record is cleared when it is allocated. INV_ACK subtracts one from the
+count; ACK adds. A flag is set when its reply has fully arrived and stays set until
+CLRF. Replies are recorded whether the context waits, runs or is in the pipeline.
+
+Handler entries: GETS at 0x010, GETX at 0x020, unlocked PUTX at 0x030.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - SEL
+     - the dispatcher chooses one selectable context (round robin) and its program
+       counter; microcode and context-store addresses go to the macros
+   * - IF
+     - microcode word and all eight context-store banks are read; bypass of the
+       context's last results
+   * - ID
+     - decode, operand select, special operands
+   * - EX
+     - ALU, bit fields, find-next-sharer, branch decision, next program counter;
+       commands to the dispatcher, lock table, outbound and memory ports and line
+       buffers; directory address and write data
+   * - MEM
+     - eight directory ways read, tag compare, hit select, syndromes; line-buffer
+       word
+   * - WB
+     - correction, status word, context-store write
+
+A context has one instruction in flight. It becomes selectable again in the cycle
+after its instruction leaves EX, or leaves MEM for DIRRD, with the next program
+counter known: no younger instruction of a context can be in flight when a branch,
+WAIT or END resolves, and a cancelled instruction simply runs again. Results reach
+the context's next instruction through the context store, or through a bypass from
+the WB stage and from the write of the cycle before, so every instruction sees all
+results of the one before it.
+
+An instruction in EX is cancelled, and its context's program counter stays, when
+the unit it needs cannot take it that cycle: a full outbound queue (SEND), a full
+memory queue (MEMRD, MEMWR), a busy line-buffer port (LBRD, LBWR), a busy lookup
+port (LOCK) or a directory correction in WB (DIRRD, DIRWR). A DIRRD is cancelled in
+MEM by a nonzero syndrome in any way.
+
+The directory is read and written at the EX/MEM edge, one access a cycle, so a read
+sees every earlier write. A correction write uses the edge at the end of WB and
+wins over any directory access in EX. A correction is dropped when a DIRWR reached
+the same set at either of the two edges since the read.
+
+Claim tracking: a DIRRD records its set for its context and marks the claim valid.
+Every DIRWR clears the claim of every other context that recorded the same set,
+including a DIRRD still in MEM or WB. A DIRWR with claim fails when its context's
+claim is not valid. Every DIRWR, successful or not, leaves the writer's own claim
+cleared.
+
+Dispatcher and lock table
+-------------------------
+
+Context states: free, lock-wait, selectable, in flight, waiting, parked.
+
+The lock table has one entry per context (entries 0 to 47) and four victim entries
+(48 to 51), each with valid, holder, tail, a successor and a 40-bit line address. One
+lookup a cycle compares a line address with every valid entry. Priority of the
+lookup: the first beat of a PUTX at station 1 of the write-back stream, then a LOCK
+in EX, then the request at the head of the inbound request buffer.
+
+- A request (GETS, GETX) needs a free context from 0 to 46. With no match it takes
+  the entry as holder and tail and becomes selectable at its handler entry. With a
+  match it is linked as successor of the matching tail, which stops being tail, and
+  waits in lock-wait.
+- A PUTX with no match takes a free context, or else context 47, as holder and tail
+  with the write-back handler, and its beats stream to memory. With no context at
+  all it waits at the head of the response buffer. A PUTX that matches is delivered
+  to the holder of the matching entries (for a victim entry, the context that
+  locked it): its beats go to the holder's line buffer and FLAG_WB is set with the
+  second beat.
+- LOCK takes a free victim entry as holder and tail if the address matches no
+  entry.
+- END frees its context's entry; UNLOCK frees a victim entry. The successor of the
+  freed entry becomes holder and selectable at its handler entry.
+
+All changes of one cycle take effect together at its end, so the next lookup sees
+them. An END or UNLOCK of a tail in the cycle in which a request matches it makes
+the request holder and selectable at once.
+
+A context is first selectable in the cycle after its request header has been written
+to the context store.
+
+Replies: INV_ACK, RECALL_RACE and the second beats of RECALL_DATA and of a delivered
+PUTX update the context named in the header (for PUTX, the holder) in the cycle after
+the flit reaches the head of the response buffer. In that same cycle a waiting
+context whose condition now holds becomes selectable with its program counter set to
+the resume base plus the reply index; it can be selected in the next cycle. Memory
+read beats update FLAG_MEM the same way.
+
+Write-back stream
+-----------------
+
+An unlocked PUTX's beats leave the response buffer into station 1, where the first
+beat's lookup is made, then station 2 (the decision is registered), the east
+staging register and the memory write-data output register: four edges from the
+input register to the output register. The memory port holds four entries and
+returns credits to the west, so the stream never stalls in flight.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+Setup uncertainty is 35 ps and hold 8 ps on every clock. In ``shift``, ``scan_en``
+and ``test_mode`` are 1.
+
+``rst_n`` and ``ring_rst_n`` pass two-flop synchronizers in their own domains and
+drive synchronous resets; ``test_mode`` bypasses the synchronizers. The ring reaches
+the core through a four-phase request and acknowledge handshake: the ring side holds
+address, data and direction in a register and raises its request; the core side
+sees it after a two-flop synchronizer, performs the access, holds the read data in
+a register and raises its acknowledge; the ring side sees it after its own two-flop
+synchronizer, takes the data and lowers the request. This is the only crossing
+between the domains. The core's reset state reaches the ring side through a
+synchronizer of its own, for the not-ready answer.
+
+Scan: 16 chains, ``scan_in[15:0]`` and ``scan_out[15:0]``, declared in the RTL and
+tied low there; the flow stitches them. Ring-domain flops are on chain 15 alone.
+Integrated clock gates (ICGx1, test enable from ``scan_en``) gate the pipeline stage
+registers, the lock-table entries, the line-buffer data path and the per-context
+state.
+
+Directory initialization: after core reset the directory writes all eight ways of
+every set with the all-zero entry, which is a valid codeword in state I, one set a
+cycle. The links stay low until it is done.
+
+Unit interfaces
+---------------
+
+``home_engine`` wires three groups: ``he_front``, ``he_pipeline`` and ``he_ring``.
+Between the front and the pipeline the signals below pass, named by the stage in
+which they are valid. Outputs of a unit that the other unit's stage logic uses in
+the same cycle are driven from registers or from short logic on registers.
+
+.. list-table:: Front to pipeline
+   :header-rows: 1
+
+   * - signal
+     - cycle
+     - meaning
+   * - ``sel_valid``, ``sel_ctx``, ``sel_pc``
+     - SEL
+     - the selected context and its program counter; the pipeline sends them to the
+       microcode and context-store read ports. Never high while ``fetch_block``
+       (``ucode_write``) is high
+   * - ``alloc_valid``, ``alloc_ctx``, ``alloc_header``
+     - any
+     - a context was allocated; the pipeline writes the header into bank 7 at the
+       end of the cycle
+   * - ``id_reply_flags``, ``id_ack_count``, ``id_replier``
+     - ID
+     - reply record of ``id_ctx``
+   * - ``send_ready``
+     - EX
+     - the queue of ``ex_send_vc`` has room for the message (two entries with data)
+   * - ``mem_cmd_ready``
+     - EX
+     - the memory queue takes a command
+   * - ``lb_ready``
+     - EX
+     - the line-buffer port that ``ex_lb_write`` names is free
+   * - ``lock_ready``, ``lock_result``
+     - EX
+     - the lookup port is free, and the LOCK result (0, 1 to 4, or 0x10)
+   * - ``lb_rdata``
+     - MEM
+     - the word read by a committed LBRD in the cycle before
+
+.. list-table:: Pipeline to front
+   :header-rows: 1
+
+   * - signal
+     - cycle
+     - meaning
+   * - ``id_ctx``
+     - ID
+     - context in ID
+   * - ``ex_commit``, ``ex_ctx``
+     - EX
+     - the instruction in EX takes effect. Every command below acts only with
+       ``ex_commit``; the ``*_req`` signals ask, and their ready answers decide
+       ``ex_commit``, never the other way
+   * - ``ex_release``, ``ex_next_pc``
+     - EX
+     - the instruction leaves EX, committed or cancelled, and its context is
+       selectable again at ``ex_next_pc`` from the next cycle. Not for DIRRD, WAIT
+       and END
+   * - ``ex_wait``, ``ex_wait_cond``, ``ex_wait_base``
+     - EX
+     - WAIT: the context waits
+   * - ``ex_end``
+     - EX
+     - END
+   * - ``ex_unlock``, ``ex_unlock_entry``
+     - EX
+     - UNLOCK of victim entry 0 to 3
+   * - ``ex_clrf``, ``ex_clrf_mask``
+     - EX
+     - CLRF; a flag set by a reply in the same cycle stays set
+   * - ``ex_ack``, ``ex_ack_add``
+     - EX
+     - ACK; an INV_ACK in the same cycle also counts
+   * - ``ex_send_req``, ``ex_send_vc``, ``ex_send_header``, ``ex_send_data``
+     - EX
+     - SEND; with data the outbound port reads both beats of ``ex_ctx``'s line
+   * - ``ex_mem_req``, ``ex_mem_write``, ``ex_mem_address``
+     - EX
+     - MEMRD (tag ``ex_ctx``) or MEMWR of ``ex_ctx``'s line
+   * - ``ex_lb_req``, ``ex_lb_write``, ``ex_lb_word``, ``ex_lb_wdata``, ``ex_lb_wmask``
+     - EX
+     - LBRD or LBWR of ``ex_ctx``'s line
+   * - ``ex_lock_req``, ``ex_lock_address``
+     - EX
+     - LOCK
+   * - ``mem_release``, ``mem_ctx``, ``mem_next_pc``
+     - MEM
+     - a DIRRD leaves MEM, committed or cancelled; its context is selectable again
+   * - ``mem_park``
+     - MEM
+     - the DIRRD found an uncorrectable error; ``mem_ctx`` is parked
+   * - ``init_done``
+     - any
+     - the directory is written after reset
+
+Between ``he_ring`` and the others: ``engine_enable`` (``CONTROL.enable``);
+``ucode_write`` with ``ucode_write_pair`` and ``ucode_write_data``, a one-cycle
+register pulse that writes one pair into the microcode store and blocks selection in
+that cycle; ``inject_a`` and ``inject_b`` (``INJECT_A`` and ``INJECT_B``) with
+``inject_done``, a pulse when a directory write has used them; ``error_report`` with
+``error_set``, ``error_way`` and ``error_ctx``, a pulse at an uncorrectable error;
+``issue_pulse``, one per instruction that completes without cancel; and
+``handler_start``, one per context allocated.
