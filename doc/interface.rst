@@ -348,7 +348,7 @@ The two beats of a data message are sent beat 0 first, and no other flit of the 
 virtual channel comes between them. Cycles may separate them. The home sends its two
 beats in consecutive cycles when it holds credits for both.
 
-Any other code arriving at the home is dropped and counted in ``STATUS.dropped``.
+A flit with any other code arriving at the home is dropped.
 
 Credit flow control
 -------------------
@@ -359,8 +359,8 @@ sends a flit only with a credit for its channel. A receiver returns a credit by 
 one-cycle pulse on the channel's credit bit when it frees a buffer. At most one
 credit per channel is returned in a cycle.
 
-- Inbound: the engine returns credits on ``xbar_in_credit``. The crossbar must never
-  send a flit without a credit; such a flit is lost and counted in ``STATUS.overrun``.
+- Inbound: the engine returns credits on ``xbar_in_credit``. The crossbar never
+  sends a flit without a credit.
 - Outbound: the engine starts every link session with zero credits and counts the
   pulses on ``xbar_out_credit``. The crossbar returns four credits per channel at
   the start of a session and one for each flit that it later drains.
@@ -514,8 +514,7 @@ Core registers sit in the ``clk`` domain and are reached through the handshake
      - read
      - 0
      - bit 0 directory written; bit 1 ``xbar_link_up``; bit 2 ``mem_link_up``;
-       bit 3 a context is parked on an uncorrectable directory error;
-       bit 4 ``overrun`` (sticky); bit 5 ``dropped`` (sticky)
+       bit 3 a context is parked on an uncorrectable directory error
    * - 0x03
      - ``ERROR``
      - core

@@ -451,8 +451,8 @@ Context states: free, lock-wait, selectable, in flight, waiting, parked.
 The lock table has one entry per context (entries 0 to 47) and four victim entries
 (48 to 51), each with valid, holder, tail, a successor and a 40-bit line address. One
 lookup a cycle compares a line address with every valid entry. Priority of the
-lookup: the first beat of a PUTX at station 1 of the write-back stream, then a LOCK
-in EX, then the request at the head of the inbound request buffer.
+lookup: the first beat of a PUTX at the head of the response buffer, then a LOCK in
+EX, then the request at the head of the request buffer.
 
 - A request (GETS, GETX) needs a free context from 0 to 46. With no match it takes
   the entry as holder and tail and becomes selectable at its handler entry. With a
@@ -486,11 +486,14 @@ read beats update FLAG_MEM the same way.
 Write-back stream
 -----------------
 
-An unlocked PUTX's beats leave the response buffer into station 1, where the first
-beat's lookup is made, then station 2 (the decision is registered), the east
-staging register and the memory write-data output register: four edges from the
-input register to the output register. The memory port holds four entries and
-returns credits to the west, so the stream never stalls in flight.
+The first beat of a PUTX is looked up while it is at the head of the response buffer
+(the input register, when the buffer is empty). It moves on only when a context is
+free for the write-back handler and the memory port holds room for both beats. An
+unlocked PUTX's beats then pass station 1, station 2, the east staging register and
+the memory write-data output register: four edges from the input register to the
+output register. The memory port holds four entries and returns credits to the
+west, so the stream never stalls in flight. A delivered PUTX's beats go from the
+head of the response buffer into the holder's line buffer instead.
 
 Clocks, resets and modes
 ------------------------
