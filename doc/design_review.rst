@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and got
+only the requirements and the plan. They worked concrete cases through it and
+reported each fault with its failing case. A second reading of the plan added the
+cases S1 to S6. The table keeps each finding, the fix now in the specification, and
+the test or run that covers it. A row whose coverage is not yet passing says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - GETX to a line with three sharers: the later INV_ACKs arrive while the
+       context runs, their wakes merge and the handler waits for ever. A locked
+       PUTX reaching a running holder is lost the same way.
+     - hang
+     - Every reply is recorded when it arrives: a signed acknowledgement count and
+       one flag per other reply kind. WAIT names its condition and wakes once, even
+       if the condition already holds.
+     - bench run ``acks``; pipeline model
+   * - R2
+     - All contexts busy; the owner's PUTX waits behind a request that waits for a
+       context, while the holder waits for that PUTX after RECALL_RACE.
+     - deadlock
+     - PUTX travels on the response channel, which never waits for a context; an
+       unlocked PUTX takes a free context or the one kept for write-backs, and the
+       write-back handler never waits for a reply.
+     - protocol model; bench run ``putx_race``
+   * - R3
+     - A miss in a full set recalls a victim but locks only the new line, so a
+       second recall, an unlocked PUTX of the victim or a second claim of the same
+       way can follow.
+     - incoherence
+     - The victim line is locked in one of four victim entries before the directory
+       changes (LOCK fails on a locked line), and the way is written T with its new
+       tag before any WAIT.
+     - protocol model; bench run ``evict``
+   * - R4
+     - Consecutive issue with bypasses only: find-next-sharer uses a stale mask,
+       younger instructions run past a branch, a directory write and read share an
+       edge; the MEM-to-EX directory bypass is about 1.3 ns.
+     - wrong messages, timing
+     - A context has one instruction in flight and is selectable again only once
+       that instruction has left EX (MEM for DIRRD), so no younger instruction can
+       pass a branch, WAIT or END. Results reach the next instruction through the
+       context store or a bypass from WB and the write before it. Directory reads
+       and writes use the EX/MEM edge, one a cycle; there is no MEM-to-EX bypass.
+     - pipeline model; bench run ``pipeline``; placed timing of the directory path
+   * - R5
+     - Lock match and commit in different cycles: two requests one cycle apart both
+       become holders, or an END frees the tail while a new request links behind it.
+     - hang, lost data
+     - Match, allocation, link and END or UNLOCK take effect in one cycle; an END of
+       the tail that a request matches in the same cycle makes the request holder.
+     - pipeline model; bench run ``same_line``
+   * - R6
+     - SEC-DED applied only after the hit select: a one-bit tag error gives a false
+       miss or hit; bypassed state is uncorrected; a double error has no action.
+     - incoherence
+     - Syndromes of all eight ways in MEM; any nonzero syndrome cancels the read, the
+       way is rewritten corrected and the read replays; an uncorrectable word parks
+       the context with its line locked and reports set, way and context.
+     - bench run ``ecc``
+   * - R7
+     - A core reset alone: the crossbar keeps its credits, flits sent during reset
+       are lost, any fixed credit count after reset is wrong.
+     - lost or overflowing flits
+     - ``xbar_link_up`` and ``mem_link_up`` are low in reset; the peer stops and
+       zeroes its count; after the link rises the engine returns its free buffers as
+       credits and its outbound counters start at zero.
+     - bench run ``reset_core`` (flit offered with the first credit)
+   * - R8
+     - The lock table and dispatcher region holds half the cell area it needs.
+     - timing of the lock match
+     - The region is x 34 to 72 um, y 45 to 99 um, and the west-east data path moves
+       below y 45.
+     - placement density map and placed timing of the lock match
+   * - R9
+     - Typed coordinates put macros inside the keep-out's halo, and the outline moves
+       at freeze.
+     - keep-out breached
+     - Macros are placed by query from the computed keep-out edges; the script fails
+       if the north row does not fit.
+     - floorplan check in CI
+   * - R10
+     - With 40 contexts the occupancy of about 256 cycles gives 0.15 requests a
+       cycle, short of one per six cycles.
+     - throughput
+     - ``CONTEXTS`` is 48; the goal is 95% of min(contexts/240, 1/handler length).
+     - bench run ``workload``
+   * - R11
+     - The IR-drop limit was said to leave nothing for the hub.
+     - not taken
+     - The block is one level, so its 3% is its own; the feed points on the M9 straps
+       are stated in the integration notes.
+     - IR check of the sign-off run with those feed points
+   * - R12
+     - The cell ceiling of 100,000 would pass 150,000 cells in synthesis.
+     - not taken
+     - The ceiling is twice the estimate on purpose; the count against the 50,000
+       estimate is reported with each synthesis.
+     - synthesis cell count
+   * - S1
+     - Set 9 has one free way; handlers of two different lines in that set both read
+       it free and both write it, so one line's entry is lost and a second owner
+       appears later.
+     - incoherence
+     - DIRWR with claim writes only if no other write reached the set since the
+       context's last DIRRD; otherwise it branches and the handler reads again.
+     - pipeline model; bench run ``evict``
+   * - S2
+     - INV_ACKs that return while a long INV loop still runs are overwritten when the
+       handler sets its count, so the count never reaches zero.
+     - hang
+     - The count is signed, cleared at allocation, lowered by each INV_ACK and raised
+       by ACK with the number sent; it is tested only by the WAIT.
+     - bench run ``acks`` (63 sharers, early acknowledgements); protocol model
+   * - S3
+     - The link opens on a directory of random words and unloaded microcode.
+     - deadlock
+     - After reset the hardware writes every set invalid with valid check bits; the
+       links rise only after that and after ``CONTROL.enable``, which the ring master
+       sets once the microcode is loaded.
+     - every bench run (load, then enable); bench run ``reset_core``
+   * - S4
+     - A SEND without outbound credit stalls the single-issue pipeline, the kept
+       write-back handler cannot finish, the response channel backs up and nothing
+       moves again.
+     - deadlock
+     - A SEND (and every command) that its unit cannot take is cancelled in EX and
+       retried later; the pipeline never stalls.
+     - pipeline model with outbound credits; bench run ``random`` (credit stalls)
+   * - S5
+     - After a core reset alone, a memory read or INV_ACK of the old session reaches
+       a context of the new one.
+     - wrong data, incoherence
+     - The peers discard all traffic of the old session and confirm it on
+       ``xbar_link_clear`` and ``mem_link_clear``; a link rises only then. The
+       crossbar also has the nodes drop their copies of the slice's lines.
+     - bench run ``reset_core``; an assumption of the protocol model
+   * - S6
+     - A correction write of an old entry, found by one context's read, overwrites a
+       newer entry that another context wrote to the same way in between.
+     - incoherence
+     - A correction is dropped if a DIRWR reached the set at either edge since the
+       read; the read replays and corrects again if the error remains.
+     - pipeline model
