@@ -1,0 +1,5 @@
+; expect: unknown opcode 'frob'
+        .org    ENTRY_GETS
+        rds     r7, ADDRESS
+        frob    r1, r7
+        end
