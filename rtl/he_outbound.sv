@@ -1,0 +1,250 @@
+// Crossbar outbound port: request and response queues, credit counters and the output register.
+module he_outbound
+  import he_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   link_up,
+
+  // CROSSBAR
+  output logic                   xbar_out_valid,
+  output logic                   xbar_out_vc,
+  output logic [FLIT_BITS-1:0]   xbar_out_flit,
+  input  logic [1:0]             xbar_out_credit,
+
+  // PIPELINE
+  input  logic                   ex_commit,
+  input  logic [CTX_BITS-1:0]    ex_ctx,
+  input  logic                   ex_send_req,
+  input  logic                   ex_send_vc,
+  input  logic [HEADER_BITS-1:0] ex_send_header,
+  input  logic                   ex_send_data,
+  output logic                   send_ready,
+
+  // LINE BUFFER
+  output logic                   send_read,
+  output logic [CTX_BITS-1:0]    send_ctx,
+  output logic                   send_beat,
+  input  logic [BEAT_BITS-1:0]   line_data
+);
+
+  localparam int SLOTS = FIFO_DEPTH;
+  localparam int BEAT_BIT = 62;  // beat field of the header
+
+  logic [HEADER_BITS-1:0] entry_header_q [2][SLOTS];
+  logic [CTX_BITS-1:0]    entry_ctx_q [2][SLOTS];
+  logic [SLOTS-1:0]       entry_data_q [2];
+  logic [1:0]             read_q [2];
+  logic [1:0]             write_q [2];
+  logic [2:0]             count_q [2];
+  logic [2:0]             credit_q [2];
+  logic [1:0]             credit_in_q;
+
+  logic                   launch_valid_q;  // a data beat whose payload is read this cycle
+  logic                   launch_vc_q;     // channel of the last launch
+  logic [HEADER_BITS-1:0] launch_header_q;
+  logic                   pair_valid_q;    // the second beat of the last launch is due
+  logic                   launch_turn_q;
+  logic                   queued_turn_q;
+
+  logic                   out_valid_q;
+  logic                   out_vc_q;
+  logic [HEADER_BITS-1:0] out_header_q;
+  logic [BEAT_BITS-1:0]   out_payload_q;
+  logic                   payload_clk;
+
+  // HEADS
+  logic [1:0]             head_valid;
+  logic [1:0]             head_data;
+  logic [1:0]             has_credit;
+  logic [HEADER_BITS-1:0] head_header [2];
+  logic [CTX_BITS-1:0]    head_ctx [2];
+
+  for (genvar v = 0; v < 2; v++) begin : g_head
+    assign head_valid[v] = (count_q[v] != 3'd0);
+    assign head_data[v] = entry_data_q[v][read_q[v]];
+    assign head_header[v] = entry_header_q[v][read_q[v]];
+    assign head_ctx[v] = entry_ctx_q[v][read_q[v]];
+    assign has_credit[v] = (credit_q[v] != 3'd0);
+  end
+
+  // LAUNCH OF DATA BEATS
+  // A data beat is launched one cycle ahead of the output register, so that its payload can
+  // be read from the line buffer in between. The second beat of a message goes next.
+  logic [1:0] launch_ok;
+  logic       launch_prefer;
+  logic       launch_vc;
+  logic       launch_any;
+  logic [1:0] launch_take;
+
+  assign launch_ok = head_valid & head_data & has_credit;
+  assign launch_prefer = pair_valid_q ? launch_vc_q : launch_turn_q;
+  assign launch_vc = launch_ok[launch_prefer] ? launch_prefer : ~launch_prefer;
+  assign launch_any = |launch_ok;
+  assign launch_take = {launch_any & launch_vc, launch_any & ~launch_vc};
+
+  assign send_read = launch_any;
+  assign send_ctx = head_ctx[launch_vc];
+  assign send_beat = head_header[launch_vc][BEAT_BIT];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      launch_valid_q <= 1'b0;
+      pair_valid_q <= 1'b0;
+      launch_turn_q <= 1'b0;
+    end else begin
+      launch_valid_q <= launch_any;
+      if (launch_any) begin
+        pair_valid_q <= ~head_header[launch_vc][BEAT_BIT];
+        launch_turn_q <= ~launch_vc;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_any) begin
+      launch_vc_q <= launch_vc;
+    end
+    launch_header_q <= head_header[launch_vc];
+  end
+
+  // OUTPUT SELECTION
+  // A launched beat owns the output register. Next comes a SEND without data from EX whose
+  // queue is empty, so that it leaves at the end of EX, then queued messages without data.
+  logic       bypass;
+  logic       bypass_take;
+  logic [1:0] queued_ok;
+  logic       queued_vc;
+  logic [1:0] queued_take;
+
+  assign bypass = ex_send_req
+                & ~ex_send_data
+                & ~head_valid[ex_send_vc]
+                & has_credit[ex_send_vc]
+                & ~launch_valid_q;
+  assign bypass_take = bypass & ex_commit;
+
+  assign queued_ok = head_valid & ~head_data & has_credit & {2{~launch_valid_q & ~bypass}};
+  assign queued_vc = queued_ok[queued_turn_q] ? queued_turn_q : ~queued_turn_q;
+  assign queued_take = {queued_ok[1] & queued_vc, queued_ok[0] & ~queued_vc};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid_q <= 1'b0;
+      queued_turn_q <= 1'b0;
+    end else begin
+      out_valid_q <= launch_valid_q | bypass_take | (|queued_take);
+      if (|queued_take) begin
+        queued_turn_q <= ~queued_vc;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_valid_q) begin
+      out_vc_q <= launch_vc_q;
+      out_header_q <= launch_header_q;
+    end else if (bypass) begin
+      out_vc_q <= ex_send_vc;
+      out_header_q <= ex_send_header;
+    end else begin
+      out_vc_q <= queued_vc;
+      out_header_q <= head_header[queued_vc];
+    end
+  end
+
+  he_clock_gate u_payload_gate (
+    .clk     (clk),
+    .enable  (launch_valid_q),
+    .scan_en (scan_en),
+    .gclk    (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    out_payload_q <= line_data;
+  end
+
+  assign xbar_out_valid = out_valid_q;
+  assign xbar_out_vc = out_vc_q;
+  assign xbar_out_flit = {out_payload_q, out_header_q};
+
+  // QUEUES AND CREDITS
+  logic [2:0] room_limit;
+
+  assign room_limit = ex_send_data ? 3'(SLOTS - 2) : 3'(SLOTS - 1);
+  assign send_ready = (count_q[ex_send_vc] <= room_limit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_in_q <= '0;
+    end else begin
+      credit_in_q <= xbar_out_credit & {2{link_up}};
+    end
+  end
+
+  for (genvar v = 0; v < 2; v++) begin : g_queue
+    logic       mine;
+    logic       enqueue;
+    logic [2:0] added;
+    logic       pop;
+    logic       used;
+
+    assign mine = ex_send_req & (ex_send_vc == 1'(v));
+    assign enqueue = mine & ex_commit & ~bypass;
+    assign added = enqueue ? (ex_send_data ? 3'd2 : 3'd1) : 3'd0;
+    assign pop = launch_take[v] | queued_take[v];
+    assign used = pop | (bypass_take & (ex_send_vc == 1'(v)));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count_q[v] <= '0;
+        read_q[v] <= '0;
+        write_q[v] <= '0;
+        credit_q[v] <= '0;
+      end else begin
+        count_q[v] <= count_q[v] + added - 3'(pop);
+        read_q[v] <= read_q[v] + 2'(pop);
+        write_q[v] <= write_q[v] + added[1:0];
+        credit_q[v] <= credit_q[v] + 3'(credit_in_q[v]) - 3'(used);
+      end
+    end
+
+    // The free slots under the write pointer take every SEND that has room, and only a commit
+    // moves the pointer.
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      logic                   first;
+      logic                   second;
+      logic                   entry_clk;
+      logic [HEADER_BITS-1:0] slot_header;
+      logic [HEADER_BITS-1:0] header_q;
+      logic [CTX_BITS-1:0]    ctx_q;
+      logic                   data_q;
+
+      assign first = (write_q[v] == 2'(s));
+      assign second = ex_send_data & (write_q[v] + 2'd1 == 2'(s));
+      assign slot_header = {ex_send_header[HEADER_BITS-1:BEAT_BIT+1], second, ex_send_header[BEAT_BIT-1:0]};
+
+      he_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (mine & send_ready & (first | second)),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        header_q <= slot_header;
+        ctx_q <= ex_ctx;
+        data_q <= ex_send_data;
+      end
+
+      assign entry_header_q[v][s] = header_q;
+      assign entry_ctx_q[v][s] = ctx_q;
+      assign entry_data_q[v][s] = data_q;
+    end
+
+    no_overflow : assert property (@(posedge clk) disable iff (rst) count_q[v] <= 3'(SLOTS));
+    credit_held : assert property (@(posedge clk) disable iff (rst) !(used && credit_q[v] == 3'd0));
+  end
+
+endmodule
