@@ -442,7 +442,9 @@ started, completes. A ring reset alone never changes a core register.
 
 Core reset alone. The ring node keeps forwarding. A read or write of a core register
 is answered at once with status *not ready* and has no effect. Ring registers keep
-their values.
+their values. The ring side learns that the core has left reset up to three
+``ring_clk`` cycles after it has, so a master retries an access answered not
+ready.
 
 Ring
 ----
@@ -476,7 +478,9 @@ packet into passing traffic.
 The data word is the write data in a write request, don't-care in a read request,
 and the register's value in a response (the written value for a write, 0 for a
 status other than done). A node forwards every packet that is not for it
-unchanged, one ``ring_clk`` cycle later. The addressed node does not forward the
+unchanged but for its hops: a word sampled at one edge is loaded into the output
+register at the next, so the next node samples it two edges after this one. A
+request that arrives while the node is still busy with an earlier one is dropped. The addressed node does not forward the
 request; it sends its response downstream when the access is done: after two to
 four ``ring_clk`` cycles for a ring register and within ten for a core register.
 Hops other than 0 arrive decremented at the next node.
@@ -565,7 +569,7 @@ Core registers sit in the ``clk`` domain and are reached through the handshake
      - write
      - 
      - any write copies the staging word into the microcode store at
-       ``UCODE_ADDRESS``
+       ``UCODE_ADDRESS``; a read answers status 2
    * - 0x20, 0x21
      - ``ISSUED_LOW``, ``ISSUED_HIGH``
      - core

@@ -229,8 +229,13 @@ A microinstruction is 64 bits:
      - immediate, sign-extended to 64 bits; bits 9:0 are a branch target or a resume
        base
 
-Register 0 reads as zero and ignores writes; r1 to r7 are 64-bit registers of the
-context. *a* is register ``ra``, *b* is register ``rb`` or the immediate.
+r1 to r7 are 64-bit registers of the context. Register 0 ignores writes and reads
+as zero, except where it names the context's own request: as the first operand of
+DIRRD, DIRWR, SEND, MEMRD, MEMWR and LOCK it reads the request's line address, and
+as the second operand register of any instruction (``rb`` = 0 without ``b_imm``) it
+reads the requesting node. *a* is register ``ra``, *b* is register ``rb`` or the
+immediate. Handlers thus need no instruction to fetch the two fields that almost
+every one of them uses.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +303,9 @@ context. *a* is register ``ra``, *b* is register ``rb`` or the immediate.
    * - 0x15
      - BLTU
      - branch if a < b, unsigned
+   * - 0x16
+     - JIDX
+     - branch to imm[9:0] + ((a >> pos) & (2^(len+1) - 1)), within 10 bits
    * - 0x18
      - RDS
      - rd = special operand aux: 0 request header, 1 line address (header bits
@@ -329,7 +337,9 @@ context. *a* is register ``ra``, *b* is register ``rb`` or the immediate.
    * - 0x28
      - SEND
      - send message aux to node b[5:0] for line a, on the channel of its type, with
-       this context's number; DATA_S and DATA_X carry the context's line
+       this context's number; DATA_S and DATA_X carry the context's line. With pos
+       bit 1 (count) the acknowledgement count is raised by one. With pos bit 0
+       (end) the context also ends as by END, and b comes from ``rb``
    * - 0x29
      - MEMRD
      - read line a from memory into the context's line buffer; FLAG_MEM is set when
@@ -349,7 +359,8 @@ context. *a* is register ``ra``, *b* is register ``rb`` or the immediate.
        reply index
    * - 0x31
      - END
-     - free the context and its lock entry; the next request for the line starts
+     - free the context and its lock entry; the next request for the line starts.
+       If FLAG_WB is set, nothing ends and the context continues at imm[9:0]
 
 Status word of DIRRD (and source of DIRWR):
 
@@ -386,6 +397,20 @@ bit 2 FLAG_DATA, or FLAG_RACE and FLAG_WB. The reply index is the flags at the w
 ``{FLAG_DATA, FLAG_RACE, FLAG_WB, FLAG_MEM}``, so a wait resumes at one of 16
 entries from its base.
 
+END waits, cancelled and retried, while a PUTX delivery to its context is under
+way, while a queued outbound message or memory write still has to read the
+context's line buffer, and while the lookup port serves a PUTX. A PUTX that reaches
+a handler just before its END is thus never lost: the END fails on FLAG_WB and the
+handler writes the line back, answers WB_ACK and ends again. Handlers clear FLAG_WB
+only after they have used the write-back it stands for, never before a recall.
+
+SEND with data and MEMWR read the line buffer when their flit or request leaves its
+queue, not when they issue. A handler therefore writes its line (LBWR, MEMRD) only
+after such a command when the order is otherwise safe: a MEMRD after a MEMWR is,
+because the memory queue is in order and the write reads its line before the read is
+sent. The END rule above keeps the next handler on the context from overwriting a
+line that is still to be sent.
+
 A context's record is cleared when it is allocated. INV_ACK subtracts one from the
 count; ACK adds. A flag is set when its reply has fully arrived and stays set until
 CLRF. Replies are recorded whether the context waits, runs or is in the pipeline.
@@ -419,8 +444,8 @@ Pipeline
      - correction, status word, context-store write
 
 A context has one instruction in flight. It becomes selectable again in the cycle
-after its instruction leaves EX, or leaves MEM for DIRRD, with the next program
-counter known: no younger instruction of a context can be in flight when a branch,
+after its instruction leaves EX, or in the cycle after WB for DIRRD (whose release
+comes from registers at the end of MEM), with the next program counter known: no younger instruction of a context can be in flight when a branch,
 WAIT or END resolves, and a cancelled instruction simply runs again. Results reach
 the context's next instruction through the context store, or through a bypass from
 the WB stage and from the write of the cycle before, so every instruction sees all
@@ -429,19 +454,26 @@ results of the one before it.
 An instruction in EX is cancelled, and its context's program counter stays, when
 the unit it needs cannot take it that cycle: a full outbound queue (SEND), a full
 memory queue (MEMRD, MEMWR), a busy line-buffer port (LBRD, LBWR), a busy lookup
-port (LOCK) or a directory correction in WB (DIRRD, DIRWR). A DIRRD is cancelled in
-MEM by a nonzero syndrome in any way.
+port (LOCK), the END rule above (END, SEND with end) or a directory correction in WB
+(DIRRD, DIRWR). A DIRRD is cancelled in MEM by a nonzero syndrome in any way. WAIT is
+never cancelled.
+
+A parked context is not released. A DIRRD whose set holds both a single and a double
+error parks its context and corrects nothing.
 
 The directory is read and written at the EX/MEM edge, one access a cycle, so a read
 sees every earlier write. A correction write uses the edge at the end of WB and
 wins over any directory access in EX. A correction is dropped when a DIRWR reached
 the same set at either of the two edges since the read.
 
-Claim tracking: a DIRRD records its set for its context and marks the claim valid.
-Every DIRWR clears the claim of every other context that recorded the same set,
-including a DIRRD still in MEM or WB. A DIRWR with claim fails when its context's
-claim is not valid. Every DIRWR, successful or not, leaves the writer's own claim
-cleared.
+Claim tracking: a DIRRD records its set for its context and marks the claim valid
+at the end of MEM (again at its replay). Every DIRWR that writes clears the claim of
+every other context that recorded the same set, including a DIRRD still in MEM or
+WB. A DIRWR with claim fails when its context's claim is not valid. Every DIRWR,
+successful or not, leaves the writer's own claim cleared.
+
+The victim pointer is one for the whole directory. For status ``none`` the way is 0,
+the entry fields are zero and the address is the set alone.
 
 Dispatcher and lock table
 -------------------------
@@ -465,7 +497,8 @@ EX, then the request at the head of the request buffer.
   locked it): its beats go to the holder's line buffer and FLAG_WB is set with the
   second beat.
 - LOCK takes a free victim entry as holder and tail if the address matches no
-  entry.
+  entry. A locked line answers 0 even when every victim entry is busy.
+- Flits of a known type on the wrong channel are dropped like unknown types.
 - END frees its context's entry; UNLOCK frees a victim entry. The successor of the
   freed entry becomes holder and selectable at its handler entry.
 
@@ -523,9 +556,14 @@ the core through a four-phase request and acknowledge handshake: the ring side h
 address, data and direction in a register and raises its request; the core side
 sees it after a two-flop synchronizer, performs the access, holds the read data in
 a register and raises its acknowledge; the ring side sees it after its own two-flop
-synchronizer, takes the data and lowers the request. This is the only crossing
-between the domains. The core's reset state reaches the ring side through a
-synchronizer of its own, for the not-ready answer.
+synchronizer, takes the data and lowers the request. The core's reset state
+reaches the ring side as a core-ready level through a synchronizer of its own, for
+the not-ready answer, and the ring side returns its synchronized copy to the core.
+After a core reset the core takes a new request only once that echo has shown the
+ring side the reset and the request is low; without it, a short core reset that
+ends just before a request rises could answer not-ready and still perform the
+access, and the master's retry would perform it twice. These levels and the held
+registers are the only crossings between the domains.
 
 Scan: 16 chains, ``scan_in[15:0]`` and ``scan_out[15:0]``, declared in the RTL and
 tied low there; the flow stitches them. Ring-domain flops are on chain 15 alone.
@@ -575,6 +613,13 @@ the same cycle are driven from registers or from short logic on registers.
    * - ``lock_ready``, ``lock_result``
      - EX
      - the lookup port is free, and the LOCK result (0, 1 to 4, or 0x10)
+   * - ``end_ready``
+     - EX
+     - END of ``ex_ctx`` may commit: no PUTX delivery to it under way, no queued
+       line-buffer read of it, lookup port free
+   * - ``ex_wb_flag``
+     - EX
+     - FLAG_WB of ``ex_ctx``
    * - ``lb_rdata``
      - MEM
      - the word read by a committed LBRD in the cycle before
@@ -597,7 +642,7 @@ the same cycle are driven from registers or from short logic on registers.
      - EX
      - the instruction leaves EX, committed or cancelled, and its context is
        selectable again at ``ex_next_pc`` from the next cycle. Not for DIRRD, WAIT
-       and END
+       and a committed END (a cancelled or failed END is released)
    * - ``ex_wait``, ``ex_wait_cond``, ``ex_wait_base``
      - EX
      - WAIT: the context waits
@@ -626,11 +671,12 @@ the same cycle are driven from registers or from short logic on registers.
      - EX
      - LOCK
    * - ``mem_release``, ``mem_ctx``, ``mem_next_pc``
-     - MEM
-     - a DIRRD leaves MEM, committed or cancelled; its context is selectable again
+     - WB
+     - registers loaded at the end of MEM: a DIRRD has left MEM, committed or
+       cancelled; its context is selectable again from the next cycle
    * - ``mem_park``
-     - MEM
-     - the DIRRD found an uncorrectable error; ``mem_ctx`` is parked
+     - WB
+     - registered: the DIRRD found an uncorrectable error; ``mem_ctx`` is parked
    * - ``init_done``
      - any
      - the directory is written after reset

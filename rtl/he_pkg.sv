@@ -111,6 +111,7 @@ package he_pkg;
     OP_BBC    = 6'h13,
     OP_JMP    = 6'h14,
     OP_BLTU   = 6'h15,
+    OP_JIDX   = 6'h16,
     OP_RDS    = 6'h18,
     OP_DIRRD  = 6'h20,
     OP_DIRWR  = 6'h21,
@@ -146,6 +147,10 @@ package he_pkg;
   localparam logic [3:0] SPECIAL_REPLY   = 4'd3;  // reply record: flags and acknowledgement count
   localparam logic [3:0] SPECIAL_REPLIER = 4'd4;  // source node of the last data, race or write-back reply
   localparam logic [3:0] SPECIAL_CONTEXT = 4'd5;  // own context number
+
+  // SEND flags (pos field)
+  localparam int SEND_END = 0;    // the context also ends
+  localparam int SEND_COUNT = 1;  // the acknowledgement count is raised by one
 
   // Reply flags (CLRF mask, WAIT index)
   localparam int FLAG_MEM  = 0;  // both beats of a memory read are in the line buffer

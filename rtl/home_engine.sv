@@ -108,6 +108,8 @@ module home_engine
   logic [ADDR_BITS-1:0]  ex_lock_address;
   logic                  lock_ready;
   logic [4:0]            lock_result;
+  logic                  end_ready;
+  logic                  ex_wb_flag;
   logic                  mem_release;
   logic [CTX_BITS-1:0]   mem_ctx;
   logic [PC_BITS-1:0]    mem_next_pc;
@@ -201,6 +203,8 @@ module home_engine
     .ex_lock_address  (ex_lock_address),
     .lock_ready       (lock_ready),
     .lock_result      (lock_result),
+    .end_ready        (end_ready),
+    .ex_wb_flag       (ex_wb_flag),
     .mem_release      (mem_release),
     .mem_ctx          (mem_ctx),
     .mem_next_pc      (mem_next_pc),
@@ -256,6 +260,8 @@ module home_engine
     .ex_lock_address  (ex_lock_address),
     .lock_ready       (lock_ready),
     .lock_result      (lock_result),
+    .end_ready        (end_ready),
+    .ex_wb_flag       (ex_wb_flag),
     .mem_release      (mem_release),
     .mem_ctx          (mem_ctx),
     .mem_next_pc      (mem_next_pc),
