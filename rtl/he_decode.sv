@@ -5,6 +5,7 @@ module he_decode
   input  logic [63:0] instruction,
 
   // OPERAND SHAPING IN ID
+  output logic        a_request,        // ra = 0 reads the line address of the request
   output logic        b_invert,         // SUB, ANDN, CLRB
   output logic        b_bit,            // SETB, CLRB: one-hot of b[5:0]
   output logic        b_field,          // INS: b cut to len+1 bits
@@ -22,6 +23,7 @@ module he_decode
   output logic        branch_bit_clear,
   output logic        branch_always,
   output logic        branch_below,
+  output logic        jump_indexed,     // JIDX: the target adds the field that EXT would give
 
   // RESULT IN EX
   output logic        result_sum,
@@ -51,7 +53,9 @@ module he_decode
   output logic        op_wait,
   output logic        op_end,
   output logic        send_response,
-  output logic        send_data
+  output logic        send_data,
+  output logic        send_end,
+  output logic        send_count
 );
 
   uinst_t fields;
@@ -77,6 +81,7 @@ module he_decode
     branch_bit_clear = 1'b0;
     branch_always = 1'b0;
     branch_below = 1'b0;
+    jump_indexed = 1'b0;
     result_sum = 1'b0;
     result_and = 1'b0;
     result_or = 1'b0;
@@ -173,6 +178,11 @@ module he_decode
       OP_BBC: branch_bit_clear = 1'b1;
       OP_JMP: branch_always = 1'b1;
       OP_BLTU: branch_below = 1'b1;
+      OP_JIDX: begin
+        jump_indexed = 1'b1;
+        right_by_pos = 1'b1;
+        mask_low = 1'b1;
+      end
       OP_RDS: begin
         result_b = 1'b1;
         b_special = 1'b1;
@@ -201,6 +211,14 @@ module he_decode
       default: ;
     endcase
   end
+
+  // OWN REQUEST AS OPERAND
+  assign a_request = op_dirrd | op_dirwr | op_send | op_memrd | op_memwr | op_lock;
+
+  // SEND FLAGS
+  // SEND with end takes b from rb, because imm[9:0] is its target when the end fails.
+  assign send_end = op_send & fields.pos[SEND_END];
+  assign send_count = op_send & fields.pos[SEND_COUNT];
 
   // MESSAGE CHANNEL
   assign send_response = fields.aux == MSG_DATA_S || fields.aux == MSG_DATA_X || fields.aux == MSG_WB_ACK;

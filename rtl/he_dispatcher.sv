@@ -51,6 +51,9 @@ module he_dispatcher
   input  logic [CTX_BITS-1:0]               fill_ctx,
   input  logic                              fill_beat,
 
+  // LINE READS STILL QUEUED FOR EX_CTX
+  input  logic [CONTEXTS-1:0]               line_busy,        // queued reads of the context's line
+
   // SCHEDULER
   output logic [CONTEXTS-1:0]               ready,
   output logic [CONTEXTS-1:0][PC_BITS-1:0]  pc,
@@ -79,6 +82,8 @@ module he_dispatcher
   input  logic [7:0]                        ex_ack_add,
   input  logic                              ex_lock_req,
   output logic                              lock_ready,
+  output logic                              end_ready,
+  output logic                              ex_wb_flag,
   input  logic                              mem_release,
   input  logic [CTX_BITS-1:0]               mem_ctx,
   input  logic [PC_BITS-1:0]                mem_next_pc,
@@ -102,6 +107,8 @@ module he_dispatcher
   logic                     look_request_q;  // the head lookup is the request head
   logic [ADDR_BITS-1:0]     look_address_q;
   logic [CTX_BITS-1:0]      putx_target_q;
+  logic                     putx_parked_q;   // the head lookup found no lock and waits for a context or room
+  logic                     ex_wb_flag_q;
   logic                     handler_start_q;
 
   logic [CONTEXTS-1:0]      ready_q;
@@ -169,13 +176,13 @@ module he_dispatcher
   logic                putx_hold;
 
   he_first_one #(.WIDTH(CONTEXTS-1)) u_free (
-    .request (~context_valid[CONTEXTS-2:0]),
+    .request (~context_valid[CONTEXTS-2:0] & ~line_busy[CONTEXTS-2:0]),
     .first   (first_free),
     .prefix  (),
     .any     (any_free)
   );
 
-  assign reserved_free = ~context_valid[RESERVED_CONTEXT];
+  assign reserved_free = ~context_valid[RESERVED_CONTEXT] & ~line_busy[RESERVED_CONTEXT];
   assign alloc_candidate = any_free ? {1'b0, first_free} : {reserved_free, {(CONTEXTS-1){1'b0}}};
   assign address_load = ({CONTEXTS{lookup_putx}} & alloc_candidate)
                       | ({CONTEXTS{lookup_request}} & {1'b0, first_free});
@@ -301,6 +308,14 @@ module he_dispatcher
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      putx_parked_q <= 1'b0;
+    end else begin
+      putx_parked_q <= putx_lookup & ~any_match & ~putx_stream;
+    end
+  end
+
   // WRITE-BACK STREAM
   // Station 1 loads the payload of every PUTX beat that may stream, and only stream_take marks it valid.
   assign stream_load = is_putx & ((putx_state_q == PUTX_IDLE) | (putx_state_q == PUTX_STREAM));
@@ -357,6 +372,19 @@ module he_dispatcher
   assign inv_ack_same = is_inv_ack & (response_head.context_id == ex_ctx);
   assign ack_sum = ex_count + ex_ack_add - 8'(inv_ack_same);
   assign reply_less = reply_count - 8'd1;
+
+  // END READY
+  // A delivery holds back END from its lookup until FLAG_WB shows in ex_wb_flag, so that the
+  // END fails on the flag instead of losing the line. A PUTX whose lookup found no lock cannot
+  // find one while it holds the port, so it lets END through; otherwise a PUTX waiting for a
+  // context would keep every context from ending.
+  logic delivering_to_ex;
+  logic putx_may_match;
+
+  assign delivering_to_ex = ((putx_state_q == PUTX_FIRST) | (putx_state_q == PUTX_SECOND))
+                          & (putx_target_q == ex_ctx);
+  assign putx_may_match = putx_lookup & ~putx_parked_q;
+  assign end_ready = ~delivering_to_ex & ~putx_may_match;
 
   // ENTRY POINT
   logic [PC_BITS-1:0] entry_pc;
@@ -496,6 +524,20 @@ module he_dispatcher
     end
   end
 
+  // FLAG_WB FOR EX
+  // The flag of the context in ID is registered for EX, with a delivery that sets it in this
+  // cycle. Every instruction moves from ID to EX in the next cycle, and neither CLRF nor an
+  // allocation can reach a context while it is in ID, so the register equals the flag in EX.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ex_wb_flag_q <= 1'b0;
+    end else begin
+      ex_wb_flag_q <= id_reply_flags[FLAG_WB] | (putx_done & (putx_target_q == id_ctx));
+    end
+  end
+
+  assign ex_wb_flag = ex_wb_flag_q;
+
   // CHECKS
   look_putx_agrees : assert property (@(posedge clk) disable iff (rst)
     look_putx_q == (is_putx & (putx_state_q == PUTX_IDLE)));
@@ -503,6 +545,8 @@ module he_dispatcher
     look_putx_q |-> look_address_q == response_head.address);
   look_request_address : assert property (@(posedge clk) disable iff (rst)
     lookup_request |-> look_address_q == request_head.address);
+  parked_without_match : assert property (@(posedge clk) disable iff (rst)
+    putx_lookup & putx_parked_q |-> ~any_match);
   one_state : assert property (@(posedge clk) disable iff (rst) (ready_q & waiting_q) == '0);
   ready_allocated : assert property (@(posedge clk) disable iff (rst)
     (ready_q & ~context_valid) == '0);

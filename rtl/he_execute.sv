@@ -56,6 +56,8 @@ module he_execute
   output logic [ADDR_BITS-1:0]  ex_lock_address,
   input  logic                  lock_ready,
   input  logic [4:0]            lock_result,
+  input  logic                  end_ready,
+  input  logic                  ex_wb_flag,
 
   // DIRECTORY ACCESS IN EX
   input  logic                  dir_ready,
@@ -73,12 +75,11 @@ module he_execute
   input  logic [63:0]           lb_rdata,
   input  logic                  dir_error,           // nonzero syndrome in the ways just read
   input  logic                  dir_uncorrectable,
+
+  // WB
   output logic                  mem_release,
   output logic [CTX_BITS-1:0]   mem_ctx,
   output logic [PC_BITS-1:0]    mem_next_pc,
-  output logic                  mem_park,
-
-  // WB
   input  logic [63:0]           dir_status,
   input  logic [63:0]           dir_status_sharers,
   output logic [6:0]            store_bank,          // bank k holds r(k+1)
@@ -163,6 +164,7 @@ module he_execute
 
   // DECODE
   uinst_t      id_fields;
+  logic        a_request;
   logic        b_invert;
   logic        b_bit;
   logic        b_field;
@@ -178,6 +180,7 @@ module he_execute
   logic        branch_bit_clear;
   logic        branch_always;
   logic        branch_below;
+  logic        jump_indexed;
   logic        result_sum;
   logic        result_and;
   logic        result_or;
@@ -204,11 +207,14 @@ module he_execute
   logic        op_end;
   logic        send_response;
   logic        send_data;
+  logic        send_end;
+  logic        send_count;
 
   assign id_fields = uinst_t'(id_instruction);
 
   he_decode u_decode (
     .instruction      (id_instruction),
+    .a_request        (a_request),
     .b_invert         (b_invert),
     .b_bit            (b_bit),
     .b_field          (b_field),
@@ -224,6 +230,7 @@ module he_execute
     .branch_bit_clear (branch_bit_clear),
     .branch_always    (branch_always),
     .branch_below     (branch_below),
+    .jump_indexed     (jump_indexed),
     .result_sum       (result_sum),
     .result_and       (result_and),
     .result_or        (result_or),
@@ -249,11 +256,23 @@ module he_execute
     .op_wait          (op_wait),
     .op_end           (op_end),
     .send_response    (send_response),
-    .send_data        (send_data)
+    .send_data        (send_data),
+    .send_end         (send_end),
+    .send_count       (send_count)
   );
 
   // OPERANDS
-  logic [7:0][63:0] id_file;
+  // Register 0 names the request's line address as a of the commands that take a line, and
+  // the requesting node as b of every instruction. Elsewhere it reads zero. The branch
+  // condition takes a_register and id_b, which need no opcode decode; the line address and
+  // the rb of SEND with end, which no branch uses, join on the way to EX.
+  logic [63:0]      request_address;
+  logic [63:0]      request_node;
+  logic [7:0][63:0] register_file;
+  logic [7:0][63:0] b_file;
+  logic [63:0]      a_register;
+  logic [63:0]      b_register;
+  logic             a_own_line;
   logic [63:0]      id_a;
   logic [63:0]      id_b;
   logic [63:0]      id_c;
@@ -261,16 +280,22 @@ module he_execute
   logic [63:0]      b_shaped;
   logic [63:0]      b_operand;
 
-  assign id_file = {id_registers, 64'd0};
-  assign id_a = id_file[id_fields.ra];
-  assign id_c = id_file[id_fields.rd];
-  assign id_b = id_fields.b_imm ? {{32{id_fields.imm[31]}}, id_fields.imm} : id_file[id_fields.rb];
+  assign request_address = {24'd0, id_header[61:22]};
+  assign request_node = {58'd0, id_header[9:4]};
+  assign register_file = {id_registers, 64'd0};
+  assign b_file = {id_registers, request_node};
+  assign a_register = register_file[id_fields.ra];
+  assign b_register = b_file[id_fields.rb];
+  assign a_own_line = a_request & (id_fields.ra == 3'd0);
+  assign id_a = a_own_line ? request_address : a_register;
+  assign id_c = register_file[id_fields.rd];
+  assign id_b = id_fields.b_imm ? {{32{id_fields.imm[31]}}, id_fields.imm} : b_register;
 
   always_comb begin
     case (id_fields.aux)
       SPECIAL_HEADER:  special = id_header;
-      SPECIAL_ADDRESS: special = {24'd0, id_header[61:22]};
-      SPECIAL_SOURCE:  special = {58'd0, id_header[9:4]};
+      SPECIAL_ADDRESS: special = request_address;
+      SPECIAL_SOURCE:  special = request_node;
       SPECIAL_REPLY:   special = {48'd0, id_ack_count, 4'd0, id_reply_flags};
       SPECIAL_REPLIER: special = {58'd0, id_replier};
       SPECIAL_CONTEXT: special = {58'd0, id_ctx};
@@ -295,11 +320,11 @@ module he_execute
   logic id_taken;
 
   assign id_taken = branch_always
-                  | (branch_equal & (id_a == id_b))
-                  | (branch_not_equal & (id_a != id_b))
-                  | (branch_bit_set & id_a[id_fields.pos])
-                  | (branch_bit_clear & ~id_a[id_fields.pos])
-                  | (branch_below & (id_a < id_b));
+                  | (branch_equal & (a_register == id_b))
+                  | (branch_not_equal & (a_register != id_b))
+                  | (branch_bit_set & a_register[id_fields.pos])
+                  | (branch_bit_clear & ~a_register[id_fields.pos])
+                  | (branch_below & (a_register < id_b));
 
   // ID TO EX
   logic                 ex_valid;
@@ -318,6 +343,7 @@ module he_execute
   logic [5:0]           ex_right_amount;
   logic                 ex_left_from_b;
   logic                 ex_taken;
+  logic                 ex_jump_indexed;
   logic                 ex_result_sum;
   logic                 ex_result_and;
   logic                 ex_result_or;
@@ -344,6 +370,8 @@ module he_execute
   logic                 ex_op_end;
   logic                 ex_send_response;
   logic                 ex_send_with_data;
+  logic                 ex_send_end;
+  logic                 ex_send_count;
   logic                 id_gclk;
 
   he_clock_gate u_id_gate (
@@ -368,7 +396,7 @@ module he_execute
     ex_aux <= id_fields.aux;
     ex_imm <= id_fields.imm[15:0];
     ex_a <= id_a;
-    ex_b <= b_operand;
+    ex_b <= {b_operand[63:NODE_BITS], send_end ? b_register[NODE_BITS-1:0] : b_operand[NODE_BITS-1:0]};
     ex_c_way <= id_c[5:3];
     ex_c_state <= id_c[7:6];
     ex_c_owner <= id_c[14:9];
@@ -377,6 +405,7 @@ module he_execute
     ex_right_amount <= right_by_pos ? id_fields.pos : id_b[5:0];
     ex_left_from_b <= left_from_b;
     ex_taken <= id_taken;
+    ex_jump_indexed <= jump_indexed;
     ex_result_sum <= result_sum;
     ex_result_and <= result_and;
     ex_result_or <= result_or;
@@ -403,6 +432,8 @@ module he_execute
     ex_op_end <= op_end;
     ex_send_response <= send_response;
     ex_send_with_data <= send_data;
+    ex_send_end <= send_end;
+    ex_send_count <= send_count;
   end
 
   // ALU, BIT FIELDS, FIND-NEXT-SHARER
@@ -454,18 +485,37 @@ module he_execute
   // COMMIT AND RELEASE
   // The directory controls leave from registers and the claim lookup, never through ex_commit,
   // because the unit readies of the front reach ex_commit late.
-  logic units_ready;
-  logic claim_failed;
+  logic               ending;
+  logic               end_failed;
+  logic               units_ready;
+  logic               claim_failed;
+  logic [PC_BITS-1:0] indexed_target;
 
+  assign ending = ex_op_end | ex_send_end;
+  assign end_failed = ending & ex_wb_flag;
   assign units_ready = (~ex_op_send | send_ready)
                      & (~(ex_op_memrd | ex_op_memwr) | mem_cmd_ready)
                      & (~(ex_op_lbrd | ex_op_lbwr) | lb_ready)
                      & (~ex_op_lock | lock_ready)
-                     & (~(ex_op_dirrd | ex_op_dirwr) | dir_ready);
+                     & (~(ex_op_dirrd | ex_op_dirwr) | dir_ready)
+                     & (~ending | end_ready);
   assign ex_commit = ex_valid & units_ready;
   assign claim_failed = ex_op_dirwr & ex_aux[0] & ~dir_claim_valid;
-  assign ex_release = ex_valid & ~ex_op_dirrd & ~ex_op_wait & ~ex_op_end;
-  assign ex_next_pc = ~units_ready ? ex_pc : (ex_taken | claim_failed) ? ex_imm[PC_BITS-1:0] : ex_pc_next;
+  assign ex_release = ex_valid & ~ex_op_dirrd & ~ex_op_wait & ~(ending & ~ex_wb_flag & units_ready);
+
+  // JIDX reads its field from the EXT datapath.
+  assign indexed_target = ex_imm[PC_BITS-1:0] + extracted[PC_BITS-1:0];
+
+  always_comb begin
+    if (!units_ready)
+      ex_next_pc = ex_pc;
+    else if (ex_jump_indexed)
+      ex_next_pc = indexed_target;
+    else if (ex_taken || claim_failed || end_failed)
+      ex_next_pc = ex_imm[PC_BITS-1:0];
+    else
+      ex_next_pc = ex_pc_next;
+  end
 
   // COMMANDS
   header_t send_header;
@@ -481,13 +531,13 @@ module he_execute
   assign ex_wait = ex_valid & ex_op_wait;
   assign ex_wait_cond = ex_aux;
   assign ex_wait_base = ex_imm[PC_BITS-1:0];
-  assign ex_end = ex_valid & ex_op_end;
+  assign ex_end = ex_valid & ending & ~ex_wb_flag;
   assign ex_unlock = ex_valid & ex_op_unlock;
   assign ex_unlock_entry = ex_a[1:0] - 2'd1;
   assign ex_clrf = ex_valid & ex_op_clrf;
   assign ex_clrf_mask = ex_aux;
-  assign ex_ack = ex_valid & ex_op_ack;
-  assign ex_ack_add = ex_b[7:0];
+  assign ex_ack = ex_valid & (ex_op_ack | ex_send_count);
+  assign ex_ack_add = ex_op_ack ? ex_b[7:0] : 8'd1;
   assign ex_send_req = ex_valid & ex_op_send;
   assign ex_send_vc = ex_send_response ? VC_RESPONSE : VC_REQUEST;
   assign ex_send_header = send_header;
@@ -554,16 +604,12 @@ module he_execute
     mem_result <= ex_result;
   end
 
-  // DIRRD RELEASE
+  // DIRRD OUTCOME
   logic dirrd_cancelled;
   logic dirrd_done;
 
   assign dirrd_cancelled = mem_dir_cancel | dir_error;
   assign dirrd_done = mem_valid & mem_dirrd & ~dirrd_cancelled;
-  assign mem_release = mem_valid & mem_dirrd & ~dir_uncorrectable;
-  assign mem_park = mem_valid & mem_dirrd & dir_uncorrectable;
-  assign mem_ctx = mem_ctx_q;
-  assign mem_next_pc = dirrd_cancelled ? mem_pc : mem_pc_next;
 
   // MEM TO WB
   // A DIRRD writes the status word into rd and the sharers into rd+1.
@@ -576,6 +622,8 @@ module he_execute
   logic        wb_complete;
   logic [CTX_BITS-1:0] wb_ctx;
   logic [63:0] wb_result;
+  logic        wb_release;
+  logic [PC_BITS-1:0] wb_release_pc;
   logic        mem_gclk;
 
   assign first_bank = (mem_rd == 3'd0) ? 7'd0 : 7'(1 << (mem_rd - 3'd1));
@@ -587,10 +635,12 @@ module he_execute
       wb_bank <= 7'd0;
       wb_second <= 6'd0;
       wb_complete <= 1'b0;
+      wb_release <= 1'b0;
     end else begin
       wb_bank <= mem_writes ? first_bank | second_bank : 7'd0;
       wb_second <= second_bank[6:1];
       wb_complete <= mem_valid & (mem_complete | dirrd_done);
+      wb_release <= mem_valid & mem_dirrd & ~dir_uncorrectable;
     end
   end
 
@@ -605,7 +655,15 @@ module he_execute
     wb_ctx <= mem_ctx_q;
     wb_from_directory <= mem_dirrd;
     wb_result <= mem_lbrd ? lb_rdata : mem_result;
+    wb_release_pc <= dirrd_cancelled ? mem_pc : mem_pc_next;
   end
+
+  // DIRRD RELEASE
+  // The release leaves from the WB registers, which keeps the syndromes off the ports. The
+  // context is selectable after WB, when its results are in the context store.
+  assign mem_release = wb_release;
+  assign mem_ctx = wb_ctx;
+  assign mem_next_pc = wb_release_pc;
 
   // CONTEXT-STORE WRITE
   assign store_bank = wb_bank;

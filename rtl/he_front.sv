@@ -88,8 +88,10 @@ module he_front
   input  logic [ADDR_BITS-1:0]  ex_lock_address,
   output logic                  lock_ready,
   output logic [4:0]            lock_result,
+  output logic                  end_ready,
+  output logic                  ex_wb_flag,
 
-  // MEM
+  // WB
   input  logic                  mem_release,
   input  logic [CTX_BITS-1:0]   mem_ctx,
   input  logic [PC_BITS-1:0]    mem_next_pc,
@@ -161,6 +163,8 @@ module he_front
   logic                             fetch_beat;
   logic                             fetch_grant;
   logic [BEAT_BITS-1:0]             line_data;
+  logic [CONTEXTS-1:0]              send_line_busy;
+  logic [CONTEXTS-1:0]              write_line_busy;
 
   he_inbound u_inbound (
     .clk                  (clk),
@@ -254,6 +258,7 @@ module he_front
     .fill_valid           (fill_valid),
     .fill_ctx             (fill_ctx),
     .fill_beat            (fill_beat),
+    .line_busy            (send_line_busy | write_line_busy),
     .ready                (ready),
     .pc                   (pc),
     .sel_valid            (sel_valid),
@@ -279,6 +284,8 @@ module he_front
     .ex_ack_add           (ex_ack_add),
     .ex_lock_req          (ex_lock_req),
     .lock_ready           (lock_ready),
+    .end_ready            (end_ready),
+    .ex_wb_flag           (ex_wb_flag),
     .mem_release          (mem_release),
     .mem_ctx              (mem_ctx),
     .mem_next_pc          (mem_next_pc),
@@ -370,6 +377,7 @@ module he_front
     .ex_send_header  (ex_send_header),
     .ex_send_data    (ex_send_data),
     .send_ready      (send_ready),
+    .line_busy       (send_line_busy),
     .send_read       (send_read),
     .send_ctx        (send_ctx),
     .send_beat       (send_beat),
@@ -409,7 +417,11 @@ module he_front
     .fetch_ctx      (fetch_ctx),
     .fetch_beat     (fetch_beat),
     .fetch_grant    (fetch_grant),
-    .line_data      (line_data)
+    .line_data      (line_data),
+    .line_busy      (write_line_busy)
   );
+
+  // CHECKS
+  end_when_ready : assert property (@(posedge clk) disable iff (rst) ex_end & ex_commit |-> end_ready);
 
 endmodule

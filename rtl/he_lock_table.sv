@@ -51,6 +51,7 @@ module he_lock_table
   logic [LOCK_ENTRIES-1:0]   match;
   logic [LOCK_ENTRIES-1:0]   tail_match;
   logic [LOCK_ENTRIES-1:0]   holder_match;
+  logic [LOCK_ENTRIES-1:0]   freed_onehot;
   logic [LOCK_ENTRIES-1:0]   freed;
   logic [LOCK_ENTRIES-1:0]   free_hit;
   logic [LOCK_ENTRIES-1:0]   alloc_hit;
@@ -78,9 +79,11 @@ module he_lock_table
 
   // FREE
   // END frees the context's own entry and UNLOCK a victim entry. One instruction in EX does
-  // at most one of them.
-  assign freed_entry = ex_end ? ex_ctx : CTX_BITS'(VICTIM_BASE) | CTX_BITS'(ex_unlock_entry);
-  assign freed = {LOCK_ENTRIES{ex_end | ex_unlock}} & (LOCK_ENTRIES'(1) << freed_entry);
+  // at most one of them. The entry is chosen by ex_unlock, because ex_end arrives late with
+  // the FLAG_WB of its context.
+  assign freed_entry = ex_unlock ? CTX_BITS'(VICTIM_BASE) | CTX_BITS'(ex_unlock_entry) : ex_ctx;
+  assign freed_onehot = LOCK_ENTRIES'(1) << freed_entry;
+  assign freed = {LOCK_ENTRIES{ex_end | ex_unlock}} & freed_onehot;
   assign free_hit = {LOCK_ENTRIES{ex_commit}} & freed;
 
   assign end_hits_tail = |(tail_match & free_hit);
@@ -91,10 +94,10 @@ module he_lock_table
     promote_valid = 1'b0;
     promote_ctx = '0;
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
-      promote_valid = promote_valid | (freed[e] & successor_valid_q[e]);
-      promote_ctx = promote_ctx | ({CTX_BITS{freed[e]}} & successor_q[e]);
+      promote_valid = promote_valid | (freed_onehot[e] & successor_valid_q[e]);
+      promote_ctx = promote_ctx | ({CTX_BITS{freed_onehot[e]}} & successor_q[e]);
     end
-    promote_valid = promote_valid & ex_commit;
+    promote_valid = promote_valid & (ex_end | ex_unlock) & ex_commit;
   end
   assign promote_hit = {LOCK_ENTRIES{promote_valid}} & (LOCK_ENTRIES'(1) << promote_ctx);
 
@@ -200,6 +203,8 @@ module he_lock_table
   // CHECKS
   one_tail : assert property (@(posedge clk) disable iff (rst) $onehot0(tail_match));
   one_holder : assert property (@(posedge clk) disable iff (rst) $onehot0(holder_match));
+  putx_holder_stays : assert property (@(posedge clk) disable iff (rst)
+    lookup_putx & holder_freeing |-> ex_unlock);
   alloc_free_entry : assert property (@(posedge clk) disable iff (rst)
     !(alloc_take && |(alloc_candidate & valid_q[CONTEXTS-1:0])));
 

@@ -40,7 +40,10 @@ module he_memory_port
   output logic [CTX_BITS-1:0]  fetch_ctx,
   output logic                 fetch_beat,
   input  logic                 fetch_grant,
-  input  logic [BEAT_BITS-1:0] line_data
+  input  logic [BEAT_BITS-1:0] line_data,
+
+  // PIPELINE
+  output logic [CONTEXTS-1:0]  line_busy         // a MEMWR has still to read this context's line
 );
 
   localparam int SLOTS = FIFO_DEPTH;
@@ -141,6 +144,19 @@ module he_memory_port
   end
 
   assign fetch_request = |slot_fetch_q;
+
+  // LINE READS STILL QUEUED
+  // A MEMWR has its line still to read while it is in station 2 and until its slots win the
+  // read port.
+  always_comb begin
+    line_busy = '0;
+    if (east_pair)
+      line_busy[east_ctx] = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_fetch_q[s])
+        line_busy[slot_ctx_q[s]] = 1'b1;
+    end
+  end
 
   always_comb begin
     fetch_ctx = '0;

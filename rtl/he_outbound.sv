@@ -21,6 +21,7 @@ module he_outbound
   input  logic [HEADER_BITS-1:0] ex_send_header,
   input  logic                   ex_send_data,
   output logic                   send_ready,
+  output logic [CONTEXTS-1:0]    line_busy,        // a queued beat still has to read this context's line
 
   // LINE BUFFER
   output logic                   send_read,
@@ -35,6 +36,7 @@ module he_outbound
   logic [HEADER_BITS-1:0] entry_header_q [2][SLOTS];
   logic [CTX_BITS-1:0]    entry_ctx_q [2][SLOTS];
   logic [SLOTS-1:0]       entry_data_q [2];
+  logic [SLOTS-1:0]       entry_reading_q [2];  // a data beat that has still to read its line
   logic [1:0]             read_q [2];
   logic [1:0]             write_q [2];
   logic [2:0]             count_q [2];
@@ -169,6 +171,19 @@ module he_outbound
   assign xbar_out_vc = out_vc_q;
   assign xbar_out_flit = {out_payload_q, out_header_q};
 
+  // LINE READS STILL QUEUED
+  // A data beat reads its line when it launches, which may be long after the SEND. Its slot
+  // flags it until then, and the context is not given to a new handler before.
+  always_comb begin
+    line_busy = '0;
+    for (int v = 0; v < 2; v++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (entry_reading_q[v][s])
+          line_busy[entry_ctx_q[v][s]] = 1'b1;
+      end
+    end
+  end
+
   // QUEUES AND CREDITS
   logic [2:0] room_limit;
 
@@ -220,6 +235,7 @@ module he_outbound
       logic [HEADER_BITS-1:0] header_q;
       logic [CTX_BITS-1:0]    ctx_q;
       logic                   data_q;
+      logic                   reading_q;
 
       assign first = (write_q[v] == 2'(s));
       assign second = ex_send_data & (write_q[v] + 2'd1 == 2'(s));
@@ -241,6 +257,18 @@ module he_outbound
       assign entry_header_q[v][s] = header_q;
       assign entry_ctx_q[v][s] = ctx_q;
       assign entry_data_q[v][s] = data_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          reading_q <= 1'b0;
+        end else if (enqueue & ex_send_data & (first | second)) begin
+          reading_q <= 1'b1;
+        end else if (launch_take[v] & (read_q[v] == 2'(s))) begin
+          reading_q <= 1'b0;
+        end
+      end
+
+      assign entry_reading_q[v][s] = reading_q;
     end
 
     no_overflow : assert property (@(posedge clk) disable iff (rst) count_q[v] <= 3'(SLOTS));

@@ -54,9 +54,13 @@ module he_pipeline
   output logic [ADDR_BITS-1:0]  ex_lock_address,
   input  logic                  lock_ready,
   input  logic [4:0]            lock_result,
+  input  logic                  end_ready,
+  input  logic                  ex_wb_flag,
 
   // MEM
   input  logic [63:0]           lb_rdata,
+
+  // WB
   output logic                  mem_release,
   output logic [CTX_BITS-1:0]   mem_ctx,
   output logic [PC_BITS-1:0]    mem_next_pc,
@@ -180,6 +184,8 @@ module he_pipeline
     .ex_lock_address    (ex_lock_address),
     .lock_ready         (lock_ready),
     .lock_result        (lock_result),
+    .end_ready          (end_ready),
+    .ex_wb_flag         (ex_wb_flag),
     .dir_ready          (dir_ready),
     .dir_claim_valid    (dir_claim_valid),
     .dir_read           (dir_read),
@@ -196,7 +202,6 @@ module he_pipeline
     .mem_release        (mem_release),
     .mem_ctx            (mem_ctx),
     .mem_next_pc        (mem_next_pc),
-    .mem_park           (mem_park),
     .dir_status         (dir_status),
     .dir_status_sharers (dir_status_sharers),
     .store_bank         (store_bank),
@@ -236,5 +241,8 @@ module he_pipeline
     .error_ctx         (error_ctx),
     .init_done         (init_done)
   );
+
+  // The uncorrectable read that parks its context is the one that the error report names.
+  assign mem_park = error_report;
 
 endmodule

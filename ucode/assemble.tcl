@@ -14,10 +14,13 @@ set opcodes [dict create \
     shr   {0x08 shift}    setb {0x09 shift}   clrb  {0x0A shift}   ext   {0x0B extract} \
     ins   {0x0C insert}   fns  {0x0D unary}   beq   {0x10 compare} bne   {0x11 compare} \
     bbs   {0x12 bit}      bbc  {0x13 bit}     jmp   {0x14 jump}    bltu  {0x15 compare} \
-    rds   {0x18 special}  dirrd {0x20 dirrd}  dirwr {0x21 dirwr}   lbrd  {0x22 lbrd} \
+    jidx  {0x16 index}    rds  {0x18 special}  dirrd {0x20 dirrd}  dirwr {0x21 dirwr}   lbrd  {0x22 lbrd} \
     lbwr  {0x23 lbwr}     lock {0x24 unary}   unlock {0x25 source} send  {0x28 send} \
     memrd {0x29 source}   memwr {0x2A source} clrf  {0x2C clrf}    ack   {0x2D ack} \
-    wait  {0x30 wait}     end  {0x31 none}]
+    wait  {0x30 wait}     end  {0x31 end}]
+
+# Mnemonic suffixes and the bits they set
+set suffixes [dict create dirwr {claim 1} send {end 1 count 2}]
 
 # NAMED CONSTANTS
 set constants [dict create \
@@ -102,7 +105,22 @@ proc in_range {value low high what} {
     return $value
 }
 
+# REGISTERS
+# r0 reads zero, except where the hardware reads the request through it: as the address of
+# the commands below ('line') and as any second operand register ('req').
+set line_users {dirrd dirwr send memrd memwr lock}
+
+proc refuse_alias {text} {
+    if {$text eq "line"} {
+        error "'line' stands for r0 only as the address of dirrd, dirwr, send, memrd, memwr and lock"
+    }
+    if {$text eq "req"} {
+        error "'req' stands for r0 only as a second operand register"
+    }
+}
+
 proc register {text {low 0} {high 7}} {
+    refuse_alias $text
     if {![regexp {^[rR]([0-9]+)$} $text -> number]} {
         error "expected a register, found '$text'"
     }
@@ -117,7 +135,29 @@ proc register {text {low 0} {high 7}} {
 }
 
 proc is_register {text} {
-    return [regexp {^[rR][0-9]+$} $text]
+    return [regexp {^([rR][0-9]+|line|req)$} $text]
+}
+
+proc address_register {text mnemonic} {
+    if {$text eq "line"} {
+        return 0
+    }
+    set number [register $text]
+    if {$number == 0} {
+        error "r0 as the address of $mnemonic reads the request's line; write 'line'"
+    }
+    return $number
+}
+
+proc second_register {text} {
+    if {$text eq "req"} {
+        return 0
+    }
+    set number [register $text]
+    if {$number == 0} {
+        error "r0 as a second operand reads the requesting node; write 'req'"
+    }
+    return $number
 }
 
 # SOURCE PASS: LABELS, DIRECTIVES, ADDRESSES
@@ -161,14 +201,15 @@ proc place {address line mnemonic operands kind} {
 }
 
 proc close_table {} {
-    global table tables pc table_words case_index owner_line
+    global table tables pc case_index owner_line
     if {$table eq {}} {
         return
     }
     set base [dict get $table base]
+    set size [dict get $table size]
     if {[dict get $table others] ne {}} {
         lassign [dict get $table others] line text
-        for {set address $base} {$address < $base + $table_words} {incr address} {
+        for {set address $base} {$address < $base + $size} {incr address} {
             if {![dict exists $owner_line $address]} {
                 lassign [split_instruction $text] mnemonic operands
                 place $address $line $mnemonic $operands table
@@ -176,8 +217,8 @@ proc close_table {} {
         }
     }
     lappend tables $table
-    if {$pc < $base + $table_words} {
-        set pc [expr {$base + $table_words}]
+    if {$pc < $base + $size} {
+        set pc [expr {$base + $size}]
     }
     set table {}
     set case_index -1
@@ -229,6 +270,9 @@ foreach text $source_lines {
                     if {[dict exists $constants $name] || [dict exists $labels $name]} {
                         error "duplicate name '$name'"
                     }
+                    if {[is_register $name]} {
+                        error "'$name' looks like a register"
+                    }
                     dict set constants $name [evaluate $value {}]
                 }
                 .org {
@@ -250,15 +294,30 @@ foreach text $source_lines {
                     }
                     set pc [expr {($pc + $table_words - 1) / $table_words * $table_words}]
                     define_label $argument $line
-                    set table [dict create name $argument base $pc line $line cases {} others {}]
+                    set table [dict create name $argument base $pc size $table_words kind resume \
+                        line $line cases {} others {}]
+                }
+                .jtable {
+                    close_table
+                    if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)\s*,\s*(.+)$} $argument -> name entries]} {
+                        error ".jtable needs NAME, ENTRIES"
+                    }
+                    set entries [in_range [evaluate $entries {}] 2 $store_words "table size"]
+                    define_label $name $line
+                    set table [dict create name $name base $pc size $entries kind jump \
+                        line $line cases {} others {}]
                 }
                 .case {
                     if {$table eq {}} {
                         error ".case outside a .table"
                     }
-                    set index [in_range [evaluate $argument [list $flag_names]] 0 15 "reply index"]
+                    if {[dict get $table kind] eq "resume"} {
+                        set index [in_range [evaluate $argument [list $flag_names]] 0 15 "reply index"]
+                    } else {
+                        set index [in_range [evaluate $argument {}] 0 [expr {[dict get $table size] - 1}] "table index"]
+                    }
                     if {[dict exists [dict get $table cases] $index]} {
-                        error "reply index $index already has a case"
+                        error "index $index already has a case"
                     }
                     dict set table cases $index $line
                     set case_index $index
@@ -338,12 +397,22 @@ proc field_length {keywords mnemonic} {
 }
 
 proc encode {mnemonic operands} {
-    global opcodes messages specials flag_names wait_names
-    if {![regexp {^([a-z]+)(\.claim)?$} $mnemonic -> base claim]} {
+    global opcodes suffixes messages specials flag_names wait_names line_users
+    set parts [split $mnemonic .]
+    set base [lindex $parts 0]
+    if {![dict exists $opcodes $base]} {
         error "unknown opcode '$mnemonic'"
     }
-    if {![dict exists $opcodes $base] || ($claim ne "" && $base ne "dirwr")} {
-        error "unknown opcode '$mnemonic'"
+    set flags 0
+    foreach suffix [lrange $parts 1 end] {
+        if {![dict exists $suffixes $base] || ![dict exists [dict get $suffixes $base] $suffix]} {
+            error "unknown opcode '$mnemonic'"
+        }
+        set bit [dict get $suffixes $base $suffix]
+        if {$flags & $bit} {
+            error "unknown opcode '$mnemonic'"
+        }
+        set flags [expr {$flags | $bit}]
     }
     lassign [dict get $opcodes $base] opcode form
 
@@ -359,18 +428,31 @@ proc encode {mnemonic operands} {
             }
         }
     }
-    set allowed [dict create extract {pos len} insert {pos len} dirwr {fail} lbwr {mask}]
+    set allowed [dict create extract {pos len} insert {pos len} index {pos len} dirwr {fail} \
+        lbwr {mask} send {fail} end {fail}]
     foreach key [dict keys $keywords] {
         if {![dict exists $allowed $form] || $key ni [dict get $allowed $form]} {
             error "$mnemonic takes no '$key='"
         }
     }
     set counts [dict create none 0 alu 3 shift 3 extract 2 insert 3 unary 2 compare 3 bit 3 \
-        jump 1 special 2 dirrd 2 dirwr 3 lbrd 2 lbwr 2 source 1 send 3 clrf 1 ack 1 wait 2]
+        jump 1 index 2 special 2 dirrd 2 dirwr 3 lbrd 2 lbwr 2 source 1 send 3 clrf 1 ack 1 wait 2 end 0]
     if {[llength $positional] != [dict get $counts $form]} {
         error "$mnemonic takes [dict get $counts $form] operands, found [llength $positional]"
     }
     lassign $positional first second third
+
+    # Fail target of dirwr.claim, end and send.end
+    set needs_fail [expr {($base eq "dirwr" && $flags) || $base eq "end" || ($base eq "send" && ($flags & 1))}]
+    if {$needs_fail && ![dict exists $keywords fail]} {
+        error "$mnemonic needs fail="
+    }
+    if {!$needs_fail && [dict exists $keywords fail]} {
+        error "$mnemonic takes no 'fail='"
+    }
+
+    # Commands whose r0 address is the request's line
+    set address_form [expr {$base in $line_users}]
 
     set rd 0; set ra 0; set rb 0; set b_imm 0; set pos 0; set len 0; set aux 0; set imm 0
     switch -- $form {
@@ -379,7 +461,7 @@ proc encode {mnemonic operands} {
             set rd [register $first 1]
             set ra [register $second]
             if {[is_register $third]} {
-                set rb [register $third]
+                set rb [second_register $third]
             } else {
                 set b_imm 1
                 if {$form eq "alu"} {
@@ -406,11 +488,15 @@ proc encode {mnemonic operands} {
         }
         unary {
             set rd [register $first 1]
-            set ra [register $second]
+            if {$address_form} {
+                set ra [address_register $second $mnemonic]
+            } else {
+                set ra [register $second]
+            }
         }
         compare {
             set ra [register $first]
-            set rb [register $second]
+            set rb [second_register $second]
             set imm [target $third]
         }
         bit {
@@ -421,26 +507,30 @@ proc encode {mnemonic operands} {
         jump {
             set imm [target $first]
         }
+        index {
+            set ra [register $first]
+            lassign [field_length $keywords $mnemonic] pos len
+            if {$len > 10} {
+                error "jidx field of $len bits selects more entries than the store holds"
+            }
+            set imm [target $second]
+            set len [expr {$len - 1}]
+        }
         special {
             set rd [register $first 1]
             set aux [in_range [evaluate $second [list $specials]] 0 5 "special operand"]
         }
         dirrd {
             set rd [register $first 1 6]
-            set ra [register $second]
+            set ra [address_register $second $mnemonic]
         }
         dirwr {
             set rd [register $first]
-            set ra [register $second]
-            set rb [register $third]
-            if {$claim ne ""} {
-                if {![dict exists $keywords fail]} {
-                    error "dirwr.claim needs fail="
-                }
+            set ra [address_register $second $mnemonic]
+            set rb [second_register $third]
+            if {$flags} {
                 set aux 1
                 set imm [target [dict get $keywords fail]]
-            } elseif {[dict exists $keywords fail]} {
-                error "fail= needs dirwr.claim"
             }
         }
         lbrd {
@@ -457,19 +547,29 @@ proc encode {mnemonic operands} {
             set imm [expr {($mask << 8) | $word}]
         }
         source {
-            set ra [register $first]
+            if {$address_form} {
+                set ra [address_register $first $mnemonic]
+            } else {
+                set ra [register $first]
+            }
         }
         send {
             set aux [evaluate $first [list $messages]]
             if {$aux < 8 || $aux > 13} {
                 error "message type $aux is not sent by the home"
             }
-            set ra [register $second]
+            set ra [address_register $second $mnemonic]
+            set pos $flags
             if {[is_register $third]} {
-                set rb [register $third]
+                set rb [second_register $third]
+            } elseif {$flags & 1} {
+                error "$mnemonic takes its node from a register"
             } else {
                 set b_imm 1
                 set imm [immediate $third 0 63 "node"]
+            }
+            if {$flags & 1} {
+                set imm [target [dict get $keywords fail]]
             }
         }
         clrf {
@@ -477,7 +577,7 @@ proc encode {mnemonic operands} {
         }
         ack {
             if {[is_register $first]} {
-                set rb [register $first]
+                set rb [second_register $first]
             } else {
                 set b_imm 1
                 set imm [immediate $first -128 127 "acknowledgement count"]
@@ -487,10 +587,13 @@ proc encode {mnemonic operands} {
             set aux [in_range [evaluate $first [list $wait_names]] 1 7 "wait condition"]
             set imm [target $second]
         }
+        end {
+            set imm [target [dict get $keywords fail]]
+        }
     }
     set word [expr {($opcode << 58) | ($rd << 55) | ($ra << 52) | ($rb << 49) | ($b_imm << 48) \
         | ($pos << 42) | ($len << 36) | ($aux << 32) | ($imm & 0xFFFFFFFF)}]
-    return [list $word $form $aux $imm]
+    return [list $word $form $aux $imm $needs_fail $len]
 }
 
 # Reply indices {DATA, RACE, WB, MEM} at which a wait with this condition can wake.
@@ -515,17 +618,20 @@ proc reachable {condition} {
 set image [dict create]
 set waits {}
 set branches {}
+set indexed {}
 foreach record $records {
     lassign $record address line mnemonic operands kind case
     if {[catch {encode $mnemonic $operands} result]} {
         error_at $line $result
         continue
     }
-    lassign $result word form aux imm
+    lassign $result word form aux imm needs_fail len
     dict set image $address $word
     if {$form eq "wait"} {
         lappend waits [list $address $line $aux $imm]
-    } elseif {$form in {compare bit jump} || ($form eq "dirwr" && $aux == 1)} {
+    } elseif {$form eq "index"} {
+        lappend indexed [list $line $imm [expr {1 << ($len + 1)}]]
+    } elseif {$form in {compare bit jump} || $needs_fail} {
         lappend branches [list $line $imm]
     }
 }
@@ -535,6 +641,33 @@ foreach branch $branches {
     lassign $branch line address
     if {![dict exists $from_source $address]} {
         error_at $line "branch target [format 0x%03x $address] holds no instruction"
+    }
+}
+
+# A jidx lands on a jump table, and every entry its field can select holds an instruction.
+set jump_tables [dict create]
+foreach entry $tables {
+    if {[dict get $entry kind] eq "jump"} {
+        dict set jump_tables [dict get $entry base] $entry
+    }
+}
+set jump_used [dict create]
+foreach jump $indexed {
+    lassign $jump line base entries
+    if {![dict exists $jump_tables $base]} {
+        error_at $line "jidx target [format 0x%03x $base] is not a .jtable"
+        continue
+    }
+    set entry [dict get $jump_tables $base]
+    dict set jump_used $base 1
+    if {$entries > [dict get $entry size]} {
+        error_at $line "jidx field selects $entries entries, table '[dict get $entry name]' holds [dict get $entry size]"
+        continue
+    }
+    for {set index 0} {$index < $entries} {incr index} {
+        if {![dict exists $owner_line [expr {$base + $index}]]} {
+            error_at $line "entry $index of table '[dict get $entry name]' holds no instruction"
+        }
     }
 }
 
@@ -570,8 +703,12 @@ foreach record $records {
 }
 
 foreach entry $tables {
-    if {![dict exists $table_reach [dict get $entry base]]} {
+    set base [dict get $entry base]
+    if {[dict get $entry kind] eq "resume" && ![dict exists $table_reach $base]} {
         warn_at [dict get $entry line] "table '[dict get $entry name]' is not the base of any wait"
+    }
+    if {[dict get $entry kind] eq "jump" && ![dict exists $jump_used $base]} {
+        warn_at [dict get $entry line] "table '[dict get $entry name]' is not the target of any jidx"
     }
 }
 
@@ -613,15 +750,17 @@ if {$listing_path ne ""} {
         puts $listing [format "%03x   %016llx  %4d  %s" $address [dict get $image $address] $line $text]
     }
     puts $listing ""
-    puts $listing "resume tables"
+    puts $listing "tables"
     foreach entry $tables {
         set base [dict get $entry base]
         set reach {}
-        if {[dict exists $table_reach $base]} {
+        if {[dict get $entry kind] eq "jump"} {
+            set reach "by jidx, [dict get $entry size] entries"
+        } elseif {[dict exists $table_reach $base]} {
             set reach [lsort -integer -unique [dict get $table_reach $base]]
         }
-        puts $listing [format "%03x   %-16s cases %-12s selectable %s" $base [dict get $entry name] \
-            [lsort -integer [dict keys [dict get $entry cases]]] $reach]
+        puts $listing [format "%03x   %-16s %-6s cases %-12s selectable %s" $base [dict get $entry name] \
+            [dict get $entry kind] [lsort -integer [dict keys [dict get $entry cases]]] $reach]
     }
     puts $listing ""
     puts $listing "labels"
@@ -631,4 +770,4 @@ if {$listing_path ne ""} {
     close $listing
 }
 
-puts "[file tail $hex_path]: $words words, [dict size $from_source] instructions, [llength $tables] resume tables"
+puts "[file tail $hex_path]: $words words, [dict size $from_source] instructions, [llength $tables] tables"

@@ -7,9 +7,13 @@ set assembler [file join $here assemble.tcl]
 close [file tempfile output .hex]
 set failures 0
 
-proc run {source} {
+proc run {source {listing ""}} {
     global assembler output
-    set status [catch {exec [info nameofexecutable] $assembler $source $output 2>@1} text]
+    set command [list [info nameofexecutable] $assembler $source $output]
+    if {$listing ne ""} {
+        lappend command $listing
+    }
+    set status [catch {exec {*}$command 2>@1} text]
     return [list $status $text]
 }
 
@@ -32,6 +36,51 @@ foreach source [lsort [glob -directory $cases_dir *.uc]] {
         puts "ok   $name: $expected"
     }
 }
+
+# GOOD INPUTS
+# Each line marked '; word HEX' must assemble to exactly that word.
+close [file tempfile listing .lst]
+foreach source [lsort [glob -nocomplain -directory [file join $cases_dir accepted] *.uc]] {
+    set name [file tail $source]
+    lassign [run $source $listing] status text
+    if {$status != 0} {
+        puts "FAIL $name: refused"
+        puts $text
+        incr failures
+        continue
+    }
+    set words [dict create]
+    set channel [open $listing r]
+    foreach row [split [read $channel] "\n"] {
+        if {[regexp {^[0-9a-f]{3}\s+([0-9a-f]{16})\s+([0-9]+)\s} $row -> word number]} {
+            dict set words $number $word
+        }
+    }
+    close $channel
+    set channel [open $source r]
+    set number 0
+    set wrong 0
+    set checked 0
+    foreach row [split [read $channel] "\n"] {
+        incr number
+        if {![regexp {; word ([0-9a-f]{16})} $row -> expected]} {
+            continue
+        }
+        incr checked
+        if {![dict exists $words $number] || [dict get $words $number] ne $expected} {
+            set found [expr {[dict exists $words $number] ? [dict get $words $number] : "nothing"}]
+            puts "FAIL $name:$number: expected $expected, assembled $found"
+            incr wrong
+        }
+    }
+    close $channel
+    if {$wrong > 0} {
+        incr failures
+    } else {
+        puts "ok   $name: $checked words as expected"
+    }
+}
+file delete $listing
 
 # HANDLERS
 lassign [run [file join $here handlers.uc]] status text

@@ -1,4 +1,4 @@
 ; expect: acknowledgement count 200 out of range -128 to 127
         .org    ENTRY_GETX
         ack     200
-        end
+        end     fail=ENTRY_GETX

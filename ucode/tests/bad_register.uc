@@ -2,4 +2,4 @@
         .org    ENTRY_GETS
         rds     r7, ADDRESS
         add     r8, r7, 1
-        end
+        end     fail=ENTRY_GETS

@@ -2,4 +2,4 @@
         .org    ENTRY_GETS
         rds     r7, ADDRESS
         bbs     r7, 64, done
-done:   end
+done:   end     fail=ENTRY_GETS

@@ -9,4 +9,4 @@ stop:   jmp     stop
         .others jmp stop
         .case   DATA
         send    DATA_X, r7, 4
-        end
+        end     fail=ENTRY_GETX

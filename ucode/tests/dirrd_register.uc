@@ -2,4 +2,4 @@
         .org    ENTRY_GETS
         rds     r1, ADDRESS
         dirrd   r7, r1
-        end
+        end     fail=ENTRY_GETS

@@ -6,8 +6,8 @@
 
         .table  gets_data
         .case   MEM
-        end
+        end     fail=ENTRY_GETS
         .case   MEM|RACE|WB
-        end
+        end     fail=ENTRY_GETS
         .case   MEM|WB
-        end
+        end     fail=ENTRY_GETS

@@ -2,4 +2,4 @@
         .org    ENTRY_GETS
         rds     r7, ADDRESS
         ext     r3, r7, pos=60, len=8
-        end
+        end     fail=ENTRY_GETS

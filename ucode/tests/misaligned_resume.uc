@@ -7,4 +7,4 @@
         .org    0x048
 gets_data:
         jmp     gets_data
-        end
+        end     fail=ENTRY_GETS

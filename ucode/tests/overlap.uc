@@ -3,4 +3,4 @@
         rds     r7, ADDRESS
         rds     r6, SOURCE
         .org    0x011
-        end
+        end     fail=ENTRY_GETS

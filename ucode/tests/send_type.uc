@@ -2,4 +2,4 @@
         .org    ENTRY_GETS
         rds     r7, ADDRESS
         send    INV_ACK, r7, 1
-        end
+        end     fail=ENTRY_GETS

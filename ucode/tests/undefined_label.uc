@@ -4,4 +4,4 @@
         dirrd   r1, r7
         bbc     r1, HIT, gets_mis
 gets_miss:
-        end
+        end     fail=ENTRY_GETS

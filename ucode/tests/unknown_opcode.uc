@@ -2,4 +2,4 @@
         .org    ENTRY_GETS
         rds     r7, ADDRESS
         frob    r1, r7
-        end
+        end     fail=ENTRY_GETS

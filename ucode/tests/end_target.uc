@@ -1,0 +1,4 @@
+; expect: end needs fail=
+        .org    ENTRY_GETS
+        memrd   line
+        end

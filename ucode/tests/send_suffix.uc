@@ -1,0 +1,3 @@
+; expect: unknown opcode 'send.end.end'
+        .org    ENTRY_GETS
+        send.end.end WB_ACK, line, req, fail=ENTRY_GETS
