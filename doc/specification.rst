@@ -398,18 +398,21 @@ bit 2 FLAG_DATA, or FLAG_RACE and FLAG_WB. The reply index is the flags at the w
 entries from its base.
 
 END waits, cancelled and retried, while a PUTX delivery to its context is under
-way, while a queued outbound message or memory write still has to read the
-context's line buffer, and while the lookup port serves a PUTX. A PUTX that reaches
-a handler just before its END is thus never lost: the END fails on FLAG_WB and the
-handler writes the line back, answers WB_ACK and ends again. Handlers clear FLAG_WB
-only after they have used the write-back it stands for, never before a recall.
+way and while the lookup port serves a PUTX that may still find a lock. A PUTX that
+waits at the head for a free context after its lookup found no lock does not hold
+END back, since it cannot find one later and would otherwise keep every context from
+ending. A PUTX that reaches a handler just before its END is thus never lost: the
+END fails on FLAG_WB and the handler writes the line back, answers WB_ACK and ends
+again. Handlers clear FLAG_WB only after they have used the write-back it stands
+for, never before a recall; a handler that forwards a raced write-back's data
+clears it before the SEND that carries the data.
 
 SEND with data and MEMWR read the line buffer when their flit or request leaves its
 queue, not when they issue. A handler therefore writes its line (LBWR, MEMRD) only
 after such a command when the order is otherwise safe: a MEMRD after a MEMWR is,
 because the memory queue is in order and the write reads its line before the read is
-sent. The END rule above keeps the next handler on the context from overwriting a
-line that is still to be sent.
+sent. A context is not given to a new handler while a queued data beat or memory
+write still has to read its line, so a SEND with end may carry data.
 
 A context's record is cleared when it is allocated. INV_ACK subtracts one from the
 count; ACK adds. A flag is set when its reply has fully arrived and stays set until
@@ -615,8 +618,8 @@ the same cycle are driven from registers or from short logic on registers.
      - the lookup port is free, and the LOCK result (0, 1 to 4, or 0x10)
    * - ``end_ready``
      - EX
-     - END of ``ex_ctx`` may commit: no PUTX delivery to it under way, no queued
-       line-buffer read of it, lookup port free
+     - END of ``ex_ctx`` may commit: no PUTX delivery to it under way, and no PUTX
+       at the lookup port that may still find a lock
    * - ``ex_wb_flag``
      - EX
      - FLAG_WB of ``ex_ctx``

@@ -1,0 +1,294 @@
+Floorplan and clock plan
+========================
+
+The home engine is placed flat in one rectangle, 1.4 times as wide as it is high. Ten
+256 x 128 SRAMs form a north row across the top edge, the twelve small register files sit
+on the bottom edge, and the logic fills the band between them. The crossbar enters on the
+west edge, the memory controller abuts the east edge, and the clocks, resets, ring and scan
+pins arrive on the north edge above the thermal monitor. The scripts in ``flow/`` compute
+every figure below from the netlist and the outline, so the plan follows the netlist until
+the outline is frozen with the RTL.
+
+Figures in this note are those of the first full synthesis (44,780 cells, 12,027 flops).
+Timing and power that involve the SRAMs rest on the abstract fakeram views and are
+estimates.
+
+Outline
+-------
+
+The outline is sized at 52% utilization: standard cells after the scan swap plus the
+macros, over the core.
+
+- Cells after the scan swap: 8,026 um2. Macros: 10 x 16.72 x 84 + 8 x 8.36 x 28 +
+  4 x 8.36 x 33.6 = 17,041 um2.
+- Core needed: (8,026 + 17,041) / 0.52 = 48,206 um2.
+- The core sits 1.08 um (four rows) inside the die on every side. Solving
+  (1.4 h - 2.16) (h - 2.16) = 48,206 and rounding the core to whole rows gives a die of
+  262.710 x 187.650 um and a core of 260.550 x 185.490 um (48,329 um2, 51.9%).
+
+Placement, the tree and repair add about two points: 53.1% after placement and 53.9%
+after routing.
+
+Monitor keep-out
+----------------
+
+The monitor (22 x 22 um plus a 2 um halo) is centred at a third of the die width and half
+its height: (87.570, 93.825). The keep-out is the 26 x 26 um square x 74.570 to 100.570,
+y 80.825 to 106.825. It holds a hard placement blockage and a routing obstruction on each
+of M1 to M7. The rows under it are split, so no rail, tap or filler enters it, and the
+M5 to M7 straps stop at its edges. M8 and M9 cross it.
+
+Macro placement
+---------------
+
+Macros are found by master name, and the 256 x 128 SRAMs are told apart by instance name
+(``directory`` or not). Every pair faces: the left macro is mirrored (MY) and the right one
+is not (R0), so both pin edges look into one 5 um channel. The script places each macro
+from the keep-out or from the previous macro, never at a typed coordinate.
+
+Two grid rules apply to every macro:
+
+- The bottom edge is a multiple of 48 nm, so the M4 pins lie on M4 tracks.
+- The pin edge lies midway between two M5 tracks. Where an M5 track crossed a pin, the
+  router dropped its via onto the pin, and the via's M4 enclosure broke corner spacing to
+  the macro's own supply pins, which end 48 nm inside the edge (466 router markers in one
+  channel). Pairs therefore stand 24 to 72 nm apart instead of abutting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros
+     - x (um)
+     - y (um)
+   * - microcode
+     - 2 x 256 x 128, one pair
+     - 36.032 to 74.488
+     - 102.528 to 186.528
+   * - directory
+     - 8 x 256 x 128, four pairs, ways in order
+     - 100.640 to 254.584
+     - 102.528 to 186.528
+   * - context store
+     - 8 x 64 x 64, four pairs
+     - 87.976 to 175.088
+     - 1.104 to 29.104
+   * - line buffers
+     - 4 x 128 x 64, two pairs
+     - 175.144 to 218.672
+     - 1.104 to 34.704
+
+The north row ends 82 nm west of the keep-out and starts again 70 nm east of it. Four
+directory pairs need 4 x (2 x 16.72 + 5) = 153.8 um plus the gaps between pairs, so the
+row fits whenever W - 1.08 - (W/3 + 13) is at least 154 um, that is for any die wider than
+252 um. At this outline 7.0 um are left at the east end. The floorplan script stops with
+an error rather than let the row reach the keep-out or the core edge.
+
+All eight context-store banks sit in the south band, the header bank included. The header
+bank is read with the register banks in the same stage, so it stays with them beside the
+execute logic rather than above the monitor.
+
+Channels and halos
+------------------
+
+Rows are cut 2.5 um from the sides and 1.08 um from the top and bottom of every macro, so
+the 5 um channels hold no cells and the macros keep a clear edge for pin access. A
+directory channel takes 534 pins, 267 from each side, at about 0.3 um along the edge. They
+leave the channel on M4, rise to M5 and cross the macros on M5 to M7, which the macros do
+not obstruct. The row pieces left beside the macros end in tap cells, so every cell is
+within the tap distance.
+
+Pins
+----
+
+Each bus is placed in ascending bit order, south to north on the side edges and west to
+east on the north edge, in the order the ports are declared. The memory port stays below
+the north row, whose macros would leave its pins a lane of 7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - span (um)
+     - pitch (um)
+     - layer
+   * - west, lower half
+     - ``xbar_in_*``, ``xbar_link_up``, ``xbar_link_clear``
+     - 326
+     - 1.08 to 93.83
+     - 0.285
+     - M4
+   * - west, upper half
+     - ``xbar_out_*``
+     - 324
+     - 93.83 to 186.57
+     - 0.286
+     - M4
+   * - east
+     - ``mem_*``
+     - 620
+     - 1.08 to 102.53
+     - 0.163
+     - M4
+   * - north
+     - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
+       ``ring_in_*``, ``ring_out_*``
+     - 72
+     - 74.57 to 100.57
+     - 0.361
+     - M5
+
+The densest edge, the memory port, leaves 3.4 M4 tracks for every pin.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the row edges
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - core straps, cut at the keep-out
+   * - M5
+     - vertical
+     - 0.12
+     - 2.88
+     - over each SRAM, on its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - core straps, cut at the keep-out
+   * - M7
+     - vertical
+     - 0.288
+     - 10.8
+     - mesh, cut at the keep-out
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - mesh, power only, to the die edge
+   * - M9
+     - vertical
+     - 1.6
+     - 43.2
+     - straps that carry the block's VDD and VSS pins
+
+Each pitch holds one VDD and one VSS strap. Vias between M6, M7 and M8 are cut at an 80 nm
+pitch and those between M8 and M9 at 114 nm, which keeps the deck's via spacing (45 nm for
+V6 and V7, 57 nm for V8). The straps take 6% of the M5 tracks, 12% of M6 and 8% of M7.
+
+IR drop estimate. At the slow corner, with the SDC's default activity, the cells draw
+30 mW, and the 22 SRAMs are taken at 2 mW each, 74 mW in all at 0.63 V. Fed from bumps
+on a 50 um grid that alternate between VDD and VSS, each a 16 um pad on the M9 straps, the
+worst static drop is 1.44% on VDD and 1.42% on VSS, against a limit of 3%. The worst
+points are the SRAMs of the south band. With the M7 and M8 mesh at 21.6 um the same
+estimate gave 3.0%, which set the 10.8 um pitch.
+
+Clock plan
+----------
+
+``clk`` enters on the north edge above the monitor and feeds about 12,000 flops, 22 SRAMs
+and the clock gates of the pipeline, lock table, line-buffer path and context state.
+``ring_clk`` feeds the 210 flops of the ring node and of the ring side of the handshake.
+
+- Both trees are built from LVT buffers (BUFx4, BUFx8 and BUFx12, with a BUFx16f at the
+  root), routed on M4 to M7 and estimated with M5's resistance. Skew is bounded at 40 ps,
+  so the builder spends none of it on timing.
+- The SRAM clock pins are taken off the clock before the tree is built. Afterwards each
+  SRAM gets a BUFx8 of its own, hung on the net that feeds the leaf buffer of the nearest
+  flop, so it is clocked like its neighbours. The tree builder would otherwise give the
+  macros a tree of their own, and a clock pin loads 25 fF at the far top corner of its
+  macro, which made a shared leaf net 375 ps slow.
+- The SDC is read again once the tree is built, so the port budgets count from the mean
+  arrival at the registers. Setup is then repaired with SLVT allowed, and hold at both
+  corners with a 5 ps margin and without SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - latency (ps)
+     - skew (ps)
+     - largest slew at a register (ps)
+   * - ``clk``
+     - 275 to 300
+     - 25
+     - 46
+   * - ``ring_clk``
+     - 90 to 91
+     - 1
+     - 28
+
+Scan chains
+-----------
+
+The flops are swapped for their scan twins (DFFHQNx1 to x3 to SDFHx1 to x3) after the
+netlist is read, and stitched by location after global placement. The 210 ring-clock flops
+form chain 15 alone. The 11,817 core flops are cut into 15 vertical stripes of equal count
+(787 or 788 flops), and each chain runs down one half of its stripe and up the other, so
+both ends lie near the scan pins. A chain that would end on a synchronizer's first stage
+starts with it instead.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` runs on the placed database and fails on any of these:
+
+- die width over height within 0.5% of 1.4, utilization from 51.5% to 56%,
+- an instance, a blockage gap, or an M1 to M7 shape in the keep-out,
+- a macro not R0 or MY, not fixed, or outside the core,
+- a pin off its edge or above M7, or signal wire above M7,
+- a scan chain that does not run from its ``scan_in`` to its ``scan_out``, mixes clocks,
+  or differs from the other core chains by more than one flop, or a scan flop on no chain.
+
+It was seen to fail on a copy of the placed database with one directory way moved into
+the keep-out and turned R90 (keep-out and macro checks failed).
+
+What was run
+------------
+
+The first full synthesis was taken through every stage to GDS, with the flow's own
+estimates of timing (4 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - place
+     - +14.5
+     - 0
+     -
+     - ideal clocks, after design repair only; utilization 53.1%
+   * - cts
+     - +33.3
+     - 0
+     - +5.3
+     - 3,839 hold buffers; SLVT 11.2% of cells
+   * - route
+     -
+     -
+     -
+     -
+
+Not run yet: sign-off's timing, DRC and LVS on the final layout, and the shift mode,
+which the flow does not time apart.
