@@ -102,6 +102,36 @@ six cycles. At saturation about 0.125 x 240 = 30 contexts wait for replies and t
 other 18 are ready or running, enough to cover the pipeline's four-cycle issue
 interval per context.
 
+The first synthesis of the whole RTL (slow corner, RVT and LVT, registers kept as
+written) counted the block at three settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - cells
+     - registers
+     - cell area (um2)
+   * - 32
+     - 42,636
+     - 10,548
+     - 23,273
+   * - 40
+     - 46,552
+     - 11,292
+     - 23,829
+   * - 48
+     - 50,630
+     - 12,036
+     - 24,346
+
+Each context costs about 500 cells, four times the plan's estimate, because its
+reply record, program counter, resume base and lock entry (40-bit address, links,
+clock gate) are all in flops. 48 is both the setting nearest the planned 50,000
+cells and the one that the throughput goal needs, so the planned size stands. The
+cell area includes the 22 macros (17,040 um2); standard cells alone are about
+7,300 um2 before scan.
+
 Directory entry. The entry holds a 32-bit tag, a 2-bit state, a 6-bit owner and a
 64-bit sharer mask: 104 bits, padded to 120 with zeros. A SEC-DED code over 120 data
 bits needs 7 Hamming check bits and one overall parity bit, so the entry fills the
