@@ -167,6 +167,15 @@ Node rules, which the testbench's node model follows:
 - In WB, RECALL_S and RECALL_X are answered with RECALL_RACE, and the node stays in
   WB until WB_ACK.
 - A node in M evicts with PUTX, carrying the line, and enters WB.
+- A node whose GETS is outstanding answers INV with INV_ACK, uses the DATA_S that
+  follows once and stays in I. The INV can overtake the DATA_S, since the two travel
+  on different channels.
+- A node whose GETX is outstanding holds a RECALL_S or RECALL_X until its DATA_X has
+  arrived and then answers as from M. An eviction's recall can overtake the DATA_X
+  in the same way.
+
+The crossbar keeps the order of flits between one node and the home on one channel,
+and none between the two channels.
 
 Directory states: I (free way), S (sharers), M (one owner, whose copy may be dirty)
 and T (transient: a handler has claimed the way for a new line and is evicting the
@@ -203,9 +212,11 @@ PUTX, unlocked
 Eviction
    A miss with no free way gets a victim way from the directory read (never a T
    way). The handler locks the victim line with LOCK; if that fails it reads the set
-   again, which offers another way. It then claims the way by a conditional write
-   that sets it to T with the new tag and keeps the victim's owner and sharers in its
-   registers. S victims are invalidated like a GETX's sharers; an M victim is
+   again, which offers another way. LOCK also fails when any write has reached the
+   set since the read, so a successful LOCK leaves the victim way as it was read and
+   only this handler can change it. The handler then writes the way to T with the new
+   tag, with no claim, and keeps the victim's owner and sharers in its registers.
+   The victim's MEMWR is issued before its UNLOCK. S victims are invalidated like a GETX's sharers; an M victim is
    recalled with RECALL_X and its data (from RECALL_DATA or the raced PUTX, which
    then gets WB_ACK) is written to memory. The handler unlocks the victim entry and
    goes on as for a miss into a free way.
@@ -360,7 +371,8 @@ every one of them uses.
    * - 0x24
      - LOCK
      - lock line a in a free victim entry: rd = entry + 1 (1 to 4); 0 if the line is
-       locked already; 0x10 if every victim entry is busy
+       locked already, or if a write has reached the set since this context's last
+       DIRRD; 0x10 if every victim entry is busy
    * - 0x25
      - UNLOCK
      - free victim entry a - 1; a request waiting behind it starts

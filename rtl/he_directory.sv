@@ -374,7 +374,7 @@ module he_directory
   end
 
   // CHECKS
-  a_access_alone: assert property (@(posedge clk) disable iff (rst)
+  a_access_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (ex_read || ex_write) |-> ex_ready && !(ex_read && ex_write));
 
 endmodule

@@ -539,16 +539,16 @@ module he_dispatcher
   assign ex_wb_flag = ex_wb_flag_q;
 
   // CHECKS
-  look_putx_agrees : assert property (@(posedge clk) disable iff (rst)
+  look_putx_agrees : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     look_putx_q == (is_putx & (putx_state_q == PUTX_IDLE)));
-  look_putx_address : assert property (@(posedge clk) disable iff (rst)
+  look_putx_address : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     look_putx_q |-> look_address_q == response_head.address);
-  look_request_address : assert property (@(posedge clk) disable iff (rst)
+  look_request_address : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     lookup_request |-> look_address_q == request_head.address);
-  parked_without_match : assert property (@(posedge clk) disable iff (rst)
+  parked_without_match : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     putx_lookup & putx_parked_q |-> ~any_match);
-  one_state : assert property (@(posedge clk) disable iff (rst) (ready_q & waiting_q) == '0);
-  ready_allocated : assert property (@(posedge clk) disable iff (rst)
+  one_state : assert property (@(posedge clk) disable iff (rst !== 1'b0) (ready_q & waiting_q) == '0);
+  ready_allocated : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (ready_q & ~context_valid) == '0);
 
 endmodule

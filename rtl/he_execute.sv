@@ -472,6 +472,9 @@ module he_execute
     .index (first_sharer)
   );
 
+  logic       lock_stale;
+  logic [4:0] lock_answer;
+
   assign ex_result = ({64{ex_result_sum}} & sum)
                    | ({64{ex_result_and}} & conjunction)
                    | ({64{ex_result_or}} & disjunction)
@@ -480,7 +483,7 @@ module he_execute
                    | ({64{ex_result_right}} & extracted)
                    | ({64{ex_result_first}} & {57'd0, first_sharer})
                    | ({64{ex_result_b}} & ex_b)
-                   | ({64{ex_result_lock}} & {59'd0, lock_result});
+                   | ({64{ex_result_lock}} & {59'd0, lock_answer});
 
   // COMMIT AND RELEASE
   // The directory controls leave from registers and the claim lookup, never through ex_commit,
@@ -501,6 +504,12 @@ module he_execute
                      & (~ending | end_ready);
   assign ex_commit = ex_valid & units_ready;
   assign claim_failed = ex_op_dirwr & ex_aux[0] & ~dir_claim_valid;
+
+  // A LOCK after a write to the set has reached it since the context's DIRRD answers
+  // taken: the victim it names may be stale, and a write-back delivered through its entry
+  // would be lost at the UNLOCK that follows a failed claim.
+  assign lock_stale = ex_op_lock & ~dir_claim_valid;
+  assign lock_answer = lock_stale ? 5'd0 : lock_result;
   assign ex_release = ex_valid & ~ex_op_dirrd & ~ex_op_wait & ~(ending & ~ex_wb_flag & units_ready);
 
   // JIDX reads its field from the EXT datapath.
@@ -550,7 +559,7 @@ module he_execute
   assign ex_lb_word = ex_imm[2:0];
   assign ex_lb_wdata = ex_a;
   assign ex_lb_wmask = ex_imm[15:8];
-  assign ex_lock_req = ex_valid & ex_op_lock;
+  assign ex_lock_req = ex_valid & ex_op_lock & ~lock_stale;
   assign ex_lock_address = ex_a[ADDR_BITS-1:0];
 
   // DIRECTORY ACCESS
@@ -699,13 +708,13 @@ module he_execute
 
   // CHECKS
   // A context has one instruction in flight, so no two of ID, EX, MEM and WB hold the same one.
-  a_one_in_flight_id_ex: assert property (@(posedge clk) disable iff (rst)
+  a_one_in_flight_id_ex: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     id_valid && ex_valid |-> id_ctx != ex_ctx);
-  a_one_in_flight_id_mem: assert property (@(posedge clk) disable iff (rst)
+  a_one_in_flight_id_mem: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     id_valid && mem_valid |-> id_ctx != mem_ctx_q);
-  a_one_in_flight_ex_mem: assert property (@(posedge clk) disable iff (rst)
+  a_one_in_flight_ex_mem: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ex_valid && mem_valid |-> ex_ctx != mem_ctx_q);
-  a_one_in_flight_ex_wb: assert property (@(posedge clk) disable iff (rst)
+  a_one_in_flight_ex_wb: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ex_valid && |wb_bank |-> ex_ctx != wb_ctx);
 
 endmodule

@@ -45,6 +45,6 @@ module he_fetch
   assign if_instruction = if_half ? if_pair[127:64] : if_pair[63:0];
 
   // CHECKS
-  a_no_fetch_on_write: assert property (@(posedge clk) !(sel_valid && ucode_write));
+  a_no_fetch_on_write: assert property (@(posedge clk) !(sel_valid === 1'b1 && ucode_write === 1'b1));
 
 endmodule

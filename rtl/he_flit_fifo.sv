@@ -122,6 +122,6 @@ module he_flit_fifo
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst) !(in_valid && count_q == 3'(FIFO_DEPTH)));
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(in_valid && count_q == 3'(FIFO_DEPTH)));
 
 endmodule

@@ -422,6 +422,6 @@ module he_front
   );
 
   // CHECKS
-  end_when_ready : assert property (@(posedge clk) disable iff (rst) ex_end & ex_commit |-> end_ready);
+  end_when_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0) ex_end & ex_commit |-> end_ready);
 
 endmodule

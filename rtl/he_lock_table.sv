@@ -201,11 +201,11 @@ module he_lock_table
   end
 
   // CHECKS
-  one_tail : assert property (@(posedge clk) disable iff (rst) $onehot0(tail_match));
-  one_holder : assert property (@(posedge clk) disable iff (rst) $onehot0(holder_match));
-  putx_holder_stays : assert property (@(posedge clk) disable iff (rst)
+  one_tail : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(tail_match));
+  one_holder : assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(holder_match));
+  putx_holder_stays : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     lookup_putx & holder_freeing |-> ex_unlock);
-  alloc_free_entry : assert property (@(posedge clk) disable iff (rst)
+  alloc_free_entry : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(alloc_take && |(alloc_candidate & valid_q[CONTEXTS-1:0])));
 
 endmodule

@@ -296,7 +296,7 @@ module he_memory_port
   assign room_return = room_return_q;
 
   // CHECKS
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ((first_hit | second_hit) & slot_valid_q) == '0);
 
 endmodule

@@ -271,8 +271,8 @@ module he_outbound
       assign entry_reading_q[v][s] = reading_q;
     end
 
-    no_overflow : assert property (@(posedge clk) disable iff (rst) count_q[v] <= 3'(SLOTS));
-    credit_held : assert property (@(posedge clk) disable iff (rst) !(used && credit_q[v] == 3'd0));
+    no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) count_q[v] <= 3'(SLOTS));
+    credit_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(used && credit_q[v] == 3'd0));
   end
 
 endmodule

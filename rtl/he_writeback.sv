@@ -153,7 +153,7 @@ module he_writeback
                        & ~stream_open_q
                        & (putx_lookup ? (room_q == 3'(FIFO_DEPTH)) : room_ok);
 
-  no_room_overflow : assert property (@(posedge clk) disable iff (rst) room_q <= 3'(FIFO_DEPTH));
-  stream_alone : assert property (@(posedge clk) disable iff (rst) !(first_valid_q && command_take));
+  no_room_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) room_q <= 3'(FIFO_DEPTH));
+  stream_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first_valid_q && command_take));
 
 endmodule

@@ -190,9 +190,11 @@ evict:
         bbs     r4, ENTRIES_BUSY, backoff
         fns     r3, r4
         bbs     r3, EMPTY, retry
-evict_claim:
+; LOCK answers taken if any write reached the set since the read, so a successful LOCK
+; leaves the victim way as read. The way then changes under this lock alone, and the T
+; write needs no claim.
         ins     r3, r1, DIR_T, pos=STATE, len=STATE_BITS
-        dirwr.claim r3, line, r2, fail=evict_reread
+        dirwr   r3, line, r2
         bbs     r1, STATE_M, evict_owned
 
 ; invalidate an S victim
@@ -230,14 +232,6 @@ getx_evicted:
         ins     r1, r1, req, pos=OWNER, len=OWNER_BITS
         dirwr   r1, line, r2
         jmp     getx_fill
-
-; Another write reached the set after the read. The locked victim cannot move, so read it
-; again by its own line and claim once more; if it has left the set, start over.
-evict_reread:
-        dirrd   r1, r5
-        bbs     r1, HIT, evict_claim
-        unlock  r4
-        jmp     retry
 
 ; RESUME TABLES
         .table  gets_data
