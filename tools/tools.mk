@@ -1,0 +1,30 @@
+# COMMANDS
+# These come with the machine, not from a package.
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
+# SYNTHESIS
+SYNTH := gatesyn
+synthesize = $(SYNTH) tools/synth.tcl $(BUILD) $(RTL_LIST)
+
+# PLACE AND ROUTE
+PNR := laypnr -exit -no_init -no_splash
+run_stage = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl
+check_floorplan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) \
+  -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# EQUIVALENCE
+# The placed netlist may hold any of the three flavours at the slow corner, and the macros.
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIVALENCE_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(NLDM)/$(macro).lib)
+
+# The checker refuses paths through a symbolic link, and build/ may be one.
+write_reference = $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+  --findings $(1)/in/findings.txt -o $(1)/in/reference.v -f $(RTL_LIST)
+prove_equivalence = tclsh tools/equivalence.tcl $(2) $(1) $(EQUIVALENCE_LIBS) && \
+  cd "$$(realpath $(1))" && eqcheck --config job.yaml
