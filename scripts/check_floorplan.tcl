@@ -1,0 +1,274 @@
+set build $::env(HE_BUILD)
+set database [expr {[info exists ::env(HE_CHECK_DB)] ? $::env(HE_CHECK_DB) : "$build/place.odb"}]
+read_db $database
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $name: $detail"
+    } else {
+        incr failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+proc microns {value} {
+    expr {$value / $::dbu}
+}
+
+proc overlaps {box llx lly urx ury} {
+    expr {[microns [$box xMin]] < $urx && [microns [$box xMax]] > $llx &&
+          [microns [$box yMin]] < $ury && [microns [$box yMax]] > $lly}
+}
+
+# OUTLINE AND UTILIZATION
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set aspect [expr {$die_width / $die_height}]
+result outline [expr {abs($aspect - 1.4) <= 0.007}] [format "die %.3f x %.3f um, width/height %.3f" $die_width $die_height $aspect]
+
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP_PRE}} {
+        continue
+    }
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+# The outline is set at 52%; placement repair may add a few points, never take any away.
+set utilization [expr {100.0 * $used_area / $core_area}]
+result utilization [expr {$utilization >= 51.5 && $utilization <= 56.0}] [format "%.1f%% of the core (51.5 to 56)" $utilization]
+
+# KEEP-OUT
+set keepout_half 13.0
+set keepout_llx [expr {$die_width / 3.0 - $keepout_half}]
+set keepout_lly [expr {$die_height / 2.0 - $keepout_half}]
+set keepout_urx [expr {$die_width / 3.0 + $keepout_half}]
+set keepout_ury [expr {$die_height / 2.0 + $keepout_half}]
+set keepout [list $keepout_llx $keepout_lly $keepout_urx $keepout_ury]
+
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] {*}$keepout]} {
+        lappend intruders [$inst getName]
+    }
+}
+result keepout_cells [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] instances in [format {%.1f %.1f %.1f %.1f} {*}$keepout] [lrange $intruders 0 4]"
+
+set covered 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [microns [$box xMin]] <= $keepout_llx + 0.001 && [microns [$box xMax]] >= $keepout_urx - 0.001 &&
+        [microns [$box yMin]] <= $keepout_lly + 0.001 && [microns [$box yMax]] >= $keepout_ury - 0.001} {
+        set covered 1
+    }
+}
+result keepout_blockage $covered "hard placement blockage over the keep-out"
+
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[microns [$box xMin]] <= $keepout_llx + 0.001 && [microns [$box xMax]] >= $keepout_urx - 0.001 &&
+        [microns [$box yMin]] <= $keepout_lly + 0.001 && [microns [$box yMax]] >= $keepout_ury - 0.001} {
+        lappend obstructed [[$box getTechLayer] getName]
+    }
+}
+set missing [lmap layer {M1 M2 M3 M4 M5 M6 M7} {expr {$layer in $obstructed ? [continue] : $layer}}]
+result keepout_obstructions [expr {[llength $missing] == 0}] "routing obstructions missing on: $missing"
+
+set wires_inside 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7 && [overlaps $shape {*}$keepout]} {
+                incr wires_inside
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getGeometry] {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7 && [overlaps $shape {*}$keepout]} {
+                incr wires_inside
+            }
+        }
+    }
+}
+result keepout_wires [expr {$wires_inside == 0}] "$wires_inside M1-M7 shapes in the keep-out"
+
+# MACROS
+set bad_macros {}
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macro_count
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MY} || ![$inst isFixed] ||
+        [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend bad_macros "[$inst getName] [$inst getOrient]"
+    }
+}
+result macros [expr {$macro_count == 22 && [llength $bad_macros] == 0}] \
+    "$macro_count macros, R0 or MY, fixed and inside the core; faults: $bad_macros"
+
+# PIN SIDES
+set half [expr {$die_height / 2.0}]
+set wrong_side {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    if {[string match xbar_out_* $name]} {
+        set ok [expr {$x < 0.5 && $y >= $half}]
+    } elseif {[string match xbar_* $name]} {
+        set ok [expr {$x < 0.5 && $y < $half}]
+    } elseif {[string match mem_* $name]} {
+        set ok [expr {$x > $die_width - 0.5}]
+    } else {
+        set ok [expr {$y > $die_height - 0.5}]
+    }
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {!$ok || [$layer getRoutingLevel] > 7} {
+        lappend wrong_side "$name ([format {%.1f %.1f} $x $y] [$layer getName])"
+    }
+}
+result pin_sides [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] pins off their edge or above M7: [lrange $wrong_side 0 4]"
+
+# ROUTING LAYERS
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getGeometry] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+            incr high_wires
+        }
+    }
+}
+set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+result routing_layers [expr {$high_wires == 0 && $top_layer eq "M7"}] \
+    "top signal routing layer $top_layer, $high_wires signal shapes above M7"
+
+# SCAN CHAINS
+# A chain is followed from scan_in through each flop's QN to the next SI, across any buffers
+# that repair put on the way, and must end on the scan_out of the same number.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The next SI pin, or else the scan_out port, behind a net and any buffers on it
+proc next_in_chain {net chain} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set found [next_in_chain [[$inst findITerm Y] getNet] $chain]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set clocks {}
+    set length 0
+    set ends_ok 0
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set next [next_in_chain $net $chain]
+        if {$next eq "" || [string match *BTerm* $next]} {
+            set ends_ok [expr {$next ne ""}]
+            break
+        }
+        set flop [$next getInst]
+        dict set clocks [clock_source [$flop findITerm CLK]] 1
+        incr length
+        set net [[$flop findITerm QN] getNet]
+    }
+    set clocks [dict keys $clocks]
+    set expected [expr {$chain == 15 ? "ring_clk" : "clk"}]
+    result scan_chain_$chain [expr {$ends_ok && $length > 0 && $clocks eq $expected}] \
+        "$length flops on clock $clocks, ends on scan_out: $ends_ok"
+    incr chained $length
+    if {$chain < 15} {
+        lappend lengths $length
+    }
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+result scan_balance [expr {$spread <= 1}] "chains 0 to 14 hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+result scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
