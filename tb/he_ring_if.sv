@@ -1,0 +1,9 @@
+interface he_ring_if (
+  input logic ring_clk,
+  input logic ring_rst_n
+);
+  logic        in_valid;
+  logic [15:0] in_data;
+  logic        out_valid;
+  logic [15:0] out_data;
+endinterface

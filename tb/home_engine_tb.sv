@@ -1,0 +1,1129 @@
+`timescale 1ns/1ps
+
+module home_engine_tb;
+  import he_ref_pkg::*;
+  import he_tb_pkg::*;
+
+  // RING REGISTERS
+  localparam bit [7:0] REG_ID            = 8'h00;
+  localparam bit [7:0] REG_CONTROL       = 8'h01;
+  localparam bit [7:0] REG_STATUS        = 8'h02;
+  localparam bit [7:0] REG_ERROR         = 8'h03;
+  localparam bit [7:0] REG_ERROR_CONTEXT = 8'h04;
+  localparam bit [7:0] REG_INJECT_A      = 8'h05;
+  localparam bit [7:0] REG_INJECT_B      = 8'h06;
+  localparam bit [7:0] REG_CONFIG        = 8'h07;
+  localparam bit [7:0] REG_UCODE_ADDRESS = 8'h08;
+  localparam bit [7:0] REG_UCODE_DATA    = 8'h10;
+  localparam bit [7:0] REG_UCODE_COMMIT  = 8'h18;
+  localparam bit [7:0] REG_ISSUED_LOW    = 8'h20;
+  localparam bit [7:0] REG_ISSUED_HIGH   = 8'h21;
+  localparam bit [7:0] REG_HANDLERS_LOW  = 8'h22;
+  localparam bit [7:0] REG_HANDLERS_HIGH = 8'h23;
+
+  localparam bit [1:0] RING_WRITE = 2'd1;
+  localparam bit [1:0] RING_READ  = 2'd2;
+
+  // CLOCKS AND RESETS
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n;
+  logic ring_rst_n;
+  real  period_ns = 1.111;
+
+  // DUT PORTS
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         xbar_in_valid = 0;
+  logic         xbar_in_vc = 0;
+  logic [319:0] xbar_in_flit = '0;
+  logic [1:0]   xbar_in_credit;
+  logic         xbar_link_up;
+  logic         xbar_link_clear = 0;
+  logic         xbar_out_valid;
+  logic         xbar_out_vc;
+  logic [319:0] xbar_out_flit;
+  logic [1:0]   xbar_out_credit = '0;
+  logic         mem_req_valid;
+  logic         mem_req_ready = 0;
+  logic [63:0]  mem_req;
+  logic [255:0] mem_wdata;
+  logic [31:0]  mem_wmask;
+  logic         mem_rvalid = 0;
+  logic [5:0]   mem_rtag = '0;
+  logic         mem_rbeat = 0;
+  logic [255:0] mem_rdata = '0;
+  logic         mem_link_up;
+  logic         mem_link_clear = 0;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  home_engine dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .xbar_in_valid   (xbar_in_valid),
+    .xbar_in_vc      (xbar_in_vc),
+    .xbar_in_flit    (xbar_in_flit),
+    .xbar_in_credit  (xbar_in_credit),
+    .xbar_link_up    (xbar_link_up),
+    .xbar_link_clear (xbar_link_clear),
+    .xbar_out_valid  (xbar_out_valid),
+    .xbar_out_vc     (xbar_out_vc),
+    .xbar_out_flit   (xbar_out_flit),
+    .xbar_out_credit (xbar_out_credit),
+    .mem_req_valid   (mem_req_valid),
+    .mem_req_ready   (mem_req_ready),
+    .mem_req         (mem_req),
+    .mem_wdata       (mem_wdata),
+    .mem_wmask       (mem_wmask),
+    .mem_rvalid      (mem_rvalid),
+    .mem_rtag        (mem_rtag),
+    .mem_rbeat       (mem_rbeat),
+    .mem_rdata       (mem_rdata),
+    .mem_link_up     (mem_link_up),
+    .mem_link_clear  (mem_link_clear),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data)
+  );
+
+  he_ring_if ring_bus (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n)
+  );
+
+  assign ring_in_valid = ring_bus.in_valid;
+  assign ring_in_data = ring_bus.in_data;
+  assign ring_bus.out_valid = ring_out_valid;
+  assign ring_bus.out_data = ring_out_data;
+
+  // BENCH STATE
+  he_env         env;
+  he_ring_master ring;
+  string        test_name;
+  string        ucode_path;
+  bit [63:0]    seed;
+  bit [63:0]    image[1024];
+  bit [15:0]    staged[8] = '{default: 0};   // mirror of UCODE_DATA0 to UCODE_DATA7
+  int           bring_ups = 0;
+  int           contexts = 0;
+  bit           reset_acted = 0;
+  bit           ring_busy = 0;
+  int unsigned  answered_at_bring_up = 0;
+  int unsigned  acked_at_bring_up = 0;
+  core_sample_t sample;
+
+  assign sample = '{rst_n: rst_n, xbar_in_credit: xbar_in_credit, xbar_link_up: xbar_link_up,
+                    xbar_out_valid: xbar_out_valid, xbar_out_vc: xbar_out_vc, xbar_out_flit: xbar_out_flit,
+                    mem_req_valid: mem_req_valid, mem_req: mem_req, mem_wdata: mem_wdata,
+                    mem_wmask: mem_wmask, mem_link_up: mem_link_up};
+
+  // CLOCK GENERATION
+  initial begin
+    realtime high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    high = period_ns / 2.0;
+    forever begin
+      #(high) clk = 1;
+      #(period_ns - high) clk = 0;
+    end
+  end
+
+  // The ring clock starts with an offset that drifts against clk.
+  initial begin
+    #3.7;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  // CORE CLOCK EDGE
+  always @(posedge clk) begin
+    if (env != null) begin
+      if (!rst_n && env.reset_edges >= 3)
+        reset_acted = 1;
+      if (reset_acted && $isunknown({xbar_link_up, mem_link_up, xbar_out_valid, mem_req_valid, xbar_in_credit}))
+        fail("a valid, credit or link output is unknown");
+      if (reset_acted && xbar_out_valid === 1'b1 && $isunknown({xbar_out_vc, xbar_out_flit[63:0]}))
+        fail("an outbound flit header is unknown");
+      if (reset_acted && mem_req_valid === 1'b1 && $isunknown(mem_req))
+        fail("a memory request is unknown");
+      env.edge_sample(sample);
+      xbar_in_valid <= env.drive.xbar_in_valid;
+      xbar_in_vc <= env.drive.xbar_in_vc;
+      xbar_in_flit <= env.drive.xbar_in_flit;
+      xbar_link_clear <= env.drive.xbar_link_clear;
+      xbar_out_credit <= env.drive.xbar_out_credit;
+      mem_req_ready <= env.drive.mem_req_ready;
+      mem_rvalid <= env.drive.mem_rvalid;
+      mem_rtag <= env.drive.mem_rtag;
+      mem_rbeat <= env.drive.mem_rbeat;
+      mem_rdata <= env.drive.mem_rdata;
+      mem_link_clear <= env.drive.mem_link_clear;
+    end
+  end
+
+  // COMMON TASKS
+  // The test thread acts between rising edges, so that it never races the sampling block.
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ring(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!env.idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: bench not idle after %0d cycles (%0d requests outstanding, %0d write-backs)",
+                       what, limit, env.reference.outstanding, env.reference.writeback_set.size()));
+    end
+  endtask
+
+  task automatic wait_out(bit [3:0] kind, bit [39:0] address);
+    int waited;
+    waited = 0;
+    while (!env.seen_out.exists({kind, address})) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("no %s for line %h", kind_name(kind), address));
+    end
+  endtask
+
+  function automatic bit [39:0] line_address(int set, int tag);
+    return {32'h0040_0000 + 32'(tag) * 32'h0001_0003, 8'(set)};
+  endfunction
+
+  function automatic void fill_pool(int first_set, int sets, int tags);
+    for (int set = first_set; set < first_set + sets; set++)
+      for (int tag = 0; tag < tags; tag++)
+        env.traffic.pool.push_back(line_address(set, tag));
+  endfunction
+
+  task automatic read32(input bit [7:0] low, output bit [31:0] value);
+    bit [15:0] half;
+    ring.read(low, half);
+    value[15:0] = half;
+    ring.read(low + 8'd1, half);
+    value[31:16] = half;
+  endtask
+
+  // MICROCODE
+  // Pairs are written in order, so UCODE_ADDRESS is set only where the image skips
+  // a pair, and only staging words that change are written.
+  task automatic load_image(string path);
+    int        handle;
+    int        next_pair;
+    bit [15:0] value;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail($sformatf("cannot read microcode image %s", path));
+    $fclose(handle);
+    foreach (image[index])
+      image[index] = '1;
+    $readmemh(path, image);
+    next_pair = -1;
+    for (int pair = 0; pair < 512; pair++) begin
+      bit [127:0] words;
+      if (image[2*pair] == '1 && image[2*pair+1] == '1)
+        continue;
+      if (pair != next_pair)
+        ring.write(REG_UCODE_ADDRESS, 16'(pair));
+      words = {image[2*pair+1] == '1 ? 64'd0 : image[2*pair+1], image[2*pair] == '1 ? 64'd0 : image[2*pair]};
+      for (int index = 0; index < 8; index++)
+        if (words[16*index +: 16] != staged[index]) begin
+          ring.write(REG_UCODE_DATA + 8'(index), words[16*index +: 16]);
+          staged[index] = words[16*index +: 16];
+        end
+      ring.write(REG_UCODE_COMMIT, 16'h0);
+      next_pair = pair + 1;
+    end
+    if (next_pair < 0)
+      fail($sformatf("microcode image %s is empty", path));
+    ring.read(REG_UCODE_ADDRESS, value);
+    if (value[8:0] != 9'(next_pair))
+      fail($sformatf("UCODE_ADDRESS reads %0d after the last commit, expected %0d", value[8:0], next_pair));
+  endtask
+
+  // BRING-UP
+  // A request waits in the crossbar before the link rises, so that it is offered in the
+  // cycle after the first credit.
+  task automatic bring_up(string path);
+    bit [15:0] value;
+    bit [39:0] probe;
+    int        waited;
+    bring_ups++;
+    load_image(path);
+    ring.read(REG_CONFIG, value);
+    contexts = value[5:0];
+    if (contexts != 48)
+      fail($sformatf("CONFIG reads %0d contexts", contexts));
+    ring.read(REG_STATUS, value);
+    if (value[3:1] != 0)
+      fail($sformatf("STATUS %h before CONTROL.enable", value));
+    answered_at_bring_up = env.reference.answered;
+    acked_at_bring_up = env.reference.writebacks_acked;
+    ring.write(REG_CONTROL, 16'h1);
+    probe = line_address(255, 900 + bring_ups);
+    if (env.raw)
+      env.raw_request(63, probe, MSG_GETS);
+    else
+      void'(env.request(63, probe, MSG_GETS));
+    env.xbar.clear = 1;
+    env.memory.clear = 1;
+    waited = 0;
+    while (!(env.xbar.link_up && env.memory.link_up)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 2000)
+        fail("links did not rise after CONTROL.enable and link_clear");
+    end
+    while (env.xbar.first_flit_edge == 0 && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (env.xbar.first_flit_edge != env.xbar.first_credit_edge + 1)
+      fail("the first request was not offered in the cycle after the first credit");
+    if (env.xbar.first_credit_edge != env.xbar.up_edge + 1)
+      fail("the first credit did not come in the cycle after xbar_link_up rose");
+    ring.read(REG_STATUS, value);
+    if (value[3:0] != 4'b0111)
+      fail($sformatf("STATUS reads %h with both links up", value));
+  endtask
+
+  task automatic finish_run();
+    bit [15:0] value;
+    env.traffic.enabled = 0;
+    wait_idle(40000, "drain");
+    wait_cycles(300);
+    if (!env.idle())
+      fail("bench activity after the drain");
+    if (!env.raw) begin
+      bit [31:0] handlers;
+      int        low;
+      int        high;
+      env.reference.check_memory(env.memory.content);
+
+      // Every answered request had a handler; a write-back had one unless a holder took it.
+      read32(REG_HANDLERS_LOW, handlers);
+      low = env.reference.answered - answered_at_bring_up;
+      high = low + env.reference.writebacks_acked - acked_at_bring_up + (test_name == "ecc");
+      if (handlers < low || handlers > high)
+        fail($sformatf("HANDLERS reads %0d, expected %0d to %0d", handlers, low, high));
+    end
+    if (test_name != "ecc") begin
+      ring.read(REG_STATUS, value);
+      if (value[3])
+        fail("STATUS shows a parked context");
+    end
+    $display("run %s: %0d requests answered, %0d write-backs acknowledged, %0d messages checked",
+             test_name, env.reference.answered, env.reference.writebacks_acked, env.reference.messages_checked);
+    $display("run %s: %0d flits in, %0d flits out, %0d memory reads, %0d memory writes, %0d ring accesses",
+             test_name, env.flits_in, env.flits_out, env.memory.reads, env.memory.writes, ring.accesses);
+    $display("run %s: worst ring response %0d cycles after the data word (core registers %0d)", test_name,
+             ring.worst_ring_latency, ring.worst_core_latency);
+    $display("run %s: %0d INV ahead of DATA_S, %0d recalls ahead of DATA_X, %0d evictions met, %0d flits dropped",
+             test_name, env.data_overtaken, env.recalls_held, env.victims, env.junk_sent);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RUN: WORKLOAD
+  // Many lines over all sets, 64 nodes and a backlog beyond the contexts keep the
+  // engine saturated; the window starts after the first replies have come back.
+  task automatic run_workload();
+    bit [31:0]       issued[2];
+    bit [31:0]       handlers[2];
+    longint unsigned edges[2];
+    int unsigned     done[2];
+    real             rate;
+    real             length;
+    real             goal;
+    fill_pool(0, 255, 6);
+    env.traffic.target = 110;
+    env.traffic.attempts = 3;
+    env.traffic.gets_per_mille = 650;
+    env.traffic.upgrade_per_mille = 300;
+    env.traffic.drop_per_mille = 5;
+    env.traffic.putx_per_mille = 15;
+    env.traffic.min_hold = 200;
+    env.traffic.enabled = 1;
+    wait_cycles(3000);
+    for (int end_index = 0; end_index < 2; end_index++) begin
+      edges[end_index] = cycle;
+      done[end_index] = env.reference.answered + env.reference.writebacks_acked;
+      read32(REG_ISSUED_LOW, issued[end_index]);
+      read32(REG_HANDLERS_LOW, handlers[end_index]);
+      if (end_index == 0)
+        wait_cycles(12000);
+    end
+    rate = 1000.0 * (done[1] - done[0]) / (edges[1] - edges[0]);
+    length = real'(issued[1] - issued[0]) / real'(handlers[1] - handlers[0]);
+    $display("FIGURE requests_per_kcycle %0.2f", rate);
+    $display("FIGURE contexts %0d", contexts);
+    $display("FIGURE microinstructions_per_request %0.3f", length);
+    goal = 1000.0 * contexts / 240.0;
+    if (1000.0 / length < goal)
+      goal = 1000.0 / length;
+    $display("workload: %0d handlers started, %0d completed in %0d cycles; goal %0.2f per kcycle",
+             handlers[1] - handlers[0], done[1] - done[0], edges[1] - edges[0], 0.95 * goal);
+  endtask
+
+  // RUN: LATENCY
+  task automatic run_latency();
+    int        worst;
+    int        measured;
+    bit [39:0] address;
+    bit [5:0]  inv_context;
+
+    // unlocked write-back, engine idle, mem_req_ready high
+    worst = 0;
+    for (int index = 0; index < 4; index++) begin
+      address = line_address(40 + index, 1);
+      void'(env.request(10 + index, address, MSG_GETX));
+      wait_idle(3000, "owner set-up");
+      wait_cycles(60 + 7 * index);
+      void'(env.writeback(10 + index, address));
+      wait_idle(3000, "write-back");
+      measured = int'(env.memory.write_seen[address] - env.seen_in[{MSG_PUTX, address}]) - 1;
+      $display("write-back %0d: PUTX sampled at edge %0d, memory write at edge %0d: %0d cycles", index,
+               env.seen_in[{MSG_PUTX, address}], env.memory.write_seen[address], measured);
+      if (measured > worst)
+        worst = measured;
+    end
+    $display("FIGURE writeback_cycles %0d", worst);
+
+    // wake: the test microcode resumes with SEND WB_ACK
+    env.raw = 1;
+    env.reference.enabled = 0;
+    load_image("tests/cases/wake.hex");
+    worst = 0;
+    for (int index = 0; index < 4; index++) begin
+      int waited;
+      address = line_address(60 + index, 2);
+      env.raw_log.delete();
+      env.raw_request(20 + index, address, MSG_GETS);
+      waited = 0;
+      while (env.raw_log.size() < 2 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (env.raw_log.size() != 2 || env.raw_log[0].kind != MSG_INV || env.raw_log[1].kind != MSG_WB_ACK)
+        fail("wake microcode did not send INV then WB_ACK");
+      inv_context = env.raw_log[0].context_id;
+      foreach (env.raw_log[message])
+        if (env.raw_log[message].destination != 20 + index || env.raw_log[message].address != address ||
+            env.raw_log[message].context_id != inv_context)
+          fail("wake microcode message with wrong node, line or context");
+      measured = int'(env.seen_out[{MSG_WB_ACK, address}] - env.seen_in[{MSG_INV_ACK, address}]) - 3;
+      $display("wake %0d: INV_ACK sampled at edge %0d, WB_ACK sampled at edge %0d: %0d cycles", index,
+               env.seen_in[{MSG_INV_ACK, address}], env.seen_out[{MSG_WB_ACK, address}], measured);
+      if (measured > worst)
+        worst = measured;
+      wait_idle(1000, "wake");
+      wait_cycles(20 + 3 * index);
+    end
+    $display("FIGURE wake_cycles %0d", worst);
+  endtask
+
+  // RUN: CORE RESET ALONE
+  task automatic run_reset_core();
+    longint unsigned released;
+    bit [1:0]  status;
+    bit [15:0] value;
+    bit        answered;
+    fill_pool(0, 64, 6);
+    env.traffic.target = 60;
+    env.traffic.enabled = 1;
+    wait_cycles(4000);
+
+    #0.37 rst_n = 0;
+    wait_ring(5);
+    if (env.xbar.link_up || env.memory.link_up)
+      fail("links still up in core reset");
+    ring.expect_status(RING_READ, REG_CONTROL, 0, 1);
+    ring.expect_status(RING_WRITE, REG_INJECT_A, 16'h0085, 1);
+    ring.expect_status(RING_READ, REG_ISSUED_LOW, 0, 1);
+    ring.access(RING_READ, 0, REG_ID, 0, status, value, answered);
+    if (status != 0 || value != 16'h4845)
+      fail($sformatf("ID reads %h status %0d in core reset", value, status));
+    ring.access(RING_WRITE, 3, REG_CONTROL, 16'h5A5A, status, value, answered);
+    ring.write(REG_UCODE_DATA + 8'd5, 16'hC0DE);
+    ring.read(REG_UCODE_DATA + 8'd5, value);
+    if (value != 16'hC0DE)
+      fail("UCODE_DATA5 lost a write during core reset");
+    staged[5] = 16'hC0DE;
+    wait_cycles(300);
+    #0.61 rst_n = 1;
+    wait_ring(2);
+
+    bring_up(ucode_path);
+    ring.read(REG_INJECT_A, value);
+    if (value != 0)
+      fail("a write to INJECT_A in core reset took effect");
+    wait_cycles(4000);
+    env.traffic.enabled = 0;
+    wait_idle(20000, "drain before the short reset");
+
+    // A reset of the minimum length, shorter than a ring cycle, with CONTROL.enable and
+    // both link-clear inputs set at once: the links must still wait for the directory.
+    #0.2 rst_n = 0;
+    wait_cycles(4);
+    #0.3 rst_n = 1;
+    released = cycle;
+    while (env.xbar.link_up || env.memory.link_up)
+      @(negedge clk);
+    env.xbar.clear = 1;
+    env.memory.clear = 1;
+    ring.write(REG_CONTROL, 16'h1);
+    while (!(env.xbar.link_up && env.memory.link_up) && cycle < released + 3000)
+      @(negedge clk);
+    if (!env.xbar.link_up || env.xbar.up_edge < released + 256)
+      fail($sformatf("xbar_link_up rose %0d cycles after a core reset", env.xbar.up_edge - released));
+    ring.read(REG_STATUS, value);
+    if (value[2:0] != 3'b111)
+      fail($sformatf("STATUS reads %h after the short reset", value));
+    answered_at_bring_up = env.reference.answered;
+    acked_at_bring_up = env.reference.writebacks_acked;
+  endtask
+
+  // RUN: RING RESET ALONE
+  // The reset lands at a different point of a core-register access each time, and the
+  // next access starts in the first ring cycle after the reset ends.
+  task automatic run_reset_ring();
+    bit [15:0] value;
+    fill_pool(0, 128, 6);
+    env.traffic.target = 60;
+    env.traffic.enabled = 1;
+    ring.write(REG_INJECT_A, 16'h0025);
+    ring.write(REG_UCODE_DATA, 16'h1234);
+    staged[0] = 16'h1234;
+    wait_cycles(1500);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int answered_before;
+      answered_before = env.reference.answered;
+      ring_busy = 1;
+      fork
+        begin
+          bit [15:0] ignored;
+          ring.read(REG_STATUS, ignored);
+          ring_busy = 0;
+        end
+      join_none
+      wait_ring(2 + 2 * attempt);
+      #1.3 ring_rst_n = 0;
+      wait_ring(6);
+      while (ring_busy)
+        @(posedge ring_clk);
+      @(posedge ring_clk);
+      ring_rst_n <= 1;
+      @(posedge ring_clk);
+      if (attempt % 2 == 0) begin
+        ring.read(REG_CONTROL, value);
+        if (value != 1)
+          fail($sformatf("CONTROL reads %h after a ring reset", value));
+      end else begin
+        ring.read(REG_ID, value);
+        if (value != 16'h4845)
+          fail($sformatf("ID reads %h after a ring reset", value));
+      end
+      ring.read(REG_INJECT_A, value);
+      if (value != 16'h0025)
+        fail($sformatf("INJECT_A reads %h after a ring reset", value));
+      ring.read(REG_UCODE_DATA, value);
+      if (value != 0)
+        fail($sformatf("UCODE_DATA0 reads %h after a ring reset", value));
+      staged = '{default: 0};
+      wait_cycles(1500);
+      if (env.reference.answered == answered_before)
+        fail("core traffic stopped around a ring reset");
+    end
+
+    // registers that do not exist or cannot be written
+    ring.expect_status(RING_READ, 8'h30, 0, 2);
+    ring.expect_status(RING_READ, 8'hFF, 0, 2);
+    ring.expect_status(RING_WRITE, REG_ID, 16'h1111, 2);
+    ring.expect_status(RING_WRITE, REG_STATUS, 16'h1111, 2);
+    ring.expect_status(RING_WRITE, REG_CONFIG, 16'h1111, 2);
+    ring.expect_status(RING_WRITE, REG_ISSUED_LOW, 16'h1111, 2);
+    ring.expect_status(RING_READ, REG_UCODE_COMMIT, 0, 2);
+  endtask
+
+  // RUN: ACKNOWLEDGEMENTS
+  task automatic share(bit [39:0] address, int first, int last);
+    for (int node = first; node <= last; node++)
+      void'(env.request(node, address, MSG_GETS));
+  endtask
+
+  task automatic set_latency(int first, int last, int low, int high);
+    for (int node = first; node <= last; node++) begin
+      env.nodes[node].latency_low = low;
+      env.nodes[node].latency_high = high;
+    end
+  endtask
+
+  task automatic run_acks();
+    bit [39:0] one;
+    bit [39:0] three;
+    bit [39:0] many_fast;
+    bit [39:0] many_upgrade;
+    bit [39:0] many_slow;
+    one = line_address(1, 1);
+    three = line_address(2, 1);
+    many_fast = line_address(3, 1);
+    many_upgrade = line_address(4, 1);
+    many_slow = line_address(5, 1);
+
+    // sharers, with a short memory latency to keep the set-up short
+    env.memory.latency = 24;
+    share(one, 5, 5);
+    share(three, 10, 12);
+    share(many_fast, 1, 63);
+    share(many_upgrade, 0, 63);
+    share(many_slow, 0, 62);
+    wait_idle(40000, "sharers");
+    env.memory.latency = 240;
+
+    set_latency(0, 63, 2, 2);
+    void'(env.request(9, one, MSG_GETX));
+    void'(env.request(13, three, MSG_GETX));
+    void'(env.request(0, many_fast, MSG_GETX));
+    wait_idle(5000, "GETX with 1, 3 and 63 sharers");
+
+    // the requester is a sharer; half the nodes answer at once
+    set_latency(0, 63, 240, 240);
+    for (int node = 0; node < 64; node += 2)
+      set_latency(node, node, 2, 2);
+    void'(env.request(7, many_upgrade, MSG_GETX));
+    wait_idle(5000, "upgrade with 63 other sharers");
+
+    // every answer after 240 cycles, so the acknowledgements arrive back to back
+    set_latency(0, 63, 240, 240);
+    void'(env.request(63, many_slow, MSG_GETX));
+    wait_idle(5000, "GETX with 63 slow sharers");
+
+    // acknowledgements spread over the handler's sends
+    share(one, 20, 40);
+    wait_idle(20000, "sharers again");
+    set_latency(0, 63, 1, 12);
+    void'(env.request(41, one, MSG_GETX));
+    wait_idle(5000, "GETX with spread acknowledgements");
+
+    // The crossbar holds the response channel from the memory read on, so the next
+    // handler's INV or recall overtakes the data of the first.
+    set_latency(0, 63, 20, 20);
+    for (int index = 0; index < 4; index++) begin
+      bit [39:0] line;
+      int        waited;
+      line = line_address(7 + index, 1);
+      void'(env.request(1, line, index % 2 ? MSG_GETX : MSG_GETS));
+      waited = 0;
+      while (!env.memory.read_seen.exists(line) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      env.xbar.hold_until[1] = cycle + 900;
+      wait_out(index % 2 ? MSG_DATA_X : MSG_DATA_S, line);
+      void'(env.request(2, line, index < 2 ? MSG_GETX : MSG_GETS));
+      wait_idle(3000, "INV or recall ahead of the data");
+    end
+  endtask
+
+  // RUN: PUTX RACING RECALL_X
+  task automatic run_putx_race();
+    bit [39:0]       line;
+    bit [39:0]       other;
+    bit [39:0]       early;
+    longint unsigned sent;
+    int              waited;
+    line = line_address(3, 1);
+    other = line_address(4, 1);
+    early = line_address(5, 1);
+    void'(env.request(1, line, MSG_GETX));
+    void'(env.request(2, other, MSG_GETX));
+    void'(env.request(5, early, MSG_GETX));
+    wait_idle(3000, "owners");
+
+    // one holder recalls node 1 while every other context waits on the same line
+    set_latency(3, 60, 20, 20);
+    env.putx_on_recall[1] = 1;
+    for (int node = 3; node < 56; node++)
+      void'(env.request(node, line, node % 3 == 0 ? MSG_GETS : MSG_GETX));
+    waited = 0;
+    while (!env.seen_in.exists({MSG_PUTX, line}) && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!env.seen_in.exists({MSG_PUTX, line}))
+      fail("node 1 never saw the recall");
+
+    // an unlocked write-back then needs the kept context
+    wait_cycles(20);
+    void'(env.writeback(2, other));
+    waited = 0;
+    while (!env.seen_out.exists({MSG_WB_ACK, other}) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!env.seen_out.exists({MSG_WB_ACK, other}))
+      fail("an unlocked PUTX waited for a context while every request context was busy");
+    $display("putx_race: WB_ACK of the unlocked write-back %0d cycles after its PUTX",
+             env.seen_out[{MSG_WB_ACK, other}] - env.seen_in[{MSG_PUTX, other}]);
+    wait_idle(40000, "recall chain");
+
+    // PUTX just before and just after the first request of a chain reaches the home
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [39:0] target;
+      target = line_address(10 + offset, 1);
+      void'(env.request(5, target, MSG_GETX));
+      wait_idle(3000, "owner");
+      sent = cycle + 5;
+      env.at(sent + offset, 1, 5, target, 0);
+      for (int node = 6; node < 20; node++)
+        env.at(sent + 3, 0, node, target, node % 2 ? MSG_GETS : MSG_GETX);
+      wait_idle(20000, "early write-back");
+    end
+
+    // the new owner writes back as soon as DATA_X arrives, after a raced grant and a plain one
+    for (int index = 0; index < 4; index++) begin
+      bit [39:0] target;
+      target = line_address(20 + index, 1);
+      void'(env.request(30, target, MSG_GETX));
+      wait_idle(3000, "owner");
+      env.putx_on_recall[30] = index < 2;
+      env.putx_on_data[31] = 1;
+      void'(env.request(31, target, MSG_GETX));
+      wait_idle(3000, "write-back after a grant");
+      env.putx_on_recall[30] = 0;
+      env.putx_on_data[32] = 1;
+      void'(env.request(32, line_address(24 + index, 1), MSG_GETX));
+      wait_idle(3000, "write-back after a miss");
+    end
+  endtask
+
+  // RUN: EVICTIONS
+  task automatic fill_set(int set, int shared_ways, int first_node);
+    for (int way = 0; way < 8; way++)
+      void'(env.request((first_node + way) % 64, line_address(set, way), way < shared_ways ? MSG_GETS : MSG_GETX));
+  endtask
+
+  task automatic run_evict();
+    env.memory.latency = 24;
+    fill_set(10, 4, 1);
+    for (int way = 0; way < 4; way++)
+      void'(env.request(20 + way, line_address(10, way), MSG_GETS));
+    for (int set = 20; set < 26; set++)
+      fill_set(set, 0, set);
+    for (int way = 0; way < 7; way++)
+      void'(env.request(30 + way, line_address(30, way), MSG_GETS));
+    wait_idle(20000, "fill");
+    env.memory.latency = 240;
+
+    // misses into the full set, each meeting a request and a PUTX on its victim
+    env.victim_watch = 1;
+    env.victim_set = 10;
+    for (int tag = 8; tag < 16; tag++) begin
+      void'(env.request(40 + tag, line_address(10, tag), tag % 2 ? MSG_GETX : MSG_GETS));
+      wait_idle(6000, "eviction");
+    end
+    if (env.victims < 8)
+      fail($sformatf("only %0d evictions seen in the full set", env.victims));
+    env.victim_watch = 0;
+
+    // six evictions of M lines at once, more than the victim entries
+    for (int set = 20; set < 26; set++)
+      void'(env.request(set + 30, line_address(set, 8), MSG_GETS));
+    wait_idle(8000, "six evictions");
+
+    // two handlers and one free way, then every line of the set is written
+    void'(env.request(50, line_address(30, 7), MSG_GETS));
+    void'(env.request(51, line_address(30, 8), MSG_GETS));
+    wait_idle(6000, "two handlers, one way");
+    for (int tag = 0; tag < 9; tag++)
+      void'(env.request(60, line_address(30, tag), MSG_GETX));
+    wait_idle(12000, "write every line");
+
+    // A miss waits while every line of its set is locked by a GETX; each new owner then
+    // writes back at once, so the set changes under the evicting handler's read.
+    for (int round = 0; round < 3; round++) begin
+      int set;
+      set = 50 + round;
+      env.memory.latency = 24;
+      for (int tag = 0; tag < 8; tag++)
+        void'(env.request(1, line_address(set, tag), MSG_GETS));
+      wait_idle(6000, "shared set");
+      env.memory.latency = 240;
+      for (int tag = 0; tag < 8; tag++) begin
+        env.putx_on_data[10 + tag] = 1;
+        void'(env.request(10 + tag, line_address(set, tag), MSG_GETX));
+      end
+      wait_cycles(20 + 40 * round);
+      void'(env.request(30, line_address(set, 8), MSG_GETS));
+      wait_idle(8000, "eviction against write-backs");
+      for (int tag = 0; tag < 9; tag++)
+        void'(env.request(40, line_address(set, tag), MSG_GETX));
+      wait_idle(12000, "write every line");
+    end
+  endtask
+
+  // RUN: PIPELINE
+  task automatic check_pipeline(bit [63:0] heads[int]);
+    bit [39:0] expected[$];
+    message_t  by_node[int][$];
+    foreach (env.raw_log[index]) begin
+      if (env.raw_log[index].kind != MSG_INV)
+        fail($sformatf("pipeline microcode sent %s", kind_name(env.raw_log[index].kind)));
+      by_node[env.raw_log[index].destination].push_back(env.raw_log[index]);
+    end
+    foreach (heads[node]) begin
+      if (!by_node.exists(node))
+        fail($sformatf("no INV from the pipeline handler of node %0d", node));
+      pipeline_expected(heads[node], by_node[node][0].context_id, expected);
+      if (env.fault == "pipeline")
+        expected[6] ^= 40'h1;
+      if (by_node[node].size() != expected.size())
+        fail($sformatf("node %0d got %0d INVs, expected %0d", node, by_node[node].size(), expected.size()));
+      if (by_node[node][0].context_id >= 47)
+        fail($sformatf("request of node %0d ran on context %0d", node, by_node[node][0].context_id));
+      foreach (expected[index]) begin
+        if (by_node[node][index].context_id != by_node[node][0].context_id)
+          fail($sformatf("INVs of node %0d come from two contexts", node));
+        if (by_node[node][index].address != expected[index])
+          fail($sformatf("node %0d INV %0d carries %h, expected %h (request header %h)", node, index,
+                         by_node[node][index].address, expected[index], heads[node]));
+      end
+    end
+    env.raw_log.delete();
+  endtask
+
+  task automatic wait_messages(int count, int limit);
+    int waited;
+    waited = 0;
+    while (env.raw_log.size() < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%0d of %0d messages from the test microcode after %0d cycles", env.raw_log.size(),
+                       count, limit));
+    end
+  endtask
+
+  task automatic run_pipeline();
+    bit [63:0] heads[int];
+    bit [39:0] expected[$];
+    message_t  request;
+    request = env.make(MSG_GETS, 63, line_address(255, 900 + bring_ups), 0);
+    heads[63] = header(request, 0);
+    pipeline_expected(heads[63], 0, expected);
+    wait_messages(expected.size(), 3000);
+    wait_idle(3000, "first pipeline handler");
+    check_pipeline(heads);
+
+    for (int batch = 0; batch < 4; batch++) begin
+      heads.delete();
+      if (batch == 1)
+        set_latency(0, 63, 2, 2);
+      if (batch == 2)
+        set_latency(0, 63, 1, 40);
+      for (int node = 0; node < (batch == 3 ? 1 : 40); node++) begin
+        bit [39:0] address;
+        address = {env.rng.next() >> 40, 8'(batch * 40 + node + 1)};
+        address[39:30] = 10'(batch * 40 + node + 1);
+        request = env.make(node % 2 ? MSG_GETX : MSG_GETS, node, address, 0);
+        heads[node] = header(request, 0);
+        env.raw_request(node, address, request.kind);
+      end
+      wait_messages(heads.size() * expected.size(), 8000);
+      wait_idle(6000, "pipeline batch");
+      check_pipeline(heads);
+    end
+  endtask
+
+  // RUN: SAME LINE
+  task automatic run_same_line();
+    bit [39:0] line;
+
+    // bursts to one line, back to back on the request channel
+    for (int index = 0; index < 6; index++) begin
+      line = line_address(70 + index, 1);
+      if (index >= 3)
+        void'(env.request(index, line, MSG_GETX));
+      wait_idle(3000, "owner");
+      for (int node = 10; node < 20; node++)
+        void'(env.request(node + index, line, (node + index) % 3 ? MSG_GETS : MSG_GETX));
+      wait_idle(12000, "burst");
+    end
+
+    // a request near the cycle in which the holder ends
+    for (int offset = 0; offset < 24; offset++) begin
+      int waited;
+      line = line_address(100 + offset, 1);
+      void'(env.request(1, line, MSG_GETS));
+      waited = 0;
+      while (!env.memory.read_seen.exists(line) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      env.at(env.memory.read_seen[line] + 236 + offset, 0, 2, line, offset % 2 ? MSG_GETX : MSG_GETS);
+      wait_idle(3000, "request at the holder's end");
+    end
+
+    // a request near the end of a write-back handler
+    for (int offset = 0; offset < 16; offset++) begin
+      longint unsigned base;
+      line = line_address(130 + offset, 1);
+      void'(env.request(3, line, MSG_GETX));
+      wait_idle(3000, "owner");
+      base = cycle + 4;
+      env.at(base + 3, 1, 3, line, 0);
+      env.at(base + offset, 0, 4, line, offset % 2 ? MSG_GETX : MSG_GETS);
+      wait_idle(3000, "request at the write-back's end");
+    end
+  endtask
+
+  // RUN: DIRECTORY ERRORS
+  task automatic arm(bit [7:0] register, int bit_index);
+    ring.write(register, 16'h80 | 16'(bit_index));
+  endtask
+
+  task automatic expect_disarmed(bit [7:0] register, int bit_index);
+    bit [15:0] value;
+    ring.read(register, value);
+    if (value != 16'(bit_index))
+      fail($sformatf("injection register %h reads %h after a directory write", register, value));
+  endtask
+
+  task automatic single_error(int set, int bit_index, bit owner_case);
+    bit [39:0] line;
+    bit [15:0] value;
+    line = line_address(set, 1);
+    void'(env.request(1, line, MSG_GETS));
+    wait_idle(3000, "sharer");
+    arm(REG_INJECT_A, bit_index);
+    void'(env.request(owner_case ? 1 : 2, line, owner_case ? MSG_GETX : MSG_GETS));
+    wait_idle(3000, "write with an injected error");
+    expect_disarmed(REG_INJECT_A, bit_index);
+    void'(env.request(3, line, MSG_GETX));
+    wait_idle(3000, "read of the corrupted entry");
+    void'(env.request(4, line, MSG_GETS));
+    wait_idle(3000, "second read");
+    ring.read(REG_STATUS, value);
+    if (value[3])
+      fail($sformatf("a single-bit error in bit %0d parked a context", bit_index));
+    ring.read(REG_ERROR, value);
+    if (value != 0)
+      fail($sformatf("ERROR reads %h after a single-bit error", value));
+  endtask
+
+  task automatic run_ecc();
+    bit [39:0] line;
+    bit [39:0] neighbour;
+    bit [15:0] value;
+
+    // stored word: sharers 63:0, tag 95:64, state 97:96, owner 103:98, check 127:120
+    single_error(20, 69, 0);
+    single_error(21, 40, 0);
+    single_error(22, 96, 0);
+    single_error(23, 99, 1);
+    single_error(24, 123, 0);
+    single_error(25, 110, 0);
+
+    // an error in another way of the set is found by the read of its neighbour
+    line = line_address(26, 1);
+    neighbour = line_address(26, 2);
+    void'(env.request(1, line, MSG_GETS));
+    void'(env.request(2, neighbour, MSG_GETS));
+    wait_idle(3000, "two lines");
+    arm(REG_INJECT_A, 5);
+    void'(env.request(5, neighbour, MSG_GETS));
+    wait_idle(3000, "neighbour write");
+    expect_disarmed(REG_INJECT_A, 5);
+    void'(env.request(6, line, MSG_GETX));
+    wait_idle(3000, "read of the set");
+    void'(env.request(7, neighbour, MSG_GETX));
+    wait_idle(3000, "read of the neighbour");
+
+    // A read finds the corrupted entry while a miss claims the free way of the same set,
+    // with the claim landing at different points of the correction.
+    for (int offset = 0; offset < 30; offset += 2) begin
+      longint unsigned base;
+      int              set;
+      set = 100 + offset / 2;
+      line = line_address(set, 1);
+      neighbour = line_address(set, 2);
+      void'(env.request(1, line, MSG_GETS));
+      wait_idle(3000, "sharer");
+      arm(REG_INJECT_A, 69);
+      void'(env.request(2, line, MSG_GETS));
+      wait_idle(3000, "write with an injected error");
+      base = cycle + 4;
+      env.at(base, 0, 4, neighbour, MSG_GETS);
+      env.at(base + offset, 0, 3, line, MSG_GETX);
+      wait_idle(3000, "correction and claim");
+      void'(env.request(5, neighbour, MSG_GETX));
+      void'(env.request(6, line, MSG_GETS));
+      wait_idle(3000, "both lines after the race");
+    end
+
+    // two bits: the reading context parks with the line locked
+    line = line_address(30, 1);
+    void'(env.request(1, line, MSG_GETS));
+    wait_idle(3000, "sharer");
+    arm(REG_INJECT_A, 70);
+    arm(REG_INJECT_B, 77);
+    void'(env.request(2, line, MSG_GETS));
+    wait_idle(3000, "write with two errors");
+    expect_disarmed(REG_INJECT_A, 70);
+    expect_disarmed(REG_INJECT_B, 77);
+    void'(env.request(3, line, MSG_GETS));
+    wait_cycles(1500);
+    if (env.line(line).pending[3] == 0)
+      fail("a request was answered from an uncorrectable directory entry");
+    env.reference.park(line);
+    ring.read(REG_STATUS, value);
+    if (value[3] != 1)
+      fail($sformatf("STATUS reads %h after an uncorrectable error", value));
+    ring.read(REG_ERROR, value);
+    if (value != 16'(30))
+      fail($sformatf("ERROR reads %h, expected set 30 in way 0", value));
+    ring.read(REG_ERROR_CONTEXT, value);
+    if (value[15:6] != 0 || value[5:0] >= 47)
+      fail($sformatf("ERROR_CONTEXT reads %h", value));
+
+    // the rest of the engine keeps working
+    fill_pool(40, 40, 4);
+    env.traffic.target = 40;
+    env.traffic.enabled = 1;
+    wait_cycles(4000);
+  endtask
+
+  // RUN: MICROCODE RELOAD
+  task automatic run_reload();
+    int answered_before;
+    fill_pool(0, 128, 6);
+    env.traffic.target = 80;
+    env.traffic.enabled = 1;
+    wait_cycles(2000);
+    answered_before = env.reference.answered;
+    load_image(ucode_path);
+    if (env.reference.answered - answered_before < 100)
+      fail("traffic stalled while the microcode was rewritten");
+    wait_cycles(2000);
+  endtask
+
+  // RUN: RANDOM
+  task automatic run_random();
+    int sets;
+    int tags;
+    if (!$value$plusargs("sets=%d", sets))
+      sets = 32;
+    if (!$value$plusargs("tags=%d", tags))
+      tags = 12;
+    for (int node = 0; node < 64; node++) begin
+      int low;
+      low = env.rng.range(1, 300);
+      set_latency(node, node, low, low + env.rng.range(0, 200));
+    end
+    fill_pool(0, sets, tags);
+    fill_pool(32, 64, 3);
+    for (int index = 0; index < 4; index++)
+      env.traffic.hot.push_back(line_address(200 + index, 0));
+    env.traffic.hot_per_mille = 150;
+    env.traffic.target = 64;
+    if (!$value$plusargs("putx=%d", env.traffic.putx_per_mille))
+      env.traffic.putx_per_mille = 60;
+    env.traffic.min_hold = 20;
+    env.traffic.drop_per_mille = 40;
+    env.traffic.junk_per_mille = 8;
+    env.xbar.stall_per_mille = 150;
+    env.xbar.drought_per_10k = 4;
+    env.xbar.gap_per_mille = 100;
+    env.memory.stall_per_mille = 150;
+    env.traffic.enabled = 1;
+    wait_cycles(25000);
+  endtask
+
+  // MAIN
+  initial begin
+    longint unsigned limit_ns;
+    bit [63:0]       salt;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("ucode=%s", ucode_path))
+      ucode_path = "ucode/handlers.hex";
+    salt = 0;
+    foreach (test_name[index])
+      salt = salt * 31 + test_name[index];
+    env = new(seed ^ (salt << 16));
+    if (!$value$plusargs("fault=%s", env.fault))
+      env.fault = "";
+    env.trace = $test$plusargs("trace");
+    env.memory.corrupt_next = env.fault == "memory_read";
+
+    // watchdog
+    limit_ns = 400_000;
+    fork
+      begin
+        #(limit_ns * 1ns);
+        fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
+      end
+    join_none
+
+    // power-on reset of both domains
+    rst_n = 0;
+    ring_rst_n = 0;
+    wait_ring(6);
+    #1.1 ring_rst_n = 1;
+    #2.3 rst_n = 1;
+    wait_ring(3);
+
+    ring = new(ring_bus);
+    fork
+      ring.monitor();
+    join_none
+    if (test_name == "pipeline") begin
+      env.raw = 1;
+      env.reference.enabled = 0;
+      bring_up("tests/cases/pipeline.hex");
+    end else begin
+      bring_up(ucode_path);
+    end
+
+    case (test_name)
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "acks":       run_acks();
+      "putx_race":  run_putx_race();
+      "evict":      run_evict();
+      "pipeline":   run_pipeline();
+      "same_line":  run_same_line();
+      "ecc":        run_ecc();
+      "reload":     run_reload();
+      "random":     run_random();
+      default:      fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
