@@ -26,7 +26,7 @@ macros, over the core.
   (1.4 h - 2.16) (h - 2.16) = 48,206 and rounding the core to whole rows gives a die of
   262.710 x 187.650 um and a core of 260.550 x 185.490 um (48,329 um2, 51.9%).
 
-Placement, the tree and repair add about two points: 53.1% after placement and 53.9%
+Placement, the tree and repair add about two points: 53.1% after placement and 54.0%
 after routing.
 
 Monitor keep-out
@@ -42,17 +42,20 @@ Macro placement
 ---------------
 
 Macros are found by master name, and the 256 x 128 SRAMs are told apart by instance name
-(``directory`` or not). Every pair faces: the left macro is mirrored (MY) and the right one
+(``directory`` or not). They come in facing pairs: the left macro is mirrored (MY) and the right one
 is not (R0), so both pin edges look into one 5 um channel. The script places each macro
 from the keep-out or from the previous macro, never at a typed coordinate.
 
-Two grid rules apply to every macro:
+These grid rules apply to every macro:
 
 - The bottom edge is a multiple of 48 nm, so the M4 pins lie on M4 tracks.
-- The pin edge lies midway between two M5 tracks. Where an M5 track crossed a pin, the
-  router dropped its via onto the pin, and the via's M4 enclosure broke corner spacing to
-  the macro's own supply pins, which end 48 nm inside the edge (466 router markers in one
-  channel). Pairs therefore stand 24 to 72 nm apart instead of abutting.
+- An M5 track runs 4 nm outside each pin edge, and a 0.25 um strip of M5 just inside the
+  edge is obstructed, so every pin is reached from its channel. Where a track crossed a
+  pin, or ran just inside the edge, the router dropped its via there, and the via's M4
+  enclosure broke spacing to the macro's own supply pins, which end 48 nm inside the edge
+  (466 router markers in one line-buffer channel).
+- Back-to-back pairs cannot then abut, so they stand 72 to 120 nm apart: 72 nm is the M4
+  spacing between wide shapes, which the macros' obstructions are.
 
 .. list-table::
    :header-rows: 1
@@ -63,25 +66,25 @@ Two grid rules apply to every macro:
      - y (um)
    * - microcode
      - 2 x 256 x 128, one pair
-     - 36.032 to 74.488
+     - 36.040 to 74.480
      - 102.528 to 186.528
    * - directory
      - 8 x 256 x 128, four pairs, ways in order
-     - 100.640 to 254.584
+     - 100.648 to 254.720
      - 102.528 to 186.528
    * - context store
      - 8 x 64 x 64, four pairs
-     - 87.976 to 175.088
+     - 88.032 to 175.128
      - 1.104 to 29.104
    * - line buffers
      - 4 x 128 x 64, two pairs
-     - 175.144 to 218.672
+     - 175.200 to 218.712
      - 1.104 to 34.704
 
-The north row ends 82 nm west of the keep-out and starts again 70 nm east of it. Four
+The north row ends 90 nm west of the keep-out and starts again 78 nm east of it. Four
 directory pairs need 4 x (2 x 16.72 + 5) = 153.8 um plus the gaps between pairs, so the
-row fits whenever W - 1.08 - (W/3 + 13) is at least 154 um, that is for any die wider than
-252 um. At this outline 7.0 um are left at the east end. The floorplan script stops with
+row fits whenever W - 1.08 - (W/3 + 13) is at least 154.3 um, that is for any die wider
+than 252.6 um. At this outline 6.9 um are left at the east end. The floorplan script stops with
 an error rather than let the row reach the keep-out or the core edge.
 
 All eight context-store banks sit in the south band, the header bank included. The header
@@ -196,7 +199,7 @@ V6 and V7, 57 nm for V8). The straps take 6% of the M5 tracks, 12% of M6 and 8% 
 IR drop estimate. At the slow corner, with the SDC's default activity, the cells draw
 30 mW, and the 22 SRAMs are taken at 2 mW each, 74 mW in all at 0.63 V. Fed from bumps
 on a 50 um grid that alternate between VDD and VSS, each a 16 um pad on the M9 straps, the
-worst static drop is 1.44% on VDD and 1.42% on VSS, against a limit of 3%. The worst
+worst static drop is 1.44% on VDD and 1.41% on VSS, against a limit of 3%. The worst
 points are the SRAMs of the south band. With the M7 and M8 mesh at 21.6 um the same
 estimate gave 3.0%, which set the 10.8 um pitch.
 
@@ -227,13 +230,13 @@ and the clock gates of the pipeline, lock table, line-buffer path and context st
      - skew (ps)
      - largest slew at a register (ps)
    * - ``clk``
-     - 275 to 300
-     - 25
+     - 280 to 308
+     - 29
      - 46
    * - ``ring_clk``
-     - 90 to 91
+     - 91 to 92
      - 1
-     - 28
+     - 26
 
 Scan chains
 -----------
@@ -251,7 +254,7 @@ Checks
 ``scripts/check_floorplan.tcl`` runs on the placed database and fails on any of these:
 
 - die width over height within 0.5% of 1.4, utilization from 51.5% to 56%,
-- an instance, a blockage gap, or an M1 to M7 shape in the keep-out,
+- an instance or an M1 to M7 shape in the keep-out, or a missing blockage or obstruction over it,
 - a macro not R0 or MY, not fixed, or outside the core,
 - a pin off its edge or above M7, or signal wire above M7,
 - a scan chain that does not run from its ``scan_in`` to its ``scan_out``, mixes clocks,
@@ -263,32 +266,36 @@ the keep-out and turned R90 (keep-out and macro checks failed).
 What was run
 ------------
 
-The first full synthesis was taken through every stage to GDS, with the flow's own
-estimates of timing (4 threads).
+The first full synthesis was taken through every stage to GDS in 5 minutes on 4 threads.
+Slacks are the flow's own, in the functional mode at the slow (setup) and fast (hold)
+corners with 5% derates; after routing they come from the flow's extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup WNS (ps)
+     - setup slack (ps)
      - TNS (ps)
-     - hold WNS (ps)
+     - hold slack (ps)
      - notes
    * - place
-     - +14.5
+     - +15.8
      - 0
      -
-     - ideal clocks, after design repair only; utilization 53.1%
+     - ideal clocks, design repair only; utilization 53.1%
    * - cts
-     - +33.3
+     - +6.6
      - 0
-     - +5.3
-     - 3,839 hold buffers; SLVT 11.2% of cells
+     - +5.4
+     - 3,690 hold buffers, about 1,500 of them on scan hops; SLVT 4.9% of cells
    * - route
-     -
-     -
-     -
-     -
+     - +29.4
+     - 0
+     - +4.3
+     - no router marker; 96 more hold buffers; utilization 54.0%
 
-Not run yet: sign-off's timing, DRC and LVS on the final layout, and the shift mode,
-which the flow does not time apart.
+Global routing left 117 gcell edges over the adjusted capacity, all with free tracks, and
+detailed routing closed in under a minute. An early sign-off run (constraints and taps)
+passed on a placement of the same netlist before the last change to the macro grid rules.
+Not run yet: sign-off's timing on extracted parasitics, DRC and LVS on the final layout,
+and the shift mode, which the flow does not time apart.
