@@ -237,6 +237,13 @@ Timing at the ports
 Delays count from the mean arrival of the clock at the port registers. The minimum
 input and output delay is 0. Each bus is placed in ascending bit order along its edge.
 
+Two inputs reach logic ahead of their pin register. ``xbar_in_valid``,
+``xbar_in_vc`` and the header bits of ``xbar_in_flit`` also feed the register that
+holds the next lock lookup's address, one cycle ahead, so that the lock match starts
+from a register. ``mem_req_ready`` gates the load of the memory output registers, so
+that a write's second beat follows its first by one cycle. Both paths are timed
+against the port budgets above.
+
 Flits
 -----
 
@@ -478,12 +485,12 @@ packet into passing traffic.
 The data word is the write data in a write request, don't-care in a read request,
 and the register's value in a response (the written value for a write, 0 for a
 status other than done). A node forwards every packet that is not for it
-unchanged but for its hops: a word sampled at one edge is loaded into the output
-register at the next, so the next node samples it two edges after this one. A
-request that arrives while the node is still busy with an earlier one is dropped. The addressed node does not forward the
-request; it sends its response downstream when the access is done: after two to
-four ``ring_clk`` cycles for a ring register and within ten for a core register.
-Hops other than 0 arrive decremented at the next node.
+unchanged but for its hops, which arrive decremented at the next node. A word
+sampled at one edge is loaded into the output register at the next, so the next
+node samples it two edges after this one. The addressed node does not forward the
+request; it sends its response downstream when the access is done (see Registers
+for the times). A request that arrives while the node is still busy with an earlier
+one is dropped.
 
 Registers
 ~~~~~~~~~
@@ -588,6 +595,12 @@ Core registers sit in the ``clk`` domain and are reached through the handshake
 Writes to a read-only register and accesses to other addresses answer status 2.
 Injection: the next directory write by a microinstruction inverts each armed bit of
 the stored 128-bit word and disarms it. Arming both gives an uncorrectable word. The
+stored word holds the sharers in bits 63:0, the tag in 95:64, the state in 97:96, the
+owner in 103:98, zeros in 119:104 and the check bits in 127:120.
+
+A response follows its request's data word by three to five ``ring_clk`` edges for a
+ring register and by at most eleven for a core register, counted from the edge that
+samples the data word to the edge that samples the response header. The
 microcode may be rewritten while the engine runs; a commit takes the microcode store
 for one cycle, in which no instruction is fetched.
 
