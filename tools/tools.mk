@@ -9,8 +9,16 @@ synthesize = $(SYNTH) tools/synth.tcl $(BUILD) $(RTL_LIST)
 # PLACE AND ROUTE
 PNR := laypnr -exit -no_init -no_splash
 run_stage = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl
+run_views = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(1) $(PNR) -threads $(THREADS) -log $(LOGS)/views_$(1).log flow/views.tcl
 check_floorplan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+check_bus_plan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) \
+  -log $(LOGS)/bus_plan.log scripts/bus_plan.tcl
+
+# SIMULATION OF THE FINAL NETLIST
+# Four states from X, with the timing of the cell models off; the log keeps the run's report.
+SIM := poppy sim
+simulate_netlist = $(SIM) --top $(1) -nospecify --threads $(THREADS) $(2) 2>&1 | tee $(3)
 
 # EQUIVALENCE
 # The placed netlist may hold any of the three flavours at the slow corner, and the macros.
