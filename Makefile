@@ -19,7 +19,7 @@ SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all tools synth floorplan place cts route finish equivalence early check-floorplan check-final bench signoff ci clean
+.PHONY: all tools model ucode synth floorplan place cts route finish views equivalence early check-floorplan check-final bench signoff ci clean
 
 all: finish
 
@@ -30,6 +30,17 @@ tools:
 	@for command in $(TOOL_COMMANDS) signoff verilator; do \
 	  command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
+
+# PROTOCOL MODELS
+# The Murphi models run outside CI: about five minutes together on four threads.
+model:
+	model/run.sh
+
+# MICROCODE
+# The image is committed; this rebuilds it and checks the assembler against its failure cases.
+ucode:
+	tclsh ucode/assemble.tcl ucode/handlers.uc ucode/handlers.hex
+	tclsh ucode/check_assembler.tcl
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -60,6 +71,16 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(SETUP)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/route.odb $(SDC) flow/finish.tcl flow/stream_gds.py $(SETUP)
 	$(call run_stage,finish)
 
+# HAND-OFF VIEWS
+# Each corner's timing model comes from a session of its own.
+views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
+
+$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib &: $(BUILD)/final.odb $(SDC) flow/views.tcl $(SETUP)
+	$(call run_views,ss)
+
+$(BUILD)/$(DESIGN)_ff.lib: $(BUILD)/final.odb $(SDC) flow/views.tcl $(SETUP)
+	$(call run_views,ff)
+
 # CHECKS
 # The placed netlist against the RTL, with scan held off.
 equivalence: $(BUILD)/equivalence/passed
@@ -80,6 +101,33 @@ check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
 check-final: $(BUILD)/final.odb scripts/check_floorplan.tcl
 	$(call check_floorplan,$(BUILD)/final.odb)
 
+# CHECKS OF THE FINAL NETLIST AND LAYOUT
+# Cell models are written from the slow-corner Liberty of the three thresholds, as sign-off does.
+.PHONY: scan-shift reset-x bus-plan
+
+SIM_DIR := $(BUILD)/sim
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_LIBERTY)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+NETLIST_MODELS := $(BUILD)/final.v $(SIM_DIR)/cells.v models/fakeram_256x128.v models/fakeregfile_64x64.v \
+  models/fakeregfile_128x64.v
+
+$(SIM_DIR)/cells.v: scripts/scan_shift.tcl
+	mkdir -p $(SIM_DIR)
+	tclsh scripts/scan_shift.tcl models $@ $(CELL_LIBERTY)
+
+$(SIM_DIR)/scan_chains.svh: $(BUILD)/final.v $(REPORTS)/scan_chains.rpt scripts/scan_shift.tcl
+	mkdir -p $(SIM_DIR)
+	tclsh scripts/scan_shift.tcl chains $(BUILD)/final.v $(REPORTS)/scan_chains.rpt $@
+
+scan-shift: scripts/scan_shift.sv $(SIM_DIR)/scan_chains.svh $(NETLIST_MODELS) | $(LOGS)
+	$(call simulate_netlist,scan_shift_tb,+incdir+$(SIM_DIR) scripts/scan_shift.sv $(NETLIST_MODELS),$(LOGS)/scan_shift.log)
+
+reset-x: scripts/reset_x_check.sv $(NETLIST_MODELS) | $(LOGS)
+	$(call simulate_netlist,reset_x_check_tb,scripts/reset_x_check.sv $(NETLIST_MODELS),$(LOGS)/reset_x_check.log)
+
+bus-plan: $(BUILD)/final.odb scripts/bus_plan.tcl | $(LOGS)
+	$(call check_bus_plan,$(BUILD)/final.odb)
+
 BENCH_CHECKS := lock,design,bench,mutants
 
 bench:
@@ -87,11 +135,11 @@ bench:
 
 # SIGN-OFF
 # The project's own checks follow the sign-off command.
-OWN_CHECKS := check-final
+OWN_CHECKS := check-final scan-shift reset-x bus-plan
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def
+signoff: $(BUILD)/final.gds $(BUILD)/final.def views
 	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) -k $(OWN_CHECKS)
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := tools bench synth place equivalence early check-floorplan

@@ -20,7 +20,11 @@ set_timing_derate -late -cell_delay 1.10 $macros
 set_case_analysis $test_value [get_ports {scan_en test_mode}]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written without the drivers, because the model would count the
+# driver into every arc and the hub would time its own driver twice.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.

@@ -23,4 +23,5 @@ if {$stage in {floorplan place}} {
     }
 }
 file mkdir $build/reports
-save_image -width 1400 $build/reports/$stage.png
+set width [expr {[info exists ::env(HE_PICTURE_WIDTH)] ? $::env(HE_PICTURE_WIDTH) : 1400}]
+save_image -width $width $build/reports/$stage.png

@@ -21,9 +21,18 @@ foreach master $sram_masters {
 }
 
 # LIBRARIES, SLOW AND FAST
-# The SRAMs have a typical view only, so the same file serves both corners.
-define_corners ss ff
+# The SRAMs have a typical view only, so the same file serves both corners. A session that writes
+# a timing model loads its own corner alone, since with both loaded the fast model would take
+# the slow corner's clock-to-output.
+set corners {ss ff}
+if {[info exists ::env(HE_CORNER)]} {
+    set corners $::env(HE_CORNER)
+}
+define_corners {*}$corners
 foreach {corner process} {ss SS ff FF} {
+    if {$corner ni $corners} {
+        continue
+    }
     foreach vt {RVT LVT SLVT} {
         foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release

@@ -8,6 +8,27 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set passed 0
 set failed 0
 
+# Wire segments of a routed net, vias left out; an unrouted net has none
+proc wire_shapes {net} {
+    set found {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $found
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {1} {
+        set shape [odb::dbShape]
+        if {![$shapes next $shape]} {
+            break
+        }
+        if {![$shape isVia]} {
+            lappend found $shape
+        }
+    }
+    return $found
+}
+
 proc result {name ok detail} {
     global passed failed
     if {$ok} {
@@ -100,16 +121,10 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getGeometry] {
-            if {[$shape isVia]} {
-                continue
-            }
-            set layer [$shape getTechLayer]
-            if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7 && [overlaps $shape {*}$keepout]} {
-                incr wires_inside
-            }
+    foreach shape [wire_shapes $net] {
+        set layer [$shape getTechLayer]
+        if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7 && [overlaps $shape {*}$keepout]} {
+            incr wires_inside
         }
     }
 }
@@ -165,12 +180,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getGeometry] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+    foreach shape [wire_shapes $net] {
+        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
             incr high_wires
         }
     }
@@ -209,7 +220,8 @@ proc clock_source {iterm} {
     return ""
 }
 
-# The next SI pin, or else the scan_out port, behind a net and any buffers on it
+# The next SI pin, or else the scan_out port, behind a net and any buffers or inverters that
+# repair put on it
 proc next_in_chain {net chain} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} {
@@ -221,7 +233,7 @@ proc next_in_chain {net chain} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
             return $iterm
         }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             set found [next_in_chain [[$inst findITerm Y] getNet] $chain]
             if {$found ne ""} {
                 return $found
