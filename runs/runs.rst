@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) in ``func`` with 5% derates and 35 ps setup uncertainty; hold is the
+worst of SS and FF. Figures that rest on the SRAM macros are estimates, since their
+views are abstract and typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r1 trial synthesis
+     - 7322499
+     - synthesis at 32, 40, 48 contexts
+     - layout estimate met
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 23,273 / 23,829 / 24,346 cells and macros
+   * - r2 trial layout
+     - 679a092 (uncommitted flow)
+     - routed
+     - +29 (router's extraction)
+     - 0
+     - +4
+     - 117 edges before repair, none after
+     - 0
+     - die 262.7 x 187.7
+   * - r3 first sign-off
+     - 7dcb1bb
+     - routed, GDS, whole sign-off
+     - +28.2 (sign-off); placed -39.7
+     - 0 (placed -1,089)
+     - +0.3 (FF)
+     - none
+     - 0
+     - die 263.8 x 188.5 = 49,724
+
+Records: ``r3_first_signoff.rst``.
