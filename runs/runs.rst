@@ -39,11 +39,11 @@ views are abstract and typical only.
    * - r3 first sign-off
      - 7dcb1bb
      - routed, GDS, whole sign-off
-     - +28.2 (sign-off); placed -39.7
+     - +28.2 (sign-off); placed -39.7, worst path putx_state_q to look_address_q
      - 0 (placed -1,089)
      - +0.3 (FF)
      - none
      - 0
      - die 263.8 x 188.5 = 49,724
 
-Records: ``r3_first_signoff.rst``.
+Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``.
