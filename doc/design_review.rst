@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and go
 only the requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. A second reading of the plan added the
 cases S1 to S6. The table keeps each finding, the fix now in the specification, and
-the test or run that covers it. A row whose coverage is not yet passing says so.
+the test or run that covers it. Every bench run named below passes on the RTL (run
+r3 in runs/), and both models pass; a row whose coverage is not yet passing says so.
 
 .. list-table::
    :header-rows: 1
@@ -81,32 +82,35 @@ the test or run that covers it. A row whose coverage is not yet passing says so.
      - timing of the lock match
      - The region is x 34 to 72 um, y 45 to 99 um, and the west-east data path moves
        below y 45.
-     - placement density map and placed timing of the lock match
+     - placed timing of the lock match: the worst placed path of r3 ends at the
+       lookup register (-39.7 ps placed, met after the tree)
    * - R9
      - Typed coordinates put macros inside the keep-out's halo, and the outline moves
        at freeze.
      - keep-out breached
      - Macros are placed by query from the computed keep-out edges; the script fails
        if the north row does not fit.
-     - floorplan check in CI
+     - floorplan check in CI (seen to fail on a way moved into the keep-out)
    * - R10
      - With 40 contexts the occupancy of about 256 cycles gives 0.15 requests a
        cycle, short of one per six cycles.
      - throughput
      - ``CONTEXTS`` is 48; the goal is 95% of min(contexts/240, 1/handler length).
-     - bench run ``workload``
+     - bench run ``workload``: 108.7 requests per 1,000 cycles at 9.18
+       instructions a request, ratio 0.998
    * - R11
      - The IR-drop limit was said to leave nothing for the hub.
      - not taken
      - The block is one level, so its 3% is its own; the feed points on the M9 straps
        are stated in the integration notes.
-     - IR check of the sign-off run with those feed points
+     - IR check of the sign-off run with those feed points; open (3.6% in r3 with
+       every M9 pin feeding)
    * - R12
      - The cell ceiling of 100,000 would pass 150,000 cells in synthesis.
      - not taken
      - The ceiling is twice the estimate on purpose; the count against the 50,000
        estimate is reported with each synthesis.
-     - synthesis cell count
+     - synthesis cell count: 50,630 cells, 47,104 logic cells by the sign-off count
    * - S1
      - Set 9 has one free way; handlers of two different lines in that set both read
        it free and both write it, so one line's entry is lost and a second owner
