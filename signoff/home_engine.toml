@@ -111,3 +111,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # POWER
 [power]
 workload = "test=workload"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "he_ring_node"
+text = ["if (~forward) begin"]
+reason = "the ring master sends the next request only after the last response has come back, so no forwarded word meets a response leaving the node"
+
+[[coverage.exclude]]
+module = "he_ring_node"
+text = ["default: begin"]
+reason = "no input leads to an unused state code of the access control; the text also takes in the default of the response case, which every response reaches"

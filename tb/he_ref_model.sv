@@ -31,7 +31,7 @@ package he_ref_pkg;
     bit [511:0] data;
   } message_t;
 
-  longint unsigned cycle;          // core clock edges since time 0
+  longint unsigned cycle = 0;      // core clock edges since time 0
 
   function automatic void fail(string text);
     $display("BENCH FAIL cycle %0d: %s", cycle, text);

@@ -292,6 +292,8 @@ package he_tb_pkg;
     int unsigned     accesses;
     int unsigned     worst_ring_latency;
     int unsigned     worst_core_latency;
+    bit              core_clock_held;   // the bench stops clk during the access, so its time is not bounded
+    realtime         done_at = -1;      // end of the last access, just after the edge that sampled its response
 
     function new(virtual he_ring_if ring);
       this.ring = ring;
@@ -327,12 +329,13 @@ package he_tb_pkg;
     endfunction
 
     // ONE ACCESS
-    // The header is driven after the next ring edge, so the node samples it one edge later
-    // and the data word one edge after that. A ring reset abandons the access.
+    // The header is driven a skew after a ring edge, so the node samples it one edge later
+    // and the data word one edge after that. An access that follows another starts in the
+    // cycle in which the last response word was sampled. A ring reset abandons the access.
     task automatic access(input bit [1:0] kind, input bit [3:0] hops, input bit [7:0] register,
                           input bit [15:0] data, output bit [1:0] status, output bit [15:0] value,
                           output bit answered);
-          realtime         data_time;
+      realtime         data_time;
       int              edges;
       int unsigned     waited;
       bit [15:0]       head;
@@ -343,20 +346,27 @@ package he_tb_pkg;
       words.delete();
       word_times.delete();
       listening = 1;
+      if ($realtime != done_at) begin
+        @(posedge ring.ring_clk);
+        #1ns;
+      end
+      ring.in_valid = 1;
+      ring.in_data = head;
       @(posedge ring.ring_clk);
-      ring.in_valid <= 1;
-      ring.in_data <= head;
+      #1ns;
+      ring.in_data = data;
       @(posedge ring.ring_clk);
-      ring.in_data <= data;
-      @(posedge ring.ring_clk);
-      ring.in_valid <= 0;
-      ring.in_data <= '0;
       data_time = $realtime;
+      #1ns;
+      ring.in_valid = 0;
+      ring.in_data = '0;
       waited = 0;
       while (words.size() < 2 && waited < 40 && ring.ring_rst_n) begin
-        @(negedge ring.ring_clk);
+        @(posedge ring.ring_clk);
+        #1ns;
         waited++;
       end
+      done_at = $realtime;
       listening = 0;
       accesses++;
       if (!ring.ring_rst_n)
@@ -384,9 +394,9 @@ package he_tb_pkg;
       // Forwarding takes one edge, so a response after n cycles of work arrives n + 1 edges
       // after the data word.
       if (core_register(register)) begin
-        if (edges > 11)
+        if (edges > 11 && !core_clock_held)
           fail($sformatf("core register %h answered %0d edges after the data word", register, edges));
-        if (edges > worst_core_latency)
+        if (edges > worst_core_latency && !core_clock_held)
           worst_core_latency = edges;
       end else begin
         if (edges < 3 || edges > 5)
@@ -403,7 +413,7 @@ package he_tb_pkg;
     // The ring side may still see the core in reset for a few cycles after it left, so an
     // access answered not ready is tried again a few times.
     task automatic write(input bit [7:0] register, input bit [15:0] data);
-          bit [1:0]  status;
+      bit [1:0]  status;
       bit [15:0] value;
       bit        answered;
       for (int attempt = 0; attempt < 6; attempt++) begin
@@ -416,8 +426,8 @@ package he_tb_pkg;
     endtask
 
     task automatic read(input bit [7:0] register, output bit [15:0] value);
-          bit [1:0] status;
-      bit       answered;
+      bit [1:0]  status;
+      bit        answered;
       for (int attempt = 0; attempt < 6; attempt++) begin
         access(KIND_READ, 0, register, 0, status, value, answered);
         if (!(answered && status == 1))
@@ -429,7 +439,7 @@ package he_tb_pkg;
 
     task automatic expect_status(input bit [1:0] kind, input bit [7:0] register, input bit [15:0] data,
                                  input bit [1:0] expected);
-          bit [1:0]  status;
+      bit [1:0]  status;
       bit [15:0] value;
       bit        answered;
       access(kind, 0, register, data, status, value, answered);
@@ -452,6 +462,7 @@ package he_tb_pkg;
     bit [45:0]       owned[$];
     core_drive_t     drive;
     bit              core_in_reset;
+    bit              reset_acted;       // the core reset has reached the logic once
     int unsigned     reset_edges;
     longint unsigned liveness_bound = 60000;
     bit              raw;               // test microcode: log home messages, answer INV only
@@ -722,7 +733,10 @@ package he_tb_pkg;
           fail($sformatf("%s beat 1 without beat 0 (header %h)", kind_name(kind), head));
         xbar.beat_open[vc] = 1;
         xbar.beat_header[vc] = head;
-        available = xbar.pulses_seen_by[vc][(cycle - 3) % 8] - xbar.flits_received[vc];
+        // A credit pulse sampled by the home four edges before this beat is sampled here had
+        // reached its counter when the beat left the queue (pin register, counter, launch,
+        // output register). Only credits held then for both beats bind the second one.
+        available = xbar.pulses_seen_by[vc][(cycle - 4) % 8] - xbar.flits_received[vc];
         xbar.must_follow[vc] = cycle > 8 && available >= 2;
       end else if (head[62]) begin
         fail($sformatf("%s with the beat bit set", kind_name(kind)));
@@ -941,6 +955,15 @@ package he_tb_pkg;
       else
         reset_edges = 0;
       core_in_reset = reset_edges >= 4;
+
+      // Registers start at any value, so no output is judged before the first reset has
+      // passed the synchronizer and reached the logic.
+      if (core_in_reset)
+        reset_acted = 1;
+      if (!reset_acted) begin
+        plan_drive();
+        return;
+      end
       if (core_in_reset && (sample.xbar_link_up || sample.mem_link_up || sample.xbar_out_valid ||
                             sample.mem_req_valid || sample.xbar_in_credit != 0))
         fail("an output is active while the core is in reset");

@@ -26,9 +26,10 @@ module home_engine_tb;
 
   // CLOCKS AND RESETS
   logic clk = 0;
+  bit   clock_held = 0;        // clk stays low while set
   logic ring_clk = 0;
-  logic rst_n;
-  logic ring_rst_n;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
   real  period_ns = 1.111;
 
   // DUT PORTS
@@ -118,7 +119,6 @@ module home_engine_tb;
   bit [15:0]    staged[8] = '{default: 0};   // mirror of UCODE_DATA0 to UCODE_DATA7
   int           bring_ups = 0;
   int           contexts = 0;
-  bit           reset_acted = 0;
   bit           ring_busy = 0;
   int unsigned  answered_at_bring_up = 0;
   int unsigned  acked_at_bring_up = 0;
@@ -130,13 +130,14 @@ module home_engine_tb;
                     mem_wmask: mem_wmask, mem_link_up: mem_link_up};
 
   // CLOCK GENERATION
+  // The high phase is rounded down to the picosecond, so that the two phases add up to the period.
   initial begin
     realtime high;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
-    high = period_ns / 2.0;
+    high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(high) clk = 1;
+      #(high) clk = !clock_held;
       #(period_ns - high) clk = 0;
     end
   end
@@ -147,29 +148,44 @@ module home_engine_tb;
     forever #5 ring_clk = ~ring_clk;
   end
 
+  // CORE PORTS
+  // Outputs are taken and inputs changed at the falling edge, where no register of the
+  // engine moves. The clock gates are a latch and an AND, and a simulator may run the gated
+  // flops in a later pass of the rising edge, so values read or written at that edge can race.
+  core_sample_t held;
+
+  always @(negedge clk) begin
+    held = sample;
+    if (env != null) begin
+      if (env.reset_acted) begin
+        if ($isunknown({xbar_link_up, mem_link_up, xbar_out_valid, mem_req_valid, xbar_in_credit}))
+          fail("a valid, credit or link output is unknown");
+        if (xbar_out_valid === 1'b1 && $isunknown({xbar_out_vc, xbar_out_flit[63:0]}))
+          fail("an outbound flit header is unknown");
+        if (mem_req_valid === 1'b1 && $isunknown(mem_req))
+          fail("a memory request is unknown");
+      end
+      xbar_in_valid = env.drive.xbar_in_valid;
+      xbar_in_vc = env.drive.xbar_in_vc;
+      xbar_in_flit = env.drive.xbar_in_flit;
+      xbar_link_clear = env.drive.xbar_link_clear;
+      xbar_out_credit = env.drive.xbar_out_credit;
+      mem_req_ready = env.drive.mem_req_ready;
+      mem_rvalid = env.drive.mem_rvalid;
+      mem_rtag = env.drive.mem_rtag;
+      mem_rbeat = env.drive.mem_rbeat;
+      mem_rdata = env.drive.mem_rdata;
+      mem_link_clear = env.drive.mem_link_clear;
+    end
+  end
+
   // CORE CLOCK EDGE
   always @(posedge clk) begin
     if (env != null) begin
-      if (!rst_n && env.reset_edges >= 3)
-        reset_acted = 1;
-      if (reset_acted && $isunknown({xbar_link_up, mem_link_up, xbar_out_valid, mem_req_valid, xbar_in_credit}))
-        fail("a valid, credit or link output is unknown");
-      if (reset_acted && xbar_out_valid === 1'b1 && $isunknown({xbar_out_vc, xbar_out_flit[63:0]}))
-        fail("an outbound flit header is unknown");
-      if (reset_acted && mem_req_valid === 1'b1 && $isunknown(mem_req))
-        fail("a memory request is unknown");
-      env.edge_sample(sample);
-      xbar_in_valid <= env.drive.xbar_in_valid;
-      xbar_in_vc <= env.drive.xbar_in_vc;
-      xbar_in_flit <= env.drive.xbar_in_flit;
-      xbar_link_clear <= env.drive.xbar_link_clear;
-      xbar_out_credit <= env.drive.xbar_out_credit;
-      mem_req_ready <= env.drive.mem_req_ready;
-      mem_rvalid <= env.drive.mem_rvalid;
-      mem_rtag <= env.drive.mem_rtag;
-      mem_rbeat <= env.drive.mem_rbeat;
-      mem_rdata <= env.drive.mem_rdata;
-      mem_link_clear <= env.drive.mem_link_clear;
+      core_sample_t seen;
+      seen = held;
+      seen.rst_n = rst_n;  // taken at the edge, as its synchronizer does
+      env.edge_sample(seen);
     end
   end
 
@@ -216,6 +232,43 @@ module home_engine_tb;
         env.traffic.pool.push_back(line_address(set, tag));
   endfunction
 
+  // Lets count rising edges of clk through and holds the clock again.
+  task automatic pulse_clock(int count);
+    clock_held = 0;
+    repeat (count) @(posedge clk);
+    clock_held = 1;
+  endtask
+
+  // Returns once the ring node has acted on the access being sent: it samples the header and
+  // the data word at the two edges after the header is driven, and acts at the next.
+  task automatic wait_accepted();
+    wait (ring_bus.in_valid);
+    wait_ring(3);
+    #1;
+  endtask
+
+  // clk is stepped one edge at a time through a CONTROL read until the ring node answers, and
+  // then stays low. The core never sees the request fall, so it keeps its acknowledge up.
+  task automatic hold_acknowledge();
+    bit [1:0]  status;
+    bit [15:0] value;
+    bit        answered;
+    clock_held = 1;
+    ring.core_clock_held = 1;
+    fork
+      ring.access(RING_READ, 0, REG_CONTROL, 0, status, value, answered);
+      begin
+        wait_accepted();
+        for (int step = 0; step < 5 && ring.words.size() == 0; step++) begin
+          pulse_clock(1);
+          wait_ring(6);
+        end
+      end
+    join
+    if (!answered || status != 0 || value != 1)
+      fail($sformatf("CONTROL read with clk stepped answered status %0d, value %h", status, value));
+  endtask
+
   task automatic read32(input bit [7:0] low, output bit [31:0] value);
     bit [15:0] half;
     ring.read(low, half);
@@ -225,11 +278,27 @@ module home_engine_tb;
   endtask
 
   // MICROCODE
-  // Pairs are written in order, so UCODE_ADDRESS is set only where the image skips
-  // a pair, and only staging words that change are written.
+  // Every ring write takes about eight ring cycles, so the next pair committed is the one
+  // that changes the fewest staging words, counting a write of UCODE_ADDRESS where it does
+  // not follow the last pair. Only staging words that change are written.
+  function automatic bit [127:0] pair_words(int pair);
+    return {image[2*pair+1] == '1 ? 64'd0 : image[2*pair+1], image[2*pair] == '1 ? 64'd0 : image[2*pair]};
+  endfunction
+
+  function automatic int load_cost(int pair, int next_pair);
+    bit [127:0] words;
+    int         cost;
+    words = pair_words(pair);
+    cost = (pair != next_pair);
+    for (int index = 0; index < 8; index++)
+      cost += (words[16*index +: 16] != staged[index]);
+    return cost;
+  endfunction
+
   task automatic load_image(string path);
     int        handle;
     int        next_pair;
+    bit        waiting[int];
     bit [15:0] value;
     handle = $fopen(path, "r");
     if (handle == 0)
@@ -238,24 +307,32 @@ module home_engine_tb;
     foreach (image[index])
       image[index] = '1;
     $readmemh(path, image);
+    for (int pair = 0; pair < 512; pair++)
+      if (image[2*pair] != '1 || image[2*pair+1] != '1)
+        waiting[pair] = 1;
+    if (waiting.size() == 0)
+      fail($sformatf("microcode image %s is empty", path));
+
     next_pair = -1;
-    for (int pair = 0; pair < 512; pair++) begin
+    while (waiting.size() != 0) begin
+      int         best;
       bit [127:0] words;
-      if (image[2*pair] == '1 && image[2*pair+1] == '1)
-        continue;
-      if (pair != next_pair)
-        ring.write(REG_UCODE_ADDRESS, 16'(pair));
-      words = {image[2*pair+1] == '1 ? 64'd0 : image[2*pair+1], image[2*pair] == '1 ? 64'd0 : image[2*pair]};
+      best = -1;
+      foreach (waiting[pair])
+        if (best < 0 || load_cost(pair, next_pair) < load_cost(best, next_pair))
+          best = pair;
+      if (best != next_pair)
+        ring.write(REG_UCODE_ADDRESS, 16'(best));
+      words = pair_words(best);
       for (int index = 0; index < 8; index++)
         if (words[16*index +: 16] != staged[index]) begin
           ring.write(REG_UCODE_DATA + 8'(index), words[16*index +: 16]);
           staged[index] = words[16*index +: 16];
         end
       ring.write(REG_UCODE_COMMIT, 16'h0);
-      next_pair = pair + 1;
+      waiting.delete(best);
+      next_pair = best + 1;
     end
-    if (next_pair < 0)
-      fail($sformatf("microcode image %s is empty", path));
     ring.read(REG_UCODE_ADDRESS, value);
     if (value[8:0] != 9'(next_pair))
       fail($sformatf("UCODE_ADDRESS reads %0d after the last commit, expected %0d", value[8:0], next_pair));
@@ -444,8 +521,29 @@ module home_engine_tb;
   endtask
 
   // RUN: CORE RESET ALONE
-  task automatic run_reset_core();
+  // Links after a reset that kept the microcode: CONTROL.enable and both link-clear inputs
+  // are set at once, and the links must still wait for the directory.
+  task automatic relink(string what);
     longint unsigned released;
+    bit [15:0]       value;
+    released = cycle;
+    while (env.xbar.link_up || env.memory.link_up)
+      @(negedge clk);
+    env.xbar.clear = 1;
+    env.memory.clear = 1;
+    ring.write(REG_CONTROL, 16'h1);
+    while (!(env.xbar.link_up && env.memory.link_up) && cycle < released + 3000)
+      @(negedge clk);
+    if (!env.xbar.link_up || env.xbar.up_edge < released + 256)
+      fail($sformatf("xbar_link_up rose %0d cycles after %s", env.xbar.up_edge - released, what));
+    ring.read(REG_STATUS, value);
+    if (value[2:0] != 3'b111)
+      fail($sformatf("STATUS reads %h after %s", value, what));
+    answered_at_bring_up = env.reference.answered;
+    acked_at_bring_up = env.reference.writebacks_acked;
+  endtask
+
+  task automatic run_reset_core();
     bit [1:0]  status;
     bit [15:0] value;
     bit        answered;
@@ -454,7 +552,20 @@ module home_engine_tb;
     env.traffic.enabled = 1;
     wait_cycles(4000);
 
+    // The logic is in reset two edges after the pin falls, while the ring node still sees
+    // core_ready high. An access that the node passes on then must be answered not ready.
+    clock_held = 1;
     #0.37 rst_n = 0;
+    pulse_clock(2);
+    ring.core_clock_held = 1;
+    fork
+      ring.expect_status(RING_WRITE, REG_INJECT_A, 16'h0085, 1);
+      begin
+        wait_accepted();
+        clock_held = 0;
+      end
+    join
+    ring.core_clock_held = 0;
     wait_ring(5);
     if (env.xbar.link_up || env.memory.link_up)
       fail("links still up in core reset");
@@ -482,33 +593,48 @@ module home_engine_tb;
     env.traffic.enabled = 0;
     wait_idle(20000, "drain before the short reset");
 
-    // A reset of the minimum length, shorter than a ring cycle, with CONTROL.enable and
-    // both link-clear inputs set at once: the links must still wait for the directory.
+    // a reset of the minimum length, shorter than a ring cycle
     #0.2 rst_n = 0;
     wait_cycles(4);
     #0.3 rst_n = 1;
-    released = cycle;
-    while (env.xbar.link_up || env.memory.link_up)
-      @(negedge clk);
-    env.xbar.clear = 1;
-    env.memory.clear = 1;
-    ring.write(REG_CONTROL, 16'h1);
-    while (!(env.xbar.link_up && env.memory.link_up) && cycle < released + 3000)
-      @(negedge clk);
-    if (!env.xbar.link_up || env.xbar.up_edge < released + 256)
-      fail($sformatf("xbar_link_up rose %0d cycles after a core reset", env.xbar.up_edge - released));
-    ring.read(REG_STATUS, value);
-    if (value[2:0] != 3'b111)
-      fail($sformatf("STATUS reads %h after the short reset", value));
-    answered_at_bring_up = env.reference.answered;
-    acked_at_bring_up = env.reference.writebacks_acked;
+    relink("the short reset");
+
+    // A reset while the ring node holds an access back for the last acknowledge to fall.
+    hold_acknowledge();
+    fork
+      ring.expect_status(RING_READ, REG_CONFIG, 0, 1);
+      begin
+        wait_accepted();
+        wait_ring(2);
+        rst_n = 0;
+        clock_held = 0;
+      end
+    join
+    ring.core_clock_held = 0;
+    wait_cycles(4);
+    #0.3 rst_n = 1;
+    relink("a reset under a held access");
+
+    // With test_mode high the pin reaches the logic without the synchronizer, so the links
+    // fall at the first edge of the reset instead of the third.
+    test_mode = 1;
+    rst_n = 0;
+    wait_cycles(2);
+    if (env.xbar.link_up || env.memory.link_up)
+      fail("links still up two edges into a reset with test_mode high");
+    test_mode = 0;
+    wait_cycles(2);
+    #0.3 rst_n = 1;
+    relink("a reset in test mode");
   endtask
 
   // RUN: RING RESET ALONE
   // The reset lands at a different point of a core-register access each time, and the
   // next access starts in the first ring cycle after the reset ends.
   task automatic run_reset_ring();
+    bit [1:0]  status;
     bit [15:0] value;
+    bit        answered;
     fill_pool(0, 128, 6);
     env.traffic.target = 60;
     env.traffic.enabled = 1;
@@ -533,7 +659,7 @@ module home_engine_tb;
       while (ring_busy)
         @(posedge ring_clk);
       @(posedge ring_clk);
-      ring_rst_n <= 1;
+      #1 ring_rst_n = 1;
       @(posedge ring_clk);
       if (attempt % 2 == 0) begin
         ring.read(REG_CONTROL, value);
@@ -564,6 +690,21 @@ module home_engine_tb;
     ring.expect_status(RING_WRITE, REG_CONFIG, 16'h1111, 2);
     ring.expect_status(RING_WRITE, REG_ISSUED_LOW, 16'h1111, 2);
     ring.expect_status(RING_READ, REG_UCODE_COMMIT, 0, 2);
+
+    // An access that arrives while the core still holds the acknowledge of the last one
+    // waits in the ring node until it falls.
+    hold_acknowledge();
+    fork
+      ring.access(RING_READ, 0, REG_CONFIG, 0, status, value, answered);
+      begin
+        wait_accepted();
+        wait_ring(2);
+        clock_held = 0;
+      end
+    join
+    ring.core_clock_held = 0;
+    if (!answered || status != 0 || value != 16'(contexts))
+      fail($sformatf("CONFIG read behind a held acknowledge answered status %0d, value %h", status, value));
   endtask
 
   // RUN: ACKNOWLEDGEMENTS
