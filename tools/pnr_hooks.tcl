@@ -7,3 +7,16 @@ set cts_options {-max_skew 40}
 # failing paths, so that few nets are routed again.
 set hold_options {-hold_missed_only}
 set eco_setup_options {-few_cells}
+
+# REPAIR ON EXTRACTED WIRES
+# Once detailed routing is done, timing is repaired again on extracted wires and the changes
+# are routed. Extraction times long wires faster than the estimates do: an input's hold to a
+# distant scan flop was 7 ps worse there than repair had seen it. The hold margin of 8 ps covers
+# sign-off's one-corner sessions, whose reference register for the port budgets put that input
+# 4 ps earlier at the fast corner.
+proc repair_on_extraction {} {
+    global platform reports hold_options
+    repair_routed_timing -hold_margin 8 -hold_args $hold_options \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt]
+}
