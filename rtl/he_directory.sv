@@ -296,6 +296,16 @@ module he_directory
     end
   end
 
+  // The way of the status word is reset, because a DIRWR takes it into the way enables of
+  // the macros. It takes clk and mem_read as enable instead of the gated clock, so that the
+  // reset reaches it.
+  always_ff @(posedge clk) begin
+    if (rst)
+      wb_way <= '0;
+    else if (mem_read)
+      wb_way <= encode_way(status_way);
+  end
+
   he_clock_gate u_wb_gate (
     .clk     (clk),
     .enable  (mem_read),
@@ -309,7 +319,6 @@ module he_directory
     wb_hit <= hit_any;
     wb_free <= ~hit_any & free_any;
     wb_none <= ~hit_any & ~free_any & ~candidate_any;
-    wb_way <= encode_way(status_way);
     wb_error_way <= multiple_any ? encode_way(first_multiple) : encode_way(first_single);
     wb_set <= mem_set;
     wb_ctx <= mem_ctx;

@@ -305,6 +305,8 @@ module he_dispatcher
   always_ff @(posedge clk) begin
     if (putx_hold) begin
       putx_target_q <= holder_ctx;
+    end else if (putx_stream) begin
+      putx_target_q <= alloc_ctx;
     end
   end
 
@@ -381,7 +383,11 @@ module he_dispatcher
   logic delivering_to_ex;
   logic putx_may_match;
 
-  assign delivering_to_ex = ((putx_state_q == PUTX_FIRST) | (putx_state_q == PUTX_SECOND))
+  // A write-back handler may not end before its second beat has left the head either: a
+  // request to the line could overtake that beat on the other channel and read memory ahead
+  // of it.
+  assign delivering_to_ex = ((putx_state_q == PUTX_FIRST) | (putx_state_q == PUTX_SECOND)
+                             | (putx_state_q == PUTX_STREAM))
                           & (putx_target_q == ex_ctx);
   assign putx_may_match = putx_lookup & ~putx_parked_q;
   assign end_ready = ~delivering_to_ex & ~putx_may_match;

@@ -79,8 +79,8 @@ module he_lock_table
 
   // FREE
   // END frees the context's own entry and UNLOCK a victim entry. One instruction in EX does
-  // at most one of them. The entry is chosen by ex_unlock, because ex_end arrives late with
-  // the FLAG_WB of its context.
+  // at most one of them. The entry is chosen by ex_unlock, which keeps ex_end and its FLAG_WB
+  // term off the index.
   assign freed_entry = ex_unlock ? CTX_BITS'(VICTIM_BASE) | CTX_BITS'(ex_unlock_entry) : ex_ctx;
   assign freed_onehot = LOCK_ENTRIES'(1) << freed_entry;
   assign freed = {LOCK_ENTRIES{ex_end | ex_unlock}} & freed_onehot;
@@ -90,14 +90,17 @@ module he_lock_table
   assign holder_freeing = |(holder_match & free_hit);
   assign alloc_holder = lookup_putx | ~any_match | end_hits_tail;
 
+  // The successor is read only from an entry that an END or UNLOCK in EX frees and that has
+  // one. Otherwise ex_ctx may be unknown or name no entry, and the read would pass the end of
+  // the table or return a successor that was never written.
   always_comb begin
     promote_valid = 1'b0;
     promote_ctx = '0;
     for (int e = 0; e < LOCK_ENTRIES; e++) begin
-      promote_valid = promote_valid | (freed_onehot[e] & successor_valid_q[e]);
-      promote_ctx = promote_ctx | ({CTX_BITS{freed_onehot[e]}} & successor_q[e]);
+      promote_valid = promote_valid | (freed[e] & successor_valid_q[e]);
+      promote_ctx = promote_ctx | ({CTX_BITS{freed[e] & successor_valid_q[e]}} & successor_q[e]);
     end
-    promote_valid = promote_valid & (ex_end | ex_unlock) & ex_commit;
+    promote_valid = promote_valid & ex_commit;
   end
   assign promote_hit = {LOCK_ENTRIES{promote_valid}} & (LOCK_ENTRIES'(1) << promote_ctx);
 

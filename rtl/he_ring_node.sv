@@ -97,12 +97,19 @@ module he_ring_node
   end
 
   // HELD REQUEST
-  // These registers cross to the core and change only while no handshake is up.
+  // These registers cross to the core and change only while no handshake is up. Address and
+  // direction are reset, so that the core's decode of them is known from the ring reset on.
   always_ff @(posedge ring_clk) begin
-    if (take & (state == IDLE)) begin
+    if (ring_rst) begin
+      request_address <= '0;
+      request_write <= 1'b0;
+    end else if (take & (state == IDLE)) begin
       request_address <= in_word[7:0];
       request_write <= (in_kind == RING_WRITE);
     end
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (accept) begin
       request_data <= in_word[8:0];
     end
@@ -147,7 +154,13 @@ module he_ring_node
         staging <= '0;
       end
     end else if (accept & request_write & is_staging) begin
-      staging[{request_address[2:0], 4'd0} +: 16] <= in_word;
+      // The slices are constant, because Yosys writes a variable slice on the left as a
+      // part-select of in_word with a negative base, which Verilator reads from bit 0.
+      for (int word = 0; word < 8; word++) begin
+        if (request_address[2:0] == 3'(word)) begin
+          staging[16*word +: 16] <= in_word;
+        end
+      end
     end
   end
 
