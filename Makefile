@@ -56,7 +56,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.gds
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(SETUP)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(SETUP) | $(LOGS)
 	$(call run_stage,floorplan)
 
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/floorplan.odb $(SDC) flow/place.tcl $(SETUP)
@@ -68,7 +68,8 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(SDC) flow/cts.tcl $(SETUP)
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(SETUP)
 	$(call run_stage,route)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/route.odb $(SDC) flow/finish.tcl flow/stream_gds.py $(SETUP)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/route.odb $(SDC) flow/finish.tcl \
+  scripts/feed_points.tcl flow/stream_gds.py $(SETUP)
 	$(call run_stage,finish)
 
 # HAND-OFF VIEWS
@@ -127,6 +128,15 @@ reset-x: scripts/reset_x_check.sv $(NETLIST_MODELS) | $(LOGS)
 
 bus-plan: $(BUILD)/final.odb scripts/bus_plan.tcl | $(LOGS)
 	$(call check_bus_plan,$(BUILD)/final.odb)
+
+# SUPPLY FEED POINTS
+# Where the hub's bump pads cover the M9 straps, written as sign-off's power sources.
+.PHONY: feed-points
+
+feed-points: $(BUILD)/feed_points.toml
+
+$(BUILD)/feed_points.toml: $(BUILD)/final.odb scripts/feed_points.tcl | $(LOGS)
+	$(call find_feed_points)
 
 BENCH_CHECKS := lock,design,bench,mutants
 

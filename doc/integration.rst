@@ -53,11 +53,12 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9 straps (1.6 um
-wide, pairs at a 43.2 um pitch, running north to south). The hub's bump pads are on
-a 50 um grid, alternating ``VDD`` and ``VSS`` along each row, and each pad feeds the
-M9 strap of its net that it covers. The sign-off configuration lists those points as
-the supply sources, so the IR figure rests on the pads that actually land on the
-block, not on every strap.
+wide, pairs at a 43.2 um pitch, running north to south). The hub's 16 um bump pads are
+on a 50 um grid, alternating ``VDD`` and ``VSS`` along each row and each column, with
+a ``VDD`` pad centred at (42.08, 19.23) um from the block's lower-left corner, and
+each pad feeds the M9 strap of its net that it covers. The sign-off configuration
+lists those points as the supply sources, so the IR figure rests on the pads that
+actually land on the block, not on every strap.
 
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.

@@ -21,7 +21,9 @@ if {[file exists $signoff_parasitics/SS.spef] && [file exists $signoff_parasitic
 report_worst_slack -max > $reports/eco_before.rpt
 report_tns >> $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
-report_check_types -max_slew -max_capacitance -violators >> $reports/eco_before.rpt
+with_test_controls_free {
+    report_check_types -max_slew -max_capacitance -violators >> $reports/eco_before.rpt
+}
 
 # REPAIR
 # Cells that stand are locked, so that only new and resized cells move in legalisation.
@@ -35,7 +37,9 @@ foreach inst [$block getInsts] {
 
 # With the hooks' options only the cells of failing paths change, so few nets are routed again.
 global_route -start_incremental
-repair_design
+with_test_controls_free {
+    repair_design
+}
 repair_timing -setup {*}$eco_setup_options
 repair_timing -hold {*}$hold_options
 
@@ -95,7 +99,9 @@ read_spef -corner ff $build/eco.spef
 report_worst_slack -max > $reports/eco_after.rpt
 report_tns >> $reports/eco_after.rpt
 report_worst_slack -min >> $reports/eco_after.rpt
-report_check_types -max_slew -max_capacitance -violators >> $reports/eco_after.rpt
+with_test_controls_free {
+    report_check_types -max_slew -max_capacitance -violators >> $reports/eco_after.rpt
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min

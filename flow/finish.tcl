@@ -16,6 +16,23 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# PORT BUFFERS
+# Every port meets one buffer of its own, or the root of its clock tree, and nothing else.
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        lappend unbuffered [$bterm getName]
+    }
+}
+if {[llength $unbuffered] > 0} {
+    error "[llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
+}
+
 # ROUTING AND POWER GRID CHECKS
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.rpt
@@ -37,7 +54,9 @@ read_spef -corner ss $build/final.spef
 read_spef -corner ff $build/final.spef
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+with_test_controls_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+}
 report_clock_skew > $reports/final_skew.rpt
 report_worst_slack -max > $reports/final_summary.rpt
 report_worst_slack -min >> $reports/final_summary.rpt
@@ -50,19 +69,23 @@ report_tns
 
 # POWER AND IR DROP
 # An estimate at the slow corner with the SDC's activity defaults and each SRAM at 2 mW, in place
-# of the 2.5 to 5 mW of the macros' abstract Liberty. The block is fed from bumps on a 50 um grid
-# that alternate between VDD and VSS, each a 16 um pad on the M9 straps.
+# of the 2.5 to 5 mW of the macros' abstract Liberty. The block is fed only where the hub's bump
+# pads cover its M9 straps, at the same points that sign-off takes as its sources.
 report_power -corner ss > $reports/final_power.rpt
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] in $sram_masters} {
         set_pdnsim_inst_power -inst [$inst getName] -power 0.002 -corner ss
     }
 }
-set_pdnsim_net_voltage -net VDD -voltage 0.63 -corner ss
-set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner ss
-set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16 -bump_interval 2
-foreach supply {VDD VSS} {
-    tee -file $reports/final_ir_$supply.rpt [list analyze_power_grid -net $supply -corner ss -source_type BUMPS]
+source scripts/feed_points.tcl
+foreach {supply voltage} {VDD 0.63 VSS 0.0} {
+    set sources $build/feed_$supply.vsrc
+    set out [open $sources w]
+    foreach point [dict get $feed_points $supply] {
+        puts $out [format "%.3f, %.3f, %.3f, %s" {*}$point $voltage]
+    }
+    close $out
+    tee -file $reports/final_ir_$supply.rpt [list analyze_power_grid -net $supply -corner ss -vsrc $sources]
 }
 
 # GDS

@@ -156,9 +156,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-# DESIGN REPAIR
+# PORT BUFFERS AND DESIGN REPAIR
+# Each port gets a buffer of its own, and scan_en its tree. The nets between the ports and their
+# buffers are then left alone, since setup repair after the tree otherwise rebuilds logic onto
+# a port net in place of its buffer.
 estimate_parasitics -placement
-repair_design
+with_test_controls_free {
+    buffer_ports
+    set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+    repair_design
+}
 report_design_area
 
 # DETAILED PLACEMENT

@@ -15,7 +15,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design
+with_test_controls_free {
+    repair_design
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 {*}$hold_options
 detailed_placement
@@ -31,6 +33,12 @@ report_tns >> $reports/groute_summary.rpt
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $reports/route_drc.rpt -verbose 0
+
+# REPAIR ON EXTRACTED WIRES
+# The router's hooks may repair once more after routing.
+if {[info procs repair_on_extraction] ne ""} {
+    repair_on_extraction
+}
 
 # ANTENNAS
 # The router cures antenna violations with metal jumpers as it goes. The kit's LEF states no

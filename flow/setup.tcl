@@ -82,9 +82,21 @@ set clock_layers M4-M7
 
 set sdc_file constraints/func.sdc
 
+# TEST CONTROLS
+# scan_en and test_mode are held by case analysis in every mode. A net held constant keeps
+# whatever slew it has: buffer_ports and repair_design pass it by and the slew report leaves it
+# out, while sign-off judges its slew. Those steps run with the two free, and the SDC's value
+# for the mode (test_value) is set again after.
+proc with_test_controls_free {script} {
+    set controls [get_ports {scan_en test_mode}]
+    unset_case_analysis $controls
+    uplevel 1 $script
+    set_case_analysis $::test_value $controls
+}
+
 # TOOL OPTIONS
 # Options beyond OpenROAD's own, for the tree, hold repair and the ECO, which the tool's hooks
-# may give.
+# may give. The hooks may also define repair_on_extraction, which the route stage calls.
 set cts_options {}
 set hold_options {}
 set eco_setup_options {}

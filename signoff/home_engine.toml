@@ -111,6 +111,83 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # POWER
 [power]
 workload = "test=workload"
+# Points on the M9 straps under the hub's bump pads, as make feed-points writes them
+sources.VDD = [
+  ["M9", 143.480, 11.230],
+  ["M9", 143.480, 13.230],
+  ["M9", 143.480, 15.230],
+  ["M9", 143.480, 17.230],
+  ["M9", 143.480, 19.230],
+  ["M9", 143.480, 21.230],
+  ["M9", 143.480, 23.230],
+  ["M9", 143.480, 25.230],
+  ["M9", 143.480, 27.230],
+  ["M9", 143.480, 111.230],
+  ["M9", 143.480, 113.230],
+  ["M9", 143.480, 115.230],
+  ["M9", 143.480, 117.230],
+  ["M9", 143.480, 119.230],
+  ["M9", 143.480, 121.230],
+  ["M9", 143.480, 123.230],
+  ["M9", 143.480, 125.230],
+  ["M9", 143.480, 127.230],
+  ["M9", 186.680, 61.230],
+  ["M9", 186.680, 63.230],
+  ["M9", 186.680, 65.230],
+  ["M9", 186.680, 67.230],
+  ["M9", 186.680, 69.230],
+  ["M9", 186.680, 71.230],
+  ["M9", 186.680, 73.230],
+  ["M9", 186.680, 75.230],
+  ["M9", 186.680, 77.230],
+  ["M9", 186.680, 161.230],
+  ["M9", 186.680, 163.230],
+  ["M9", 186.680, 165.230],
+  ["M9", 186.680, 167.230],
+  ["M9", 186.680, 169.230],
+  ["M9", 186.680, 171.230],
+  ["M9", 186.680, 173.230],
+  ["M9", 186.680, 175.230],
+  ["M9", 186.680, 177.230],
+]
+sources.VSS = [
+  ["M9", 97.480, 11.230],
+  ["M9", 97.480, 13.230],
+  ["M9", 97.480, 15.230],
+  ["M9", 97.480, 17.230],
+  ["M9", 97.480, 19.230],
+  ["M9", 97.480, 21.230],
+  ["M9", 97.480, 23.230],
+  ["M9", 97.480, 25.230],
+  ["M9", 97.480, 27.230],
+  ["M9", 97.480, 111.230],
+  ["M9", 97.480, 113.230],
+  ["M9", 97.480, 115.230],
+  ["M9", 97.480, 117.230],
+  ["M9", 97.480, 119.230],
+  ["M9", 97.480, 121.230],
+  ["M9", 97.480, 123.230],
+  ["M9", 97.480, 125.230],
+  ["M9", 97.480, 127.230],
+  ["M9", 140.680, 61.230],
+  ["M9", 140.680, 63.230],
+  ["M9", 140.680, 65.230],
+  ["M9", 140.680, 67.230],
+  ["M9", 140.680, 69.230],
+  ["M9", 140.680, 71.230],
+  ["M9", 140.680, 73.230],
+  ["M9", 140.680, 75.230],
+  ["M9", 140.680, 77.230],
+  ["M9", 140.680, 161.230],
+  ["M9", 140.680, 163.230],
+  ["M9", 140.680, 165.230],
+  ["M9", 140.680, 167.230],
+  ["M9", 140.680, 169.230],
+  ["M9", 140.680, 171.230],
+  ["M9", 140.680, 173.230],
+  ["M9", 140.680, 175.230],
+  ["M9", 140.680, 177.230],
+]
 
 # COVERAGE
 [[coverage.exclude]]
