@@ -37,3 +37,4 @@ write_reference = $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_
   --findings $(1)/in/findings.txt -o $(1)/in/reference.v -f $(RTL_LIST)
 prove_equivalence = tclsh tools/equivalence.tcl $(2) $(1) $(EQUIVALENCE_LIBS) && \
   cd "$$(realpath $(1))" && eqcheck --config job.yaml
+check_clocks = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
