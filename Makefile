@@ -102,6 +102,10 @@ check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
 check-final: $(BUILD)/final.odb scripts/check_floorplan.tcl
 	$(call check_floorplan,$(BUILD)/final.odb)
 
+# Insertion delay and skew of both clocks, and the SLVT share, on the routed database.
+check-clocks: $(BUILD)/final.odb scripts/check_clocks.tcl
+	$(check_clocks)
+
 # CHECKS OF THE FINAL NETLIST AND LAYOUT
 # Cell models are written from the slow-corner Liberty of the three thresholds, as sign-off does.
 .PHONY: scan-shift reset-x bus-plan
@@ -145,7 +149,7 @@ bench:
 
 # SIGN-OFF
 # The project's own checks follow the sign-off command.
-OWN_CHECKS := check-final scan-shift reset-x bus-plan
+OWN_CHECKS := check-final check-clocks scan-shift reset-x bus-plan
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.def views
 	signoff run $(CONFIG) -j $(THREADS)
