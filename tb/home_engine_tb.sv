@@ -123,6 +123,7 @@ module home_engine_tb;
   int unsigned  answered_at_bring_up = 0;
   int unsigned  acked_at_bring_up = 0;
   core_sample_t sample;
+  bit           read_tags[64];               // contexts seen in memory read requests
 
   assign sample = '{rst_n: rst_n, xbar_in_credit: xbar_in_credit, xbar_link_up: xbar_link_up,
                     xbar_out_valid: xbar_out_valid, xbar_out_vc: xbar_out_vc, xbar_out_flit: xbar_out_flit,
@@ -186,6 +187,8 @@ module home_engine_tb;
       seen = held;
       seen.rst_n = rst_n;  // taken at the edge, as its synchronizer does
       env.edge_sample(seen);
+      if (env.reset_acted && seen.mem_req_valid && mem_req_ready && !seen.mem_req[47])
+        read_tags[seen.mem_req[45:40]] = 1;
     end
   end
 
@@ -461,6 +464,11 @@ module home_engine_tb;
       goal = 1000.0 / length;
     $display("workload: %0d handlers started, %0d completed in %0d cycles; goal %0.2f per kcycle",
              handlers[1] - handlers[0], done[1] - done[0], edges[1] - edges[0], 0.95 * goal);
+
+    // With a backlog beyond the contexts, every request context must have served a read.
+    for (int context_id = 0; context_id < 47; context_id++)
+      if (!read_tags[context_id])
+        fail($sformatf("context %0d never read memory under saturation", context_id));
   endtask
 
   // RUN: LATENCY
@@ -1073,6 +1081,13 @@ module home_engine_tb;
       fail($sformatf("ERROR reads %h after a single-bit error", value));
   endtask
 
+  task automatic way_seven_error(int set, int bit_index);
+    for (int tag = 10; tag < 17; tag++)
+      void'(env.request(1, line_address(set, tag), MSG_GETS));
+    wait_idle(6000, "first seven ways");
+    single_error(set, bit_index, 0);
+  endtask
+
   task automatic run_ecc();
     bit [39:0] line;
     bit [39:0] neighbour;
@@ -1085,6 +1100,11 @@ module home_engine_tb;
     single_error(23, 99, 1);
     single_error(24, 123, 0);
     single_error(25, 110, 0);
+
+    // Way 7 of two sets holds the same entry, with a single error in check bit 126 in one
+    // and in data bit 69 in the other, so that both values of that check bit are corrupted.
+    way_seven_error(27, 126);
+    way_seven_error(28, 69);
 
     // an error in another way of the set is found by the read of its neighbour
     line = line_address(26, 1);
