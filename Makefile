@@ -151,9 +151,12 @@ bench:
 # The project's own checks follow the sign-off command.
 OWN_CHECKS := check-final check-clocks scan-shift reset-x bus-plan
 
+# The own checks run even when the sign-off command fails, and the target fails if either does.
 signoff: $(BUILD)/final.gds $(BUILD)/final.def views
-	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) -k $(OWN_CHECKS)
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := tools bench synth place equivalence early check-floorplan

@@ -140,9 +140,8 @@ data, which ``read_return``, ``line_fill`` and ``line_word_write`` share.
 Measured figures
 ----------------
 
-The figures come from the routed database of a development run of the flow (``final.odb``
-written 2026-12-20 16:50 UTC), measured with the repository at commit 679a092 and the checks of
-this note added. The report of the next full run replaces them. Slack
+The figures come from the routed database of run r5 (see the run table), measured at
+commit 9a812ed with ``make bus-plan``. Slack
 is the worst setup slack at the slow corner in the functional mode, with the flow's
 extraction, over every hop of the bus. The extent is the box around the bus's source, station
 and end pins. Wire counts the routed length of every net between two stages, and a net that
@@ -154,131 +153,149 @@ views and are estimates.
    :header-rows: 1
 
    * - bus
+     - bits
      - stations
      - extent (um)
-     - layers (share of wire)
+     - layers
      - wire (um)
      - repeaters (hold)
      - slack (ps)
-   * - ``writeback``
+   * - writeback
+     - 256
      - 5
-     - 263 x 81
-     - M2 18%, M3 9%, M4 36%, M5 5%, M6 31%, M7 1%
-     - 86,553
-     - 312 (8)
-     - 135.9
-   * - ``writeback_address``
+     - 265 x 81
+     - M2 18%, M3 10%, M4 35%, M5 5%, M6 31%, M7 1%
+     - 88921
+     - 596 (1)
+     - 124.1
+   * - writeback_address
+     - 40
      - 5
-     - 263 x 52
-     - M2 17%, M3 13%, M4 32%, M5 10%, M6 26%, M7 2%
-     - 16,176
-     - 87 (7)
-     - 263.5
-   * - ``read_return``
+     - 265 x 70
+     - M2 14%, M3 11%, M4 27%, M5 11%, M6 30%, M7 7%
+     - 17852
+     - 197 (7)
+     - 211.5
+   * - read_return
+     - 256
      - 1
-     - 79 x 91
-     - M2 5%, M3 12%, M4 24%, M5 23%, M6 26%, M7 10%
-     - 39,570
-     - 1,350 (1,350)
-     - 395.7
-   * - ``line_fill``
+     - 80 x 93
+     - M2 14%, M3 13%, M4 21%, M5 26%, M6 17%, M7 10%
+     - 39870
+     - 1460 (1202)
+     - 406.0
+   * - line_fill
+     - 256
      - 1
-     - 215 x 82
-     - M2 13%, M3 7%, M4 30%, M5 10%, M6 35%, M7 5%
-     - 76,523
-     - 1,009 (707)
-     - 135.9
-   * - ``lookup``
+     - 230 x 83
+     - M2 12%, M3 7%, M4 30%, M5 11%, M6 35%, M7 6%
+     - 83555
+     - 1019 (680)
+     - 124.1
+   * - lookup
+     - 40
      - 2
-     - 167 x 90
-     - M2 16%, M3 25%, M4 30%, M5 12%, M6 15%, M7 3%
-     - 36,237
-     - 284 (8)
-     - 74.4
-   * - ``request_header``
+     - 168 x 99
+     - M2 17%, M3 25%, M4 27%, M5 12%, M6 15%, M7 4%
+     - 36931
+     - 409 (11)
+     - 134.5
+   * - request_header
+     - 64
      - 1
-     - 167 x 63
-     - M2 12%, M3 14%, M4 25%, M5 15%, M6 30%, M7 5%
-     - 20,503
-     - 293 (234)
-     - 271.0
-   * - ``directory_read``
+     - 168 x 70
+     - M2 11%, M3 13%, M4 19%, M5 13%, M6 34%, M7 10%
+     - 21693
+     - 355 (189)
+     - 287.1
+   * - directory_read
+     - 128
      - 1
-     - 121 x 56
-     - M2 12%, M3 13%, M4 20%, M5 23%, M6 23%, M7 9%
-     - 72,294
-     - 33 (0)
-     - 59.7
-   * - ``directory_write``
+     - 121 x 62
+     - M2 14%, M3 12%, M4 20%, M5 25%, M6 23%, M7 7%
+     - 69619
+     - 56 (0)
+     - 90.6
+   * - directory_write
+     - 128
      - 0
-     - 146 x 133
-     - M2 6%, M3 11%, M4 14%, M5 20%, M6 30%, M7 19%
-     - 62,500
-     - 1,148 (483)
-     - 82.7
-   * - ``result_write``
+     - 121 x 128
+     - M2 6%, M3 9%, M4 15%, M5 17%, M6 33%, M7 19%
+     - 61334
+     - 804 (178)
+     - 107.4
+   * - result_write
+     - 64
      - 0
-     - 93 x 93
-     - M2 10%, M3 13%, M4 16%, M5 29%, M6 16%, M7 16%
-     - 31,300
-     - 405 (128)
-     - 313.7
-   * - ``result_bypass``
+     - 98 x 90
+     - M2 9%, M3 11%, M4 17%, M5 24%, M6 20%, M7 20%
+     - 37997
+     - 585 (437)
+     - 169.2
+   * - result_bypass
+     - 64
      - 1
-     - 77 x 70
-     - M2 11%, M3 13%, M4 18%, M5 27%, M6 17%, M7 13%
-     - 15,400
-     - 194 (43)
-     - 477.3
-   * - ``microcode_fetch``
+     - 92 x 68
+     - M2 9%, M3 9%, M4 22%, M5 19%, M6 22%, M7 20%
+     - 15310
+     - 126 (57)
+     - 507.6
+   * - microcode_fetch
+     - 64
      - 1
-     - 86 x 88
-     - M2 5%, M3 13%, M4 13%, M5 25%, M6 30%, M7 14%
-     - 13,027
-     - 22 (0)
-     - 406.3
-   * - ``lock_address``
+     - 87 x 82
+     - M2 6%, M3 10%, M4 17%, M5 26%, M6 34%, M7 6%
+     - 12188
+     - 6 (0)
+     - 393.1
+   * - lock_address
+     - 40
      - 1
-     - 92 x 35
-     - M2 6%, M3 7%, M4 20%, M5 12%, M6 34%, M7 20%
-     - 8,884
-     - 87 (0)
-     - 581.7
-   * - ``line_word_write``
+     - 94 x 69
+     - M2 7%, M3 7%, M4 22%, M5 19%, M6 29%, M7 16%
+     - 9522
+     - 102 (0)
+     - 540.1
+   * - line_word_write
+     - 64
      - 0
-     - 119 x 45
-     - M2 6%, M3 14%, M4 16%, M5 25%, M6 24%, M7 16%
-     - 31,355
-     - 859 (699)
-     - 285.9
-   * - ``line_word_read``
+     - 86 x 68
+     - M2 6%, M3 12%, M4 16%, M5 29%, M6 21%, M7 16%
+     - 28914
+     - 711 (646)
+     - 309.9
+   * - line_word_read
+     - 64
      - 1
-     - 76 x 70
-     - M2 3%, M3 6%, M4 16%, M5 15%, M6 41%, M7 19%
-     - 94,657
+     - 56 x 56
+     - M2 3%, M3 7%, M4 10%, M5 22%, M6 47%, M7 11%
+     - 96214
      - 0 (0)
-     - 436.8
-   * - ``memory_write``
+     - 370.3
+   * - memory_write
+     - 256
      - 1
-     - 55 x 75
-     - M2 3%, M3 6%, M4 16%, M5 15%, M6 41%, M7 19%
-     - 95,207
+     - 64 x 68
+     - M2 4%, M3 7%, M4 10%, M5 22%, M6 46%, M7 11%
+     - 97337
      - 0 (0)
-     - 552.3
-   * - ``outbound_data``
+     - 511.8
+   * - outbound_data
+     - 256
      - 1
-     - 210 x 185
-     - M2 3%, M3 6%, M4 16%, M5 15%, M6 41%, M7 19%
-     - 97,019
-     - 12 (0)
-     - 206.9
-   * - ``send_header``
+     - 211 x 186
+     - M2 3%, M3 7%, M4 11%, M5 21%, M6 46%, M7 11%
+     - 98859
+     - 257 (0)
+     - 191.3
+   * - send_header
+     - 64
      - 2
-     - 173 x 67
-     - M2 11%, M3 12%, M4 26%, M5 11%, M6 29%, M7 11%
-     - 24,331
-     - 203 (3)
-     - 146.8
+     - 175 x 62
+     - M2 13%, M3 13%, M4 27%, M5 13%, M6 26%, M7 9%
+     - 21016
+     - 247 (0)
+     - 121.5
 
 The tightest buses are the ones that the specification names as risks. The directory read
 ends at ``wb_word`` with 59.7 ps to spare, on a path from way 2 through the tag compare and

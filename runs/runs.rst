@@ -46,4 +46,14 @@ views are abstract and typical only.
      - 0
      - die 263.8 x 188.5 = 49,724
 
-Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``.
+   * - r5 second sign-off
+     - 9a812ed
+     - routed, GDS, whole sign-off
+     - +33.7 (sign-off); placed -132.6
+     - 0 (placed -4,919)
+     - +3.4 (FF)
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,153
+
+Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``.
