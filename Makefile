@@ -142,7 +142,7 @@ feed-points: $(BUILD)/feed_points.toml
 $(BUILD)/feed_points.toml: $(BUILD)/final.odb scripts/feed_points.tcl | $(LOGS)
 	$(call find_feed_points)
 
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(DESIGN).bench -j $(THREADS)
