@@ -170,38 +170,90 @@ Power grid
      - vertical
      - 0.12
      - 2.88
-     - over each SRAM, on its M4 supply pins
+     - over each 256 x 128 SRAM, on its M4 supply pins
+   * - M5
+     - vertical
+     - 0.12
+     - 1.44
+     - five pairs over each register file, on its M4 supply pins
    * - M6
      - horizontal
      - 0.288
      - 5.4
      - core straps, cut at the keep-out
+   * - M6
+     - horizontal
+     - 0.288
+     - 2.7
+     - over each register file
    * - M7
      - vertical
      - 0.288
      - 10.8
-     - mesh, cut at the keep-out
+     - core straps, cut at the keep-out
+   * - M7
+     - vertical
+     - 0.288
+     - 1.44
+     - over each M5 pair of a register file
    * - M8
      - horizontal
-     - 1.6
-     - 10.8
+     - 1.8
+     - 5.6
      - mesh, power only, to the die edge
    * - M9
      - vertical
-     - 1.6
-     - 43.2
+     - 1.8
+     - 5.6
      - straps that carry the block's VDD and VSS pins
 
 Each pitch holds one VDD and one VSS strap. Vias between M6, M7 and M8 are cut at an 80 nm
 pitch and those between M8 and M9 at 114 nm, which keeps the deck's via spacing (45 nm for
-V6 and V7, 57 nm for V8). The straps take 6% of the M5 tracks, 12% of M6 and 8% of M7.
+V6 and V7, 57 nm for V8). In the core the straps take 6% of the M5 tracks, 12% of M6 and 8%
+of M7. Over the register files they take about 20% of M5, 26% of M6 and 42% of M7, where the
+routed design uses 17%, 28% and 9%.
 
-IR drop estimate. At the slow corner, with the SDC's default activity, the cells draw
-30 mW, and the 22 SRAMs are taken at 2 mW each, 74 mW in all at 0.63 V. Fed from bumps
-on a 50 um grid that alternate between VDD and VSS, each a 16 um pad on the M9 straps, the
-worst static drop is 1.44% on VDD and 1.41% on VSS, against a limit of 3%. The worst
-points are the SRAMs of the south band. With the M7 and M8 mesh at 21.6 um the same
-estimate gave 3.0%, which set the 10.8 um pitch.
+M8 and M9 carry no signals, so we make them as dense as the deck allows: 1.8 um straps (at
+most 2 um) 1 um apart, the least spacing of wide metal. The hub's 16 um bump pads are on a
+50 um grid, and each feeds only the M9 straps of its own net that it covers. At a 5.6 um
+pitch every pad covers two or three of them wherever the grid lands, so all 20 pads over the
+block feed it. With pairs at 43.2 um most pads covered none.
+
+The twelve register files of the south band are the heaviest load. Each draws about 10 mA
+(5 mW from its Liberty view and the 2 mW taken for every SRAM, at 0.7 V), three times the
+current per um of width of a north-row SRAM. With two M5 pairs over each and the M9 straps
+up to 21.6 um away, the first sign-off run found 25 mV of drop there: 14 mV along M8 to the
+nearest M9 strap and 11 mV in M7, M6 and the vias down to the pins. Each register file now
+has a grid of its own, with five M5 pairs centred on the macro, an M7 pair over every M5 pair
+and M6 at half the core pitch, so that the current drops from M8 to the pins without a run
+along M6. Back-to-back macros stand 72 to 120 nm apart, and the 2.5 um halo of one removed
+the last strap pair of the other, so their back edges have a halo of 0.2 um.
+
+Sign-off computes the static drop at the typical corner (0.7 V), with the workload's power
+(137 mW, of which the SRAMs take 129 mW) and the kit's sheet and via resistances, against a
+limit of 3% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fed at
+     - VDD (%)
+     - VSS (%)
+     - worst point
+   * - every M9 pin
+     - 0.64
+     - 0.60
+     - the SRAM clock buffers by the north pins
+   * - the hub's bump pads
+     - 2.34
+     - 2.83
+     - the context-store banks
+
+The bump pads are those of the integration notes, with a VDD pad at (42.08, 19.23) um. The
+drop left is mostly the spread through M8 and M9 from pads up to 50 um away, about 17 mV to
+the middle of the context store. Our own analysis of the placed design, with the bump grid
+moved by 12.5 to 37.5 um along either axis, gives 2.8 to 3.1% on the worse rail, so the
+limit holds with little margin.
 
 Clock plan
 ----------

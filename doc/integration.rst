@@ -52,8 +52,9 @@ Placement on the hub
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9 straps (1.6 um
-wide, pairs at a 43.2 um pitch, running north to south). The hub's 16 um bump pads are
+The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9 straps (1.8 um
+wide, pairs at a 5.6 um pitch, running north to south, so that every pad covers straps
+of its net wherever the grid lands). The hub's 16 um bump pads are
 on a 50 um grid, alternating ``VDD`` and ``VSS`` along each row and each column, with
 a ``VDD`` pad centred at (42.08, 19.23) um from the block's lower-left corner, and
 each pad feeds the M9 strap of its net that it covers. The sign-off configuration

@@ -5,17 +5,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6, a mesh on M7 and M8, and M9 straps that carry the
-# block's supply pins. The monitor's obstructions cut every layer up to M7. The M7 and M8 pitch
-# of 10.8 um holds the SRAMs' drop: at 21.6 um the estimate was 3.0%, at 10.8 um 1.6%.
+# Rails on M1 and M2, straps on M5 and M6, M7 at 10.8 um, and M8 and M9 at 5.6 um with the
+# block's supply pins on M9. The monitor's obstructions cut every layer up to M7.
+# M8 and M9 carry no signals, so they are as dense as the deck allows: straps of 1.8 um (2 um
+# at most) 1 um apart, the least spacing of wide metal. Every 16 um bump pad of the hub then
+# covers two or three M9 straps of its own net, wherever it lands.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 43.2 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0 -extend_to_boundary
 
 # Cut pitches keep the deck's via spacing: 45 nm between V6 and V7 cuts, 57 nm between V8 cuts.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -29,10 +31,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Each SRAM has horizontal M4 supply pins over its whole width. M5 straps cross them, kept 1 um
 # clear of the pin edge on either orientation.
 define_pdn_grid -name sram -macro -voltage_domains CORE -orient {R0 MY} \
-    -cells $sram_masters -halo {2.5 0.5 2.5 0.5}
+    -cells fakeram_256x128 -halo {2.5 0.5 2.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# REGISTER FILE GRID
+# The register files of the south band draw about 10 mA each, three times the current per um
+# of width of the north row. Each gets five M5 pairs centred on it, an M7 pair over every M5
+# pair and M6 at half the core pitch, so that the current drops from M8 to the pins with no
+# run along M6. Back-to-back macros stand 72 to 120 nm apart, and a full halo on the
+# back edge would strip the neighbour's last straps, so the back halo is 0.2 um. The M6 offset
+# keeps the top strap inside the 28 um macro.
+foreach {orient halo} {R0 {2.5 0.5 0.2 0.5} MY {0.2 0.5 2.5 0.5}} {
+    define_pdn_grid -name regfile_$orient -macro -voltage_domains CORE -orient $orient \
+        -cells {fakeregfile_64x64 fakeregfile_128x64} -halo $halo
+    add_pdn_stripe -grid regfile_$orient -layer M5 -width 0.12 -spacing 0.072 -pitch 1.44 -offset 1.144 \
+        -number_of_straps 5
+    add_pdn_stripe -grid regfile_$orient -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.4
+    add_pdn_stripe -grid regfile_$orient -layer M7 -width 0.288 -spacing 0.288 -pitch 1.44 -offset 1.06 \
+        -number_of_straps 5
+    add_pdn_connect -grid regfile_$orient -layers {M4 M5}
+    add_pdn_connect -grid regfile_$orient -layers {M5 M6}
+    add_pdn_connect -grid regfile_$orient -layers {M6 M7} -cut_pitch 0.08
+    add_pdn_connect -grid regfile_$orient -layers {M7 M8} -cut_pitch 0.08
+}
 
 pdngen
 

@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # BUMP GRID
-# The origin, from the die's lower-left corner, centres a column of pads on the fourth strap pair
-# from the west edge and the four rows on the die. Pads alternate between VDD and VSS along rows
-# and columns, with VDD at the origin.
+# The origin, from the die's lower-left corner, is the one that the integration notes give to the
+# hub; it keeps four rows of pads on the die. Pads alternate between VDD and VSS along rows and
+# columns, with VDD at the origin.
 set bump_pitch 50.0
 set bump_size 16.0
 set bump_origin {42.08 19.23}
