@@ -111,3 +111,7 @@ then builds across the M8 and M7 mesh to the line-buffer macros in the south-eas
 and is worse on VSS, whose pads land on fewer straps. The grid needs its M9 straps on
 the bump columns and a stronger macro grid in the south band; that rework is the next
 run.
+
+The clock check was seen to fail on a copy of this database in which one directory
+way's clock pin was moved from its leaf buffer onto the root net: ``skew_clk_ss: 382.4
+ps, at most 111 ps``.
