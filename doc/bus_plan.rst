@@ -140,8 +140,8 @@ data, which ``read_return``, ``line_fill`` and ``line_word_write`` share.
 Measured figures
 ----------------
 
-The figures come from the routed database of run r5 (see the run table), measured at
-commit 9a812ed with ``make bus-plan``. Slack
+The figures come from the routed database of run r6 (see the run table), the signed-off
+layout, measured with ``make bus-plan``. Slack
 is the worst setup slack at the slow corner in the functional mode, with the flow's
 extraction, over every hop of the bus. The extent is the box around the bus's source, station
 and end pins. Wire counts the routed length of every net between two stages, and a net that
@@ -164,138 +164,138 @@ views and are estimates.
      - 256
      - 5
      - 265 x 81
-     - M2 18%, M3 10%, M4 35%, M5 5%, M6 31%, M7 1%
-     - 88921
-     - 596 (1)
-     - 124.1
+     - M2 18%, M3 10%, M4 36%, M5 5%, M6 31%, M7 1%
+     - 94989
+     - 686 (86)
+     - 121.4
    * - writeback_address
      - 40
      - 5
      - 265 x 70
-     - M2 14%, M3 11%, M4 27%, M5 11%, M6 30%, M7 7%
-     - 17852
-     - 197 (7)
-     - 211.5
+     - M2 15%, M3 12%, M4 29%, M5 11%, M6 27%, M7 5%
+     - 17686
+     - 237 (34)
+     - 218.0
    * - read_return
      - 256
      - 1
      - 80 x 93
-     - M2 14%, M3 13%, M4 21%, M5 26%, M6 17%, M7 10%
-     - 39870
-     - 1460 (1202)
-     - 406.0
+     - M2 13%, M3 14%, M4 22%, M5 24%, M6 17%, M7 10%
+     - 40635
+     - 1311 (1053)
+     - 399.3
    * - line_fill
      - 256
      - 1
      - 230 x 83
-     - M2 12%, M3 7%, M4 30%, M5 11%, M6 35%, M7 6%
-     - 83555
-     - 1019 (680)
-     - 124.1
+     - M2 12%, M3 8%, M4 30%, M5 10%, M6 35%, M7 5%
+     - 84703
+     - 891 (547)
+     - 121.4
    * - lookup
      - 40
      - 2
-     - 168 x 99
-     - M2 17%, M3 25%, M4 27%, M5 12%, M6 15%, M7 4%
-     - 36931
-     - 409 (11)
-     - 134.5
+     - 168 x 98
+     - M2 17%, M3 25%, M4 28%, M5 12%, M6 15%, M7 3%
+     - 37157
+     - 437 (41)
+     - 131.8
    * - request_header
      - 64
      - 1
      - 168 x 70
-     - M2 11%, M3 13%, M4 19%, M5 13%, M6 34%, M7 10%
-     - 21693
-     - 355 (189)
-     - 287.1
+     - M2 12%, M3 13%, M4 21%, M5 15%, M6 32%, M7 7%
+     - 21583
+     - 345 (181)
+     - 277.8
    * - directory_read
      - 128
      - 1
      - 121 x 62
-     - M2 14%, M3 12%, M4 20%, M5 25%, M6 23%, M7 7%
-     - 69619
-     - 56 (0)
-     - 90.6
+     - M2 13%, M3 12%, M4 19%, M5 25%, M6 23%, M7 8%
+     - 70341
+     - 54 (0)
+     - 62.8
    * - directory_write
      - 128
      - 0
      - 121 x 128
-     - M2 6%, M3 9%, M4 15%, M5 17%, M6 33%, M7 19%
-     - 61334
-     - 804 (178)
-     - 107.4
+     - M2 6%, M3 10%, M4 14%, M5 18%, M6 34%, M7 17%
+     - 66996
+     - 1319 (626)
+     - 91.0
    * - result_write
      - 64
      - 0
-     - 98 x 90
-     - M2 9%, M3 11%, M4 17%, M5 24%, M6 20%, M7 20%
-     - 37997
-     - 585 (437)
-     - 169.2
+     - 96 x 90
+     - M2 9%, M3 13%, M4 18%, M5 23%, M6 20%, M7 17%
+     - 39093
+     - 627 (478)
+     - 213.3
    * - result_bypass
      - 64
      - 1
-     - 92 x 68
-     - M2 9%, M3 9%, M4 22%, M5 19%, M6 22%, M7 20%
-     - 15310
-     - 126 (57)
-     - 507.6
+     - 91 x 68
+     - M2 10%, M3 10%, M4 20%, M5 19%, M6 22%, M7 18%
+     - 15462
+     - 111 (41)
+     - 499.8
    * - microcode_fetch
      - 64
      - 1
      - 87 x 82
-     - M2 6%, M3 10%, M4 17%, M5 26%, M6 34%, M7 6%
-     - 12188
+     - M2 6%, M3 11%, M4 17%, M5 24%, M6 34%, M7 7%
+     - 12192
      - 6 (0)
-     - 393.1
+     - 407.4
    * - lock_address
      - 40
      - 1
      - 94 x 69
-     - M2 7%, M3 7%, M4 22%, M5 19%, M6 29%, M7 16%
-     - 9522
+     - M2 8%, M3 7%, M4 21%, M5 18%, M6 28%, M7 18%
+     - 9280
      - 102 (0)
-     - 540.1
+     - 464.3
    * - line_word_write
      - 64
      - 0
      - 86 x 68
-     - M2 6%, M3 12%, M4 16%, M5 29%, M6 21%, M7 16%
-     - 28914
-     - 711 (646)
-     - 309.9
+     - M2 6%, M3 13%, M4 16%, M5 29%, M6 21%, M7 15%
+     - 28647
+     - 576 (514)
+     - 345.2
    * - line_word_read
      - 64
      - 1
-     - 56 x 56
-     - M2 3%, M3 7%, M4 10%, M5 22%, M6 47%, M7 11%
-     - 96214
+     - 57 x 56
+     - M2 3%, M3 7%, M4 10%, M5 22%, M6 46%, M7 11%
+     - 96453
      - 0 (0)
-     - 370.3
+     - 396.8
    * - memory_write
      - 256
      - 1
      - 64 x 68
-     - M2 4%, M3 7%, M4 10%, M5 22%, M6 46%, M7 11%
-     - 97337
+     - M2 4%, M3 7%, M4 12%, M5 21%, M6 45%, M7 11%
+     - 100406
      - 0 (0)
-     - 511.8
+     - 479.5
    * - outbound_data
      - 256
      - 1
      - 211 x 186
-     - M2 3%, M3 7%, M4 11%, M5 21%, M6 46%, M7 11%
-     - 98859
-     - 257 (0)
-     - 191.3
+     - M2 4%, M3 8%, M4 11%, M5 21%, M6 45%, M7 11%
+     - 99182
+     - 259 (0)
+     - 152.6
    * - send_header
      - 64
      - 2
      - 175 x 62
-     - M2 13%, M3 13%, M4 27%, M5 13%, M6 26%, M7 9%
-     - 21016
-     - 247 (0)
-     - 121.5
+     - M2 12%, M3 13%, M4 27%, M5 13%, M6 25%, M7 10%
+     - 20917
+     - 242 (0)
+     - 139.2
 
 The tightest buses are the ones that the specification names as risks. The directory read
 ends at ``wb_word`` with 59.7 ps to spare, on a path from way 2 through the tag compare and

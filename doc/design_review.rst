@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and go
 only the requirements and the plan. They worked concrete cases through it and
 reported each fault with its failing case. A second reading of the plan added the
 cases S1 to S6. The table keeps each finding, the fix now in the specification, and
-the test or run that covers it. Every bench run named below passes on the RTL (run
-r3 in runs/), and both models pass; a row whose coverage is not yet passing says so.
+the test or run that covers it. Every bench run named below passes on the RTL and on
+the netlists (run r6 in runs/), and both models pass.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +103,8 @@ r3 in runs/), and both models pass; a row whose coverage is not yet passing says
      - not taken
      - The block is one level, so its 3% is its own; the feed points on the M9 straps
        are stated in the integration notes.
-     - IR check of the sign-off run with those feed points; open (3.6% in r3 with
-       every M9 pin feeding)
+     - IR check of the sign-off run with those feed points: 2.83% on the worse rail in
+       r6, after the grid was rebuilt for the bump feed (r5 read 20.7%)
    * - R12
      - The cell ceiling of 100,000 would pass 150,000 cells in synthesis.
      - not taken

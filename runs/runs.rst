@@ -56,4 +56,16 @@ views are abstract and typical only.
      - 0
      - die 265.0 x 189.3 = 50,153
 
-Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``.
+   * - r6 sign-off pass
+     - after 9a812ed, grid rebuilt
+     - routed, GDS, SIGNOFF PASS
+     - +17.0 (sign-off); placed -132.2
+     - 0 (placed -4,896)
+     - +5.9 (FF)
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,152
+
+Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
+``r6_signoff_pass.rst``. ``signoff.csv`` holds r6's figures, against which the next
+whole run is compared.
