@@ -440,7 +440,10 @@ bit 2 FLAG_DATA, or FLAG_RACE and FLAG_WB. The reply index is the flags at the w
 entries from its base.
 
 END waits, cancelled and retried, while a PUTX delivery to its context is under
-way and while the lookup port serves a PUTX that may still find a lock. A PUTX that
+way, while the second beat of the PUTX that started its write-back handler has not
+yet left the head of the response buffer (a request to the line could otherwise
+overtake that beat on the other channel and read memory ahead of it), and while the
+lookup port serves a PUTX that may still find a lock. A PUTX that
 waits at the head for a free context after its lookup found no lock does not hold
 END back, since it cannot find one later and would otherwise keep every context from
 ending. A PUTX that reaches a handler just before its END is thus never lost: the
