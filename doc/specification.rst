@@ -11,6 +11,14 @@ ASAP7 at 900 MHz, with 22 SRAM macros.
 What is seen at the ports and registers is in ``doc/interface.rst``; this document
 says how the engine produces it, and derives the main sizes and margins.
 
+The engine follows the model of a multithreaded protocol processor described in
+"Scylla: A Memory Controller with Integrated Protocol Engines" (sections Protocol
+Processors and Multi-threading in Protocol Engines): every transaction has a thread
+(here a handler context), a thread runs until it waits for a response, a matching
+response makes it active again, and the wait is a multi-way branch on the response.
+Microcode is loaded at run time, there from the bus or the network, here over the
+register ring.
+
 Units
 -----
 
