@@ -8,7 +8,8 @@ to nodes or to home memory, and suspends the context until the reply comes back.
 hub carries four copies. The block is closed once, flat, as ``home_engine``, in
 ASAP7 at 900 MHz, with 22 SRAM macros.
 
-What is seen at the ports and registers is in ``doc/interface.rst``; this document
+What is seen at the ports and registers is in the interface document (Interface of
+the home engine); this document
 says how the engine produces it, and derives the main sizes and margins.
 
 The engine follows the model of a multithreaded protocol processor described in
@@ -154,7 +155,8 @@ program counter selects the macro, bits 8:1 the word and bit 0 the half.
 Flits
 -----
 
-Header layout, message codes, beats and credits are in ``doc/interface.rst``.
+Header layout, message codes, beats and credits are in the interface document
+(Interface of the home engine, sections Flits and Credit flow control).
 
 Protocol
 --------
