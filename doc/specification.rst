@@ -9,8 +9,8 @@ hub carries four copies. The block is closed once, flat, as ``home_engine``, in
 ASAP7 at 900 MHz, with 22 SRAM macros.
 
 What is seen at the ports and registers is in the interface document (Interface of
-the home engine); this document
-says how the engine produces it, and derives the main sizes and margins.
+the home engine); this document says how the engine produces it, and derives the main
+sizes and margins.
 
 The engine follows the model of a multithreaded protocol processor described in
 "Scylla: A Memory Controller with Integrated Protocol Engines" (sections Protocol
