@@ -36,8 +36,18 @@ if {[llength $plain_flops] > 0} {
 }
 
 # OUTLINE
-# Core area from cells and macros at 52%, die 1.4 times as wide as high, with a margin of
-# four rows around the core.
+# Frozen with the RTL. doc/floorplan.rst derives the numbers; the utilization that this
+# netlist gives is only reported.
+set die_width 264.978
+set die_height 189.270
+set margin 1.08
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$die_width - $margin}]
+set core_ury [expr {$die_height - $margin}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,28 +59,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set aspect 1.4
-set margin 1.08
-set row_height 0.27
-set site_width 0.054
-set needed_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect * h - 2m) (h - 2m) = area, solved for the die height h
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $needed_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {ceil($aspect * $die_height / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2 * $margin}]
-set core_llx $margin
-set core_lly $margin
-set core_urx [expr {$die_width - $margin}]
-set core_ury [expr {$die_height - $margin}]
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
-    $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -206,6 +197,7 @@ foreach name [concat $microcode $directory_ways $context_store $line_buffers] {
 # ROWS UNDER THE KEEP-OUT
 # tapcell cuts rows around macros only, so the rows under the monitor are split here, leaving
 # no rails and no taps inside it.
+set site_width 0.054
 set cut_llx [expr {round([snap_down $keepout_llx $core_llx $site_width] * $dbu)}]
 set cut_urx [expr {round([snap_up $keepout_urx $core_llx $site_width] * $dbu)}]
 set cut_lly [expr {round($keepout_lly * $dbu)}]
