@@ -101,6 +101,64 @@ serve requests and write-backs.
 Sizes
 -----
 
+Workload. The sizes below are derived for the workload that the testbench's run
+``workload`` offers, and the throughput goal is measured on it. It stays fixed while
+the handlers and the instruction set change:
+
+- Up to three times a cycle a random node picks a random line from a pool of 1,530
+  (six tags in each of sets 0 to 254), while fewer than 110 requests are
+  outstanding, which is beyond the 47 request contexts, so the engine is saturated.
+  A node in I asks GETS (65%) or GETX (35%). A node in S drops its copy silently
+  (0.5%), asks GETX as an upgrade (30% of the rest) or does nothing.
+- In 1.5% of cycles one line that a node holds in M is picked, and evicted with
+  PUTX if the node has held it for 200 cycles.
+- Memory answers 240 cycles after it takes a request, and nodes answer INV and
+  recalls 240 cycles after they receive them.
+- Six tags a set in eight ways leave free ways, so no eviction occurs.
+- The rate is counted over 12,000 cycles after 3,000 cycles of warm-up.
+
+In run r6 the handlers split as below (share of 1,747 handlers); the sharers of a
+GETX hit in S were 1.13 on average besides the requester, and the write-backs were
+9.2% of handlers.
+
+.. list-table:: Handler length by path, workload run
+   :header-rows: 1
+
+   * - path
+     - share
+     - r6 microinstructions
+   * - GETS, miss into a free way
+     - 39.2%
+     - 8
+   * - GETS, hit in S
+     - 12.8%
+     - 8
+   * - GETS, hit in M (recall)
+     - 5.8%
+     - 15
+   * - GETX, miss into a free way
+     - 23.2%
+     - 8
+   * - GETX, hit in S, k sharers to invalidate
+     - 6.6%
+     - 12 + 4k
+   * - GETX, hit in M (recall)
+     - 3.2%
+     - 11
+   * - PUTX from the owner
+     - 9.2%
+     - 6
+   * - average, measured by the ``ISSUED`` and ``HANDLERS`` counters
+     -
+     - 9.19
+
+Every short path spent its first three instructions on the directory read and two
+JIDX, three or four on building state, owner and sharers for the DIRWR, one on a WAIT
+after its MEMRD or SEND and, after a recall, one on a jump out of the resume table;
+each invalidation took four. The instruction forms of the Microinstructions section
+(case dispatch, immediate directory fields, commands with wait, multicast and the
+expected-reply wake) remove each of these.
+
 Contexts. A request holds its context for the 240-cycle reply latency plus its
 handler. With the pipeline issuing a context's instructions about four cycles apart
 and a handler of about eight instructions, a request takes about 280 cycles. 48
@@ -365,13 +423,16 @@ every one of them uses.
    * - 0x20
      - DIRRD
      - read the set of line a: rd = status word, rd+1 = sharers of the status way
-       (rd from 1 to 6)
+       (rd from 1 to 6). With aux bit 0 (case) the context continues at the case
+       table ``{imm[9:5], case, 2'b00}`` instead of the next instruction
    * - 0x21
      - DIRWR
      - write way rd.way of the set of line a: tag from a, state and owner from rd,
        sharers b (register rb). With aux bit 0 (claim) the write happens only if no
        other write reached the set since this context's last DIRRD; otherwise
-       nothing is written and the instruction branches to imm[9:0]
+       nothing is written and the instruction branches to imm[9:0]. With pos bit 5
+       the state is pos[1:0] and the owner is the requester if pos bit 4 is set,
+       else 0. len[1:0] selects the sharers (below)
    * - 0x22
      - LBRD
      - rd = word imm[2:0] of the context's line (word w is bytes 8w+7:8w)
@@ -391,14 +452,19 @@ every one of them uses.
      - send message aux to node b[5:0] for line a, on the channel of its type, with
        this context's number; DATA_S and DATA_X carry the context's line. With pos
        bit 1 (count) the acknowledgement count is raised by one. With pos bit 0
-       (end) the context also ends as by END, and b comes from ``rb``
+       (end) the context also ends as by END, and b comes from ``rb``. With pos
+       bit 2 (owner) the node is the owner field of register rd. With pos bit 3
+       (multicast) b is a node mask, see below. With pos bit 5 (wait) the context
+       then waits as by WAIT, with the conditions in len[2:0] and the resume base
+       imm[9:0]
    * - 0x29
      - MEMRD
      - read line a from memory into the context's line buffer; FLAG_MEM is set when
-       both beats are in
+       both beats are in. With pos bit 5 (wait) the context then waits, as for SEND
    * - 0x2A
      - MEMWR
-     - write the context's line to memory at line a, all bytes
+     - write the context's line to memory at line a, all bytes. With pos bit 5
+       (wait) the context then waits, as for SEND
    * - 0x2C
      - CLRF
      - clear the reply flags named in aux
@@ -407,7 +473,8 @@ every one of them uses.
      - add b[7:0], signed, to the acknowledgement count
    * - 0x30
      - WAIT
-     - suspend until every condition in aux holds, then continue at imm[9:0] +
+     - suspend until every condition in aux holds, then continue at the next
+       instruction if the reply flags are the expected ones, else at imm[9:0] +
        reply index
    * - 0x31
      - END
@@ -439,15 +506,65 @@ Status word of DIRRD (and source of DIRWR):
 The victim is the first valid way that is not T, starting from a pointer that
 advances by one at every DIRRD that reports a victim.
 
+Cases of a DIRRD with case dispatch. Each case has four instructions, so a short path
+runs inside its table without a jump. The case is formed in WB from the status word
+and the requester.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - status
+   * - 0
+     - miss, a victim way is offered
+   * - 1
+     - miss, free way
+   * - 2
+     - miss, none
+   * - 4
+     - hit in S
+   * - 5
+     - hit in T
+   * - 6
+     - hit in M, owner is not the requester
+   * - 7
+     - hit in M, owner is the requester
+
+Case 3 is never formed. A hit always has state S, M or T.
+
+Sharers that DIRWR writes (len[1:0]): 0 the operand b; 1 b with the requester
+added; 2 the requester alone; 3 the owner field of rd and the requester. The
+requester is the requesting node of the context's header.
+
+Multicast SEND. The operand b comes from register rb and is a node mask; with pos
+bit 4 the requester is taken out of it. The outbound port sends message aux for line
+a to every node of the mask, lowest node first, one flit a cycle as credits allow,
+each with this context's number. The acknowledgement count rises by the number of
+nodes in the mask when the SEND commits, so a WAIT on the count cannot see zero
+before every flit has left and been answered. An empty mask sends nothing. Only
+request-channel messages without data are multicast. The outbound port holds one
+multicast: a multicast SEND is accepted only when no multicast is under way and the
+request queue is empty, and no other request-channel SEND is accepted until the
+multicast has sent its last flit. Request-channel messages therefore leave in the
+order in which they were issued.
+
 Reply record of a context (RDS 3): bits 3:0 the flags (bit 0 FLAG_MEM, bit 1
 FLAG_WB, bit 2 FLAG_RACE, bit 3 FLAG_DATA), bits 15:8 the acknowledgement count
 (signed). The last replier (RDS 4) is the source of the last RECALL_DATA,
 RECALL_RACE or delivered PUTX.
 
-Wait conditions (aux): bit 0 the acknowledgement count is zero; bit 1 FLAG_MEM;
-bit 2 FLAG_DATA, or FLAG_RACE and FLAG_WB. The reply index is the flags at the wake,
-``{FLAG_DATA, FLAG_RACE, FLAG_WB, FLAG_MEM}``, so a wait resumes at one of 16
-entries from its base.
+Wait conditions (aux of WAIT, len[2:0] of a command with wait): bit 0 the
+acknowledgement count is zero; bit 1 FLAG_MEM; bit 2 FLAG_DATA, or FLAG_RACE and
+FLAG_WB. The reply index is the flags at the wake, ``{FLAG_DATA, FLAG_RACE, FLAG_WB,
+FLAG_MEM}``. The expected flags are FLAG_MEM if bit 1 is set and FLAG_DATA if bit 2
+is set, and no other. A wake whose flags equal the expected ones continues at the
+instruction after the waiting one; any other wake resumes at one of 16 entries from
+the base. The usual reply thus lands on the work, and the table holds only the
+races and the faults.
+
+A command with wait (SEND, MEMRD or MEMWR with pos bit 5) is one instruction: if its
+unit cannot take the command, the instruction is cancelled and runs again, and the
+context does not wait. It cannot be combined with end.
 
 END waits, cancelled and retried, while a PUTX delivery to its context is under
 way, while the second beat of the PUTX that started its write-back handler has not
@@ -511,10 +628,12 @@ results of the one before it.
 
 An instruction in EX is cancelled, and its context's program counter stays, when
 the unit it needs cannot take it that cycle: a full outbound queue (SEND), a full
-memory queue (MEMRD, MEMWR), a busy line-buffer port (LBRD, LBWR), a busy lookup
+memory queue (MEMRD, MEMWR), a multicast under way or a nonempty request queue (a
+multicast SEND), a multicast under way (any other request-channel SEND), a busy
+line-buffer port (LBRD, LBWR), a busy lookup
 port (LOCK), the END rule above (END, SEND with end) or a directory correction in WB
 (DIRRD, DIRWR). A DIRRD is cancelled in MEM by a nonzero syndrome in any way. WAIT is
-never cancelled.
+never cancelled; a command with wait is cancelled as its command is.
 
 A parked context is not released. A DIRRD whose set holds both a single and a double
 error parks its context and corrects nothing.
@@ -571,7 +690,8 @@ Replies: INV_ACK, RECALL_RACE and the second beats of RECALL_DATA and of a deliv
 PUTX update the context named in the header (for PUTX, the holder) in the cycle after
 the flit reaches the head of the response buffer. In that same cycle a waiting
 context whose condition now holds becomes selectable with its program counter set to
-the resume base plus the reply index; it can be selected in the next cycle. Memory
+the instruction after the waiting one (expected flags) or to the resume base plus
+the reply index; it can be selected in the next cycle. Memory
 read beats update FLAG_MEM the same way.
 
 Write-back stream
@@ -703,7 +823,7 @@ the same cycle are driven from registers or from short logic on registers.
        and a committed END (a cancelled or failed END is released)
    * - ``ex_wait``, ``ex_wait_cond``, ``ex_wait_base``
      - EX
-     - WAIT: the context waits
+     - WAIT, or a committed command with wait: the context waits
    * - ``ex_end``
      - EX
      - END
