@@ -159,18 +159,33 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def views
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := tools bench synth place equivalence early check-floorplan
+# Two lanes: the bench checks (with coverage and mutants) beside the flow from synthesis to
+# the placed database. Each lane keeps its own thread count, so the two fill 14 cores.
+CI_BENCH_THREADS := 6
+CI_FLOW_THREADS := 8
+CI_FLOW_STEPS := tools synth place equivalence early check-floorplan
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) > build/ci_bench.log 2>&1 & \
+	bench_job=$$!; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(CI_FLOW_THREADS); then \
 	    passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 	  fi; \
 	done; \
+	echo "=== bench"; \
+	if wait $$bench_job; then \
+	  passed=$$((passed + 1)); status=passed; \
+	else \
+	  failed=$$((failed + 1)); status=FAILED; \
+	fi; \
+	cat build/ci_bench.log; \
+	echo "=== bench $$status"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
