@@ -19,7 +19,7 @@ SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: all tools model ucode synth floorplan place cts route finish views equivalence early check-floorplan check-final bench signoff ci clean
+.PHONY: all tools model ucode picture synth floorplan place cts route finish views equivalence early check-floorplan check-final bench signoff ci clean
 
 all: finish
 
@@ -71,6 +71,12 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(SETUP)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/route.odb $(SDC) flow/finish.tcl \
   scripts/feed_points.tcl flow/stream_gds.py $(SETUP)
 	$(call run_stage,finish)
+
+# LAYOUT PICTURE
+picture: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(BUILD)/final.def flow/picture.tcl | $(REPORTS) $(LOGS)
+	HE_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Each corner's timing model comes from a session of its own.

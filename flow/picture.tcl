@@ -12,16 +12,22 @@ foreach master {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
 read_def $build/$stage.def
 
 # VIEW
-# Before routing the supply straps would hide the cells, so this session drops them first.
-if {$stage in {floorplan place}} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            foreach wire [$net getSWires] {
-                odb::dbSWire_destroy $wire
-            }
+# Supply wires are dropped and M6 to M9 hidden, since the mesh and the upper signal layers
+# would cover macros and cells at this scale. Signal wiring on M1 to M5 stays.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
         }
     }
 }
 file mkdir $build/reports
-set width [expr {[info exists ::env(HE_PICTURE_WIDTH)] ? $::env(HE_PICTURE_WIDTH) : 1400}]
-save_image -width $width $build/reports/$stage.png
+set width [expr {[info exists ::env(HE_PICTURE_WIDTH)] ? $::env(HE_PICTURE_WIDTH) : 640}]
+set hidden {}
+foreach layer {M6 M7 M8 M9} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width $width {*}$hidden \
+    -display_option [list "Instances/Physical/Fill cell" false] \
+    -display_option [list "Misc/Instances/Names" false] \
+    $build/reports/$stage.png
