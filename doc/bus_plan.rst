@@ -60,7 +60,8 @@ latency.
    * - ``lookup``
      - 40
      - ``xbar_in_flit[61:22]``
-     - ``in_flit_q`` (with both buffers), ``look_address_q``
+     - ``in_flit_q`` (with both buffers), ``look_request_address_q`` and
+       ``look_response_address_q``
      - lock-table match and every register that it reaches
    * - ``request_header``
      - 64
@@ -300,8 +301,8 @@ views and are estimates.
 The tightest buses are the ones that the specification names as risks. The directory read
 ends at ``wb_word`` with 59.7 ps to spare, on a path from way 2 through the tag compare and
 the hit select, of which 240 ps is the clock-to-output of the abstract SRAM view with its 10%
-derate. The lock match from ``look_address_q`` has 74.4 ps, and the directory write data
-82.7 ps. The write-back stream has most of its margin inside the block, and its worst
+derate. The lock match from the lookahead address register has 74.4 ps, and the directory
+write data 82.7 ps. The write-back stream has most of its margin inside the block, and its worst
 path is the input pin to ``in_flit_q``, because the payload half of the input register is
 placed near station 1 rather than at the west edge (``in_flit_q[165]`` sits 173 um in, behind
 three repeaters).

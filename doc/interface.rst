@@ -237,12 +237,16 @@ Timing at the ports
 Delays count from the mean arrival of the clock at the port registers. The minimum
 input and output delay is 0. Each bus is placed in ascending bit order along its edge.
 
-Two inputs reach logic ahead of their pin register. ``xbar_in_valid``,
-``xbar_in_vc`` and the header bits of ``xbar_in_flit`` also feed the register that
-holds the next lock lookup's address, one cycle ahead, so that the lock match starts
-from a register. ``mem_req_ready`` gates the load of the memory output registers, so
-that a write's second beat follows its first by one cycle. Both paths are timed
-against the port budgets above.
+The inbound crossbar pins and ``mem_req_ready`` reach logic ahead of their pin
+registers. The address bits of ``xbar_in_flit`` (61:22) also pass the inbound
+buffers' head selects into two registers, one per virtual channel, that hold the
+address of the next lock lookup one cycle ahead, so that the lock match starts from a
+register. The selects on that path come from registers alone. ``xbar_in_valid``,
+``xbar_in_vc`` and the type bits of ``xbar_in_flit`` (3:0) set only the two one-bit
+registers that say whether the lookup serves a PUTX or the request head.
+``mem_req_ready`` gates the load of the memory output registers, so that a write's
+second beat follows its first by one cycle. These paths are timed against the port
+budgets above.
 
 Flits
 -----

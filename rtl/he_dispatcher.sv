@@ -105,7 +105,8 @@ module he_dispatcher
   putx_state_t              putx_state_next;
   logic                     look_putx_q;     // the head lookup is a first PUTX beat
   logic                     look_request_q;  // the head lookup is the request head
-  logic [ADDR_BITS-1:0]     look_address_q;
+  logic [ADDR_BITS-1:0]     look_request_address_q;   // address of the next request head
+  logic [ADDR_BITS-1:0]     look_response_address_q;  // address of the next response head
   logic [CTX_BITS-1:0]      putx_target_q;
   logic                     putx_parked_q;   // the head lookup found no lock and waits for a context or room
   logic                     ex_wb_flag_q;
@@ -165,7 +166,7 @@ module he_dispatcher
   assign lock_ready = ~putx_lookup;
   assign lookup_lock = ex_lock_req & ~putx_lookup;
   assign lookup_request = request_known & look_request_q & ~ex_lock_req;
-  assign head_address = look_address_q;
+  assign head_address = look_putx_q ? look_response_address_q : look_request_address_q;
 
   // CONTEXT CANDIDATE
   logic [CONTEXTS-2:0] first_free;
@@ -260,15 +261,15 @@ module he_dispatcher
   end
 
   // LOOKUP REGISTERS
-  // The address of the next head lookup is registered one cycle ahead, so that the match starts
-  // from flops. After a first PUTX beat the register keeps its address, and the request head
-  // looks up one cycle later, because whether the PUTX leaves is known only from the match.
-  // Without a first beat at the head the match moves nothing, so the next response head and
-  // state are formed without the late terms.
+  // The address of each buffer's next head is registered one cycle ahead, so that the match
+  // starts from flops, and look_putx_q picks one of the two. The pins reach these registers
+  // through the buffers' head selects alone, and their type decode reaches only the two flags.
+  // After a first PUTX beat the request head looks up one cycle later, because whether the
+  // PUTX leaves is known only from the match. Without a first beat at the head the match moves
+  // nothing, so the next response head and state are formed without the late terms.
   logic                 idle_next;
   logic                 putx_next;
   logic                 look_putx_next;
-  logic [ADDR_BITS-1:0] look_address_next;
 
   assign idle_next = (putx_state_q == PUTX_IDLE)
                    | ((putx_state_q == PUTX_STREAM) & putx_second)
@@ -277,16 +278,6 @@ module he_dispatcher
                    & (response_next.msg == MSG_PUTX)
                    & idle_next;
   assign look_putx_next = putx_lookup ? (~putx_stream & ~putx_hold) : putx_next;
-
-  always_comb begin
-    if (putx_lookup) begin
-      look_address_next = response_head.address;
-    end else if (putx_next) begin
-      look_address_next = response_next.address;
-    end else begin
-      look_address_next = request_next.address;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -299,7 +290,8 @@ module he_dispatcher
   end
 
   always_ff @(posedge clk) begin
-    look_address_q <= look_address_next;
+    look_request_address_q <= request_next.address;
+    look_response_address_q <= response_next.address;
   end
 
   always_ff @(posedge clk) begin
@@ -548,9 +540,9 @@ module he_dispatcher
   look_putx_agrees : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     look_putx_q == (is_putx & (putx_state_q == PUTX_IDLE)));
   look_putx_address : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    look_putx_q |-> look_address_q == response_head.address);
+    look_putx_q |-> head_address == response_head.address);
   look_request_address : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    lookup_request |-> look_address_q == request_head.address);
+    lookup_request |-> head_address == request_head.address);
   parked_without_match : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     putx_lookup & putx_parked_q |-> ~any_match);
   one_state : assert property (@(posedge clk) disable iff (rst !== 1'b0) (ready_q & waiting_q) == '0);

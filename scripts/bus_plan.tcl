@@ -56,7 +56,7 @@ set plan {
         {ports xbar_in_flit[22:61]}
         {registers u_front.u_inbound.in_flit_q[22:61] u_front.u_inbound.u_request_fifo.g_entry[*].value_q[22:61]
             u_front.u_inbound.u_response_fifo.g_entry[*].value_q[22:61]}
-        {registers u_front.u_dispatcher.look_address_q}
+        {registers u_front.u_dispatcher.look_request_address_q u_front.u_dispatcher.look_response_address_q}
         {endpoints}
     }
     request_header 64 {
