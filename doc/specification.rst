@@ -284,7 +284,9 @@ Eviction
    set since the read, so a successful LOCK leaves the victim way as it was read and
    only this handler can change it. The handler then writes the way to T with the new
    tag, with no claim, and keeps the victim's owner and sharers in its registers.
-   The victim's MEMWR is issued before its UNLOCK. S victims are invalidated like a GETX's sharers; an M victim is
+   The victim's MEMWR is issued before its UNLOCK. An S victim's sharers are all
+   invalidated by one multicast INV, the requester of the new line included, since
+   it may hold the victim; an M victim is
    recalled with RECALL_X and its data (from RECALL_DATA or the raced PUTX, which
    then gets WB_ACK) is written to memory. The handler unlocks the victim entry and
    goes on as for a miss into a free way.
@@ -473,9 +475,9 @@ every one of them uses.
      - add b[7:0], signed, to the acknowledgement count
    * - 0x30
      - WAIT
-     - suspend until every condition in aux holds, then continue at the next
-       instruction if the reply flags are the expected ones, else at imm[9:0] +
-       reply index
+     - suspend until every condition in aux holds, then continue at
+       ``{imm[9:4], reply index}``; with pos bit 5, at the next instruction if the
+       reply flags are the expected ones
    * - 0x31
      - END
      - free the context and its lock entry; the next request for the line starts.
@@ -504,7 +506,8 @@ Status word of DIRRD (and source of DIRWR):
      - line address held by ``way`` (its tag and the set)
 
 The victim is the first valid way that is not T, starting from a pointer that
-advances by one at every DIRRD that reports a victim.
+advances by one at every DIRRD that reports a victim. A DIRRD cancelled in EX reads
+nothing, and one cancelled in MEM by a syndrome moves no pointer; both run again.
 
 Cases of a DIRRD with case dispatch. Each case has four instructions, so a short path
 runs inside its table without a jump. The case is formed in WB from the status word
@@ -540,8 +543,11 @@ Multicast SEND. The operand b comes from register rb and is a node mask; with po
 bit 4 the requester is taken out of it. The outbound port sends message aux for line
 a to every node of the mask, lowest node first, one flit a cycle as credits allow,
 each with this context's number. The acknowledgement count rises by the number of
-nodes in the mask when the SEND commits, so a WAIT on the count cannot see zero
-before every flit has left and been answered. An empty mask sends nothing. Only
+INVs that the multicast sends (the nodes of the mask after the requester is taken
+out) when the SEND commits, so a WAIT on the count cannot see zero before every flit
+has left and been answered. An empty mask sends nothing. While a multicast is under
+way it is the head of the request channel, and the output register alternates
+between the channels as for queued messages. Only
 request-channel messages without data are multicast. The outbound port holds one
 multicast: a multicast SEND is accepted only when no multicast is under way and the
 request queue is empty, and no other request-channel SEND is accepted until the
@@ -556,15 +562,21 @@ RECALL_RACE or delivered PUTX.
 Wait conditions (aux of WAIT, len[2:0] of a command with wait): bit 0 the
 acknowledgement count is zero; bit 1 FLAG_MEM; bit 2 FLAG_DATA, or FLAG_RACE and
 FLAG_WB. The reply index is the flags at the wake, ``{FLAG_DATA, FLAG_RACE, FLAG_WB,
-FLAG_MEM}``. The expected flags are FLAG_MEM if bit 1 is set and FLAG_DATA if bit 2
-is set, and no other. A wake whose flags equal the expected ones continues at the
-instruction after the waiting one; any other wake resumes at one of 16 entries from
-the base. The usual reply thus lands on the work, and the table holds only the
-races and the faults.
+FLAG_MEM}``, and a wake resumes at ``{base[9:4], reply index}``, one of 16 entries of
+a table aligned to 16. The expected flags are FLAG_MEM if bit 1 is set and FLAG_DATA
+if bit 2 is set, and no other. A command with wait, and a WAIT with pos bit 5, whose
+wake finds exactly the expected flags continues at the instruction after the waiting
+one instead, so the usual reply lands on the work and the table holds only the races
+and the faults. A waiting context tests its conditions in every cycle against its
+reply record, whose flags and count persist, so a condition that came true in the
+cycle of the wait's commit wakes the context in the next cycle.
 
 A command with wait (SEND, MEMRD or MEMWR with pos bit 5) is one instruction: if its
 unit cannot take the command, the instruction is cancelled and runs again, and the
-context does not wait. It cannot be combined with end.
+context does not wait. It cannot be combined with end. The assembler refuses the
+combinations that the hardware does not define: a multicast with count, end, owner
+or an immediate b, a wait on a SEND whose node is the immediate, a case table that
+is not aligned to 32 and a resume table that is not aligned to 16.
 
 END waits, cancelled and retried, while a PUTX delivery to its context is under
 way, while the second beat of the PUTX that started its write-back handler has not
@@ -587,7 +599,8 @@ sent. A context is not given to a new handler while a queued data beat or memory
 write still has to read its line, so a SEND with end may carry data.
 
 A context's record is cleared when it is allocated. INV_ACK subtracts one from the
-count; ACK adds. A flag is set when its reply has fully arrived and stays set until
+count; ACK, SEND with count and a multicast SEND add. All changes of one cycle are
+summed. A flag is set when its reply has fully arrived and stays set until
 CLRF. Replies are recorded whether the context waits, runs or is in the pipeline.
 
 Handler entries: GETS at 0x010, GETX at 0x020, unlocked PUTX at 0x030.
@@ -819,8 +832,9 @@ the same cycle are driven from registers or from short logic on registers.
    * - ``ex_release``, ``ex_next_pc``
      - EX
      - the instruction leaves EX, committed or cancelled, and its context is
-       selectable again at ``ex_next_pc`` from the next cycle. Not for DIRRD, WAIT
-       and a committed END (a cancelled or failed END is released)
+       selectable again at ``ex_next_pc`` from the next cycle. Not for DIRRD (released
+       from WB, committed or cancelled), WAIT, a committed command with wait and a
+       committed END (a cancelled or failed END is released)
    * - ``ex_wait``, ``ex_wait_cond``, ``ex_wait_base``
      - EX
      - WAIT, or a committed command with wait: the context waits
