@@ -665,7 +665,10 @@ Line-buffer ports
 
 Outbound queues
    A SEND that finds no room in its channel's queue is retried later, while other
-   contexts run; the pipeline never stalls on a full queue.
+   contexts run; the pipeline never stalls on a full queue. When messages without
+   data wait at the heads of both queues and both channels hold a credit, the
+   channels take turns. Every message without data that leaves a queue passes the
+   turn to the other channel, and a core reset gives it to the request channel.
 
 Latencies
 ---------
@@ -673,8 +676,10 @@ Latencies
 Write-back beat
    From the edge at which the first beat of an unlocked PUTX is sampled from
    ``xbar_in_*`` to the edge that loads it into the memory write-data output
-   register, at most 4 ``clk`` cycles, when the inbound response buffer is empty, the
-   memory queue is empty and ``mem_req_ready`` is high. The controller samples the
+   register, at most 4 ``clk`` cycles, when no other flit is left in the inbound
+   response buffer at that edge, the memory queue is empty and ``mem_req_ready`` is
+   high. A flit that the engine takes from the buffer at the same edge, such as one
+   that it drops, is not left in it. The controller samples the
    beat on ``mem_req_valid`` and ``mem_wdata`` one edge later, so a testbench counts
    the edges from sampling the PUTX to sampling the write, minus 1. The second beat
    follows one cycle behind.

@@ -442,7 +442,8 @@ advances by one at every DIRRD that reports a victim.
 Reply record of a context (RDS 3): bits 3:0 the flags (bit 0 FLAG_MEM, bit 1
 FLAG_WB, bit 2 FLAG_RACE, bit 3 FLAG_DATA), bits 15:8 the acknowledgement count
 (signed). The last replier (RDS 4) is the source of the last RECALL_DATA,
-RECALL_RACE or delivered PUTX.
+RECALL_RACE or delivered PUTX, and reads 0 until the first of them reaches the
+handler.
 
 Wait conditions (aux): bit 0 the acknowledgement count is zero; bit 1 FLAG_MEM;
 bit 2 FLAG_DATA, or FLAG_RACE and FLAG_WB. The reply index is the flags at the wake,

@@ -423,7 +423,9 @@ package he_ref_pkg;
         held = 0;
         for (int node = 0; node < NODES; node++)
           held |= record.state[node] inside {NODE_M, NODE_WB};
-        stored = memory.exists(address) ? memory[address] : memory_pattern(address);
+        stored = memory_pattern(address);
+        if (memory.exists(address))
+          stored = memory[address];
         if (!held && !record.parked && stored != record.value)
           fail($sformatf("memory holds a stale value of line %h", address));
       end
@@ -433,7 +435,9 @@ package he_ref_pkg;
     function void restart(ref bit [511:0] memory[bit [39:0]]);
       foreach (lines[address]) begin
         lines[address].clear();
-        lines[address].value = memory.exists(address) ? memory[address] : memory_pattern(address);
+        lines[address].value = memory_pattern(address);
+        if (memory.exists(address))
+          lines[address].value = memory[address];
       end
       pending_set.delete();
       writeback_set.delete();
@@ -529,6 +533,21 @@ package he_ref_pkg;
     r7 = 64'hA0 + ((line_word >> 3) & 64'd3);
     values.push_back(r7[39:0]);
     values.push_back({34'd0, context_id});
+  endfunction
+
+  // Line that the line-write microcode sends and writes back: the memory value with four
+  // words partly overwritten from the request header.
+  function automatic bit [511:0] line_written(bit [511:0] value, bit [63:0] head);
+    bit [63:0] inverted;
+    bit [63:0] sum;
+    inverted = ~head;
+    sum = head + 64'h0123_4567;
+    value[63:0] = head;
+    value[5*64 +: 32] = inverted[31:0];
+    value[6*64 + 32 +: 32] = sum[63:32];
+    value[3*64 +: 8] = inverted[7:0];
+    value[3*64 + 56 +: 8] = inverted[63:56];
+    return value;
   endfunction
 
 endpackage

@@ -119,8 +119,12 @@ package he_tb_pkg;
     longint unsigned read_seen[bit [39:0]];
     bit              corrupt_next;
 
+    // A line never written holds its pattern. The stored value is read only where it exists:
+    // one simulator evaluates both arms of a conditional, and its index read creates a zero entry.
     function bit [511:0] read(bit [39:0] address);
-      return content.exists(address) ? content[address] : memory_pattern(address);
+      if (content.exists(address))
+        return content[address];
+      return memory_pattern(address);
     endfunction
 
     function void end_session();
@@ -216,6 +220,7 @@ package he_tb_pkg;
     longint unsigned arrived[2][$];
     int unsigned     overtake_per_mille = 300;
     longint unsigned hold_until[2];     // a channel is not drained before this cycle
+    bit              credit_stop[2];    // credits of a channel are held back while set
     int unsigned     drought_per_10k;   // chance per cycle that a channel stops for a while
     int              occupancy[2];
     int              owed[2];
@@ -1066,7 +1071,7 @@ package he_tb_pkg;
       drive.xbar_in_vc = vc;
       drive.xbar_link_clear = xbar.clear;
       for (int channel = 0; channel < 2; channel++) begin
-        drive.xbar_out_credit[channel] = xbar.link_up && xbar.owed[channel] > 0;
+        drive.xbar_out_credit[channel] = xbar.link_up && xbar.owed[channel] > 0 && !xbar.credit_stop[channel];
         if (drive.xbar_out_credit[channel]) begin
           xbar.owed[channel]--;
           xbar.pulses_driven[channel]++;

@@ -478,18 +478,28 @@ module home_engine_tb;
     bit [39:0] address;
     bit [5:0]  inv_context;
 
-    // unlocked write-back, engine idle, mem_req_ready high
+    // Unlocked write-back, engine idle, mem_req_ready high. The last two PUTX follow a
+    // response flit that the engine drops in the cycle before, so the buffer is empty again
+    // when they are sampled.
     worst = 0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 6; index++) begin
+      bit [3:0] dropped;
+      dropped = index == 4 ? 4'd0 : 4'd15;
       address = line_address(40 + index, 1);
       void'(env.request(10 + index, address, MSG_GETX));
       wait_idle(3000, "owner set-up");
       wait_cycles(60 + 7 * index);
+      if (index >= 4)
+        env.send(env.make(dropped, 10 + index, address, 0));
       void'(env.writeback(10 + index, address));
       wait_idle(3000, "write-back");
+      if (index >= 4 && env.seen_in[{MSG_PUTX, address}] != env.seen_in[{dropped, address}] + 1)
+        fail("the PUTX did not follow the dropped flit in the next cycle");
       measured = int'(env.memory.write_seen[address] - env.seen_in[{MSG_PUTX, address}]) - 1;
       $display("write-back %0d: PUTX sampled at edge %0d, memory write at edge %0d: %0d cycles", index,
                env.seen_in[{MSG_PUTX, address}], env.memory.write_seen[address], measured);
+      if (measured > 4)
+        fail($sformatf("write-back %0d took %0d cycles to the memory write-data register", index, measured));
       if (measured > worst)
         worst = measured;
     end
@@ -549,6 +559,45 @@ module home_engine_tb;
       fail($sformatf("STATUS reads %h after %s", value, what));
     answered_at_bring_up = env.reference.answered;
     acked_at_bring_up = env.reference.writebacks_acked;
+  endtask
+
+  // The session starts with the request channel's credits held back. Response credits are
+  // held back once the engine holds all four, and two DATA_S use them up, so that an INV and
+  // a WB_ACK then wait in the engine's queues together. Both channels get a credit at the
+  // same edge, and the INV must leave first.
+  task automatic outbound_turn(int session);
+    bit [39:0] shared_line;
+    bit [39:0] owned_line;
+    int        waited;
+    shared_line = line_address(200 + session, 50);
+    owned_line = line_address(200 + session, 51);
+    void'(env.request(2, owned_line, MSG_GETX));
+    void'(env.request(62, shared_line, MSG_GETS));
+    void'(env.request(63, shared_line, MSG_GETS));
+    wait_idle(3000, "owner and sharers");
+    wait_cycles(20);
+    env.xbar.credit_stop[1] = 1;
+    void'(env.request(3, line_address(200 + session, 52), MSG_GETS));
+    void'(env.request(4, line_address(200 + session, 53), MSG_GETS));
+    wait_idle(3000, "response credits used up");
+
+    void'(env.request(5, shared_line, MSG_GETX));
+    void'(env.writeback(2, owned_line));
+    wait_cycles(120);
+    if (env.seen_out.exists({MSG_INV, shared_line}) || env.seen_out.exists({MSG_WB_ACK, owned_line}))
+      fail("a message left the engine without an outbound credit");
+    env.xbar.credit_stop[0] = 0;
+    env.xbar.credit_stop[1] = 0;
+    waited = 0;
+    while (!env.seen_out.exists({MSG_INV, shared_line}) && !env.seen_out.exists({MSG_WB_ACK, owned_line})) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100)
+        fail("neither queued message left after the credits returned");
+    end
+    if (!env.seen_out.exists({MSG_INV, shared_line}))
+      fail($sformatf("WB_ACK left ahead of the INV in the first turn of session %0d", session));
+    wait_idle(3000, "INV and WB_ACK after the credits");
   endtask
 
   task automatic run_reset_core();
@@ -621,7 +670,9 @@ module home_engine_tb;
     ring.core_clock_held = 0;
     wait_cycles(4);
     #0.3 rst_n = 1;
+    env.xbar.credit_stop[0] = 1;
     relink("a reset under a held access");
+    outbound_turn(0);
 
     // With test_mode high the pin reaches the logic without the synchronizer, so the links
     // fall at the first edge of the reset instead of the third.
@@ -633,7 +684,9 @@ module home_engine_tb;
     test_mode = 0;
     wait_cycles(2);
     #0.3 rst_n = 1;
+    env.xbar.credit_stop[0] = 1;
     relink("a reset in test mode");
+    outbound_turn(1);
   endtask
 
   // RUN: RING RESET ALONE
@@ -1003,6 +1056,66 @@ module home_engine_tb;
       wait_idle(6000, "pipeline batch");
       check_pipeline(heads);
     end
+
+    // Line-buffer writes to four words between the memory read and the line's memory write
+    // and DATA_S. The other bytes must keep the data read from memory.
+    load_image("tests/cases/line_write.hex");
+    heads.delete();
+    for (int node = 0; node < 8; node++) begin
+      bit [39:0] address;
+      address = line_address(210 + node, 60);
+      request = env.make(MSG_GETS, node, address, 0);
+      heads[node] = header(request, 0);
+      env.raw_request(node, address, MSG_GETS);
+    end
+    wait_messages(heads.size(), 3000);
+    wait_idle(3000, "line writes");
+    foreach (env.raw_log[index]) begin
+      message_t   message;
+      bit [511:0] expected_line;
+      message = env.raw_log[index];
+      if (message.kind != MSG_DATA_S || !heads.exists(message.destination))
+        fail($sformatf("line-write microcode sent %s to node %0d", kind_name(message.kind), message.destination));
+      expected_line = line_written(memory_pattern(message.address), heads[message.destination]);
+      for (int word = 0; word < 8; word++)
+        if (message.data[64*word +: 64] != expected_line[64*word +: 64])
+          fail($sformatf("DATA_S of line %h carries word %0d %h, expected %h", message.address, word,
+                         message.data[64*word +: 64], expected_line[64*word +: 64]));
+      if (!env.memory.content.exists(message.address) || env.memory.content[message.address] != expected_line)
+        fail($sformatf("memory write of line %h does not hold the written line", message.address));
+      heads.delete(message.destination);
+    end
+    if (heads.size() != 0)
+      fail($sformatf("%0d requests got no DATA_S from the line-write microcode", heads.size()));
+    env.raw_log.delete();
+
+    // One request per request context, each to its own set, so that the other handlers'
+    // writes land between a handler's DIRRD and its claim: every claim must succeed. Each
+    // handler adds RDS 4, which no reply has set, to the line address it sends.
+    load_image("tests/cases/claim.hex");
+    heads.delete();
+    for (int node = 1; node < contexts; node++) begin
+      heads[node] = 0;
+      env.raw_request(node, line_address(121 + node, 61), MSG_GETX);
+    end
+    wait_messages(heads.size(), 8000);
+    wait_idle(3000, "claims");
+    foreach (env.raw_log[index]) begin
+      message_t message;
+      message = env.raw_log[index];
+      if (!heads.exists(message.destination))
+        fail($sformatf("claim microcode sent %s to node %0d", kind_name(message.kind), message.destination));
+      if (message.kind == MSG_RECALL_S)
+        fail($sformatf("the claim of node %0d failed with no other write to its set", message.destination));
+      if (message.kind != MSG_WB_ACK || message.address != line_address(121 + message.destination, 61))
+        fail($sformatf("claim microcode sent %s for line %h to node %0d, expected WB_ACK for line %h",
+                       kind_name(message.kind), message.address, message.destination,
+                       line_address(121 + message.destination, 61)));
+      heads.delete(message.destination);
+    end
+    if (heads.size() != 0)
+      fail($sformatf("%0d requests got no answer from the claim microcode", heads.size()));
+    env.raw_log.delete();
   endtask
 
   // RUN: SAME LINE
