@@ -10,6 +10,12 @@ synthesize = $(SYNTH) tools/synth.tcl $(BUILD) $(RTL_LIST)
 PNR := laypnr -exit -no_init -no_splash
 run_stage = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl
 run_views = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(1) $(PNR) -threads $(THREADS) -log $(LOGS)/views_$(1).log flow/views.tcl
+write_view_sdc = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(2) HE_MODE=$(1) $(PNR) -threads $(THREADS) \
+  -log $(LOGS)/view_sdc_$(1).log flow/view_sdc.tcl
+time_block_ports = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(1) HE_SIDE=block HE_FIGURES=$(2) $(PNR) \
+  -threads $(THREADS) -log $(LOGS)/model_check_block_$(1).log scripts/check_model.tcl
+check_model = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(1) HE_SIDE=model HE_FIGURES=$(2) HE_MODEL=$(3) \
+  HE_REPORT=$(4) $(PNR) -threads $(THREADS) -log $(LOGS)/$(notdir $(basename $(4))).log scripts/check_model.tcl
 check_floorplan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 check_bus_plan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) \
