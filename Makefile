@@ -73,14 +73,69 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(B
 	$(call run_stage,finish)
 
 # HAND-OFF VIEWS
-# Each corner's timing model comes from a session of its own.
-views: $(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib $(BUILD)/$(DESIGN)_ff.lib
+# Everything that chip integration takes, in one folder, from the final database. These stages
+# depend on content: a stamp is rewritten only when its file's content changes, so a file that
+# is written again unchanged redoes nothing. Each corner's timing model comes from a session of
+# its own, and each mode's SDC too.
+VIEWS := $(BUILD)/views
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _power.v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
-$(BUILD)/$(DESIGN).lef $(BUILD)/$(DESIGN)_ss.lib &: $(BUILD)/final.odb $(SDC) flow/views.tcl $(SETUP)
+views: $(VIEW_FILES)
+
+.NOTINTERMEDIATE: $(STAMPS)/%.sha256 $(BUILD)/model_check/block_%.tsv
+
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/$(DESIGN).gds: $(call stamp,$(BUILD)/final.gds)
+$(VIEWS)/$(DESIGN).v: $(call stamp,$(BUILD)/final.v)
+$(VIEWS)/$(DESIGN)_power.v: $(call stamp,$(BUILD)/final_power.v)
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v:
+	mkdir -p $(@D)
+	cp $(patsubst $(STAMPS)/%.sha256,%,$<) $@
+
+VIEW_INPUTS := $(call stamp,$(BUILD)/final.odb $(SDC) flow/views.tcl $(SETUP))
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ss.spef &: $(VIEW_INPUTS) | $(LOGS)
 	$(call run_views,ss)
 
-$(BUILD)/$(DESIGN)_ff.lib: $(BUILD)/final.odb $(SDC) flow/views.tcl $(SETUP)
+$(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_ff.spef &: $(VIEW_INPUTS) | $(LOGS)
 	$(call run_views,ff)
+
+# The SDC of a mode names the reference registers of its port budgets at the slow corner.
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/constraints/%.sdc.sha256 \
+  $(call stamp,$(BUILD)/final.odb constraints/common.sdc $(VIEWS)/$(DESIGN)_ss.spef flow/view_sdc.tcl $(SETUP)) | $(LOGS)
+	$(call write_view_sdc,$*,ss)
+
+# MODEL AGAINST THE BLOCK
+# Setup and hold at the inputs and clock to output at the outputs, from the timing model and
+# from the block's own netlist and parasitics, by port group at each corner.
+.PHONY: check-views check-views-fault
+
+MODEL_CHECK := $(BUILD)/model_check
+
+check-views: $(REPORTS)/model_check_ss.rpt $(REPORTS)/model_check_ff.rpt
+
+$(MODEL_CHECK)/block_%.tsv: $(call stamp,$(VIEWS)/$(DESIGN).v $(SDC) scripts/check_model.tcl $(SETUP)) \
+  $(STAMPS)/$(VIEWS)/$(DESIGN)_%.spef.sha256 | $(LOGS)
+	mkdir -p $(@D)
+	$(call time_block_ports,$*,$@)
+
+$(REPORTS)/model_check_%.rpt: $(MODEL_CHECK)/block_%.tsv $(STAMPS)/$(VIEWS)/$(DESIGN)_%.lib.sha256 \
+  $(call stamp,$(VIEWS)/$(DESIGN).lef scripts/check_model.tcl) | $(REPORTS)
+	$(call check_model,$*,$<,$(VIEWS)/$(DESIGN)_$*.lib,$@)
+
+# The check must fail on a model with one arc changed: the hold of xbar_in_flit[0] at SS,
+# made 25 ps shorter. The target passes only when the check fails on that pin.
+check-views-fault: $(MODEL_CHECK)/block_ss.tsv $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN).lef scripts/shift_arc.tcl
+	tclsh scripts/shift_arc.tcl $(VIEWS)/$(DESIGN)_ss.lib 'xbar_in_flit[0]' hold_rising -25 $(MODEL_CHECK)/fault_ss.lib
+	if $(call check_model,ss,$<,$(MODEL_CHECK)/fault_ss.lib,$(MODEL_CHECK)/fault_ss.rpt); then \
+	  echo "the check passed a model with a changed arc"; exit 1; \
+	fi
+	grep 'FAIL xbar_in_flit\[0\]: hold' $(MODEL_CHECK)/fault_ss.rpt
 
 # CHECKS
 # The placed netlist against the RTL, with scan held off.
@@ -149,7 +204,7 @@ bench:
 
 # SIGN-OFF
 # The project's own checks follow the sign-off command.
-OWN_CHECKS := check-final check-clocks scan-shift reset-x bus-plan
+OWN_CHECKS := check-final check-clocks scan-shift reset-x bus-plan check-views
 
 # The own checks run even when the sign-off command fails, and the target fails if either does.
 signoff: $(BUILD)/final.gds $(BUILD)/final.def views

@@ -50,7 +50,11 @@ def main():
     if empty:
         sys.exit(f"cells without layout: {' '.join(sorted(empty)[:20])}")
 
-    layout.write(gds_file)
+    # Without the time stamps, an unchanged layout streams to the same bytes, and the views
+    # that are copied from it are not redone.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds_file, options)
     print(f"wrote {gds_file}: {layout.cells()} cells, top {top.name}")
 
 
