@@ -7,7 +7,7 @@ module he_decode
   // OPERAND SHAPING IN ID
   output logic        a_request,        // ra = 0 reads the line address of the request
   output logic        b_invert,         // SUB, ANDN, CLRB
-  output logic        b_bit,            // SETB, CLRB: one-hot of b[5:0]
+  output logic        b_bit,            // SETB, CLRB: one-hot of b[5:0]; DIRWR sharer modes 2 and 3
   output logic        b_field,          // INS: b cut to len+1 bits
   output logic        b_special,        // RDS
   output logic [63:0] field_mask,       // len+1 low ones
@@ -50,24 +50,42 @@ module he_decode
   output logic        op_memwr,
   output logic        op_clrf,
   output logic        op_ack,
-  output logic        op_wait,
   output logic        op_end,
   output logic        send_response,
   output logic        send_data,
   output logic        send_end,
-  output logic        send_count
+  output logic        send_count,
+  output logic        send_multicast,
+  output logic        node_from_register, // SEND: the node is rb, never the immediate
+  output logic        node_from_owner,    // SEND: the node is the owner field of rd
+
+  // DIRECTORY MODES
+  output logic        dirrd_case,
+  output logic        state_immediate,    // DIRWR: state from pos, owner from the requester or 0
+  output logic        owner_requester,    // the requester goes to EX as the owner of c
+  output logic        bit_from_directory, // DIRWR: the sharer bit is the requester or the owner of c
+  output logic        add_requester,      // DIRWR: the requester joins the sharers
+  output logic        clear_requester,    // SEND: the requester leaves the node mask
+
+  // WAIT
+  output logic        wait_after,         // WAIT, or a command that waits once it commits
+  output logic        wait_table,         // a WAIT that resumes at its table on every flag
+  output logic [2:0]  wait_condition
 );
 
   uinst_t fields;
   logic   mask_field;
   logic   mask_low;
+  logic   op_wait;
+  logic   set_or_clear;
+  logic   command_wait;
 
   assign fields = uinst_t'(instruction);
 
   // OPCODE
   always_comb begin
     b_invert = 1'b0;
-    b_bit = 1'b0;
+    set_or_clear = 1'b0;
     b_field = 1'b0;
     b_special = 1'b0;
     left_from_b = 1'b0;
@@ -145,12 +163,12 @@ module he_decode
       end
       OP_SETB: begin
         result_or = 1'b1;
-        b_bit = 1'b1;
+        set_or_clear = 1'b1;
         write_rd = 1'b1;
       end
       OP_CLRB: begin
         result_and = 1'b1;
-        b_bit = 1'b1;
+        set_or_clear = 1'b1;
         b_invert = 1'b1;
         write_rd = 1'b1;
       end
@@ -216,9 +234,31 @@ module he_decode
   assign a_request = op_dirrd | op_dirwr | op_send | op_memrd | op_memwr | op_lock;
 
   // SEND FLAGS
-  // SEND with end takes b from rb, because imm[9:0] is its target when the end fails.
+  // SEND with end or wait takes its node from rb, because imm[9:0] is its target when the end
+  // fails or its resume base. A multicast takes its whole mask from b, which the assembler
+  // never gives the immediate.
   assign send_end = op_send & fields.pos[SEND_END];
   assign send_count = op_send & fields.pos[SEND_COUNT];
+  assign send_multicast = op_send & fields.pos[SEND_MULTICAST];
+  assign node_from_owner = op_send & fields.pos[SEND_OWNER];
+  assign node_from_register = op_send & ~fields.pos[SEND_MULTICAST] & (fields.pos[SEND_END] | fields.pos[COMMAND_WAIT]);
+  assign clear_requester = send_multicast & fields.pos[SEND_EXCEPT];
+
+  // DIRECTORY MODES
+  // DIRWR sharer modes 2 and 3 take the one-hot bit of SETB from the requester or the owner.
+  assign dirrd_case = op_dirrd & fields.aux[DIRRD_CASE];
+  assign state_immediate = op_dirwr & fields.pos[DIRWR_IMMEDIATE];
+  assign owner_requester = op_dirrd | (state_immediate & fields.pos[DIRWR_REQUESTER]);
+  assign bit_from_directory = op_dirwr & (fields.len[1:0] == SHARERS_REQUESTER || fields.len[1:0] == SHARERS_OWNER);
+  assign add_requester = op_dirwr & (fields.len[1:0] == SHARERS_ADD || fields.len[1:0] == SHARERS_OWNER);
+  assign b_bit = set_or_clear | bit_from_directory;
+
+  // WAIT
+  // A command that waits takes its conditions from len, since aux holds its message type.
+  assign command_wait = (op_send | op_memrd | op_memwr) & fields.pos[COMMAND_WAIT];
+  assign wait_after = op_wait | command_wait;
+  assign wait_table = op_wait & ~fields.pos[COMMAND_WAIT];
+  assign wait_condition = op_wait ? fields.aux[2:0] : fields.len[2:0];
 
   // MESSAGE CHANNEL
   assign send_response = fields.aux == MSG_DATA_S || fields.aux == MSG_DATA_X || fields.aux == MSG_WB_ACK;

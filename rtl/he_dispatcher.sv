@@ -74,8 +74,8 @@ module he_dispatcher
   input  logic                              ex_release,
   input  logic [PC_BITS-1:0]                ex_next_pc,
   input  logic                              ex_wait,
-  input  logic [3:0]                        ex_wait_cond,
-  input  logic [PC_BITS-1:0]                ex_wait_base,
+  input  logic [2:0]                        ex_wait_cond,
+  input  logic [PC_BITS-1:INDEX_BITS]       ex_wait_base,
   input  logic                              ex_clrf,
   input  logic [3:0]                        ex_clrf_mask,
   input  logic                              ex_ack,
@@ -422,10 +422,13 @@ module he_dispatcher
     logic               mem_release_hit;
     logic               alloc_hit;
     logic               selected;
+    logic               fall_through;
     logic               pc_load;
     logic               pc_clk;
+    logic [PC_BITS-1:0] pc_next;
     logic [PC_BITS-1:0] pc_value_q;
     logic [2:0]         condition_value_q;
+    logic [PC_BITS-1:INDEX_BITS] resume_q;
 
     // A free context is prepared whenever a head lookup could allocate it, so that
     // allocation itself only sets the state bits.
@@ -467,6 +470,7 @@ module he_dispatcher
                          & (~condition_q[i][WAIT_MEM] | seen[FLAG_MEM])
                          & (~condition_q[i][WAIT_RECALL] | seen[FLAG_DATA] | (seen[FLAG_RACE] & seen[FLAG_WB]));
     assign wake = waiting_q[i] & condition_met;
+    assign fall_through = seen == expected_flags(condition_q[i]);
 
     // STATE
     assign release_hit = ex_release & ex_hit[i];
@@ -490,8 +494,11 @@ module he_dispatcher
     end
 
     // PROGRAM COUNTER
-    // While a context waits its program counter holds the resume base.
-    assign pc_load = prepare | release_hit | wait_hit | mem_release_hit | wake;
+    // While a context waits its program counter holds the instruction after the wait, and a
+    // wake on the expected flags leaves it there. Any other wake goes to the resume entry of
+    // the flags. A command with wait that its unit cancels is released at its own program
+    // counter, which EX then gives for both.
+    assign pc_load = prepare | release_hit | wait_hit | mem_release_hit | (wake & ~fall_through);
 
     he_clock_gate u_pc_gate (
       .clk     (clk),
@@ -500,16 +507,22 @@ module he_dispatcher
       .gclk    (pc_clk)
     );
 
+    assign pc_next = ({PC_BITS{prepare}} & entry_pc)
+                   | ({PC_BITS{release_hit | wait_hit}} & ex_next_pc)
+                   | ({PC_BITS{mem_release_hit}} & mem_next_pc)
+                   | ({PC_BITS{wake}} & {resume_q, seen});
+
     always_ff @(posedge pc_clk) begin
-      pc_value_q <= ({PC_BITS{prepare}} & entry_pc)
-                  | ({PC_BITS{release_hit}} & ex_next_pc)
-                  | ({PC_BITS{wait_hit}} & ex_wait_base)
-                  | ({PC_BITS{mem_release_hit}} & mem_next_pc)
-                  | ({PC_BITS{wake}} & (pc_value_q + PC_BITS'(seen)));
+      pc_value_q <= pc_next;
       if (wait_hit) begin
-        condition_value_q <= ex_wait_cond[2:0];
+        condition_value_q <= ex_wait_cond;
+        resume_q <= ex_wait_base;
       end
     end
+
+    // A wake falls through only on the expected flags, and otherwise takes its table entry.
+    wake_target : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      wake |-> (pc_load ? pc_next : pc_value_q) == (fall_through ? pc_value_q : {resume_q, seen}));
 
     assign pc_q[i] = pc_value_q;
     assign condition_q[i] = condition_value_q;

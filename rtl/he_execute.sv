@@ -28,8 +28,8 @@ module he_execute
   output logic                  ex_release,
   output logic [PC_BITS-1:0]    ex_next_pc,
   output logic                  ex_wait,
-  output logic [3:0]            ex_wait_cond,
-  output logic [PC_BITS-1:0]    ex_wait_base,
+  output logic [2:0]            ex_wait_cond,
+  output logic [PC_BITS-1:INDEX_BITS] ex_wait_base,
   output logic                  ex_end,
   output logic                  ex_unlock,
   output logic [1:0]            ex_unlock_entry,
@@ -41,6 +41,8 @@ module he_execute
   output logic                  ex_send_vc,
   output logic [63:0]           ex_send_header,
   output logic                  ex_send_data,
+  output logic                  ex_send_multicast,
+  output logic [63:0]           ex_send_mask,
   input  logic                  send_ready,
   output logic                  ex_mem_req,
   output logic                  ex_mem_write,
@@ -203,62 +205,84 @@ module he_execute
   logic        op_memwr;
   logic        op_clrf;
   logic        op_ack;
-  logic        op_wait;
   logic        op_end;
   logic        send_response;
   logic        send_data;
   logic        send_end;
   logic        send_count;
+  logic        send_multicast;
+  logic        node_from_register;
+  logic        node_from_owner;
+  logic        dirrd_case;
+  logic        state_immediate;
+  logic        owner_requester;
+  logic        bit_from_directory;
+  logic        add_requester;
+  logic        clear_requester;
+  logic        wait_after;
+  logic        wait_table;
+  logic [2:0]  wait_condition;
 
   assign id_fields = uinst_t'(id_instruction);
 
   he_decode u_decode (
-    .instruction      (id_instruction),
-    .a_request        (a_request),
-    .b_invert         (b_invert),
-    .b_bit            (b_bit),
-    .b_field          (b_field),
-    .b_special        (b_special),
-    .field_mask       (field_mask),
-    .result_mask      (result_mask),
-    .left_from_b      (left_from_b),
-    .left_by_pos      (left_by_pos),
-    .right_by_pos     (right_by_pos),
-    .branch_equal     (branch_equal),
-    .branch_not_equal (branch_not_equal),
-    .branch_bit_set   (branch_bit_set),
-    .branch_bit_clear (branch_bit_clear),
-    .branch_always    (branch_always),
-    .branch_below     (branch_below),
-    .jump_indexed     (jump_indexed),
-    .result_sum       (result_sum),
-    .result_and       (result_and),
-    .result_or        (result_or),
-    .result_xor       (result_xor),
-    .result_left      (result_left),
-    .result_right     (result_right),
-    .result_first     (result_first),
-    .result_b         (result_b),
-    .result_lock      (result_lock),
-    .subtract         (subtract),
-    .write_rd         (write_rd),
-    .op_dirrd         (op_dirrd),
-    .op_dirwr         (op_dirwr),
-    .op_lbrd          (op_lbrd),
-    .op_lbwr          (op_lbwr),
-    .op_lock          (op_lock),
-    .op_unlock        (op_unlock),
-    .op_send          (op_send),
-    .op_memrd         (op_memrd),
-    .op_memwr         (op_memwr),
-    .op_clrf          (op_clrf),
-    .op_ack           (op_ack),
-    .op_wait          (op_wait),
-    .op_end           (op_end),
-    .send_response    (send_response),
-    .send_data        (send_data),
-    .send_end         (send_end),
-    .send_count       (send_count)
+    .instruction        (id_instruction),
+    .a_request          (a_request),
+    .b_invert           (b_invert),
+    .b_bit              (b_bit),
+    .b_field            (b_field),
+    .b_special          (b_special),
+    .field_mask         (field_mask),
+    .result_mask        (result_mask),
+    .left_from_b        (left_from_b),
+    .left_by_pos        (left_by_pos),
+    .right_by_pos       (right_by_pos),
+    .branch_equal       (branch_equal),
+    .branch_not_equal   (branch_not_equal),
+    .branch_bit_set     (branch_bit_set),
+    .branch_bit_clear   (branch_bit_clear),
+    .branch_always      (branch_always),
+    .branch_below       (branch_below),
+    .jump_indexed       (jump_indexed),
+    .result_sum         (result_sum),
+    .result_and         (result_and),
+    .result_or          (result_or),
+    .result_xor         (result_xor),
+    .result_left        (result_left),
+    .result_right       (result_right),
+    .result_first       (result_first),
+    .result_b           (result_b),
+    .result_lock        (result_lock),
+    .subtract           (subtract),
+    .write_rd           (write_rd),
+    .op_dirrd           (op_dirrd),
+    .op_dirwr           (op_dirwr),
+    .op_lbrd            (op_lbrd),
+    .op_lbwr            (op_lbwr),
+    .op_lock            (op_lock),
+    .op_unlock          (op_unlock),
+    .op_send            (op_send),
+    .op_memrd           (op_memrd),
+    .op_memwr           (op_memwr),
+    .op_clrf            (op_clrf),
+    .op_ack             (op_ack),
+    .op_end             (op_end),
+    .send_response      (send_response),
+    .send_data          (send_data),
+    .send_end           (send_end),
+    .send_count         (send_count),
+    .send_multicast     (send_multicast),
+    .node_from_register (node_from_register),
+    .node_from_owner    (node_from_owner),
+    .dirrd_case         (dirrd_case),
+    .state_immediate    (state_immediate),
+    .owner_requester    (owner_requester),
+    .bit_from_directory (bit_from_directory),
+    .add_requester      (add_requester),
+    .clear_requester    (clear_requester),
+    .wait_after         (wait_after),
+    .wait_table         (wait_table),
+    .wait_condition     (wait_condition)
   );
 
   // OPERANDS
@@ -277,8 +301,14 @@ module he_execute
   logic [63:0]      id_b;
   logic [63:0]      id_c;
   logic [63:0]      special;
+  logic [63:0]      requester_bit;
+  logic [63:0]      requester_set;
+  logic [63:0]      requester_clear;
+  logic [5:0]       bit_index;
+  logic [63:0]      node_mask;
   logic [63:0]      b_shaped;
   logic [63:0]      b_operand;
+  logic [5:0]       send_node;
 
   assign request_address = {24'd0, id_header[61:22]};
   assign request_node = {58'd0, id_header[9:4]};
@@ -303,18 +333,39 @@ module he_execute
     endcase
   end
 
+  // REQUESTER IN THE SHARERS AND NODE MASK
+  // The requester's bit is set or cleared on the arms of b that DIRWR and SEND use, which
+  // keeps it off the special operand, whose record lookup arrives last.
+  assign requester_bit = 64'd1 << id_header[9:4];
+  assign requester_set = {64{add_requester}} & requester_bit;
+  assign requester_clear = {64{clear_requester}} & requester_bit;
+  assign bit_index = bit_from_directory ? (id_fields.len[1:0] == SHARERS_OWNER ? id_c[14:9] : id_header[9:4]) : id_b[5:0];
+  assign node_mask = id_b & ~requester_clear;
+
   always_comb begin
     if (b_bit)
-      b_shaped = 64'd1 << id_b[5:0];
+      b_shaped = (64'd1 << bit_index) | requester_set;
     else if (b_field)
       b_shaped = id_b & field_mask;
     else if (b_special)
       b_shaped = special;
     else
-      b_shaped = id_b;
+      b_shaped = node_mask | requester_set;
   end
 
   assign b_operand = b_invert ? ~b_shaped : b_shaped;
+  assign send_node = node_from_owner ? id_c[14:9] : b_register[5:0];
+
+  // NODES OF A MULTICAST
+  // The count is taken here from the operands, so that EX adds a register to the
+  // acknowledgement count as it does for ACK.
+  logic [6:0] node_count;
+
+  always_comb begin
+    node_count = 7'd0;
+    for (int node = 0; node < 64; node++)
+      node_count = node_count + 7'(node_mask[node]);
+  end
 
   // BRANCH CONDITION
   logic id_taken;
@@ -366,12 +417,16 @@ module he_execute
   logic                 ex_op_memwr;
   logic                 ex_op_clrf;
   logic                 ex_op_ack;
-  logic                 ex_op_wait;
   logic                 ex_op_end;
   logic                 ex_send_response;
   logic                 ex_send_with_data;
   logic                 ex_send_end;
   logic                 ex_send_count;
+  logic                 ex_send_nodes;
+  logic [7:0]           ex_ack_amount;
+  logic                 ex_dirrd_case;
+  logic                 ex_wait_after;
+  logic [2:0]           ex_wait_condition;
   logic                 id_gclk;
 
   he_clock_gate u_id_gate (
@@ -388,18 +443,34 @@ module he_execute
       ex_valid <= id_valid;
   end
 
+  // NEXT PROGRAM COUNTER
+  // A DIRRD with case leaves its table base, which WB completes. A wait keeps the next
+  // program counter while it waits: the instruction after it, where it falls through, or for
+  // WAIT without fall-through the resume entry of the expected flags, where the table would
+  // lead.
+  logic [PC_BITS-1:0] id_pc_next;
+
+  always_comb begin
+    if (dirrd_case)
+      id_pc_next = {id_fields.imm[PC_BITS-1:5], 5'd0};
+    else if (wait_table)
+      id_pc_next = {id_fields.imm[PC_BITS-1:INDEX_BITS], expected_flags(wait_condition)};
+    else
+      id_pc_next = id_pc + 10'd1;
+  end
+
   always_ff @(posedge id_gclk) begin
     ex_ctx <= id_ctx;
     ex_pc <= id_pc;
-    ex_pc_next <= id_pc + 10'd1;
+    ex_pc_next <= id_pc_next;
     ex_rd <= id_fields.rd;
     ex_aux <= id_fields.aux;
     ex_imm <= id_fields.imm[15:0];
     ex_a <= id_a;
-    ex_b <= {b_operand[63:NODE_BITS], send_end ? b_register[NODE_BITS-1:0] : b_operand[NODE_BITS-1:0]};
+    ex_b <= {b_operand[63:NODE_BITS], (node_from_owner | node_from_register) ? send_node : b_operand[NODE_BITS-1:0]};
     ex_c_way <= id_c[5:3];
-    ex_c_state <= id_c[7:6];
-    ex_c_owner <= id_c[14:9];
+    ex_c_state <= state_immediate ? id_fields.pos[1:0] : id_c[7:6];
+    ex_c_owner <= owner_requester ? id_header[9:4] : state_immediate ? 6'd0 : id_c[14:9];
     ex_mask <= result_mask;
     ex_left_amount <= left_by_pos ? id_fields.pos : id_b[5:0];
     ex_right_amount <= right_by_pos ? id_fields.pos : id_b[5:0];
@@ -428,12 +499,16 @@ module he_execute
     ex_op_memwr <= op_memwr;
     ex_op_clrf <= op_clrf;
     ex_op_ack <= op_ack;
-    ex_op_wait <= op_wait;
     ex_op_end <= op_end;
     ex_send_response <= send_response;
     ex_send_with_data <= send_data;
     ex_send_end <= send_end;
     ex_send_count <= send_count;
+    ex_send_nodes <= send_multicast;
+    ex_ack_amount <= op_ack ? id_b[7:0] : send_multicast ? {1'b0, node_count} : 8'd1;
+    ex_dirrd_case <= dirrd_case;
+    ex_wait_after <= wait_after;
+    ex_wait_condition <= wait_condition;
   end
 
   // ALU, BIT FIELDS, FIND-NEXT-SHARER
@@ -510,7 +585,9 @@ module he_execute
   // would be lost at the UNLOCK that follows a failed claim.
   assign lock_stale = ex_op_lock & ~dir_claim_valid;
   assign lock_answer = lock_stale ? 5'd0 : lock_result;
-  assign ex_release = ex_valid & ~ex_op_dirrd & ~ex_op_wait & ~(ending & ~ex_wb_flag & units_ready);
+  // A command with wait is released like any other when its unit cannot take it, and waits
+  // once it commits. WAIT always commits.
+  assign ex_release = ex_valid & ~ex_op_dirrd & ~(ex_wait_after & units_ready) & ~(ending & ~ex_wb_flag & units_ready);
 
   // JIDX reads its field from the EXT datapath.
   assign indexed_target = ex_imm[PC_BITS-1:0] + extracted[PC_BITS-1:0];
@@ -537,20 +614,22 @@ module he_execute
   assign send_header.source = '0;
   assign send_header.msg = ex_aux;
 
-  assign ex_wait = ex_valid & ex_op_wait;
-  assign ex_wait_cond = ex_aux;
-  assign ex_wait_base = ex_imm[PC_BITS-1:0];
+  assign ex_wait = ex_valid & ex_wait_after;
+  assign ex_wait_cond = ex_wait_condition;
+  assign ex_wait_base = ex_imm[PC_BITS-1:INDEX_BITS];
   assign ex_end = ex_valid & ending & ~ex_wb_flag;
   assign ex_unlock = ex_valid & ex_op_unlock;
   assign ex_unlock_entry = ex_a[1:0] - 2'd1;
   assign ex_clrf = ex_valid & ex_op_clrf;
   assign ex_clrf_mask = ex_aux;
-  assign ex_ack = ex_valid & (ex_op_ack | ex_send_count);
-  assign ex_ack_add = ex_op_ack ? ex_b[7:0] : 8'd1;
+  assign ex_ack = ex_valid & (ex_op_ack | ex_send_count | ex_send_nodes);
+  assign ex_ack_add = ex_ack_amount;
   assign ex_send_req = ex_valid & ex_op_send;
   assign ex_send_vc = ex_send_response ? VC_RESPONSE : VC_REQUEST;
   assign ex_send_header = send_header;
   assign ex_send_data = ex_send_with_data;
+  assign ex_send_multicast = ex_send_nodes;
+  assign ex_send_mask = ex_b;
   assign ex_mem_req = ex_valid & (ex_op_memrd | ex_op_memwr);
   assign ex_mem_write = ex_op_memwr;
   assign ex_mem_address = ex_a[ADDR_BITS-1:0];
@@ -579,6 +658,8 @@ module he_execute
   logic [PC_BITS-1:0]  mem_pc_next;
   logic [2:0]          mem_rd;
   logic                mem_dirrd;
+  logic                mem_case;
+  logic [NODE_BITS-1:0] mem_requester;
   logic                mem_dir_cancel;
   logic                mem_lbrd;
   logic                mem_write;
@@ -606,6 +687,8 @@ module he_execute
     mem_pc_next <= ex_pc_next;
     mem_rd <= ex_rd;
     mem_dirrd <= ex_op_dirrd;
+    mem_case <= ex_dirrd_case;
+    mem_requester <= ex_c_owner;
     mem_dir_cancel <= ~dir_ready;
     mem_lbrd <= ex_op_lbrd;
     mem_write <= ex_commit & ex_write_rd;
@@ -633,6 +716,8 @@ module he_execute
   logic [63:0] wb_result;
   logic        wb_release;
   logic [PC_BITS-1:0] wb_release_pc;
+  logic        wb_case;
+  logic [NODE_BITS-1:0] wb_requester;
   logic        mem_gclk;
 
   assign first_bank = (mem_rd == 3'd0) ? 7'd0 : 7'(1 << (mem_rd - 3'd1));
@@ -665,14 +750,30 @@ module he_execute
     wb_from_directory <= mem_dirrd;
     wb_result <= mem_lbrd ? lb_rdata : mem_result;
     wb_release_pc <= dirrd_cancelled ? mem_pc : mem_pc_next;
+    wb_case <= mem_case & ~dirrd_cancelled;
+    wb_requester <= mem_requester;
   end
+
+  // DIRRD CASE
+  // The case joins the registered status word and the requester, and fills bits 4:2 of the
+  // table base that EX has left in the release program counter.
+  dir_status_t wb_status;
+  logic        state_owned;
+  logic        owner_is_requester;
+  logic [2:0]  case_index;
+
+  assign wb_status = dir_status_t'(dir_status);
+  assign state_owned = wb_status.state == DIR_M;
+  assign owner_is_requester = wb_status.owner == wb_requester;
+  assign case_index = wb_status.hit ? {1'b1, state_owned, wb_status.state == DIR_T || (state_owned && owner_is_requester)}
+                                    : {1'b0, wb_status.none, wb_status.free};
 
   // DIRRD RELEASE
   // The release leaves from the WB registers, which keeps the syndromes off the ports. The
   // context is selectable after WB, when its results are in the context store.
   assign mem_release = wb_release;
   assign mem_ctx = wb_ctx;
-  assign mem_next_pc = wb_release_pc;
+  assign mem_next_pc = {wb_release_pc[PC_BITS-1:5], wb_release_pc[4:2] | ({3{wb_case}} & case_index), wb_release_pc[1:0]};
 
   // CONTEXT-STORE WRITE
   assign store_bank = wb_bank;
@@ -716,5 +817,18 @@ module he_execute
     ex_valid && mem_valid |-> ex_ctx != mem_ctx_q);
   a_one_in_flight_ex_wb: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ex_valid && |wb_bank |-> ex_ctx != wb_ctx);
+
+  // Encodings that the new forms exclude. A multicast ends no context, since its
+  // acknowledgements would reach the next handler of that context.
+  a_multicast_form: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    id_valid && send_multicast |-> !id_fields.b_imm && !send_count && !node_from_owner && !send_end);
+  a_wait_without_end: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    id_valid && send_end |-> !wait_after);
+  a_case_produced: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    wb_release && wb_case |-> case_index != 3'd3);
+
+  // The count raised in EX is the number of nodes that the multicast unit receives.
+  a_multicast_count: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ex_valid && ex_send_nodes |-> ex_ack_amount == 8'($countones(ex_b)));
 
 endmodule

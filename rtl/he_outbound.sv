@@ -20,6 +20,8 @@ module he_outbound
   input  logic                   ex_send_vc,
   input  logic [HEADER_BITS-1:0] ex_send_header,
   input  logic                   ex_send_data,
+  input  logic                   ex_send_multicast,
+  input  logic [63:0]            ex_send_mask,
   output logic                   send_ready,
   output logic [CONTEXTS-1:0]    line_busy,        // a queued beat still has to read this context's line
 
@@ -32,6 +34,7 @@ module he_outbound
 
   localparam int SLOTS = FIFO_DEPTH;
   localparam int BEAT_BIT = 62;  // beat field of the header
+  localparam int DESTINATION_BIT = 10;
 
   logic [HEADER_BITS-1:0] entry_header_q [2][SLOTS];
   logic [CTX_BITS-1:0]    entry_ctx_q [2][SLOTS];
@@ -56,17 +59,38 @@ module he_outbound
   logic [BEAT_BITS-1:0]   out_payload_q;
   logic                   payload_clk;
 
+  logic                   multicast_active_q;
+  logic [63:0]            multicast_rest_q;  // nodes still to be sent, while active
+  logic [63:0]            multicast_first;
+  logic [63:0]            multicast_after;
+  logic [NODE_BITS-1:0]   multicast_node;
+  logic [1:0]             multicast_head;    // by channel, the request channel alone
+  logic                   multicast_request;
+  logic                   multicast_load;
+  logic                   multicast_take;
+  logic                   multicast_clk;
+
   // HEADS
+  // A multicast is the head of the request channel while it is under way. Its header waits in
+  // the free request slot under the pointers, since the queue was empty when it started and no
+  // other request can enter, and each flit takes its destination from the lowest node left.
   logic [1:0]             head_valid;
   logic [1:0]             head_data;
   logic [1:0]             has_credit;
   logic [HEADER_BITS-1:0] head_header [2];
   logic [CTX_BITS-1:0]    head_ctx [2];
 
+  assign multicast_head = {1'b0, multicast_active_q};
+
   for (genvar v = 0; v < 2; v++) begin : g_head
-    assign head_valid[v] = (count_q[v] != 3'd0);
+    logic [HEADER_BITS-1:0] slot_header;
+
+    assign slot_header = entry_header_q[v][read_q[v]];
+    assign head_valid[v] = (count_q[v] != 3'd0) | multicast_head[v];
     assign head_data[v] = entry_data_q[v][read_q[v]];
-    assign head_header[v] = entry_header_q[v][read_q[v]];
+    assign head_header[v] = multicast_head[v]
+                          ? {slot_header[HEADER_BITS-1:DESTINATION_BIT+NODE_BITS], multicast_node, slot_header[DESTINATION_BIT-1:0]}
+                          : slot_header;
     assign head_ctx[v] = entry_ctx_q[v][read_q[v]];
     assign has_credit[v] = (credit_q[v] != 3'd0);
   end
@@ -121,6 +145,7 @@ module he_outbound
   logic [1:0] queued_take;
 
   assign bypass = ex_send_req
+                & ~ex_send_multicast
                 & ~ex_send_data
                 & ~head_valid[ex_send_vc]
                 & has_credit[ex_send_vc]
@@ -184,11 +209,56 @@ module he_outbound
     end
   end
 
+  // MULTICAST
+  // One flit a cycle leaves for the lowest node of the mask as the request channel wins the
+  // output register. A multicast starts only on an empty request queue, and no other request
+  // is ready while it is under way, so request messages leave in the order of their SENDs.
+  he_first_one #(.WIDTH(64)) u_multicast_first (
+    .request (multicast_rest_q),
+    .first   (multicast_first),
+    .prefix  (),
+    .any     ()
+  );
+
+  always_comb begin
+    multicast_node = '0;
+    for (int node = 0; node < 64; node++)
+      multicast_node = multicast_node | ({NODE_BITS{multicast_first[node]}} & NODE_BITS'(node));
+  end
+
+  assign multicast_after = multicast_rest_q & ~multicast_first;
+  assign multicast_request = ex_send_req & ex_send_multicast;
+  assign multicast_load = multicast_request & ex_commit;
+  assign multicast_take = queued_take[VC_REQUEST] & multicast_active_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      multicast_active_q <= 1'b0;
+    end else if (multicast_active_q) begin
+      multicast_active_q <= ~(multicast_take & (multicast_after == 64'd0));
+    end else begin
+      multicast_active_q <= multicast_load & (ex_send_mask != 64'd0);
+    end
+  end
+
+  // The mask loads whenever a multicast is offered to an idle unit, and counts only once the
+  // SEND commits.
+  he_clock_gate u_multicast_gate (
+    .clk     (clk),
+    .enable  (multicast_take | (multicast_request & ~multicast_active_q)),
+    .scan_en (scan_en),
+    .gclk    (multicast_clk)
+  );
+
+  always_ff @(posedge multicast_clk) begin
+    multicast_rest_q <= multicast_active_q ? multicast_after : ex_send_mask;
+  end
+
   // QUEUES AND CREDITS
   logic [2:0] room_limit;
 
-  assign room_limit = ex_send_data ? 3'(SLOTS - 2) : 3'(SLOTS - 1);
-  assign send_ready = (count_q[ex_send_vc] <= room_limit);
+  assign room_limit = ex_send_data ? 3'(SLOTS - 2) : ex_send_multicast ? 3'd0 : 3'(SLOTS - 1);
+  assign send_ready = (count_q[ex_send_vc] <= room_limit) & ~(multicast_active_q & (ex_send_vc == VC_REQUEST));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,11 +275,13 @@ module he_outbound
     logic       pop;
     logic       used;
 
+    // A multicast writes its header into the slot under the write pointer but leaves the
+    // pointers, and its flits use credits without a pop.
     assign mine = ex_send_req & (ex_send_vc == 1'(v));
-    assign enqueue = mine & ex_commit & ~bypass;
+    assign enqueue = mine & ex_commit & ~bypass & ~ex_send_multicast;
     assign added = enqueue ? (ex_send_data ? 3'd2 : 3'd1) : 3'd0;
-    assign pop = launch_take[v] | queued_take[v];
-    assign used = pop | (bypass_take & (ex_send_vc == 1'(v)));
+    assign pop = launch_take[v] | (queued_take[v] & ~multicast_head[v]);
+    assign used = launch_take[v] | queued_take[v] | (bypass_take & (ex_send_vc == 1'(v)));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -274,5 +346,17 @@ module he_outbound
     no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) count_q[v] <= 3'(SLOTS));
     credit_held : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(used && credit_q[v] == 3'd0));
   end
+
+  // MULTICAST CHECKS
+  multicast_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    multicast_load |-> !multicast_active_q && count_q[VC_REQUEST] == 3'd0);
+  multicast_request_channel : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    multicast_request |-> ex_send_vc == VC_REQUEST && !ex_send_data);
+  multicast_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    multicast_active_q |-> count_q[VC_REQUEST] == 3'd0 && !launch_take[VC_REQUEST]
+                           && !(bypass_take && ex_send_vc == VC_REQUEST)
+                           && !(ex_commit && ex_send_req && ex_send_vc == VC_REQUEST));
+  multicast_nodes_left : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    multicast_active_q |-> multicast_rest_q != 64'd0);
 
 endmodule

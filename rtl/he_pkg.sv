@@ -149,8 +149,25 @@ package he_pkg;
   localparam logic [3:0] SPECIAL_CONTEXT = 4'd5;  // own context number
 
   // SEND flags (pos field)
-  localparam int SEND_END = 0;    // the context also ends
-  localparam int SEND_COUNT = 1;  // the acknowledgement count is raised by one
+  localparam int SEND_END = 0;        // the context also ends
+  localparam int SEND_COUNT = 1;      // the acknowledgement count is raised by one
+  localparam int SEND_OWNER = 2;      // the destination is the owner field of rd
+  localparam int SEND_MULTICAST = 3;  // b is a node mask
+  localparam int SEND_EXCEPT = 4;     // the requester's bit is cleared from the mask
+
+  // Wait after SEND, MEMRD and MEMWR (pos field), with the conditions in len. WAIT with
+  // this bit falls through on the expected flags as the commands do.
+  localparam int COMMAND_WAIT = 5;
+
+  // DIRRD and DIRWR
+  localparam int DIRRD_CASE = 0;       // aux: continue at the case of the status
+  localparam int DIRWR_IMMEDIATE = 5;  // pos: state from pos[1:0], owner from pos[4]
+  localparam int DIRWR_REQUESTER = 4;  // pos: the requester is the owner
+
+  // DIRWR sharer modes (len[1:0]); mode 0 writes b
+  localparam logic [1:0] SHARERS_ADD = 2'd1;        // b and the requester
+  localparam logic [1:0] SHARERS_REQUESTER = 2'd2;  // the requester alone
+  localparam logic [1:0] SHARERS_OWNER = 2'd3;      // the owner of rd and the requester
 
   // Reply flags (CLRF mask, WAIT index)
   localparam int FLAG_MEM  = 0;  // both beats of a memory read are in the line buffer
@@ -162,6 +179,18 @@ package he_pkg;
   localparam int WAIT_ACKS   = 0;  // acknowledgement count is zero
   localparam int WAIT_MEM    = 1;  // FLAG_MEM
   localparam int WAIT_RECALL = 2;  // FLAG_DATA, or FLAG_RACE and FLAG_WB
+
+  // A resume table holds one entry for every reply index, and the assembler aligns its base
+  // to the table, so a wake joins the base and the index without an adder.
+  localparam int INDEX_BITS = 4;
+
+  // Flags that a wait expects at its wake, where it falls through: the recall's data and the
+  // memory read.
+  function automatic logic [3:0] expected_flags(input logic [2:0] condition);
+    expected_flags = 4'd0;
+    expected_flags[FLAG_DATA] = condition[WAIT_RECALL];
+    expected_flags[FLAG_MEM] = condition[WAIT_MEM];
+  endfunction
 
   // Handler entry points
   localparam logic [PC_BITS-1:0] ENTRY_GETS = 10'h010;

@@ -79,8 +79,8 @@ module home_engine
   logic                  ex_release;
   logic [PC_BITS-1:0]    ex_next_pc;
   logic                  ex_wait;
-  logic [3:0]            ex_wait_cond;
-  logic [PC_BITS-1:0]    ex_wait_base;
+  logic [2:0]            ex_wait_cond;
+  logic [PC_BITS-1:INDEX_BITS] ex_wait_base;
   logic                  ex_end;
   logic                  ex_unlock;
   logic [1:0]            ex_unlock_entry;
@@ -92,6 +92,8 @@ module home_engine
   logic                  ex_send_vc;
   logic [63:0]           ex_send_header;
   logic                  ex_send_data;
+  logic                  ex_send_multicast;
+  logic [63:0]           ex_send_mask;
   logic                  send_ready;
   logic                  ex_mem_req;
   logic                  ex_mem_write;
@@ -187,6 +189,8 @@ module home_engine
     .ex_send_vc       (ex_send_vc),
     .ex_send_header   (ex_send_header),
     .ex_send_data     (ex_send_data),
+    .ex_send_multicast (ex_send_multicast),
+    .ex_send_mask     (ex_send_mask),
     .send_ready       (send_ready),
     .ex_mem_req       (ex_mem_req),
     .ex_mem_write     (ex_mem_write),
@@ -244,6 +248,8 @@ module home_engine
     .ex_send_vc       (ex_send_vc),
     .ex_send_header   (ex_send_header),
     .ex_send_data     (ex_send_data),
+    .ex_send_multicast (ex_send_multicast),
+    .ex_send_mask     (ex_send_mask),
     .send_ready       (send_ready),
     .ex_mem_req       (ex_mem_req),
     .ex_mem_write     (ex_mem_write),
