@@ -6,6 +6,8 @@ lassign $argv source_path hex_path listing_path
 
 set store_words 1024
 set table_words 16
+set case_words 4
+set case_table_words 32
 
 # OPCODES AND OPERAND FORMS
 set opcodes [dict create \
@@ -19,8 +21,14 @@ set opcodes [dict create \
     memrd {0x29 source}   memwr {0x2A source} clrf  {0x2C clrf}    ack   {0x2D ack} \
     wait  {0x30 wait}     end  {0x31 end}]
 
-# Mnemonic suffixes and the bits they set
-set suffixes [dict create dirwr {claim 1} send {end 1 count 2}]
+# Mnemonic suffixes and the bits they set: aux of dirrd and dirwr, pos of the others
+set suffixes [dict create dirrd {case 1} dirwr {claim 1} send {end 1 count 2 multicast 8 wait 32} \
+    memrd {wait 32} memwr {wait 32}]
+set wait_bit 32
+
+# Bits of send's pos set by its node operand: owner(rN) and 'except req'
+set owner_bit 4
+set except_bit 16
 
 # NAMED CONSTANTS
 set constants [dict create \
@@ -39,6 +47,11 @@ set messages [dict create INV 8 RECALL_S 9 RECALL_X 10 DATA_S 11 DATA_X 12 WB_AC
 set specials [dict create HEADER 0 ADDRESS 1 SOURCE 2 REPLY 3 REPLIER 4 CONTEXT 5]
 set flag_names [dict create MEM 1 WB 2 RACE 4 DATA 8]
 set wait_names [dict create ACKS 1 MEM 2 RECALL 4]
+set state_names [dict create I 0 S 1 M 2 T 3]
+
+# Cases of dirrd.case, by the index that the directory read gives. Index 3 is never given.
+set case_names [dict create victim 0 free 1 none 2 shared 4 transient 5 owned 6 mine 7]
+set case_indices {0 1 2 4 5 6 7}
 
 set labels [dict create]
 set errors {}
@@ -179,15 +192,32 @@ set case_index -1
 set global_fill {}
 set label_at [dict create]
 
+proc case_name {index} {
+    global case_names
+    dict for {name value} $case_names {
+        if {$value == $index} {
+            return $name
+        }
+    }
+    return $index
+}
+
 proc place {address line mnemonic operands kind} {
-    global records owner_line store_words from_source table case_index
+    global records owner_line store_words from_source table case_index case_words
+    if {$kind eq "source" && $table ne {} && [dict get $table kind] eq "case"} {
+        set limit [expr {[dict get $table base] + ($case_index + 1) * $case_words}]
+        if {$address >= $limit} {
+            error_at $line "case '[case_name $case_index]' of table '[dict get $table name]' holds more than $case_words instructions"
+            return 0
+        }
+    }
     if {$address < 0 || $address >= $store_words} {
         error_at $line "address [format 0x%03x $address] outside the microcode store"
-        return
+        return 0
     }
     if {[dict exists $owner_line $address]} {
         error_at $line "address [format 0x%03x $address] already holds the instruction of line [dict get $owner_line $address]"
-        return
+        return 0
     }
     dict set owner_line $address $line
     set case {}
@@ -198,10 +228,11 @@ proc place {address line mnemonic operands kind} {
         }
     }
     lappend records [list $address $line $mnemonic $operands $kind $case]
+    return 1
 }
 
 proc close_table {} {
-    global table tables pc case_index owner_line
+    global table tables pc case_index owner_line case_words
     if {$table eq {}} {
         return
     }
@@ -209,10 +240,21 @@ proc close_table {} {
     set size [dict get $table size]
     if {[dict get $table others] ne {}} {
         lassign [dict get $table others] line text
-        for {set address $base} {$address < $base + $size} {incr address} {
-            if {![dict exists $owner_line $address]} {
-                lassign [split_instruction $text] mnemonic operands
-                place $address $line $mnemonic $operands table
+        lassign [split_instruction $text] mnemonic operands
+        if {[dict get $table kind] eq "case"} {
+            # A case is entered at its first word only.
+            for {set index 0} {$index < 8} {incr index} {
+                if {![dict exists [dict get $table cases] $index]} {
+                    set address [expr {$base + $index * $case_words}]
+                    place $address $line $mnemonic $operands others
+                    dict set table bodies $index [list $address]
+                }
+            }
+        } else {
+            for {set address $base} {$address < $base + $size} {incr address} {
+                if {![dict exists $owner_line $address]} {
+                    place $address $line $mnemonic $operands table
+                }
             }
         }
     }
@@ -297,6 +339,16 @@ foreach text $source_lines {
                     set table [dict create name $argument base $pc size $table_words kind resume \
                         line $line cases {} others {}]
                 }
+                .dirtable {
+                    close_table
+                    if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $argument]} {
+                        error ".dirtable needs a label"
+                    }
+                    set pc [expr {($pc + $case_table_words - 1) / $case_table_words * $case_table_words}]
+                    define_label $argument $line
+                    set table [dict create name $argument base $pc size $case_table_words kind case \
+                        line $line cases {} others {} bodies {}]
+                }
                 .jtable {
                     close_table
                     if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)\s*,\s*(.+)$} $argument -> name entries]} {
@@ -313,15 +365,27 @@ foreach text $source_lines {
                     }
                     if {[dict get $table kind] eq "resume"} {
                         set index [in_range [evaluate $argument [list $flag_names]] 0 15 "reply index"]
+                    } elseif {[dict get $table kind] eq "case"} {
+                        if {![dict exists $case_names $argument]} {
+                            error "unknown case '$argument', expected one of [join [dict keys $case_names] {, }]"
+                        }
+                        set index [dict get $case_names $argument]
                     } else {
                         set index [in_range [evaluate $argument {}] 0 [expr {[dict get $table size] - 1}] "table index"]
                     }
                     if {[dict exists [dict get $table cases] $index]} {
+                        if {[dict get $table kind] eq "case"} {
+                            error "case '$argument' already has a body"
+                        }
                         error "index $index already has a case"
                     }
                     dict set table cases $index $line
                     set case_index $index
-                    set pc [expr {[dict get $table base] + $index}]
+                    if {[dict get $table kind] eq "case"} {
+                        set pc [expr {[dict get $table base] + $index * $case_words}]
+                    } else {
+                        set pc [expr {[dict get $table base] + $index}]
+                    }
                 }
                 .others {
                     if {$table eq {}} {
@@ -347,7 +411,11 @@ foreach text $source_lines {
         continue
     }
     lassign [split_instruction $text] mnemonic operands
-    place $pc $line $mnemonic $operands source
+    if {[place $pc $line $mnemonic $operands source] && $table ne {} && [dict get $table kind] eq "case"} {
+        set bodies [dict get $table bodies]
+        dict lappend bodies $case_index $pc
+        dict set table bodies $bodies
+    }
     incr pc
 }
 close_table
@@ -396,8 +464,44 @@ proc field_length {keywords mnemonic} {
     return [list $pos $len]
 }
 
+# A wait's conditions and resume base, after the operands that the command itself takes
+proc wait_operands {condition base} {
+    global wait_names
+    set condition [in_range [evaluate $condition [list $wait_names]] 1 7 "wait condition"]
+    return [list $condition [target $base]]
+}
+
+# Sharers of dirwr: b, b|{req}, {req} or {owner}|{req}. {owner} is the owner field of rd.
+proc sharer_operand {text} {
+    if {[string first "\{" $text] < 0} {
+        return [list 0 $text]
+    }
+    set others {}
+    set named {}
+    foreach term [split $text |] {
+        set term [string trim $term]
+        if {[regexp {^\{\s*(req|owner)\s*\}$} $term -> name]} {
+            lappend named $name
+        } else {
+            lappend others $term
+        }
+    }
+    set named [lsort $named]
+    if {[llength $others] == 1 && $named eq "req"} {
+        return [list 1 [lindex $others 0]]
+    }
+    if {[llength $others] == 0 && $named eq "req"} {
+        return [list 2 {}]
+    }
+    if {[llength $others] == 0 && $named eq "owner req"} {
+        return [list 3 {}]
+    }
+    error "sharers '$text' must be b, b|{req}, {req} or {owner}|{req}"
+}
+
 proc encode {mnemonic operands} {
-    global opcodes suffixes messages specials flag_names wait_names line_users
+    global opcodes suffixes messages specials flag_names wait_names state_names line_users \
+        owner_bit except_bit wait_bit
     set parts [split $mnemonic .]
     set base [lindex $parts 0]
     if {![dict exists $opcodes $base]} {
@@ -415,6 +519,7 @@ proc encode {mnemonic operands} {
         set flags [expr {$flags | $bit}]
     }
     lassign [dict get $opcodes $base] opcode form
+    set waits [expr {($flags & $wait_bit) != 0}]
 
     set positional {}
     set keywords [dict create]
@@ -428,7 +533,7 @@ proc encode {mnemonic operands} {
             }
         }
     }
-    set allowed [dict create extract {pos len} insert {pos len} index {pos len} dirwr {fail} \
+    set allowed [dict create extract {pos len} insert {pos len} index {pos len} dirwr {fail state owner} \
         lbwr {mask} send {fail} end {fail}]
     foreach key [dict keys $keywords] {
         if {![dict exists $allowed $form] || $key ni [dict get $allowed $form]} {
@@ -437,10 +542,19 @@ proc encode {mnemonic operands} {
     }
     set counts [dict create none 0 alu 3 shift 3 extract 2 insert 3 unary 2 compare 3 bit 3 \
         jump 1 index 2 special 2 dirrd 2 dirwr 3 lbrd 2 lbwr 2 source 1 send 3 clrf 1 ack 1 wait 2 end 0]
-    if {[llength $positional] != [dict get $counts $form]} {
-        error "$mnemonic takes [dict get $counts $form] operands, found [llength $positional]"
+    set count [dict get $counts $form]
+    if {$waits} {
+        # condition and resume table
+        incr count 2
     }
-    lassign $positional first second third
+    if {$form eq "dirrd" && $flags} {
+        # case table
+        incr count
+    }
+    if {[llength $positional] != $count} {
+        error "$mnemonic takes $count operands, found [llength $positional]"
+    }
+    lassign $positional first second third fourth fifth
 
     # Fail target of dirwr.claim, end and send.end
     set needs_fail [expr {($base eq "dirwr" && $flags) || $base eq "end" || ($base eq "send" && ($flags & 1))}]
@@ -455,6 +569,8 @@ proc encode {mnemonic operands} {
     set address_form [expr {$base in $line_users}]
 
     set rd 0; set ra 0; set rb 0; set b_imm 0; set pos 0; set len 0; set aux 0; set imm 0
+    set wait {}
+    set case_table {}
     switch -- $form {
         none {}
         alu - shift - insert {
@@ -523,11 +639,40 @@ proc encode {mnemonic operands} {
         dirrd {
             set rd [register $first 1 6]
             set ra [address_register $second $mnemonic]
+            if {$flags} {
+                set aux 1
+                set imm [target $third]
+                set case_table $imm
+            }
         }
         dirwr {
             set rd [register $first]
             set ra [address_register $second $mnemonic]
-            set rb [second_register $third]
+            lassign [sharer_operand $third] len sharers
+            if {$sharers ne {}} {
+                if {[is_register $sharers]} {
+                    set rb [second_register $sharers]
+                } elseif {$flags} {
+                    error "$mnemonic takes its sharers from a register, because imm holds the fail target"
+                } else {
+                    set b_imm 1
+                    set imm [immediate $sharers -2147483648 2147483647 "sharers"]
+                }
+            }
+            if {[dict exists $keywords state]} {
+                set state [in_range [evaluate [dict get $keywords state] [list $state_names]] 0 3 "state"]
+                set pos [expr {32 | $state}]
+                if {[dict exists $keywords owner]} {
+                    set owner [dict get $keywords owner]
+                    if {$owner eq "req"} {
+                        set pos [expr {$pos | 16}]
+                    } elseif {[catch {evaluate $owner {}} value] || $value != 0} {
+                        error "owner= takes req or 0"
+                    }
+                }
+            } elseif {[dict exists $keywords owner]} {
+                error "$mnemonic needs state= with owner=, or it takes both from $first"
+            }
             if {$flags} {
                 set aux 1
                 set imm [target [dict get $keywords fail]]
@@ -552,6 +697,11 @@ proc encode {mnemonic operands} {
             } else {
                 set ra [register $first]
             }
+            if {$waits} {
+                set pos $wait_bit
+                lassign [wait_operands $second $third] len imm
+                set wait [list $len $imm]
+            }
         }
         send {
             set aux [evaluate $first [list $messages]]
@@ -560,16 +710,56 @@ proc encode {mnemonic operands} {
             }
             set ra [address_register $second $mnemonic]
             set pos $flags
-            if {[is_register $third]} {
+            set ends [expr {$flags & 1}]
+            set multicast [expr {$flags & 8}]
+            if {$ends && $waits} {
+                error "$mnemonic cannot wait, because the context ends"
+            }
+            if {$multicast} {
+                if {$aux > 10} {
+                    error "$mnemonic sends only request-channel messages without data (INV, RECALL_S, RECALL_X)"
+                }
+                if {$flags & 2} {
+                    error "$mnemonic raises the count by the nodes in its mask; .count does not apply"
+                }
+                if {$ends} {
+                    error "$mnemonic cannot end, because its acknowledgements come back to the context"
+                }
+                if {[regexp {^(\S+)\s+except\s+(\S+)$} $third -> mask except]} {
+                    if {$except ne "req"} {
+                        error "$mnemonic can leave out only the requester ('except req')"
+                    }
+                    set pos [expr {$pos | $except_bit}]
+                    set third $mask
+                }
+                if {[regexp {^owner\s*\(} $third]} {
+                    error "$mnemonic takes a node mask, not owner()"
+                }
+                if {![regexp {^[rR][0-9]+$} $third]} {
+                    error "$mnemonic takes its node mask from a register (r1 to r7)"
+                }
+                set rb [register $third 1]
+            } elseif {[regexp {\sexcept\s} $third]} {
+                error "'except' needs send.multicast"
+            } elseif {[regexp {^owner\s*\(\s*(\S+)\s*\)$} $third -> holder]} {
+                set rd [register $holder 1]
+                set pos [expr {$pos | $owner_bit}]
+            } elseif {[is_register $third]} {
                 set rb [second_register $third]
-            } elseif {$flags & 1} {
+            } elseif {$ends} {
                 error "$mnemonic takes its node from a register"
+            } elseif {$waits} {
+                error "$mnemonic takes its node from a register or owner(), because imm holds the resume base"
             } else {
                 set b_imm 1
                 set imm [immediate $third 0 63 "node"]
             }
-            if {$flags & 1} {
+            if {$ends} {
                 set imm [target [dict get $keywords fail]]
+            }
+            if {$waits} {
+                lassign [wait_operands $fourth $fifth] len imm
+                set wait [list $len $imm]
             }
         }
         clrf {
@@ -593,11 +783,19 @@ proc encode {mnemonic operands} {
     }
     set word [expr {($opcode << 58) | ($rd << 55) | ($ra << 52) | ($rb << 49) | ($b_imm << 48) \
         | ($pos << 42) | ($len << 36) | ($aux << 32) | ($imm & 0xFFFFFFFF)}]
-    return [list $word $form $aux $imm $needs_fail $len]
+
+    # Instructions that never go on to the next address. WAIT resumes in its table on every
+    # reply, since the assembler leaves its fall-through bit (pos[5]) clear.
+    set stops [expr {$form in {jump index end wait} || ($base eq "send" && ($flags & 1)) || $case_table ne {}}]
+    return [dict create word $word form $form aux $aux imm $imm needs_fail $needs_fail len $len \
+        wait $wait case_table $case_table stops $stops]
 }
 
-# Reply indices {DATA, RACE, WB, MEM} at which a wait with this condition can wake.
-proc reachable {condition} {
+# Reply indices {DATA, RACE, WB, MEM} at which a wait with this condition can wake. A command
+# with wait goes on to the next address instead when the flags are exactly the expected ones:
+# FLAG_DATA for RECALL and FLAG_MEM for MEM, and none for ACKS alone.
+proc reachable {condition falls_through} {
+    set expected [expr {(($condition & 4) ? 8 : 0) | (($condition & 2) ? 1 : 0)}]
     set indices {}
     for {set index 0} {$index < 16} {incr index} {
         set mem [expr {$index & 1}]
@@ -610,29 +808,40 @@ proc reachable {condition} {
         if {($condition & 4) && !($data || ($race && $wb))} {
             continue
         }
+        if {$falls_through && $index == $expected} {
+            continue
+        }
         lappend indices $index
     }
     return $indices
 }
 
 set image [dict create]
+set stops [dict create]
 set waits {}
 set branches {}
 set indexed {}
+set case_reads {}
 foreach record $records {
     lassign $record address line mnemonic operands kind case
     if {[catch {encode $mnemonic $operands} result]} {
         error_at $line $result
         continue
     }
-    lassign $result word form aux imm needs_fail len
-    dict set image $address $word
+    dict set image $address [dict get $result word]
+    dict set stops $address [dict get $result stops]
+    set form [dict get $result form]
     if {$form eq "wait"} {
-        lappend waits [list $address $line $aux $imm]
+        lappend waits [list $address $line [dict get $result aux] [dict get $result imm] 0]
+    } elseif {[dict get $result wait] ne {}} {
+        lassign [dict get $result wait] condition base
+        lappend waits [list $address $line $condition $base 1]
+    } elseif {[dict get $result case_table] ne {}} {
+        lappend case_reads [list $line [dict get $result case_table]]
     } elseif {$form eq "index"} {
-        lappend indexed [list $line $imm [expr {1 << ($len + 1)}]]
-    } elseif {$form in {compare bit jump} || $needs_fail} {
-        lappend branches [list $line $imm]
+        lappend indexed [list $line [dict get $result imm] [expr {1 << ([dict get $result len] + 1)}]]
+    } elseif {$form in {compare bit jump} || [dict get $result needs_fail]} {
+        lappend branches [list $line [dict get $result imm]]
     }
 }
 
@@ -646,9 +855,12 @@ foreach branch $branches {
 
 # A jidx lands on a jump table, and every entry its field can select holds an instruction.
 set jump_tables [dict create]
+set case_tables [dict create]
 foreach entry $tables {
     if {[dict get $entry kind] eq "jump"} {
         dict set jump_tables [dict get $entry base] $entry
+    } elseif {[dict get $entry kind] eq "case"} {
+        dict set case_tables [dict get $entry base] $entry
     }
 }
 set jump_used [dict create]
@@ -671,14 +883,65 @@ foreach jump $indexed {
     }
 }
 
+# A dirrd.case lands on a case table, whose base the hardware takes from imm[9:5] alone, and
+# every case the read can give has a body.
+set case_used [dict create]
+foreach read $case_reads {
+    lassign $read line base
+    if {$base % $case_table_words != 0} {
+        error_at $line "dirrd.case table [format 0x%03x $base] is not aligned to $case_table_words"
+        continue
+    }
+    if {![dict exists $case_tables $base]} {
+        error_at $line "dirrd.case target [format 0x%03x $base] is not a .dirtable"
+        continue
+    }
+    set entry [dict get $case_tables $base]
+    dict set case_used $base 1
+    foreach index $case_indices {
+        if {![dict exists $owner_line [expr {$base + $index * $case_words}]]} {
+            error_at $line "case '[case_name $index]' of table '[dict get $entry name]' holds no instruction"
+        }
+    }
+}
+
+# A case body ends in an instruction that never goes on to the next address, so that it
+# neither falls into the next case nor runs off into the fill.
+foreach entry [dict values $case_tables] {
+    dict for {index addresses} [dict get $entry bodies] {
+        set last [lindex $addresses end]
+        if {![dict exists $stops $last] || [dict get $stops $last]} {
+            continue
+        }
+        set name [case_name $index]
+        if {[llength $addresses] < $case_words} {
+            set into "its unused words"
+        } elseif {$index == 7} {
+            set into "the word after the table"
+        } else {
+            set into "case '[case_name [expr {$index + 1}]]'"
+        }
+        foreach record $records {
+            if {[lindex $record 0] == $last} {
+                set line [lindex $record 1]
+                set mnemonic [lindex $record 2]
+            }
+        }
+        error_at $line "case '$name' of table '[dict get $entry name]' falls into $into: '$mnemonic' goes on to the next address"
+    }
+}
+
 set table_reach [dict create]
 foreach wait $waits {
-    lassign $wait address line condition base
+    lassign $wait address line condition base falls_through
     if {$base % $table_words != 0} {
         error_at $line "resume base [format 0x%03x $base] is not aligned to $table_words"
         continue
     }
-    foreach index [reachable $condition] {
+    if {$falls_through && ![dict exists $owner_line [expr {$address + 1}]]} {
+        error_at $line "the expected reply goes on to [format 0x%03x [expr {$address + 1}]], which holds no instruction"
+    }
+    foreach index [reachable $condition $falls_through] {
         dict lappend table_reach $base $index
         if {![dict exists $image [expr {$base + $index}]] || ![dict exists $owner_line [expr {$base + $index}]]} {
             error_at $line "resume entry [format 0x%03x [expr {$base + $index}]] (reply index $index) holds no instruction"
@@ -709,6 +972,9 @@ foreach entry $tables {
     }
     if {[dict get $entry kind] eq "jump" && ![dict exists $jump_used $base]} {
         warn_at [dict get $entry line] "table '[dict get $entry name]' is not the target of any jidx"
+    }
+    if {[dict get $entry kind] eq "case" && ![dict exists $case_used $base]} {
+        warn_at [dict get $entry line] "table '[dict get $entry name]' is not the target of any dirrd.case"
     }
 }
 
@@ -744,6 +1010,8 @@ if {$listing_path ne ""} {
         set text [string trimright "$names$mnemonic $operands"]
         if {$kind eq "table"} {
             set text "$text  (unused entry)"
+        } elseif {$kind eq "others"} {
+            set text "$text  (other cases)"
         } elseif {$kind eq "fill"} {
             set text "$text  (fill)"
         }
@@ -754,13 +1022,21 @@ if {$listing_path ne ""} {
     foreach entry $tables {
         set base [dict get $entry base]
         set reach {}
+        set cases [lsort -integer [dict keys [dict get $entry cases]]]
         if {[dict get $entry kind] eq "jump"} {
             set reach "by jidx, [dict get $entry size] entries"
+        } elseif {[dict get $entry kind] eq "case"} {
+            set reach "by dirrd.case, $case_words words a case"
+            set names {}
+            foreach index $cases {
+                lappend names [case_name $index]
+            }
+            set cases [join $names ","]
         } elseif {[dict exists $table_reach $base]} {
             set reach [lsort -integer -unique [dict get $table_reach $base]]
         }
         puts $listing [format "%03x   %-16s %-6s cases %-12s selectable %s" $base [dict get $entry name] \
-            [dict get $entry kind] [lsort -integer [dict keys [dict get $entry cases]]] $reach]
+            [dict get $entry kind] $cases $reach]
     }
     puts $listing ""
     puts $listing "labels"

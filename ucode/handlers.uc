@@ -1,18 +1,21 @@
 ; REGISTERS
 ; line and req are r0 where it reads the request's line address and requesting node
 ; r1 directory status and r2 its sharers (dirrd r1 writes both)
-; r3 owner, next sharer or replier, r4 victim lock entry, r5 victim line
+; r3 replier or scratch, r4 victim lock entry, r5 victim line
 
         .equ    EMPTY, 6                ; fns gives 64 for an empty mask
         .equ    GETX_TYPE, 1            ; header bit 1 is set for GETX, clear for GETS
         .equ    ENTRIES_BUSY, 4         ; bit of LOCK_FULL
-        .equ    STATE_OWNER_BITS, 9     ; state, spare bit and owner
         .equ    BACKOFF, 16
 
         .fill   jmp stop
 
-; Ways in I and M carry no sharers, and ways in I and S carry owner 0. The free and
-; write-back paths rely on the sharers read with the way instead of clearing them.
+; Ways in I and M carry no sharers, and ways in I and S carry owner 0. A claim of a free way
+; takes the sharers read with the way, because its imm is the fail target and cannot be 0.
+
+; A command with wait goes on to the next instruction when the reply flags are exactly the
+; expected ones (MEM for a memory read, DATA for a recall, none for acknowledgements alone).
+; Any other flags resume in the table.
 
 ; ERROR STOP
 ; A reply that the protocol cannot send lands here. The context keeps its line locked and
@@ -38,130 +41,30 @@ backoff_loop:
 
 ; GETS
         .org    ENTRY_GETS
-gets:   dirrd   r1, line
-        jidx    r1, gets_status, pos=HIT, len=2
+gets:   dirrd.case r1, line, gets_status
 
-        .jtable gets_status, 4
-        .others jmp stop
-        .case   0
-        jmp     evict
-        .case   1
-        jidx    r1, gets_hit, pos=STATE_S, len=1
-        .case   2
-        setb    r1, r1, STATE_S
-        setb    r2, r0, req
-        dirwr.claim r1, line, r2, fail=gets
-gets_fill:
-        memrd   line
-        wait    MEM, gets_data
-
-; hit in S
-        .jtable gets_hit, 2
-        .case   0
-        jmp     gets_owned
-        .case   1
-        setb    r2, r2, req
-        dirwr   r1, line, r2
-        memrd   line
-        wait    MEM, gets_data
+; The owner was in WB: its PUTX carries the line, and it gets WB_ACK instead of a copy.
+gets_recall_race:
+        memwr   line
+        dirwr   r1, line, {req}, state=S
+        send    DATA_S, line, req
+        clrf    WB|RACE
+        send.end WB_ACK, line, owner(r1), fail=late_writeback
 
 ; GETX
         .org    ENTRY_GETX
-getx:   dirrd   r1, line
-        jidx    r1, getx_status, pos=HIT, len=2
-
-        .jtable getx_status, 4
-        .others jmp stop
-        .case   0
-        jmp     evict
-        .case   1
-        jidx    r1, getx_hit, pos=STATE_S, len=1
-        .case   2
-        setb    r1, r1, STATE_M
-        ins     r1, r1, req, pos=OWNER, len=OWNER_BITS
-        dirwr.claim r1, line, r2, fail=getx
-getx_fill:
-        memrd   line
-        wait    MEM, getx_data
-
-; PUTX
-; A line that the sender holds in M is in the directory, so only the owner is compared.
-        .org    ENTRY_PUTX
-putx:   dirrd   r1, line
-        ext     r3, r1, pos=OWNER, len=OWNER_BITS
-        bne     r3, req, putx_done
-        ins     r1, r1, DIR_I, pos=STATE, len=STATE_OWNER_BITS
-        dirwr   r1, line, r2
-putx_done:
-        send.end WB_ACK, line, req, fail=late_writeback
-
-; GETX, HIT IN S
-        .org    0x040
-        .jtable getx_hit, 2
-        .case   0
-        jmp     getx_owned
-        .case   1
-        clrb    r2, r2, req
-        memrd   line
-        ins     r1, r1, DIR_M, pos=STATE, len=STATE_BITS
-        ins     r1, r1, req, pos=OWNER, len=OWNER_BITS
-        fns     r3, r2
-        bbs     r3, EMPTY, getx_invalidated
-getx_invalidate:
-        send.count INV, line, r3
-        clrb    r2, r2, r3
-        fns     r3, r2
-        bbc     r3, EMPTY, getx_invalidate
-getx_invalidated:
-        dirwr   r1, line, r2
-        wait    ACKS|MEM, getx_data
-
-; GETX, HIT IN M
-getx_owned:
-        ext     r3, r1, pos=OWNER, len=OWNER_BITS
-        beq     r3, req, getx_fill
-        ins     r1, r1, req, pos=OWNER, len=OWNER_BITS
-        dirwr   r1, line, r2
-        send    RECALL_X, line, r3
-        wait    RECALL, getx_recalled
+getx:   dirrd.case r1, line, getx_status
 
 ; FLAG_WB is cleared before DATA_X leaves. After it, a PUTX from the new owner would set
 ; the same flag, and only END may see that one.
 getx_recall_race:
-        send    WB_ACK, line, r3
+        send    WB_ACK, line, owner(r1)
         clrf    WB|RACE
         send.end DATA_X, line, req, fail=late_writeback
 
-; GETS, HIT IN M
-gets_owned:
-        ext     r3, r1, pos=OWNER, len=OWNER_BITS
-        beq     r3, req, gets_from_owner
-        send    RECALL_S, line, r3
-        wait    RECALL, gets_recalled
-
-gets_recall_data:
-        memwr   line
-        setb    r2, r0, r3
-        setb    r2, r2, req
-        ins     r1, r1, DIR_S, pos=STATE, len=STATE_OWNER_BITS
-        dirwr   r1, line, r2
-        send.end DATA_S, line, req, fail=late_writeback
-
-gets_recall_race:
-        memwr   line
-        setb    r2, r0, req
-        ins     r1, r1, DIR_S, pos=STATE, len=STATE_OWNER_BITS
-        dirwr   r1, line, r2
-        send    DATA_S, line, req
-        clrf    WB|RACE
-        send.end WB_ACK, line, r3, fail=late_writeback
-
-; The recorded owner asks again, so it holds no copy and memory is the only one left.
-gets_from_owner:
-        setb    r2, r0, req
-        ins     r1, r1, DIR_S, pos=STATE, len=STATE_OWNER_BITS
-        dirwr   r1, line, r2
-        jmp     gets_fill
+; PUTX
+        .org    ENTRY_PUTX
+putx:   dirrd.case r1, line, putx_status
 
 ; LATE WRITE-BACK
 ; An END fails here when a PUTX for the line was delivered after the handler's last wait.
@@ -169,53 +72,104 @@ gets_from_owner:
 late_writeback:
         memwr   line
         rds     r3, REPLIER
-        dirrd   r1, line
-        bbc     r1, HIT, late_acknowledge
-        bbc     r1, STATE_M, late_acknowledge
-        ext     r4, r1, pos=OWNER, len=OWNER_BITS
-        bne     r4, r3, late_acknowledge
-        ins     r1, r1, DIR_I, pos=STATE, len=STATE_OWNER_BITS
-        dirwr   r1, line, r2
+        dirrd.case r1, line, late_status
 late_acknowledge:
         clrf    WB
         send.end WB_ACK, line, r3, fail=late_writeback
 
-; EVICTION
-; r1 holds the victim way. The victim line is locked before the way changes, so requests
-; and write-backs for it queue behind this handler or are delivered to it.
-evict:
-        bbs     r1, NONE, backoff
+; GETS CASES
+        .dirtable gets_status
+        .others jmp stop
+        .case   victim
         shr     r5, r1, LINE
         lock    r4, r5
+        jmp     evict
+        .case   free
+        dirwr.claim r1, line, {req}, state=S, fail=gets
+        memrd.wait line, MEM, stop_table
+        send.end DATA_S, line, req, fail=late_writeback
+        .case   none
+        jmp     backoff
+        .case   shared
+        dirwr   r1, line, r2|{req}
+        memrd.wait line, MEM, stop_table
+        send.end DATA_S, line, req, fail=late_writeback
+        .case   owned
+        send.wait RECALL_S, line, owner(r1), RECALL, gets_recalled
+        memwr   line
+        dirwr   r1, line, {owner}|{req}, state=S
+        send.end DATA_S, line, req, fail=late_writeback
+; The recorded owner asks again, so it holds no copy and memory is the only one left.
+        .case   mine
+        dirwr   r1, line, {req}, state=S
+        memrd.wait line, MEM, stop_table
+        send.end DATA_S, line, req, fail=late_writeback
+
+; GETX CASES
+        .dirtable getx_status
+        .others jmp stop
+        .case   victim
+        shr     r5, r1, LINE
+        lock    r4, r5
+        jmp     evict
+        .case   free
+        dirwr.claim r1, line, r2, state=M, owner=req, fail=getx
+        memrd.wait line, MEM, stop_table
+        send.end DATA_X, line, req, fail=late_writeback
+        .case   none
+        jmp     backoff
+; The INVs raise the acknowledgement count by their number as they issue, so the wait
+; covers acknowledgements that come back before it.
+        .case   shared
+        memrd   line
+        dirwr   r1, line, 0, state=M, owner=req
+        send.multicast.wait INV, line, r2 except req, ACKS|MEM, stop_table
+        send.end DATA_X, line, req, fail=late_writeback
+        .case   owned
+        dirwr   r1, line, 0, state=M, owner=req
+        send.wait RECALL_X, line, owner(r1), RECALL, getx_recalled
+        send.end DATA_X, line, req, fail=late_writeback
+        .case   mine
+        memrd.wait line, MEM, stop_table
+        send.end DATA_X, line, req, fail=late_writeback
+
+; PUTX CASES
+; A line that the sender holds in M is in the directory with the sender as owner.
+        .dirtable putx_status
+        .others send.end WB_ACK, line, req, fail=late_writeback
+        .case   mine
+        dirwr   r1, line, 0, state=I
+        send.end WB_ACK, line, req, fail=late_writeback
+
+; LATE WRITE-BACK CASES
+        .dirtable late_status
+        .others jmp late_acknowledge
+        .case   owned
+late_owned:
+        ext     r4, r1, pos=OWNER, len=OWNER_BITS
+        bne     r4, r3, late_acknowledge
+        dirwr   r1, line, 0, state=I
+        jmp     late_acknowledge
+        .case   mine
+        jmp     late_owned
+
+; EVICTION
+; r1 holds the victim way and r5 its line, locked in entry r4 unless LOCK failed. The victim
+; line is locked before the way changes, so requests and write-backs for it queue behind
+; this handler or are delivered to it.
+        .org    0x0c0
+evict:
         bbs     r4, ENTRIES_BUSY, backoff
         fns     r3, r4
         bbs     r3, EMPTY, retry
 ; LOCK answers taken if any write reached the set since the read, so a successful LOCK
 ; leaves the victim way as read. The way then changes under this lock alone, and the T
-; write needs no claim.
-        ins     r3, r1, DIR_T, pos=STATE, len=STATE_BITS
-        dirwr   r3, line, r2
+; write needs no claim. r1 and r2 keep the victim's owner and sharers.
+        dirwr   r1, line, r2, state=T
         bbs     r1, STATE_M, evict_owned
 
 ; invalidate an S victim
-        fns     r3, r2
-        bbs     r3, EMPTY, evict_done
-evict_invalidate:
-        send.count INV, r5, r3
-        clrb    r2, r2, r3
-        fns     r3, r2
-        bbc     r3, EMPTY, evict_invalidate
-        wait    ACKS, evict_acked
-
-; recall an M victim
-evict_owned:
-        ext     r3, r1, pos=OWNER, len=OWNER_BITS
-        send    RECALL_X, r5, r3
-        wait    RECALL, evict_recalled
-evict_raced:
-        send    WB_ACK, r5, r3
-evict_written:
-        memwr   r5
+        send.multicast.wait INV, r5, r2, ACKS, stop_table
 
 ; continue as a miss into the claimed way
 evict_done:
@@ -223,52 +177,39 @@ evict_done:
         clrf    DATA|RACE|WB
         rds     r3, HEADER
         bbs     r3, GETX_TYPE, getx_evicted
-        ins     r1, r1, DIR_S, pos=STATE, len=STATE_OWNER_BITS
-        setb    r2, r0, req
-        dirwr   r1, line, r2
-        jmp     gets_fill
+        dirwr   r1, line, {req}, state=S
+        memrd.wait line, MEM, stop_table
+        send.end DATA_S, line, req, fail=late_writeback
 getx_evicted:
-        ins     r1, r1, DIR_M, pos=STATE, len=STATE_BITS
-        ins     r1, r1, req, pos=OWNER, len=OWNER_BITS
-        dirwr   r1, line, r2
-        jmp     getx_fill
+        dirwr   r1, line, 0, state=M, owner=req
+        memrd.wait line, MEM, stop_table
+        send.end DATA_X, line, req, fail=late_writeback
+
+; recall an M victim
+evict_owned:
+        send.wait RECALL_X, r5, owner(r1), RECALL, evict_recalled
+evict_written:
+        memwr   r5
+        jmp     evict_done
+evict_raced:
+        send    WB_ACK, r5, owner(r1)
+        jmp     evict_written
 
 ; RESUME TABLES
-        .table  gets_data
+        .table  stop_table
         .others jmp stop
-        .case   MEM
-        send.end DATA_S, line, req, fail=late_writeback
-
-        .table  getx_data
-        .others jmp stop
-        .case   MEM
-        send.end DATA_X, line, req, fail=late_writeback
 
         .table  gets_recalled
         .others jmp stop
-        .case   DATA
-        jmp     gets_recall_data
         .case   RACE|WB
         jmp     gets_recall_race
 
         .table  getx_recalled
         .others jmp stop
-        .case   DATA
-        send.end DATA_X, line, req, fail=late_writeback
         .case   RACE|WB
         jmp     getx_recall_race
 
-        .table  evict_acked
-        .others jmp stop
-        .case   0
-        jmp     evict_done
-
         .table  evict_recalled
         .others jmp stop
-        .case   DATA
-        jmp     evict_written
         .case   RACE|WB
         jmp     evict_raced
-
-        .table  stop_table
-        .others jmp stop
