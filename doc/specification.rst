@@ -117,57 +117,94 @@ the handlers and the instruction set change:
 - Six tags a set in eight ways leave free ways, so no eviction occurs.
 - The rate is counted over 12,000 cycles after 3,000 cycles of warm-up.
 
-In run r6 the handlers split as below (share of 1,747 handlers); the sharers of a
-GETX hit in S were 1.13 on average besides the requester, and the write-backs were
-9.2% of handlers.
+The handlers split as below over the 12,000-cycle window (shares of handlers). The
+sharers of a GETX hit in S were 1.1 on average besides the requester. The mix moves
+towards hits at the higher rate of the new microcode, since lines stay cached longer
+between evictions.
 
-.. list-table:: Handler length by path, workload run
+.. list-table:: Handler length by path, workload run, seed 1
    :header-rows: 1
 
    * - path
-     - share
-     - r6 microinstructions
+     - r6 share
+     - r6 length
+     - new share
+     - new length
    * - GETS, miss into a free way
-     - 39.2%
+     - 34.9%
      - 8
+     - 26.6%
+     - 4
    * - GETS, hit in S
-     - 12.8%
+     - 15.2%
      - 8
-   * - GETS, hit in M (recall)
-     - 5.8%
+     - 23.0%
+     - 4
+   * - GETS, hit in M, RECALL_DATA
+     - 6.7%
      - 15
-   * - GETX, miss into a free way
-     - 23.2%
+     - 10.9%
+     - 5
+   * - GETS, hit in M, raced PUTX
+     - 0.3%
+     - 16
+     - 0.2%
      - 8
-   * - GETX, hit in S, k sharers to invalidate
-     - 6.6%
+   * - GETX, miss into a free way
+     - 21.5%
+     - 8
+     - 15.7%
+     - 4
+   * - GETX, hit in S, k other sharers
+     - 7.7%
      - 12 + 4k
-   * - GETX, hit in M (recall)
-     - 3.2%
+     - 12.1%
+     - 5
+   * - GETX, hit in M, RECALL_DATA
+     - 3.4%
      - 11
+     - 5.7%
+     - 4
+   * - GETX, hit in M, raced PUTX
+     - 0.3%
+     - 14
+     - 0.1%
+     - 7
    * - PUTX from the owner
-     - 9.2%
+     - 9.9%
      - 6
-   * - average, measured by the ``ISSUED`` and ``HANDLERS`` counters
+     - 5.4%
+     - 3
+   * - average, by the ``ISSUED`` and ``HANDLERS`` counters
      -
      - 9.19
+     -
+     - 4.19
 
-Every short path spent its first three instructions on the directory read and two
-JIDX, three or four on building state, owner and sharers for the DIRWR, one on a WAIT
-after its MEMRD or SEND and, after a recall, one on a jump out of the resume table;
-each invalidation took four. The instruction forms of the Microinstructions section
-(case dispatch, immediate directory fields, commands with wait, multicast and the
-expected-reply wake) remove each of these.
+Paths the workload does not reach: a requester that already owns the line (GETS 4,
+GETX 3, was 13 and 9), PUTX from a node that is not the owner (2, was 4), eviction of
+an S victim (17, was 27 + 4k) or an M victim (19, 22 after a race, was 28 and 29), and
+the late write-back (9 to 10 on an owner match, was 11).
 
-Contexts. A request holds its context for the 240-cycle reply latency plus its
-handler. With the pipeline issuing a context's instructions about four cycles apart
-and a handler of about eight instructions, a request takes about 280 cycles. 48
-contexts then carry 48 / 280 = 0.17 requests a cycle, above the pipeline's limit of
-one request per handler length (1/8 = 0.125 for eight instructions, 1/6 = 0.167 for
-six). With 40 contexts the bound would be 40 / 280 = 0.143, below one request per
-six cycles. At saturation about 0.125 x 240 = 30 contexts wait for replies and the
-other 18 are ready or running, enough to cover the pipeline's four-cycle issue
-interval per context.
+In r6 every short path spent its first three instructions on the directory read and
+two JIDX, three or four on building state, owner and sharers for the DIRWR, one on a
+WAIT after its MEMRD or SEND and, after a recall, one on a jump out of the resume
+table; each invalidation took four. The instruction forms of the Microinstructions
+section (case dispatch, immediate directory fields, commands with wait, multicast and
+the expected-reply wake) remove each of these.
+
+Contexts. A request holds its context for the 240-cycle reply latency plus the issue
+time of its handler. In the workload run at seed 1 the engine completes 178.4
+requests and write-backs per 1,000 cycles with every context busy, so a context is
+held for 48 / 0.1784 = 269 cycles on average, 29 cycles beyond the reply. To sustain
+one request per six cycles the engine therefore needs 269 / 6 = 45 contexts busy at
+once. With 48 (47 for requests and one kept for write-backs) it carries 48 / 269 =
+0.178 requests a cycle, 7% above the goal of 1/6 = 0.167; with 40 it would carry
+0.149, and with 32 only 0.119, both below it. ``CONTEXTS`` stays 48, the largest
+setting allowed. The handlers average 4.19 microinstructions, so the pipeline, which
+issues about one instruction a cycle, is busy 75% of the time and is no longer the
+limit. Write-backs are 5% of the completions; without them the rate is 169 requests
+per 1,000 cycles, still above the goal.
 
 The first synthesis of the whole RTL (slow corner, RVT and LVT, registers kept as
 written) counted the block at three settings:
@@ -795,7 +832,9 @@ the same cycle are driven from registers or from short logic on registers.
      - reply record of ``id_ctx``
    * - ``send_ready``
      - EX
-     - the queue of ``ex_send_vc`` has room for the message (two entries with data)
+     - the queue of ``ex_send_vc`` has room for the message (two entries with data);
+       for a multicast, no multicast is under way and the request queue is empty; for
+       any other request-channel message, no multicast is under way
    * - ``mem_cmd_ready``
      - EX
      - the memory queue takes a command
@@ -838,7 +877,8 @@ the same cycle are driven from registers or from short logic on registers.
        committed END (a cancelled or failed END is released)
    * - ``ex_wait``, ``ex_wait_cond``, ``ex_wait_base``
      - EX
-     - WAIT, or a committed command with wait: the context waits
+     - WAIT, or a committed command with wait: the context waits on the three
+       conditions, with resume base bits 9:4
    * - ``ex_end``
      - EX
      - END
@@ -854,6 +894,10 @@ the same cycle are driven from registers or from short logic on registers.
    * - ``ex_send_req``, ``ex_send_vc``, ``ex_send_header``, ``ex_send_data``
      - EX
      - SEND; with data the outbound port reads both beats of ``ex_ctx``'s line
+   * - ``ex_send_multicast``, ``ex_send_mask``
+     - EX
+     - the SEND is a multicast to the nodes of the mask, the requester already taken
+       out
    * - ``ex_mem_req``, ``ex_mem_write``, ``ex_mem_address``
      - EX
      - MEMRD (tag ``ex_ctx``) or MEMWR of ``ex_ctx``'s line
