@@ -156,3 +156,116 @@ the netlists (run r6 in runs/), and both models pass.
      - A correction is dropped if a DIRWR reached the set at either edge since the
        read; the read replays and corrects again if the error remains.
      - pipeline model
+
+Instruction-set change
+----------------------
+
+The change that shortened the handlers (case dispatch, immediate directory fields,
+commands with wait, multicast INV and the expected-reply wake) was reviewed the same
+way: one reader with no part in it got the requirements and the changed
+specification, and worked cases on acknowledgement counts with multicast, credits and
+cancel, replay and locks. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - The requester of a new line holds the S victim; the victim's INV leaves it out
+       as a GETX leaves out its requester, and a stale copy survives.
+     - incoherence
+     - An S victim's multicast goes to every sharer, the requester included (the
+       microcode never uses ``except req`` there); the Handlers section says so.
+     - bench run ``evict`` (requester holding the victim)
+   * - T2
+     - An upgrade with sharers {R, A} and ``except req``: the count rises by 2 for
+       one INV and the context waits for ever.
+     - hang
+     - The count rises by the number of INVs sent, the mask after the requester is
+       taken out.
+     - assertion ``a_multicast_count``; bench run ``acks`` (upgrades with 63 sharers)
+   * - T3
+     - The last INV_ACK, or a memory beat, arrives in the cycle in which the wait
+       commits; no later reply comes to wake the context.
+     - hang
+     - A waiting context tests its conditions every cycle against its reply record,
+       whose flags and count persist, so it wakes in the next cycle.
+     - pipeline model (wait after condition); bench runs ``acks`` and ``random``
+   * - T4
+     - A committed command with wait is both released and waiting.
+     - wrong order
+     - A committed command with wait is not released; a cancelled one is released at
+       its own program counter.
+     - every bench run (every handler waits this way); pipeline model
+   * - T5
+     - A DIRRD cancelled in EX by a correction is never released.
+     - lost context
+     - A DIRRD passes MEM cancelled and is released from WB at its own program
+       counter, committed or cancelled; the interface table says so.
+     - bench run ``ecc``; pipeline model
+   * - T6
+     - SEND with end when the END fails on FLAG_WB: is the message sent?
+     - ambiguity
+     - The message is sent once and the context continues at imm[9:0], as END does.
+     - bench run ``putx_race``; pipeline model (PUTX before END)
+   * - T7
+     - A steady stream of single request-channel SENDs keeps the request queue
+       nonempty and refuses a multicast for ever.
+     - starvation
+     - A multicast refused for a nonempty queue reserves the port: no other
+       request-channel SEND is accepted until a multicast is.
+     - see below
+   * - T8
+     - The order of the two channels at the output register during a multicast is not
+       given, and the interface does not mention multicast.
+     - ambiguity
+     - A multicast is the head of the request channel, and the channels alternate as
+       for queued messages; the interface gives the multicast's flit order.
+     - bench run ``reset_core`` (turn after reset); bench run ``acks``
+   * - T9
+     - An eviction that goes on "as a miss into a free way" would claim again after
+       its own T write and fail for ever, landing on a hit in T.
+     - livelock
+     - The eviction's final DIRWR writes the T way without claim; a hit in T goes to
+       the error stop, since only the evicting handler can see it.
+     - bench run ``evict``; protocol model
+   * - T10
+     - An INV_ACK in the cycle of a multicast commit or a SEND with count is lost.
+     - hang
+     - All changes of the count in one cycle are summed.
+     - bench run ``acks`` (early acknowledgements); pipeline model
+   * - T11
+     - A wake can find flags that an earlier wait consumed and land in the table.
+     - editorial
+     - Handlers clear consumed flags before the next wait (the eviction clears DATA,
+       RACE and WB before its MEMRD).
+     - bench run ``evict``
+   * - T12
+     - Where the case is formed is not said, and the release is a register.
+     - ambiguity
+     - The case is formed in WB from the registered status word and the requester,
+       which travels with the instruction, and ORed into the released program counter.
+     - every bench run
+   * - T13
+     - Whether a cancelled DIRRD moves the victim pointer or marks a claim.
+     - ambiguity
+     - A cancelled DIRRD reads nothing or moves no pointer; it runs again.
+     - bench run ``ecc``
+   * - T14
+     - SEND field combinations (multicast with count, owner or end, wait with an
+       immediate node) are not defined.
+     - editorial
+     - The assembler refuses them, and the specification names them as undefined.
+     - the assembler's failure cases (``make ucode``)
+   * - T15
+     - The context sizing still assumed eight instructions; the counter for the goal
+       is not named.
+     - editorial
+     - Sizes re-derived from the measured occupancy (269 cycles); the rate counts
+       requests and write-backs, and without write-backs it is still above the goal.
+     - bench run ``workload``
