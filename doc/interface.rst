@@ -674,6 +674,14 @@ Outbound queues
    channels take turns. Every message without data that leaves a queue passes the
    turn to the other channel, and a core reset gives it to the request channel.
 
+Multicast invalidation
+   A handler that invalidates several sharers issues one multicast. Its INVs leave on
+   the request channel lowest node first, one flit a cycle as credits and the turn
+   allow, all with the same context number, and no other request-channel flit leaves
+   between the first and the last of them. The handler's acknowledgement count covers
+   every INV of the multicast before the first leaves, so INV_ACKs may come back in
+   any order and at any time after their INV.
+
 Latencies
 ---------
 
