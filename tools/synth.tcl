@@ -37,11 +37,10 @@ read_rtl -top home_engine {*}$sources
 
 # REGISTERS
 # Registers keep their names and polarity and are not merged, so that sign-off can pair them with
-# the RTL. Choices whose arms agree are built as gates where the netlist would otherwise show x
-# after reset in a four-state simulation (ring_out_valid did).
+# the RTL.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -needed_arms
+set_design_rules -same_polarity
 set_thread_count 8
 
 # CONSTRAINTS
