@@ -441,8 +441,10 @@ module he_dispatcher
     assign replier_hit = flag_set[FLAG_WB] | flag_set[FLAG_RACE] | flag_set[FLAG_DATA];
 
     // REPLY RECORD
+    // The reset clears every record, because ex_wb_flag_q reads the record of id_ctx in every
+    // cycle, also before the first instruction and before any context has been prepared.
     always_ff @(posedge clk) begin
-      if (prepare) begin
+      if (rst | prepare) begin
         flags_q[i] <= '0;
         count_q[i] <= '0;
         replier_q[i] <= '0;
