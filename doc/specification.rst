@@ -554,6 +554,17 @@ request queue is empty, and no other request-channel SEND is accepted until the
 multicast has sent its last flit. Request-channel messages therefore leave in the
 order in which they were issued.
 
+Single SENDs of other contexts could keep the request queue from ever being empty
+when a multicast SEND tries, so a refused multicast SEND holds the port: from the
+refusal until a multicast SEND is accepted, every request-channel SEND that is not a
+multicast is refused as well. The queue then drains, and the refused SEND is accepted
+at its next try. This cannot deadlock. The queue drains by credits that the crossbar
+returns whatever the engine's request channel does, the refused context is released
+at its own program counter and tries again, and response-channel SENDs are not held.
+Request-channel messages still leave in the order of their SENDs. Multicast SENDs
+of different contexts are not ordered among themselves, so a refused one can be
+overtaken by another that reaches EX first once the port is free.
+
 Reply record of a context (RDS 3): bits 3:0 the flags (bit 0 FLAG_MEM, bit 1
 FLAG_WB, bit 2 FLAG_RACE, bit 3 FLAG_DATA), bits 15:8 the acknowledgement count
 (signed). The last replier (RDS 4) is the source of the last RECALL_DATA,
@@ -643,7 +654,8 @@ results of the one before it.
 An instruction in EX is cancelled, and its context's program counter stays, when
 the unit it needs cannot take it that cycle: a full outbound queue (SEND), a full
 memory queue (MEMRD, MEMWR), a multicast under way or a nonempty request queue (a
-multicast SEND), a multicast under way (any other request-channel SEND), a busy
+multicast SEND), a multicast under way or a refused multicast SEND not yet accepted
+(any other request-channel SEND), a busy
 line-buffer port (LBRD, LBWR), a busy lookup
 port (LOCK), the END rule above (END, SEND with end) or a directory correction in WB
 (DIRRD, DIRWR). A DIRRD is cancelled in MEM by a nonzero syndrome in any way. WAIT is

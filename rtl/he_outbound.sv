@@ -60,6 +60,7 @@ module he_outbound
   logic                   payload_clk;
 
   logic                   multicast_active_q;
+  logic                   multicast_held_q;  // a refused multicast holds back single request SENDs
   logic [63:0]            multicast_rest_q;  // nodes still to be sent, while active
   logic [63:0]            multicast_first;
   logic [63:0]            multicast_after;
@@ -258,7 +259,21 @@ module he_outbound
   logic [2:0] room_limit;
 
   assign room_limit = ex_send_data ? 3'(SLOTS - 2) : ex_send_multicast ? 3'd0 : 3'(SLOTS - 1);
-  assign send_ready = (count_q[ex_send_vc] <= room_limit) & ~(multicast_active_q & (ex_send_vc == VC_REQUEST));
+  assign send_ready = (count_q[ex_send_vc] <= room_limit)
+                    & ~((multicast_active_q | (multicast_held_q & ~ex_send_multicast)) & (ex_send_vc == VC_REQUEST));
+
+  // A multicast needs an empty request queue, which single SENDs of other contexts could keep
+  // filling for ever. Once one is refused, single request SENDs are refused too until a
+  // multicast is accepted, so the queue drains and the refused one gets in at its next try.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      multicast_held_q <= 1'b0;
+    end else if (multicast_load) begin
+      multicast_held_q <= 1'b0;
+    end else if (multicast_request & ~send_ready) begin
+      multicast_held_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,5 +373,9 @@ module he_outbound
                            && !(ex_commit && ex_send_req && ex_send_vc == VC_REQUEST));
   multicast_nodes_left : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     multicast_active_q |-> multicast_rest_q != 64'd0);
+  multicast_refusal_holds : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (multicast_request && !ex_commit) || (multicast_held_q && !multicast_load) |=> multicast_held_q);
+  multicast_held_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    multicast_held_q |-> !(ex_commit && ex_send_req && ex_send_vc == VC_REQUEST && !ex_send_multicast));
 
 endmodule

@@ -221,6 +221,7 @@ package he_tb_pkg;
     int unsigned     overtake_per_mille = 300;
     longint unsigned hold_until[2];     // a channel is not drained before this cycle
     bit              credit_stop[2];    // credits of a channel are held back while set
+    int unsigned     request_period;    // the request channel drains only once in so many cycles
     int unsigned     drought_per_10k;   // chance per cycle that a channel stops for a while
     int              occupancy[2];
     int              owed[2];
@@ -491,6 +492,10 @@ package he_tb_pkg;
     int unsigned     victims;
     int unsigned     data_overtaken;   // INV answered before the node's DATA_S arrived
     int unsigned     recalls_held;     // recall held until the node's DATA_X arrived
+    bit [39:0]       read_line[int];   // by context: line of its last memory read in this handler
+    longint unsigned read_edge[int];
+    int unsigned     multicast_bound;  // cycles from that read to the handler's first INV, 0 for unchecked
+    int unsigned     multicast_worst;
 
     function new(bit [63:0] seed);
       rng = new(seed);
@@ -747,8 +752,10 @@ package he_tb_pkg;
         fail($sformatf("%s with the beat bit set", kind_name(kind)));
       end
       xbar.flits_received[vc]++;
-      if (!head[62])
+      if (!head[62]) begin
         seen_out[{kind, head[61:22]}] = cycle;
+        watch_multicast(kind, head[21:16], head[61:22]);
+      end
       if (!raw) begin
         he_line record;
         bit [255:0] payload;
@@ -767,6 +774,26 @@ package he_tb_pkg;
       xbar.occupancy[vc]++;
       xbar.buffer[vc].push_back(flit);
       xbar.arrived[vc].push_back(cycle);
+    endfunction
+
+    // A handler that hits in S reads memory and then multicasts INV for the same line. The
+    // wait from that read to the first INV is held to multicast_bound. A response message of
+    // the context ends its handler, so a later eviction's INV is never timed from it.
+    function void watch_multicast(bit [3:0] kind, bit [5:0] context_id, bit [39:0] address);
+      longint unsigned waited;
+      if (!read_line.exists(context_id))
+        return;
+      if (kind == MSG_INV && read_line[context_id] == address) begin
+        waited = cycle - read_edge[context_id];
+        read_line.delete(context_id);
+        if (waited > multicast_worst)
+          multicast_worst = waited;
+        if (multicast_bound != 0 && waited > multicast_bound)
+          fail($sformatf("first INV of context %0d for line %h %0d cycles after its memory read, bound %0d",
+                         context_id, address, waited, multicast_bound));
+      end else if (channel_of(kind)) begin
+        read_line.delete(context_id);
+      end
     endfunction
 
     function void drain();
@@ -791,6 +818,8 @@ package he_tb_pkg;
       end
       for (int channel = 0; channel < 2; channel++)
         ready[channel] = xbar.buffer[channel].size() != 0 && cycle >= xbar.hold_until[channel];
+      if (xbar.request_period != 0 && cycle % xbar.request_period != 0)
+        ready[0] = 0;
       if (!(ready[0] || ready[1]) || rng.chance(xbar.stall_per_mille))
         return;
 
@@ -948,6 +977,7 @@ package he_tb_pkg;
       reference.restart(memory.content);
       owned.delete();
       raw_log.delete();
+      read_line.delete();
     endfunction
 
     // ONE CORE CLOCK EDGE
@@ -1028,6 +1058,10 @@ package he_tb_pkg;
           fault_done = 1;
         end
         memory.request(sample.mem_req, data, sample.mem_wmask, reference);
+        if (!sample.mem_req[47]) begin
+          read_line[sample.mem_req[45:40]] = sample.mem_req[39:0];
+          read_edge[sample.mem_req[45:40]] = cycle;
+        end
       end
 
       // messages the home sampled at this edge

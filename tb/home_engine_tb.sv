@@ -536,6 +536,50 @@ module home_engine_tb;
       wait_cycles(20 + 3 * index);
     end
     $display("FIGURE wake_cycles %0d", worst);
+    wake_sweep();
+  endtask
+
+  // The node's answer time is swept so that the INV_ACK lands before, in and after the cycle
+  // in which the WAIT after the INV commits. WB_ACK then leaves a fixed time after the INV
+  // while the INV_ACK is early, and one cycle later per cycle of answer time beyond. Of the
+  // last two answer times before the rise, one lands in the commit cycle.
+  task automatic wake_sweep();
+    int answer[12];
+    int flat;
+    int rising;
+    for (int latency = 1; latency <= 12; latency++) begin
+      bit [39:0] address;
+      int        waited;
+      address = line_address(70 + latency, 2);
+      set_latency(30, 30, latency, latency);
+      env.raw_log.delete();
+      env.raw_request(30, address, MSG_GETS);
+      waited = 0;
+      while (env.raw_log.size() < 2 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (env.raw_log.size() != 2 || env.raw_log[1].kind != MSG_WB_ACK)
+        fail($sformatf("no WB_ACK from the wake microcode for an answer after %0d cycles", latency));
+      answer[latency - 1] = int'(env.seen_out[{MSG_WB_ACK, address}] - env.seen_out[{MSG_INV, address}]);
+      wait_idle(1000, "wake sweep");
+    end
+    set_latency(30, 30, 240, 240);
+    flat = 0;
+    rising = 0;
+    for (int index = 1; index < 12; index++) begin
+      if (answer[index] == answer[index - 1] && rising == 0)
+        flat++;
+      else if (answer[index] == answer[index - 1] + 1)
+        rising++;
+      else
+        fail($sformatf("WB_ACK %0d cycles after the INV for an answer after %0d cycles, %0d after %0d", answer[index],
+                       index + 1, answer[index - 1], index));
+    end
+    $display("latency: WB_ACK %0d cycles after the INV for answers up to %0d cycles, then later", answer[0],
+             flat + 1);
+    if (flat < 1 || rising < 2)
+      fail($sformatf("the answer sweep did not cross the WAIT's commit (%0d flat, %0d rising steps)", flat, rising));
   endtask
 
   // RUN: CORE RESET ALONE
@@ -846,6 +890,84 @@ module home_engine_tb;
       void'(env.request(2, line, index < 2 ? MSG_GETX : MSG_GETS));
       wait_idle(3000, "INV or recall ahead of the data");
     end
+    sole_sharer_sweep();
+    recalls_against_multicast();
+  endtask
+
+  // The upgrade of a sole sharer multicasts to nobody and waits for the count and its memory
+  // read. The read latency is swept so that the data lands before, in and after the cycle in
+  // which that wait commits. DATA_X then leaves a fixed time after the read while the data is
+  // early, and one cycle later per cycle of latency beyond. Of the last two latencies before
+  // the rise, one lands the data in the commit cycle, and a wake lost there would hang.
+  task automatic sole_sharer_sweep();
+    int answer[16];
+    int flat;
+    int rising;
+    for (int latency = 1; latency <= 16; latency++) begin
+      bit [39:0] line;
+      line = line_address(13 + latency, 1);
+      env.memory.latency = 24;
+      void'(env.request(6, line, MSG_GETS));
+      wait_idle(3000, "sole sharer");
+      env.memory.latency = latency;
+      void'(env.request(6, line, MSG_GETX));
+      wait_idle(3000, "upgrade of a sole sharer");
+      answer[latency - 1] = int'(env.seen_out[{MSG_DATA_X, line}] - env.memory.read_seen[line]);
+    end
+    env.memory.latency = 240;
+    flat = 0;
+    rising = 0;
+    for (int index = 1; index < 16; index++) begin
+      if (answer[index] == answer[index - 1] && rising == 0)
+        flat++;
+      else if (answer[index] == answer[index - 1] + 1)
+        rising++;
+      else
+        fail($sformatf("DATA_X %0d cycles after a read of latency %0d, %0d after latency %0d", answer[index],
+                       index + 1, answer[index - 1], index));
+    end
+    $display("acks: DATA_X of a sole sharer %0d cycles after its memory read up to latency %0d, then later",
+             answer[0], flat + 1);
+    if (flat < 1 || rising < 2)
+      fail($sformatf("the latency sweep did not cross the wait's commit (%0d flat, %0d rising steps)", flat, rising));
+  endtask
+
+  // The crossbar drains the request channel once in eight cycles, while GETX chains on forty
+  // lines held in M keep recalls waiting for room in the request queue. A GETX to a line with
+  // four other sharers must still get its INVs out. From its memory read, its DIRWR and its
+  // SEND each wait at most one turn of the 46 other contexts and four cycles (100 cycles).
+  // The four queued recalls and the first INV each need a credit, one in 8 cycles, and may
+  // each wait 2 cycles for the output register, with 4 more for the first credit's return
+  // (54 cycles). The refused SEND comes back within one more turn (50 cycles), and its first
+  // INV reaches the port within 6 cycles of being taken: 210 cycles in all.
+  task automatic recalls_against_multicast();
+    bit [39:0] line;
+    line = line_address(12, 1);
+    env.memory.latency = 24;
+    share(line, 40, 43);
+    wait_idle(3000, "sharers among the recalls");
+    env.traffic.pool.delete();
+    fill_pool(64, 40, 1);
+    env.traffic.gets_per_mille = 0;
+    env.traffic.putx_per_mille = 0;
+    env.traffic.target = 90;
+    set_latency(0, 63, 16, 24);
+    env.xbar.request_period = 8;
+    env.traffic.enabled = 1;
+    wait_cycles(1500);
+    env.memory.latency = 240;
+    env.multicast_bound = 210;
+    env.multicast_worst = 0;
+    void'(env.request(44, line, MSG_GETX));
+    wait_cycles(2500);
+    env.traffic.enabled = 0;
+    wait_idle(20000, "recall chains");
+    if (!env.seen_out.exists({MSG_INV, line}))
+      fail("the GETX among the recalls sent no INV");
+    $display("acks: INVs among the recalls %0d cycles after their memory read (bound %0d)", env.multicast_worst,
+             env.multicast_bound);
+    env.multicast_bound = 0;
+    env.xbar.request_period = 0;
   endtask
 
   // RUN: PUTX RACING RECALL_X
@@ -983,6 +1105,35 @@ module home_engine_tb;
         void'(env.request(40, line_address(set, tag), MSG_GETX));
       wait_idle(12000, "write every line");
     end
+    requester_holds_victim();
+  endtask
+
+  // Node 5 shares every line of a full set and then misses in it twice, so each victim is a
+  // line that the requester itself holds in S and its INV must reach node 5 too. Node 9 then
+  // takes every line with GETX: a copy left behind is a sharer without INV for the reference
+  // model. Node 5 must have lost exactly the two victims.
+  task automatic requester_holds_victim();
+    int kept;
+    env.memory.latency = 24;
+    for (int tag = 0; tag < 8; tag++) begin
+      void'(env.request(5, line_address(60, tag), MSG_GETS));
+      if (tag % 2)
+        void'(env.request(6, line_address(60, tag), MSG_GETS));
+    end
+    wait_idle(6000, "sharers of the set");
+    env.memory.latency = 240;
+    void'(env.request(5, line_address(60, 8), MSG_GETS));
+    wait_idle(6000, "eviction by a sharer of the victim");
+    void'(env.request(5, line_address(60, 9), MSG_GETX));
+    wait_idle(6000, "eviction by a sharer of the victim");
+    kept = 0;
+    for (int tag = 0; tag < 9; tag++)
+      kept += env.line(line_address(60, tag)).state[5] == NODE_S;
+    for (int tag = 0; tag < 10; tag++)
+      void'(env.request(9, line_address(60, tag), MSG_GETX));
+    wait_idle(12000, "write every line");
+    if (kept != 7)
+      fail($sformatf("node 5 kept %0d of its 9 shared lines over two evictions, expected 7", kept));
   endtask
 
   // RUN: PIPELINE
