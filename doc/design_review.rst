@@ -181,7 +181,8 @@ cancel, replay and locks. The findings and what became of them:
      - incoherence
      - An S victim's multicast goes to every sharer, the requester included (the
        microcode never uses ``except req`` there); the Handlers section says so.
-     - bench run ``evict`` (requester holding the victim)
+     - bench run ``evict`` (the requester holds each S victim; a victim multicast
+       with ``except req`` fails it)
    * - T2
      - An upgrade with sharers {R, A} and ``except req``: the count rises by 2 for
        one INV and the context waits for ever.
@@ -195,7 +196,8 @@ cancel, replay and locks. The findings and what became of them:
      - hang
      - A waiting context tests its conditions every cycle against its reply record,
        whose flags and count persist, so it wakes in the next cycle.
-     - pipeline model (wait after condition); bench runs ``acks`` and ``random``
+     - bench runs ``acks`` and ``latency`` (reply timing swept across the commit
+       cycle; a dispatcher that wakes only on a reply fails both); pipeline model
    * - T4
      - A committed command with wait is both released and waiting.
      - wrong order
@@ -219,7 +221,8 @@ cancel, replay and locks. The findings and what became of them:
      - starvation
      - A multicast refused for a nonempty queue reserves the port: no other
        request-channel SEND is accepted until a multicast is.
-     - see below
+     - bench run ``acks`` (slow crossbar, a 210-cycle bound); assertions
+       ``multicast_refusal_holds`` and ``multicast_held_alone``
    * - T8
      - The order of the two channels at the output register during a multicast is not
        given, and the interface does not mention multicast.
