@@ -3,96 +3,469 @@ Integration notes
 
 The home engine is one flat block, ``home_engine``, placed four times on the hub, one
 copy for each address-interleaved home slice. These notes give what the hub needs to
-place, connect, power and time it. Ports, flits, flow control and registers are in
-the interface document; the block's own plan is in the specification and the
-floorplan notes.
+place, power, time and test it. Ports, flits, flow control and registers are in the
+interface document (Interface of the home engine); the block's own plan is in the
+specification and the floorplan notes.
+
+Figures that rest on the SRAM macros (their timing, power and IR drop) are estimates:
+the macros are abstract views with a typical timing view alone and no layout beyond
+their pins and obstructions.
 
 Views
 -----
 
-``make signoff`` builds every view from the checkout into ``build/home_engine/``:
+``make views`` writes every view into ``build/home_engine/views/`` from the final
+database of the routed block. The models, the parasitics and the constraints come from
+sessions of the router's timer, one corner or one mode at a time.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - corner and source
    * - layout
-     - ``final.gds``, ``final.def``
+     - ``home_engine.gds``
+     - the merged stream: routed DEF with the kit's cell layouts; the SRAMs are empty
+       cells, as their abstract views have no layout
    * - abstract
      - ``home_engine.lef``
+     - the final database, written in the SS session
    * - timing models
-     - ``home_engine_ss.lib``, ``home_engine_ff.lib`` (one session a corner)
+     - ``home_engine_ss.lib``, ``home_engine_ff.lib``
+     - SS (0.63 V, 100 C) and FF, func mode, one session a corner, SDC without port
+       drivers; SRAM arcs from their typical view (estimates)
    * - netlist
-     - ``final.v`` (with scan), ``final_power.v`` (with supply pins)
+     - ``home_engine.v``, ``home_engine_power.v``
+     - the final netlist with scan, and the same with supply pins
    * - parasitics
-     - ``final.spef``
+     - ``home_engine_ss.spef``, ``home_engine_ff.spef``
+     - extracted in each corner's session (the kit has one set of extraction rules,
+       so the two differ only in rounding)
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc`` (with
-       ``constraints/common.sdc``)
+     - ``home_engine_func.sdc``, ``home_engine_shift.sdc``
+     - each mode's SDC as read at SS, every value resolved
 
-Figures that rest on the SRAM macros are estimates: the macros are abstract views
-with a typical timing view alone and no layout beyond their pins and obstructions.
+Times are in ps and capacitances in fF, in the models and the SDC files alike. Each
+view depends on the content of its inputs, not on their dates, so a database that is
+written again unchanged redoes nothing. The GDS is streamed without time stamps for
+this reason.
+
+Reading the timing models
+-------------------------
+
+The models are written from the func SDC with the port drivers left out, so that the hub
+times its own drivers once. Each arc counts from the block's clock pin with the tree
+inside the model. Four points matter when the hub reads them:
+
+- The arcs carry no clock uncertainty. The hub applies its own.
+- Setup and hold arcs already carry the block's 5% OCV. The clock-to-output arcs are
+  written without it, because the hub's cell derate reaches them. A hub that does not
+  derate the block's cell sees its clock to output 5% short at the late edge and 5% long
+  at the early one, 10 to 33 ps at SS.
+- Liberty has no form for ``set_max_delay -ignore_clock_latency``. The reset pins
+  ``rst_n`` and ``ring_rst_n`` are therefore modelled as clocked inputs with a setup
+  arc only. The block's own bound, one period of the pin's clock from the pin without
+  hold, is kept in the mode's SDC, and the hub keeps it on its own reset paths.
+- ``scan_en`` and ``test_mode`` are held by case analysis in func mode and have no arc.
+
+The mode SDC files name a register near the mean clock arrival as the reference of each
+port budget. The sign-off command, with its own extraction and timer, picks a different
+register near the same mean. The files also keep the ``BUFx2_ASAP7_75t_R`` driver that
+sign-off assumed at every input, which the hub replaces with its real drivers.
+
+Model against the block
+-----------------------
+
+``make check-views`` compares each model with the block's own netlist and parasitics at
+the same corner (``scripts/check_model.tcl``). The block is timed with the model's SDC,
+without clock uncertainty and with the reset pins as clocked inputs. One instance of the
+model is timed as the hub reads it, on ports taken from the abstract, with the SDC's
+clocks, its 5 fF output load and the 5% cell derate. For every port the script takes
+setup and hold at an input and the latest and earliest clock to output at an output,
+each from the rising edge at the clock pin. It fails when one port differs by more than
+2 ps, or has a check on one side alone.
+
+The tolerance of 2 ps is the interpolation of the output tables at 5 fF, which lies
+between two load points, with the tables' rounding to 0.01 ps. A port driver counted
+into the model (about 25 ps), or a fast model that took the slow corner's clock to
+output (about 300 ps), lies far beyond it.
+
+The table gives the worst figure of each group (largest setup, hold and latest output,
+smallest earliest output) and the largest difference at one port, model minus block, in
+ps, measured on the r6 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - check
+     - ports
+     - SS model
+     - SS block
+     - SS difference
+     - FF model
+     - FF block
+     - FF difference
+   * - ``xbar_in_*``
+     - setup
+     - 322
+     - 213.9
+     - 213.9
+     - +0.01
+     - 118.7
+     - 118.7
+     - +0.01
+   * - 
+     - hold
+     - 322
+     - 232.4
+     - 232.4
+     - -0.01
+     - 146.2
+     - 146.2
+     - 0.00
+   * - 
+     - clock to output, latest
+     - 2
+     - 569.4
+     - 568.6
+     - +0.81
+     - 304.1
+     - 304.0
+     - +0.27
+   * - 
+     - clock to output, earliest
+     - 2
+     - 464.2
+     - 464.3
+     - -0.12
+     - 256.4
+     - 256.5
+     - -0.14
+   * - ``xbar_out_*``
+     - setup
+     - 2
+     - -51.6
+     - -51.6
+     - 0.00
+     - -50.3
+     - -50.3
+     - 0.00
+   * - 
+     - hold
+     - 2
+     - 160.4
+     - 160.4
+     - 0.00
+     - 104.4
+     - 104.4
+     - 0.00
+   * - 
+     - clock to output, latest
+     - 322
+     - 638.9
+     - 638.2
+     - +0.92
+     - 339.4
+     - 339.0
+     - +0.50
+   * - 
+     - clock to output, earliest
+     - 322
+     - 362.3
+     - 362.3
+     - -0.54
+     - 209.2
+     - 209.3
+     - -0.25
+   * - ``xbar_link_*``
+     - setup
+     - 1
+     - 63.3
+     - 63.3
+     - 0.00
+     - 13.9
+     - 13.9
+     - 0.00
+   * - 
+     - hold
+     - 1
+     - 162.8
+     - 162.8
+     - 0.00
+     - 104.1
+     - 104.1
+     - 0.00
+   * - 
+     - clock to output, latest
+     - 1
+     - 642.1
+     - 641.8
+     - +0.32
+     - 340.9
+     - 340.7
+     - +0.17
+   * - 
+     - clock to output, earliest
+     - 1
+     - 530.0
+     - 530.6
+     - -0.60
+     - 292.6
+     - 292.9
+     - -0.28
+   * - ``mem_*``
+     - setup
+     - 266
+     - 174.8
+     - 174.8
+     - +0.01
+     - 97.4
+     - 97.4
+     - -0.01
+   * - 
+     - hold
+     - 266
+     - 206.6
+     - 206.6
+     - 0.00
+     - 143.0
+     - 143.0
+     - +0.01
+   * - 
+     - clock to output, latest
+     - 354
+     - 708.9
+     - 708.4
+     - +0.89
+     - 377.7
+     - 377.4
+     - +0.53
+   * - 
+     - clock to output, earliest
+     - 354
+     - 377.7
+     - 377.8
+     - -0.41
+     - 218.8
+     - 218.9
+     - -0.32
+   * - ``ring_*``
+     - setup
+     - 17
+     - 42.0
+     - 42.0
+     - -0.01
+     - 14.3
+     - 14.3
+     - 0.00
+   * - 
+     - hold
+     - 17
+     - 11.8
+     - 11.8
+     - 0.00
+     - 17.1
+     - 17.1
+     - 0.00
+   * - 
+     - clock to output, latest
+     - 17
+     - 241.9
+     - 241.7
+     - +0.20
+     - 120.8
+     - 120.6
+     - +0.17
+   * - 
+     - clock to output, earliest
+     - 17
+     - 185.5
+     - 185.5
+     - -0.09
+     - 96.6
+     - 96.6
+     - -0.03
+   * - ``scan_*``
+     - setup
+     - 16
+     - 39.4
+     - 39.4
+     - -0.01
+     - 11.0
+     - 11.0
+     - 0.00
+   * - 
+     - hold
+     - 16
+     - 232.2
+     - 232.2
+     - 0.00
+     - 141.5
+     - 141.5
+     - 0.00
+   * - 
+     - clock to output, latest
+     - 16
+     - 592.4
+     - 591.7
+     - +0.90
+     - 335.2
+     - 334.9
+     - +0.43
+   * - 
+     - clock to output, earliest
+     - 16
+     - 203.2
+     - 203.2
+     - -0.35
+     - 104.2
+     - 104.2
+     - -0.21
+   * - resets
+     - setup
+     - 2
+     - 16.9
+     - 16.9
+     - 0.00
+     - 1.8
+     - 1.8
+     - 0.00
+
+``xbar_link_*`` holds the two link ports of the crossbar, and ``ring_*`` the ring's data
+and valid pins. The ring's reset is counted under resets. The clock pins carry only the
+tree's arcs and are not compared.
+
+``make check-views-fault`` shows the check failing. It copies the SS model with the hold
+arc of ``xbar_in_flit[0]`` made 25 ps shorter and passes only when the check fails on
+that pin::
+
+    FAIL xbar_in_flit[0]: hold 156.07 ps in the model, 181.07 ps in the block
+    1338 ports of the block, 1338 of the model, 1 beyond 2.0 ps or unmatched
 
 Placement on the hub
 --------------------
 
-- The crossbar ports sit on the west edge, inbound on the lower half and outbound on
-  the upper half, each bus in ascending bit order. The crossbar sits mid-die, so the
-  block is placed with its west edge towards it.
+- Outline: 264.978 x 189.270 um (die), frozen with the RTL; the core sits 1.08 um
+  inside it on every side.
+- The crossbar ports sit on the west edge in the crossbar's bit order, each bus in
+  ascending bit order from south to north: inbound on the lower half, outbound on the
+  upper half. The crossbar sits mid-die, so the block is placed with its west edge
+  towards it.
 - The memory port sits on the east edge, where the memory controller abuts.
 - Clocks, resets, ring and scan pins sit on the north edge.
 - The block keeps out of a 26 x 26 um square (a 22 x 22 um process and thermal
   monitor with a 2 um halo) centred a third of the width in from the west edge, at
-  mid-height. It holds no cells and no M1 to M7 routing. The hub places its monitor
-  there; its M8 and M9 straps may cross it.
-- Signals use M1 to M7 only. M8 and M9 carry power alone, so the hub may route over
-  the block on its own layers above M9 only.
+  mid-height: x 74.570 to 100.570 um, y 80.825 to 106.825 um. It holds no cells and
+  no M1 to M7 routing. The hub places its monitor there; the block's M8 and M9 straps
+  cross it.
+- Signals use M1 to M7 only, and every pin is on M4 or below M7. M8 and M9 carry power
+  alone, so the hub may route over the block only above M9.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on its M9 straps (1.8 um
-wide, pairs at a 5.6 um pitch, running north to south, so that every pad covers straps
-of its net wherever the grid lands). The hub's 16 um bump pads are
-on a 50 um grid, alternating ``VDD`` and ``VSS`` along each row and each column, with
-a ``VDD`` pad centred at (42.08, 19.23) um from the block's lower-left corner, and
-each pad feeds the M9 strap of its net that it covers. The sign-off configuration
-lists those points as the supply sources, so the IR figure rests on the pads that
-actually land on the block, not on every strap.
+wide, pairs at a 5.6 um pitch, running north to south), so that every 16 um bump pad
+covers straps of its own net wherever the grid lands. The hub's bump pads are on a
+50 um grid, alternating ``VDD`` and ``VSS`` along each row and each column, and each
+pad feeds the M9 straps of its net that it covers. The sign-off configuration lists
+those points as the supply sources, for a ``VDD`` pad centred at (42.08, 19.23) um
+from the block's lower-left corner. The IR analysis and the range of bump-grid offsets that it covered are in the run records.
 
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.
 
-Each SRAM is taken as 2 mW when active.
+Power at the workload is given in the closing run record.
 
-Clocks and resets
------------------
+Clocks and port budgets
+-----------------------
 
-- ``clk``: 900 MHz. The tree starts at the north pin and is balanced to the
-  registers and the SRAM clock pins. Port budgets count from the mean arrival at the
-  port registers, so the hub sees the insertion delay of the tree in the timing
-  models.
-- ``ring_clk``: 100 MHz, asynchronous to ``clk``.
-- ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and pass two-flop
-  synchronizers; hold each for at least four cycles of its clock.
+.. list-table::
+   :header-rows: 1
 
-Link bring-up
--------------
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ring
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay, ``func``
+     - ``shift``
+   * - ``xbar_*``
+     - ``clk``
+     - 555 ps
+     - 555 ps
+   * - ``mem_*``
+     - ``clk``
+     - 445 ps
+     - 445 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk`` (chain 15: ``ring_clk``)
+     - 555 ps
+     - 4 ns
+
+Setup uncertainty is 35 ps and hold 8 ps on both clocks, with 5% OCV. Delays count
+from the mean arrival of the clock at the port registers, so the hub sees the tree's
+insertion delay in the timing models. In ``shift`` the SDC holds ``scan_en`` and
+``test_mode`` at 1 and keeps the functional port budgets. ``rst_n`` and
+``ring_rst_n`` are bounded by one period of their clock from the pin, without hold.
+
+Resets and links
+----------------
+
+The core and the ring are reset apart, and a reset of one domain leaves the other
+running. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and pass two-flop
+synchronizers; hold each for at least four cycles of its clock.
+
+- A core reset alone drops both links, clears every context and lock, and writes
+  every directory set invalid (256 cycles). The ring node keeps forwarding, and a core
+  register access is answered *not ready* until the core is out of reset.
+- A ring reset alone abandons a ring access under way (its core side completes) and
+  never changes a core register. The core keeps serving requests.
 
 After every core reset the hub's control software must:
 
 1. load the microcode over the ring and set ``CONTROL.enable``;
 2. have the crossbar and the memory controller discard all traffic of the earlier
-   session for this slice (the crossbar also makes every node drop its copies of
-   the slice's lines), then raise ``xbar_link_clear`` and ``mem_link_clear``.
+   session for this slice (the crossbar also makes every node drop its copies of the
+   slice's lines), then raise ``xbar_link_clear`` and ``mem_link_clear``.
 
-The links rise only once both have happened and the directory has been written.
+The links rise only once both have happened and the directory is written. The engine
+then returns four credits on each inbound channel, one a cycle.
+
+Ring
+----
+
+The register ring runs on ``ring_clk`` at 100 MHz through the block's ring node; the
+node forwards what is not for it, with the latency that the interface document gives.
+Core registers are reached through a four-phase handshake with two-flop synchronizers
+on each side. The microcode store (1,024 instructions) is written over the ring after
+every core reset.
 
 Test
 ----
 
 Sixteen scan chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, are stitched by location.
-Chain 15 holds the ring-clock flops alone. In shift mode both clocks run at 100 MHz
-with ``scan_en`` and ``test_mode`` at 1; ``test_mode`` also hands the reset pins
-straight to the logic.
+Chain 15 holds the ring-clock flops alone; the other fifteen hold the core flops, within
+one flop of each other in length. In ``shift`` both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` at 1; ``test_mode`` also hands the reset pins straight to
+the logic, and the clock gates open on ``scan_en``. ``make scan-shift`` shifts a pattern
+through every chain of the final netlist.
