@@ -13,33 +13,35 @@ const
 
 -- RULES THAT A VARIANT SWITCHES OFF
 const
-  SEND_CANCELS: true;         -- a SEND without credit is cancelled, not stalled
-  LEVEL_WAKE: true;           -- a wait ends whenever its condition holds
-  SIGNED_ACK_COUNT: true;
-  ACK_COUNTS_INV_ACK: true;   -- ACK and INV_ACK of one cycle both count
-  LOCK_FORWARDING: true;      -- END of a tail in the cycle a request matches it starts the request
+  LEVEL_WAKE: true;             -- a wait ends whenever its condition holds
+  COUNT_AT_ISSUE: true;         -- a multicast adds its INVs to the count in the EX commit
+  FUSED_WAIT_CANCELS: true;     -- a command with wait that is cancelled does not wait
+  LOCK_FORWARDING: true;        -- END of a tail in the cycle a request matches it starts the request
   CLAIM_RULE: true;
-  CLAIM_AT_READ: true;        -- the claim is marked at the read edge, so a DIRWR behind it clears it
+  CLAIM_AT_READ: true;          -- the claim is marked at the read edge, so a DIRWR behind it clears it
   CORRECTION_DROP: true;
-  DIRRD_RELEASE_AT_MEM: true;
-  END_TAKES_WRITEBACK: true;  -- END with a PUTX delivered, or being delivered, restarts at the write-back entry
+  DIRRD_RELEASE_AT_WB: true;    -- DIRRD releases its context after MEM has checked the read
+  END_WAITS_FOR_DELIVERY: true; -- END is cancelled while a PUTX is being delivered to its context
+  END_TAKES_WRITEBACK: true;    -- END with FLAG_WB set continues at the late write-back path
 
 type
   Ctx: 0..CONTEXTS;
   Line: scalarset(LINES);
   Version: 0..VERSIONS;
-  Pc: 0..15;
+  Pc: 0..10;
   Program: enum {REQUEST, WRITEBACK};
   Phase: enum {FREE, LOCK_WAIT, SELECTABLE, IN_FLIGHT, WAITING, SLEEPING};
-  Reason: enum {FOR_REQUEST_CREDIT, FOR_RESPONSE_CREDIT, FOR_LOOKUP_PORT, FOR_UNLOCK, FOR_DIRECTORY};
-  Condition: enum {ACKS_ZERO, RECALL_DONE, WRITEBACK_IN};
+  Reason: enum {FOR_REQUEST_CHANNEL, FOR_RESPONSE_CREDIT, FOR_LOOKUP_PORT, FOR_UNLOCK, FOR_DIRECTORY,
+                FOR_DELIVERY};
+  Condition: enum {ACKS_ZERO, RECALL_DONE};
   Status: enum {HIT, MISS_FREE, MISS_VICTIM, MISS_NONE};
   WayState: enum {DI, DV, DT};
   Operation: enum {
-    DIRRD, BRANCH, SEND_INV, ACK, WAIT_ACKS, UPDATE, CLAIM, END_HANDLER, LOCK, CLAIM_VICTIM,
-    SEND_RECALL, WAIT_RECALL, VICTIM_WB_ACK, UNLOCK, INSTALL, INVALIDATE, SEND_WB_ACK, WAIT_WB};
+    DIRRD, UPDATE, MULTICAST, END_HANDLER, CLAIM, LOCK, CLAIM_VICTIM, SEND_RECALL, UNLOCK,
+    INSTALL, VICTIM_WB_ACK, INVALIDATE, SEND_WB_ACK};
   FlitKind: enum {INV_ACK, RECALL_DATA, RECALL_RACE, PUTX_FIRST, PUTX_SECOND};
   ArrivalKind: enum {NOTHING, REQUEST_FLIT, PUTX_FIRST_BEAT, PUTX_SECOND_BEAT, INV_ANSWER, RECALL_ANSWER};
+  CreditKind: enum {NO_CREDIT, REQUEST_CREDIT, RESPONSE_CREDIT};
   Route: enum {NO_ROUTE, DELIVER, STREAM};
 
   Way: record
@@ -62,11 +64,11 @@ type
     condition: Condition;
     reason: Reason;       -- why a sleeping context waits
     unchanged: boolean;   -- no directory write since the last read
-    acks: -2..2;
+    acks: 0..2;           -- never below zero, since a multicast adds its INVs first
     flag_data: boolean;
     flag_race: boolean;
     flag_wb: boolean;
-    delivery: boolean;    -- the first beat of a PUTX was delivered to this context
+    delivery: boolean;    -- a PUTX for this context has its second beat still to come
     tail: boolean;        -- lock entry, valid while the context is not free
     successor: Ctx;
   end;
@@ -108,7 +110,7 @@ type
     arrival: ArrivalKind;
     line: Line;
     ctx: Ctx;
-    credit: boolean;
+    credit: CreditKind;
     inject: boolean;
   end;
 
@@ -135,6 +137,8 @@ var
   last_selected: Ctx;     -- round robin
   request_credits: 0..REQUEST_CREDITS;
   response_credits: 0..RESPONSE_CREDITS;
+  multicast_ctx: Ctx;     -- multicast unit
+  multicast_left: 0..2;
 
   -- environment
   invs_out: array[Ctx] of 0..2;
@@ -160,27 +164,35 @@ begin
     switch pc
     case 0: return DIRRD;
     case 1: return INVALIDATE;
-    case 2: return SEND_WB_ACK;
-    case 3: return END_HANDLER;
-    else return WAIT_WB;
+    else return SEND_WB_ACK;
     end;
   end;
   switch pc
   case 0: return DIRRD;
-  case 1: return BRANCH;
-  case 2, 3: return SEND_INV;
-  case 4: return ACK;
-  case 5: return WAIT_ACKS;
-  case 6: return UPDATE;
-  case 7: return CLAIM;
-  case 8: return END_HANDLER;
-  case 9: return LOCK;
-  case 10: return CLAIM_VICTIM;
-  case 11: return SEND_RECALL;
-  case 12: return WAIT_RECALL;
-  case 13: return VICTIM_WB_ACK;
-  case 14: return UNLOCK;
-  else return INSTALL;
+  case 1: return UPDATE;
+  case 2: return MULTICAST;
+  case 3: return END_HANDLER;
+  case 4: return CLAIM;
+  case 5: return LOCK;
+  case 6: return CLAIM_VICTIM;
+  case 7: return SEND_RECALL;
+  case 8: return UNLOCK;
+  case 9: return INSTALL;
+  else return VICTIM_WB_ACK;
+  end;
+end;
+
+function case_target(p: Program; s: Status): Pc;
+begin
+  if p = WRITEBACK then
+    if s = HIT then return 1; end;
+    return 2;
+  end;
+  switch s
+  case HIT: return 1;
+  case MISS_FREE: return 4;
+  case MISS_VICTIM: return 5;
+  else return 0;
   end;
 end;
 
@@ -307,6 +319,19 @@ begin
   return w;
 end;
 
+-- The DIRRD's case target, taken when it releases its context.
+procedure dispatch(c: Ctx; s: Status);
+begin
+  alias x: ctx[c] do
+    x.phase := SELECTABLE;
+    x.pc := case_target(x.program, s);
+    if s = MISS_NONE & x.unchanged then
+      x.phase := SLEEPING;
+      x.reason := FOR_DIRECTORY;
+    end;
+  end;
+end;
+
 function quiet(): boolean;
 begin
   for c: Ctx do
@@ -315,7 +340,7 @@ begin
   for l: Line do
     if putx_out[l] then return false; end;
   end;
-  return in_request_count = 0 & in_response_count = 0 & !putx_open;
+  return in_request_count = 0 & in_response_count = 0 & !putx_open & multicast_left = 0;
 end;
 
 function lowest_free(with_kept: boolean; var k: Ctx): boolean;
@@ -331,32 +356,28 @@ end;
 function condition_holds(c: Ctx): boolean;
 begin
   alias x: ctx[c] do
-    switch x.condition
-    case ACKS_ZERO: return x.acks = 0;
-    case RECALL_DONE: return x.flag_data | (x.flag_race & x.flag_wb);
-    else return x.flag_wb;
+    if x.condition = ACKS_ZERO then
+      return x.acks = 0;
     end;
+    return x.flag_data | (x.flag_race & x.flag_wb);
   end;
 end;
 
--- The reply index picks the resume point, and the flags that it used are cleared.
+-- Expected flags continue at the next instruction, others at the resume table.
 procedure resume(c: Ctx);
 begin
   alias x: ctx[c] do
     x.phase := SELECTABLE;
-    switch x.condition
-    case ACKS_ZERO:
-      x.pc := 6;
-    case RECALL_DONE:
-      if x.flag_data then x.pc := 14; else x.pc := 13; end;
-      x.flag_data := false;
-      x.flag_race := false;
-      x.flag_wb := false;
-      x.delivery := false;
+    if x.condition = ACKS_ZERO then
+      -- The abstract hit path's table sends every index to END as well, which takes
+      -- a write-back that a PUTX delivered meanwhile.
+      x.pc := 3;
+    elsif x.flag_data & !x.flag_race & !x.flag_wb then
+      x.pc := 8;
+    elsif !x.flag_data & x.flag_race & x.flag_wb then
+      x.pc := 10;
     else
-      x.pc := 0;
-      x.flag_wb := false;
-      x.delivery := false;
+      error "wake on reply flags that the handler does not expect";
     end;
     undefine x.condition;
   end;
@@ -365,10 +386,11 @@ end;
 function awake(k: Ctx): boolean;
 begin
   switch ctx[k].reason
-  case FOR_REQUEST_CREDIT: return request_credits > 0;
+  case FOR_REQUEST_CHANNEL: return request_credits > 0 & multicast_left = 0;
   case FOR_RESPONSE_CREDIT: return response_credits > 0;
   case FOR_LOOKUP_PORT: return !(in_response_count > 0 & in_response[0].kind = PUTX_FIRST);
   case FOR_UNLOCK: return !locked(ctx[k].victim) & !victim.valid;
+  case FOR_DELIVERY: return !ctx[k].delivery;
   else return !ctx[k].unchanged;
   end;
 end;
@@ -378,7 +400,7 @@ procedure cycle(var input: Input);
 var
   c: Ctx;
   o: Operation;
-  executing, cancel, stall, commit: boolean;
+  executing, cancel, commit: boolean;
   correcting: boolean;
   correction_write: boolean;
   correction_way: Way;
@@ -401,7 +423,6 @@ var
   freed_entry, freed_victim: boolean;
   reply_valid: boolean;
   reply: Flit;
-  ack_add: boolean;
   answered: array[Ctx] of boolean;
   found: boolean;
   r: Ctx;
@@ -409,6 +430,7 @@ var
   picked: boolean;
   pick: Ctx;
   k: Ctx;
+  invs: 0..2;
 begin
   -- SEL
   picked := false;
@@ -423,22 +445,41 @@ begin
     ctx[pick].phase := IN_FLIGHT;
   end;
 
-  -- EX: cancel or stall
+  -- LOOKUP OF A PUTX FIRST BEAT
+  putx_head := in_response_count > 0 & in_response[0].kind = PUTX_FIRST;
+  putx_delivers := false;
+  putx_allocates := false;
+  if putx_head then
+    head := in_response[0];
+    find_holder(head.line, putx_delivers, putx_holder);
+    if !putx_delivers then
+      putx_allocates := lowest_free(true, putx_ctx);
+    end;
+  end;
+
+  -- EX: cancel
   executing := execute.valid;
   cancel := false;
-  stall := false;
   correcting := finish.valid & finish.correct;
-  putx_head := in_response_count > 0 & in_response[0].kind = PUTX_FIRST;
   if executing then
     c := execute.ctx;
     o := operation(ctx[c].program, ctx[c].pc);
-    if (o = SEND_INV | o = SEND_RECALL) & request_credits = 0 then
-      if SEND_CANCELS then cancel := true; else stall := true; end;
-      ctx[c].reason := FOR_REQUEST_CREDIT;
+    if o = SEND_RECALL & (request_credits = 0 | multicast_left > 0) then
+      cancel := true;
+      ctx[c].reason := FOR_REQUEST_CHANNEL;
+    end;
+    if o = MULTICAST & multicast_left > 0 then
+      cancel := true;
+      ctx[c].reason := FOR_REQUEST_CHANNEL;
     end;
     if (o = SEND_WB_ACK | o = VICTIM_WB_ACK) & response_credits = 0 then
-      if SEND_CANCELS then cancel := true; else stall := true; end;
+      cancel := true;
       ctx[c].reason := FOR_RESPONSE_CREDIT;
+    end;
+    if (o = END_HANDLER | o = SEND_WB_ACK) & END_WAITS_FOR_DELIVERY
+       & (ctx[c].delivery | (putx_delivers & putx_holder = c)) then
+      cancel := true;
+      ctx[c].reason := FOR_DELIVERY;
     end;
     if o = LOCK & putx_head then
       cancel := true;
@@ -448,21 +489,13 @@ begin
       cancel := true;
     end;
   end;
-  commit := executing & !cancel & !stall;
+  commit := executing & !cancel;
   lock_port_ex := commit & o = LOCK;
 
-  -- LOOKUP: a PUTX first beat, else LOCK in EX, else the request at the head
-  putx_delivers := false;
-  putx_allocates := false;
+  -- LOOKUP OF A REQUEST, when neither a PUTX nor LOCK takes the port
   request_lookup := false;
   tail_found := false;
-  if putx_head then
-    head := in_response[0];
-    find_holder(head.line, putx_delivers, putx_holder);
-    if !putx_delivers then
-      putx_allocates := lowest_free(true, putx_ctx);
-    end;
-  elsif !lock_port_ex & in_request_count > 0 then
+  if !putx_head & !lock_port_ex & in_request_count > 0 then
     request_lookup := lowest_free(false, request_ctx);
     if request_lookup then
       request_line := in_request[0];
@@ -491,23 +524,40 @@ begin
     reply_valid := reply.kind != PUTX_SECOND;
   end;
 
+  -- MULTICAST UNIT, one INV a cycle while it holds a credit
+  if multicast_left > 0 & request_credits > 0 then
+    request_credits := request_credits - 1;
+    invs_out[multicast_ctx] := invs_out[multicast_ctx] + 1;
+    if !COUNT_AT_ISSUE then
+      ctx[multicast_ctx].acks := ctx[multicast_ctx].acks + 1;
+    end;
+    multicast_left := multicast_left - 1;
+    if multicast_left = 0 then
+      undefine multicast_ctx;
+    end;
+  end;
+
   -- EX: commands
   written := false;
   lock_taken := false;
   freed_entry := false;
   freed_victim := false;
-  ack_add := false;
   undefine next_read;
   next_read.valid := false;
   if executing & cancel then
-    if isundefined(ctx[c].reason) then
+    if !FUSED_WAIT_CANCELS & (o = SEND_RECALL | o = MULTICAST) then
+      undefine ctx[c].reason;
+      ctx[c].phase := WAITING;
+      if o = SEND_RECALL then
+        ctx[c].condition := RECALL_DONE;
+      else
+        ctx[c].condition := ACKS_ZERO;
+      end;
+    elsif isundefined(ctx[c].reason) then
       ctx[c].phase := SELECTABLE;
     else
       ctx[c].phase := SLEEPING;
     end;
-  end;
-  if stall then
-    undefine ctx[c].reason;
   end;
   if commit then
     alias x: ctx[c] do
@@ -520,47 +570,38 @@ begin
         if CLAIM_AT_READ then x.claim := true; end;
         x.unchanged := true;
         x.status_valid := false;
-        if DIRRD_RELEASE_AT_MEM then
+        if DIRRD_RELEASE_AT_WB then
           x.phase := IN_FLIGHT;
         else
-          x.pc := x.pc + 1;
+          dispatch(c, status_of(way, x.line));
         end;
-      case BRANCH:
-        assert x.status_valid "branch on a status that no read has written";
-        switch x.status
-        case HIT: x.pc := 2;
-        case MISS_FREE: x.pc := 7;
-        case MISS_VICTIM: x.pc := 9;
-        else
-          x.pc := 0;
-          if x.unchanged then
-            x.phase := SLEEPING;
-            x.reason := FOR_DIRECTORY;
-          end;
-        end;
-      case SEND_INV:
-        request_credits := request_credits - 1;
-        invs_out[c] := invs_out[c] + 1;
-        x.pc := x.pc + 1;
-      case ACK:
-        ack_add := true;
-        x.pc := 5;
-      case WAIT_ACKS:
-        x.condition := ACKS_ZERO;
-        x.phase := WAITING;
-      case WAIT_RECALL:
-        x.condition := RECALL_DONE;
-        x.phase := WAITING;
-      case WAIT_WB:
-        x.condition := WRITEBACK_IN;
-        x.phase := WAITING;
       case UPDATE:
+        assert x.status_valid "instruction uses a status that no read has written";
         assert way.state = DV & way.tag = x.line "update of an entry that another line took";
         assert way.version = x.version "update of an entry that changed since the read";
         written := true;
         new_way := valid_way(x.line, x.version + 1);
         versions[x.line] := x.version + 1;
-        x.pc := 8;
+        x.pc := 2;
+      case MULTICAST:
+        -- The version read stands for the sharers: an even version has two to
+        -- invalidate, an odd one has none besides the requester.
+        if x.version % 2 = 0 then invs := 2; else invs := 0; end;
+        if COUNT_AT_ISSUE then
+          x.acks := x.acks + invs;
+        end;
+        if invs > 0 then
+          multicast_ctx := c;
+          multicast_left := invs;
+        end;
+        x.condition := ACKS_ZERO;
+        x.phase := WAITING;
+      case SEND_RECALL:
+        assert x.status_valid "instruction uses a status that no read has written";
+        request_credits := request_credits - 1;
+        recall_out[c] := true;
+        x.condition := RECALL_DONE;
+        x.phase := WAITING;
       case CLAIM:
         if x.claim | !CLAIM_RULE then
           assert way.state = DI "claim write over the entry of another line";
@@ -568,12 +609,13 @@ begin
           new_way := valid_way(x.line, 0);
           installed[x.line] := true;
           versions[x.line] := 0;
-          x.pc := 8;
+          x.pc := 3;
         else
           x.claim := false;
           x.pc := 0;
         end;
       case LOCK:
+        assert x.status_valid "instruction uses a status that no read has written";
         if !x.claim then
           x.pc := 0;
         elsif locked(x.victim) | victim.valid then
@@ -582,7 +624,7 @@ begin
           x.reason := FOR_UNLOCK;
         else
           lock_taken := true;
-          x.pc := 10;
+          x.pc := 6;
         end;
       case CLAIM_VICTIM:
         assert way.state = DV & way.tag = x.victim & way.version = x.version
@@ -594,51 +636,52 @@ begin
         new_way.syndrome := false;
         installed[x.victim] := false;
         undefine versions[x.victim];
-        x.pc := 11;
-      case SEND_RECALL:
-        request_credits := request_credits - 1;
-        recall_out[c] := true;
-        x.pc := 12;
+        x.pc := 7;
       case VICTIM_WB_ACK:
         response_credits := response_credits - 1;
         putx_out[x.victim] := false;
-        x.pc := 14;
+        x.pc := 8;
       case UNLOCK:
         if putx_delivers then
           assert head.line != victim.line "PUTX delivered through the victim entry at UNLOCK";
         end;
         freed_victim := true;
-        x.pc := 15;
+        x.flag_data := false;
+        x.flag_race := false;
+        x.flag_wb := false;
+        x.pc := 9;
       case INSTALL:
         assert way.state = DT & way.tag = x.line "install over a way that is not held";
         written := true;
         new_way := valid_way(x.line, 0);
         installed[x.line] := true;
         versions[x.line] := 0;
-        x.pc := 8;
-      case INVALIDATE:
-        if x.status = HIT then
-          assert way.state = DV & way.tag = x.line & way.version = x.version
-            "write-back over an entry that changed since the read";
-          written := true;
-          new_way := empty_way();
-          installed[x.line] := false;
-          undefine versions[x.line];
-        end;
-        x.pc := 2;
-      case SEND_WB_ACK:
-        response_credits := response_credits - 1;
-        putx_out[x.line] := false;
         x.pc := 3;
-      case END_HANDLER:
-        if x.delivery | (putx_delivers & putx_holder = c) then
+      case INVALIDATE:
+        assert x.status_valid "instruction uses a status that no read has written";
+        assert way.state = DV & way.tag = x.line & way.version = x.version
+          "write-back over an entry that changed since the read";
+        written := true;
+        new_way := empty_way();
+        installed[x.line] := false;
+        undefine versions[x.line];
+        x.pc := 2;
+      case SEND_WB_ACK, END_HANDLER:
+        if o = SEND_WB_ACK then
+          response_credits := response_credits - 1;
+          putx_out[x.line] := false;
+          x.flag_wb := false;
+        end;
+        assert invs_out[c] = 0 & !(multicast_left > 0 & multicast_ctx = c) "END with INVs unanswered";
+        if x.flag_wb then
           if END_TAKES_WRITEBACK then
             x.program := WRITEBACK;
-            x.pc := 4;
+            x.pc := 0;
           else
             error "PUTX delivered to the holder is dropped at END";
           end;
         else
+          assert !x.delivery & !(putx_delivers & putx_holder = c) "END before the second beat of a PUTX to its context";
           freed_entry := true;
           if x.program = REQUEST & !putx_out[x.line] then owned[x.line] := true; end;
         end;
@@ -652,36 +695,34 @@ begin
   undefine next_finish;
   next_finish.valid := false;
   if read.valid then
-    r := read.ctx;
     next_finish.valid := true;
-    next_finish.ctx := r;
+    next_finish.ctx := read.ctx;
     next_finish.way := read.way;
     next_finish.way.syndrome := false;
     next_finish.correct := read.way.syndrome;
-    next_finish.dropped := false;
-    if read.way.syndrome then
-      next_finish.dropped := CORRECTION_DROP & written;
-      if DIRRD_RELEASE_AT_MEM then
-        ctx[r].phase := SELECTABLE;
-      end;
-    elsif DIRRD_RELEASE_AT_MEM then
-      ctx[r].phase := SELECTABLE;
-      ctx[r].pc := ctx[r].pc + 1;
-    end;
+    next_finish.dropped := read.way.syndrome & CORRECTION_DROP & written;
   end;
 
-  -- WB: status registers, or the correction write
-  if finish.valid & !finish.correct then
+  -- WB: status registers and case dispatch, or the correction and a replay
+  if finish.valid then
     alias x: ctx[finish.ctx] do
-      x.status := status_of(finish.way, x.line);
-      x.status_valid := true;
-      if x.status = HIT | x.status = MISS_VICTIM then
-        x.version := finish.way.version;
+      if !finish.correct then
+        x.status := status_of(finish.way, x.line);
+        x.status_valid := true;
+        if x.status = HIT | x.status = MISS_VICTIM then
+          x.version := finish.way.version;
+        end;
+        if x.status = MISS_VICTIM then
+          x.victim := finish.way.tag;
+        end;
+        if !CLAIM_AT_READ then x.claim := true; end;
       end;
-      if x.status = MISS_VICTIM then
-        x.victim := finish.way.tag;
+      if DIRRD_RELEASE_AT_WB then
+        x.phase := SELECTABLE;
+        if !finish.correct then
+          dispatch(finish.ctx, x.status);
+        end;
       end;
-      if !CLAIM_AT_READ then x.claim := true; end;
     end;
   end;
 
@@ -695,11 +736,7 @@ begin
       answered[reply.ctx] := true;
       switch reply.kind
       case INV_ACK:
-        if SIGNED_ACK_COUNT | x.acks > 0 then
-          if !(ack_add & reply.ctx = c) | ACK_COUNTS_INV_ACK then
-            x.acks := x.acks - 1;
-          end;
-        end;
+        x.acks := x.acks - 1;
       case RECALL_DATA:
         x.flag_data := true;
       else
@@ -707,15 +744,13 @@ begin
       end;
     end;
   end;
-  if ack_add then
-    ctx[c].acks := ctx[c].acks + 2;
-  end;
   if in_response_count > 0 & !putx_head then
     if in_response[0].kind = PUTX_SECOND then
       if route = DELIVER then
         ctx[route_ctx].flag_wb := true;
         answered[route_ctx] := true;
       end;
+      ctx[route_ctx].delivery := false;
       route := NO_ROUTE;
       undefine route_ctx;
     end;
@@ -770,7 +805,9 @@ begin
   end;
   if putx_allocates then
     open(putx_ctx, WRITEBACK, head.line);
+    ctx[putx_ctx].delivery := true;
     route := STREAM;
+    route_ctx := putx_ctx;
   end;
   if request_lookup then
     open(request_ctx, REQUEST, request_line);
@@ -802,17 +839,13 @@ begin
   correction_way := finish.way;
 
   -- STAGES
-  if !stall then
-    execute := decode;
-    decode := fetch;
-    undefine fetch;
-    fetch.valid := picked;
-    if picked then
-      fetch.ctx := pick;
-      last_selected := pick;
-    end;
-  elsif picked then
-    ctx[pick].phase := SELECTABLE;
+  execute := decode;
+  decode := fetch;
+  undefine fetch;
+  fetch.valid := picked;
+  if picked then
+    fetch.ctx := pick;
+    last_selected := pick;
   end;
   read := next_read;
   finish := next_finish;
@@ -863,7 +896,6 @@ begin
     f.kind := INV_ACK;
     f.ctx := input.ctx;
     invs_out[input.ctx] := invs_out[input.ctx] - 1;
-    request_credits := request_credits + 1;
   case RECALL_ANSWER:
     f.ctx := input.ctx;
     if putx_out[ctx[input.ctx].victim] then
@@ -873,15 +905,18 @@ begin
       owned[ctx[input.ctx].victim] := false;
     end;
     recall_out[input.ctx] := false;
-    request_credits := request_credits + 1;
   else
   end;
   if !isundefined(f.kind) then
     in_response[in_response_count] := f;
     in_response_count := in_response_count + 1;
   end;
-  if input.credit then
+  switch input.credit
+  case REQUEST_CREDIT:
+    request_credits := request_credits + 1;
+  case RESPONSE_CREDIT:
     response_credits := response_credits + 1;
+  else
   end;
   if input.inject then
     way.syndrome := true;
@@ -902,90 +937,107 @@ begin
 end;
 
 -- CLOCK
-function others_allowed(credit: boolean; inject: boolean): boolean;
+-- A request credit returns in any cycle after the node has answered its flit, since
+-- a node takes a request only when its answer can follow. The crossbar may hold it
+-- longer, so a recall can find no credit.
+function unanswered(): 0..2*(CONTEXTS+1);
+var count: 0..2*(CONTEXTS+1);
 begin
-  if credit & response_credits = RESPONSE_CREDITS then return false; end;
+  count := 0;
+  for k: Ctx do
+    count := count + invs_out[k];
+    if recall_out[k] then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function others_allowed(credit: CreditKind; inject: boolean): boolean;
+begin
+  if credit = REQUEST_CREDIT & REQUEST_CREDITS - request_credits <= unanswered() then
+    return false;
+  end;
+  if credit = RESPONSE_CREDIT & response_credits = RESPONSE_CREDITS then return false; end;
   if inject & (errors_left = 0 | way.syndrome) then return false; end;
   return true;
 end;
 
-ruleset credit: boolean; inject: boolean do
+-- A credit returns, and the error is injected, only in a cycle in which no flit
+-- arrives. Only coincidences of two such events in one cycle are lost.
+ruleset credit: CreditKind; inject: boolean do
+  rule "cycle"
+    others_allowed(credit, inject)
+  ==>
+  var input: Input;
+  begin
+    undefine input;
+    input.arrival := NOTHING;
+    input.credit := credit;
+    input.inject := inject;
+    cycle(input);
+  end;
+end;
 
-  ruleset a: ArrivalKind do
-    rule "cycle"
-      others_allowed(credit, inject)
-      & (a = NOTHING
-         | (a = PUTX_SECOND_BEAT & putx_open & in_response_count < RESPONSE_SLOTS))
-    ==>
-    var input: Input;
-    begin
-      undefine input;
-      input.arrival := a;
-      input.credit := credit;
-      input.inject := inject;
-      cycle(input);
-    end;
+function arrival(a: ArrivalKind): Input;
+var input: Input;
+begin
+  undefine input;
+  input.arrival := a;
+  input.credit := NO_CREDIT;
+  input.inject := false;
+  return input;
+end;
+
+rule "cycle with a PUTX second beat"
+  putx_open & in_response_count < RESPONSE_SLOTS
+==>
+var input: Input;
+begin
+  input := arrival(PUTX_SECOND_BEAT);
+  cycle(input);
+end;
+
+ruleset l: Line do
+  rule "cycle with a request"
+    requests_left > 0 & in_request_count < REQUEST_SLOTS
+  ==>
+  var input: Input;
+  begin
+    input := arrival(REQUEST_FLIT);
+    input.line := l;
+    cycle(input);
   end;
 
-  ruleset l: Line do
-    rule "cycle with a request"
-      others_allowed(credit, inject)
-      & requests_left > 0 & in_request_count < REQUEST_SLOTS
-    ==>
-    var input: Input;
-    begin
-      undefine input;
-      input.arrival := REQUEST_FLIT;
-      input.line := l;
-      input.credit := credit;
-      input.inject := inject;
-      cycle(input);
-    end;
+  rule "cycle with a PUTX"
+    writebacks_left > 0 & !putx_open & owned[l] & !putx_out[l]
+    & in_response_count < RESPONSE_SLOTS
+  ==>
+  var input: Input;
+  begin
+    input := arrival(PUTX_FIRST_BEAT);
+    input.line := l;
+    cycle(input);
+  end;
+end;
 
-    rule "cycle with a PUTX"
-      others_allowed(credit, inject)
-      & writebacks_left > 0 & !putx_open & owned[l] & !putx_out[l]
-      & in_response_count < RESPONSE_SLOTS
-    ==>
-    var input: Input;
-    begin
-      undefine input;
-      input.arrival := PUTX_FIRST_BEAT;
-      input.line := l;
-      input.credit := credit;
-      input.inject := inject;
-      cycle(input);
-    end;
+ruleset k: Ctx do
+  rule "cycle with an INV_ACK"
+    invs_out[k] > 0 & !putx_open & in_response_count < RESPONSE_SLOTS
+  ==>
+  var input: Input;
+  begin
+    input := arrival(INV_ANSWER);
+    input.ctx := k;
+    cycle(input);
   end;
 
-  ruleset k: Ctx do
-    rule "cycle with an INV_ACK"
-      others_allowed(credit, inject)
-      & invs_out[k] > 0 & !putx_open & in_response_count < RESPONSE_SLOTS
-    ==>
-    var input: Input;
-    begin
-      undefine input;
-      input.arrival := INV_ANSWER;
-      input.ctx := k;
-      input.credit := credit;
-      input.inject := inject;
-      cycle(input);
-    end;
-
-    rule "cycle with a recall answer"
-      others_allowed(credit, inject)
-      & recall_out[k] & !putx_open & in_response_count < RESPONSE_SLOTS
-    ==>
-    var input: Input;
-    begin
-      undefine input;
-      input.arrival := RECALL_ANSWER;
-      input.ctx := k;
-      input.credit := credit;
-      input.inject := inject;
-      cycle(input);
-    end;
+  rule "cycle with a recall answer"
+    recall_out[k] & !putx_open & in_response_count < RESPONSE_SLOTS
+  ==>
+  var input: Input;
+  begin
+    input := arrival(RECALL_ANSWER);
+    input.ctx := k;
+    cycle(input);
   end;
 end;
 
@@ -1020,6 +1072,8 @@ begin
   last_selected := CONTEXTS;
   request_credits := REQUEST_CREDITS;
   response_credits := 0;
+  undefine multicast_ctx;
+  multicast_left := 0;
   for l: Line do
     owned[l] := true;
     putx_out[l] := false;
@@ -1063,14 +1117,28 @@ begin
   idle := !idle;
 end;
 
-cover "INV_ACK before ACK"
-  exists k: Ctx do ctx[k].phase != FREE & ctx[k].acks < 0 end;
+cover "INV_ACK back before the last INV of its multicast leaves"
+  multicast_left > 0 & invs_out[multicast_ctx] + multicast_left < 2;
 
-cover "SEND waits for credit while the kept context holds a write-back and a PUTX waits"
-  execute.valid & ctx[CONTEXTS].phase != FREE & ctx[CONTEXTS].program = WRITEBACK
-  & response_credits = 0 & request_credits = 0
+cover "multicast waits for a credit while the kept context holds a write-back and a PUTX waits"
+  multicast_left > 0 & request_credits = 0
+  & ctx[CONTEXTS].phase != FREE & ctx[CONTEXTS].program = WRITEBACK
   & in_response_count > 0 & in_response[0].kind = PUTX_FIRST
   & forall k: Ctx do ctx[k].phase != FREE end;
+
+cover "recall cancelled without a request credit"
+  execute.valid & operation(ctx[execute.ctx].program, ctx[execute.ctx].pc) = SEND_RECALL
+  & request_credits = 0;
+
+cover "hit with no sharer to invalidate"
+  execute.valid & operation(ctx[execute.ctx].program, ctx[execute.ctx].pc) = MULTICAST
+  & ctx[execute.ctx].version % 2 = 1;
+
+cover "recall wake takes the resume table"
+  exists k: Ctx do ctx[k].phase != FREE & ctx[k].program = REQUEST & ctx[k].pc = 10 end;
+
+cover "END waits for a PUTX delivery"
+  exists k: Ctx do ctx[k].phase = SLEEPING & ctx[k].reason = FOR_DELIVERY end;
 
 cover "correction and DIRWR race"
   finish.valid & finish.correct & finish.dropped;
@@ -1082,7 +1150,7 @@ cover "two reads see the only way free"
   end end;
 
 cover "request matches a tail that ends in the same cycle"
-  execute.valid & ctx[execute.ctx].pc = 8 & ctx[execute.ctx].program = REQUEST
+  execute.valid & ctx[execute.ctx].pc = 3 & ctx[execute.ctx].program = REQUEST
   & in_request_count > 0 & ctx[execute.ctx].tail & in_request[0] = ctx[execute.ctx].line;
 
 cover "PUTX delivered to a holder" route = DELIVER;

@@ -15,18 +15,17 @@ const
 const
   NODE_USES_DATA_ONCE: true;  -- a node that got INV while its GETS was out uses DATA_S once
   NODE_HOLDS_RECALL: true;    -- a node whose GETX is out holds a recall until DATA_X
-  SIGNED_ACK_COUNT: true;     -- INV_ACK may take the count below zero
+  COUNT_AT_ISSUE: true;       -- a multicast adds its INVs to the count when it issues, not as they leave
   CLAIM_RULE: true;           -- a claim write fails after another write to the set
   LOCK_NEEDS_CLAIM: true;     -- LOCK of a victim fails after another write to the set
-  END_TAKES_WRITEBACK: true;  -- END with FLAG_WB set restarts at the write-back entry
-  WAKE_CLEARS_WB: true;       -- a recall wake clears FLAG_WB before the data goes out
+  RACE_CLEARS_WB: true;       -- the race path clears FLAG_WB before the END that follows it
 
 type
   Node: scalarset(NODES);
   Line: scalarset(LINES);
   Context: scalarset(CONTEXTS);
   VictimEntry: 1..VICTIMS;
-  AckCount: -NODES..NODES;
+  AckCount: 0..NODES;          -- never below zero, since a multicast adds its INVs first
   NodeCount: 0..NODES;
   QueueIndex: 0..QUEUE-1;
   QueueCount: 0..QUEUE;
@@ -75,11 +74,9 @@ type
   Handler: enum {H_GETS, H_GETX, H_WRITEBACK, H_DELIVERED};
   Path: enum {HIT_S, HIT_M, MISS, EVICT};
   Step: enum {
-    READ, ADD_SHARER, CLAIM, SEND_INV, ADD_ACKS, READ_MEMORY, WAIT_MEMORY,
-    SEND_DATA, WRITE_ENTRY, RECALL, WAIT_RECALL, SEND_RECALL_DATA, SEND_WB_ACK,
-    WRITE_MEMORY, LOCK_VICTIM, CLAIM_VICTIM, UNLOCK_RETRY, WAIT_VICTIM_ACKS,
-    RECALL_VICTIM, WAIT_VICTIM, VICTIM_WB_ACK, WRITE_VICTIM, UNLOCK_VICTIM,
-    WB_READ, WB_WRITE, WB_SEND_ACK, DELIVERED_WRITE, FINISH};
+    READ, WRITE_ENTRY, CLAIM, MULTICAST, RECALL, WAIT_MEMORY, WAIT_RECALL, WAIT_ACKS,
+    SEND_DATA, SEND_WB_ACK, SEND_END, LOCK_VICTIM, CLAIM_VICTIM, UNLOCK_VICTIM,
+    DELIVERED_WRITE, WB_READ, WB_WRITE, WB_SEND_END};
 
   ContextState: record
     phase: Phase;
@@ -92,8 +89,6 @@ type
     claim: boolean;
     victim: Line;
     entry: VictimEntry;
-    targets: array[Node] of boolean;
-    sent: NodeCount;
     raced: boolean;
     flag_mem: boolean;
     flag_wb: boolean;
@@ -107,8 +102,15 @@ type
     read_current: boolean;
     tail: boolean;          -- lock entry, valid while the context is not free
     successor: Context;
-    invs_out: NodeCount;    -- INVs not yet answered
+    invs_out: NodeCount;    -- INVs sent and not yet answered
     recall_out: boolean;    -- recall not yet answered
+  end;
+
+  MulticastState: record
+    busy: boolean;
+    context: Context;
+    line: Line;
+    targets: array[Node] of boolean;   -- INVs still to leave
   end;
 
   VictimState: record
@@ -131,6 +133,7 @@ var
   ctx: array[Context] of ContextState;
   kept: ContextState;
   victims: array[VictimEntry] of VictimState;
+  multicast: MulticastState;            -- outbound multicast unit
   up_response: array[Node] of Queue;    -- crossbar, node to home
   in_request: Queue;
   in_response: Queue;
@@ -495,68 +498,130 @@ begin
 end;
 
 -- HANDLER STEPS
+function count(s: array[Node] of boolean): NodeCount;
+var k: NodeCount;
+begin
+  k := 0;
+  for n: Node do
+    if s[n] then k := k + 1; end;
+  end;
+  return k;
+end;
+
+-- INVs of context i that the multicast unit still holds
+function unsent(i: Context): NodeCount;
+begin
+  if multicast.busy then
+    if multicast.context = i then return count(multicast.targets); end;
+  end;
+  return 0;
+end;
+
+function flags_are(c: ContextState; data: boolean; race: boolean; wb: boolean; mem: boolean): boolean;
+begin
+  return c.flag_data = data & c.flag_race = race & c.flag_wb = wb & c.flag_mem = mem;
+end;
+
 function ready(c: ContextState): boolean;
 begin
   switch c.step
-  case SEND_INV:
-    return false;
+  case MULTICAST:
+    return !multicast.busy;
   case RECALL:
-    return room(RECALL_S);
-  case RECALL_VICTIM:
-    return room(RECALL_X);
-  case SEND_DATA, SEND_RECALL_DATA:
+    return room(RECALL_X) & !multicast.busy;
+  case SEND_DATA:
     return room(DATA_S);
-  case SEND_WB_ACK, VICTIM_WB_ACK, WB_SEND_ACK:
+  case SEND_WB_ACK, WB_SEND_END:
     return room(WB_ACK);
+  case SEND_END:
+    if c.handler = H_GETS & c.path = HIT_M then
+      if c.raced then return room(WB_ACK); end;
+    end;
+    return room(DATA_S);
   case WAIT_MEMORY:
     if c.handler = H_GETX & c.path = HIT_S then
       return c.flag_mem & c.acks = 0;
     end;
     return c.flag_mem;
-  case WAIT_RECALL, WAIT_VICTIM:
+  case WAIT_RECALL:
     return c.flag_data | (c.flag_race & c.flag_wb);
-  case WAIT_VICTIM_ACKS:
+  case WAIT_ACKS:
     return c.acks = 0;
   else
     return true;
   end;
 end;
 
--- Write-back handler steps, shared by the kept context.
+procedure start_read(var c: ContextState);
+begin
+  c.reading := true;
+  c.read_current := memory[c.line];
+end;
+
+procedure clear_race(var c: ContextState);
+begin
+  c.flag_race := false;
+  c.flag_wb := false;
+end;
+
+-- END, or on FLAG_WB the late write-back path with the lock kept
+procedure finish(var c: ContextState);
+begin
+  assert c.invs_out = 0 "END with INVs unanswered";
+  assert !c.recall_out "END with a recall unanswered";
+  if c.flag_wb then
+    c.handler := H_DELIVERED;
+    undefine c.path;
+    undefine c.view;
+    undefine c.raced;
+    c.step := DELIVERED_WRITE;
+  else
+    free(c);
+  end;
+end;
+
+-- Write-back handler steps, shared by the kept context and the late write-back path.
 procedure writeback_step(var c: ContextState);
 begin
   switch c.step
   case DELIVERED_WRITE:
     assert c.buffer_line = c.line "delivered write-back without its data";
     memory[c.line] := c.buffer_current;
+    c.node := c.replier;
     c.step := WB_READ;
   case WB_READ:
     c.view := way;
-    assert holds(way, c.line) & way.state = DM "write-back of a line that has no owner";
-    assert way.owner = c.node "write-back from a node that is not the owner";
-    c.step := WB_WRITE;
+    if c.handler = H_WRITEBACK then
+      assert holds(way, c.line) & way.state = DM "write-back of a line that has no owner";
+      assert way.owner = c.node "write-back from a node that is not the owner";
+    end;
+    c.step := WB_SEND_END;
+    if holds(way, c.line) & way.state = DM then
+      if way.owner = c.node then c.step := WB_WRITE; end;
+    end;
   case WB_WRITE:
     write_own(c, bare(DI, c.line));
-    c.step := WB_SEND_ACK;
-  case WB_SEND_ACK:
+    c.step := WB_SEND_END;
+  case WB_SEND_END:
+    c.flag_wb := false;
     post(message(WB_ACK, c.line, c.node));
-    c.step := FINISH;
-  case FINISH:
-    free(c);
+    finish(c);
   end;
 end;
 
 function final_entry(c: ContextState): Way;
 var sharers: array[Node] of boolean;
 begin
-  for n: Node do sharers[n] := false; end;
-  sharers[c.node] := true;
   if c.handler = H_GETX then
     return owned(c.line, c.node);
   end;
-  if c.path = HIT_M & !c.raced then
-    sharers[c.view.owner] := true;
+  for n: Node do sharers[n] := false; end;
+  if c.path = HIT_S then
+    sharers := c.view.sharers;
+  elsif c.path = HIT_M then
+    if !c.raced then sharers[c.view.owner] := true; end;
   end;
+  sharers[c.node] := true;
   return shared(c.line, sharers);
 end;
 
@@ -570,10 +635,10 @@ begin
 end;
 
 procedure step(i: Context);
-var sharers: array[Node] of boolean;
-    v: VictimEntry;
+var v: VictimEntry;
     found: boolean;
-    any: boolean;
+    targets: array[Node] of boolean;
+    l: Line;
 begin
   alias c: ctx[i] do
   if c.handler = H_WRITEBACK | c.handler = H_DELIVERED then
@@ -583,40 +648,28 @@ begin
 
   switch c.step
 
-  -- DIRECTORY READ
+  -- DIRECTORY READ WITH CASE DISPATCH
   case READ:
     c.view := way;
     c.claim := true;
     if holds(way, c.line) then
       if way.state = DS then
         c.path := HIT_S;
-        if c.handler = H_GETS then
-          c.step := ADD_SHARER;
-        else
-          c.targets := way.sharers;
-          c.targets[c.node] := false;
-          c.sent := 0;
-          any := false;
-          for n: Node do
-            if c.targets[n] then any := true; end;
-          end;
-          if any then
-            c.step := SEND_INV;
-          else
-            undefine c.targets;
-            undefine c.sent;
-            c.step := READ_MEMORY;
-          end;
-        end;
+        c.step := WRITE_ENTRY;
       else
         assert way.owner != c.node "request from the owner";
         c.path := HIT_M;
-        c.step := RECALL;
+        if c.handler = H_GETS then
+          c.step := RECALL;
+        else
+          c.step := WRITE_ENTRY;
+        end;
       end;
     elsif way.state = DI then
       c.path := MISS;
       c.step := CLAIM;
     elsif way.state = DT then
+      assert way.tag != c.line "hit in T";
       c.step := READ;
     else
       c.path := EVICT;
@@ -624,56 +677,63 @@ begin
       c.step := LOCK_VICTIM;
     end;
 
-  -- HIT IN S
-  case ADD_SHARER:
-    sharers := way.sharers;
-    sharers[c.node] := true;
-    write_own(c, shared(c.line, sharers));
-    c.step := READ_MEMORY;
-
-  case ADD_ACKS:
-    c.acks := c.acks + c.sent;
-    undefine c.sent;
-    undefine c.targets;
-    if c.path = EVICT then
-      c.step := WAIT_VICTIM_ACKS;
-    else
-      c.step := READ_MEMORY;
-    end;
-
-  case READ_MEMORY:
-    c.reading := true;
-    c.read_current := memory[c.line];
-    c.step := WAIT_MEMORY;
-
-  case WAIT_MEMORY:
-    c.flag_mem := false;
-    c.step := SEND_DATA;
-
-  case SEND_DATA:
-    assert c.buffer_line = c.line "data sent from the wrong line";
-    if c.handler = H_GETS then
-      send_data(DATA_S, c.line, c.node, c.buffer_current);
-    else
-      send_data(DATA_X, c.line, c.node, c.buffer_current);
-    end;
-    if c.handler = H_GETX & c.path = HIT_S then
-      c.step := WRITE_ENTRY;
-    else
-      c.step := FINISH;
-    end;
-
+  -- DIRECTORY WRITES
+  -- MEMRD and MEMWR of the line are folded into the write beside them. The line is
+  -- locked, so no other step reads or writes its memory in between.
   case WRITE_ENTRY:
     write_own(c, final_entry(c));
-    if c.path = EVICT then
-      c.step := READ_MEMORY;
+    if c.path = HIT_M then
+      if c.handler = H_GETX then
+        c.step := RECALL;
+      else
+        assert c.buffer_line = c.line "recalled data missing";
+        memory[c.line] := c.buffer_current;
+        if c.raced then c.step := SEND_DATA; else c.step := SEND_END; end;
+      end;
     else
-      c.step := FINISH;
+      start_read(c);
+      if c.handler = H_GETX & c.path = HIT_S then
+        c.step := MULTICAST;
+      else
+        c.step := WAIT_MEMORY;
+      end;
     end;
 
-  -- HIT IN M
+  case CLAIM:
+    if c.claim | !CLAIM_RULE then
+      assert way.state = DI "claim write over the entry of another line";
+      write(final_entry(c));
+      start_read(c);
+      c.step := WAIT_MEMORY;
+    else
+      c.claim := false;
+      c.step := READ;
+    end;
+
+  -- COMMANDS WITH WAIT
+  case MULTICAST:
+    targets := c.view.sharers;
+    if c.path = EVICT then
+      l := c.victim;
+    else
+      targets[c.node] := false;
+      l := c.line;
+    end;
+    if COUNT_AT_ISSUE then
+      c.acks := c.acks + count(targets);
+    end;
+    if count(targets) > 0 then
+      multicast.busy := true;
+      multicast.context := i;
+      multicast.line := l;
+      multicast.targets := targets;
+    end;
+    if c.path = EVICT then c.step := WAIT_ACKS; else c.step := WAIT_MEMORY; end;
+
   case RECALL:
-    if c.handler = H_GETS then
+    if c.path = EVICT then
+      send(RECALL_X, c.victim, c.view.owner, i);
+    elsif c.handler = H_GETS then
       send(RECALL_S, c.line, c.view.owner, i);
     else
       send(RECALL_X, c.line, c.view.owner, i);
@@ -681,55 +741,73 @@ begin
     c.recall_out := true;
     c.step := WAIT_RECALL;
 
-  case WAIT_RECALL:
-    c.raced := !c.flag_data;
-    c.flag_data := false;
-    c.flag_race := false;
-    if WAKE_CLEARS_WB then
-      c.flag_wb := false;
+  -- WAKES
+  -- The expected flags continue at the next step. Any other flags take the resume
+  -- table, whose only entry is RECALL_RACE with the PUTX.
+  case WAIT_MEMORY:
+    if !flags_are(c, false, false, false, true) then
+      error "wake on reply flags that the handler does not expect";
     end;
-    c.step := SEND_RECALL_DATA;
+    c.step := SEND_END;
 
-  case SEND_RECALL_DATA:
-    assert c.buffer_line = c.line "recalled data missing";
-    if c.handler = H_GETS then
-      send_data(DATA_S, c.line, c.node, c.buffer_current);
-    else
-      send_data(DATA_X, c.line, c.node, c.buffer_current);
+  case WAIT_ACKS:
+    if !flags_are(c, false, false, false, false) then
+      error "wake on reply flags that the handler does not expect";
     end;
-    if c.raced then
-      c.step := SEND_WB_ACK;
+    c.step := UNLOCK_VICTIM;
+
+  case WAIT_RECALL:
+    if flags_are(c, true, false, false, false) then
+      c.raced := false;
+    elsif flags_are(c, false, true, true, false) then
+      c.raced := true;
+    else
+      error "wake on reply flags that the handler does not expect";
+    end;
+    if c.path = EVICT then
+      if c.raced then c.step := SEND_WB_ACK; else c.step := UNLOCK_VICTIM; end;
     elsif c.handler = H_GETS then
-      c.step := WRITE_MEMORY;
-    else
       c.step := WRITE_ENTRY;
+    elsif c.raced then
+      c.step := SEND_WB_ACK;
+    else
+      c.step := SEND_END;
     end;
+
+  -- SENDS
+  case SEND_DATA:
+    assert c.buffer_line = c.line "data sent from the wrong line";
+    send_data(DATA_S, c.line, c.node, c.buffer_current);
+    if RACE_CLEARS_WB then clear_race(c); end;
+    c.step := SEND_END;
 
   case SEND_WB_ACK:
-    post(message(WB_ACK, c.line, c.view.owner));
-    if !WAKE_CLEARS_WB then
-      c.flag_wb := false;
-    end;
-    if c.handler = H_GETS then
-      c.step := WRITE_MEMORY;
+    if c.path = EVICT then
+      post(message(WB_ACK, c.victim, c.view.owner));
+      c.step := UNLOCK_VICTIM;
     else
-      c.step := WRITE_ENTRY;
+      post(message(WB_ACK, c.line, c.view.owner));
+      if RACE_CLEARS_WB then clear_race(c); end;
+      c.step := SEND_END;
     end;
 
-  case WRITE_MEMORY:
-    memory[c.line] := c.buffer_current;
-    c.step := WRITE_ENTRY;
-
-  -- MISS INTO A FREE WAY
-  case CLAIM:
-    if c.claim | !CLAIM_RULE then
-      assert way.state = DI "claim write over the entry of another line";
-      write(final_entry(c));
-      c.step := READ_MEMORY;
-    else
-      c.claim := false;
-      c.step := READ;
+  case SEND_END:
+    found := false;
+    if c.handler = H_GETS & c.path = HIT_M then
+      found := c.raced;
     end;
+    if found then
+      post(message(WB_ACK, c.line, c.view.owner));
+    else
+      assert c.buffer_line = c.line "data sent from the wrong line";
+      if c.handler = H_GETS then
+        send_data(DATA_S, c.line, c.node, c.buffer_current);
+      else
+        send_data(DATA_X, c.line, c.node, c.buffer_current);
+      end;
+    end;
+    assert unsent(i) = 0 "END with INVs unanswered";
+    finish(c);
 
   -- EVICTION
   case LOCK_VICTIM:
@@ -757,88 +835,27 @@ begin
       end;
     end;
 
+  -- A successful LOCK leaves the way as read, so T is a plain write.
   case CLAIM_VICTIM:
-    if LOCK_NEEDS_CLAIM | c.claim | !CLAIM_RULE then
-      assert same_way(way, c.view) "victim entry changed since the read";
-      write(bare(DT, c.line));
-      if c.view.state = DS then
-        c.targets := c.view.sharers;
-        c.sent := 0;
-        c.step := SEND_INV;
-      else
-        c.step := RECALL_VICTIM;
-      end;
-    else
-      c.claim := false;
-      c.step := UNLOCK_RETRY;
-    end;
-
-  case UNLOCK_RETRY:
-    assert !c.flag_wb "PUTX delivered through the victim entry is dropped at UNLOCK";
-    unlock(c.entry);
-    undefine c.entry;
-    c.step := READ;
-
-  case WAIT_VICTIM_ACKS:
-    c.step := UNLOCK_VICTIM;
-
-  case RECALL_VICTIM:
-    send(RECALL_X, c.victim, c.view.owner, i);
-    c.recall_out := true;
-    c.step := WAIT_VICTIM;
-
-  case WAIT_VICTIM:
-    c.raced := !c.flag_data;
-    c.flag_data := false;
-    c.flag_race := false;
-    if WAKE_CLEARS_WB then
-      c.flag_wb := false;
-    end;
-    if c.raced then
-      c.step := VICTIM_WB_ACK;
-    else
-      c.step := WRITE_VICTIM;
-    end;
-
-  case VICTIM_WB_ACK:
-    post(message(WB_ACK, c.victim, c.view.owner));
-    if !WAKE_CLEARS_WB then
-      c.flag_wb := false;
-    end;
-    c.step := WRITE_VICTIM;
-
-  case WRITE_VICTIM:
-    assert c.buffer_line = c.victim "victim data missing";
-    memory[c.victim] := c.buffer_current;
-    c.step := UNLOCK_VICTIM;
+    assert same_way(way, c.view) "victim entry changed since the read";
+    write(bare(DT, c.line));
+    c.raced := false;
+    if c.view.state = DS then c.step := MULTICAST; else c.step := RECALL; end;
 
   case UNLOCK_VICTIM:
-    assert !c.flag_wb "PUTX delivered through the victim entry is dropped at UNLOCK";
+    if c.view.state = DM then
+      assert c.buffer_line = c.victim "victim data missing";
+      memory[c.victim] := c.buffer_current;
+    end;
+    assert !c.flag_wb | c.raced "PUTX delivered through the victim entry is dropped at UNLOCK";
     unlock(c.entry);
     undefine c.entry;
     undefine c.victim;
     undefine c.raced;
+    c.flag_data := false;
+    c.flag_race := false;
+    c.flag_wb := false;
     c.step := WRITE_ENTRY;
-
-  -- END
-  case FINISH:
-    assert c.invs_out = 0 "END with INVs unanswered";
-    assert !c.recall_out "END with a recall unanswered";
-    if c.flag_wb then
-      if END_TAKES_WRITEBACK then
-        c.handler := H_DELIVERED;
-        c.node := c.replier;
-        c.flag_wb := false;
-        undefine c.path;
-        undefine c.view;
-        undefine c.raced;
-        c.step := DELIVERED_WRITE;
-      else
-        error "PUTX delivered to the holder is dropped at END";
-      end;
-    else
-      free(c);
-    end;
 
   else
     error "step without a rule";
@@ -855,32 +872,6 @@ ruleset i: Context do
     step(i);
   end;
 
-  ruleset n: Node do
-    rule "handler sends INV"
-      ctx[i].phase = RUNNING & ctx[i].step = SEND_INV & room(INV)
-    ==>
-    var any: boolean;
-        l: Line;
-    begin
-      alias c: ctx[i] do
-        if c.targets[n] then
-          if c.path = EVICT then l := c.victim; else l := c.line; end;
-          send(INV, l, n, i);
-          c.targets[n] := false;
-          c.sent := c.sent + 1;
-          c.invs_out := c.invs_out + 1;
-          any := false;
-          for m: Node do
-            if c.targets[m] then any := true; end;
-          end;
-          if !any then
-            c.step := ADD_ACKS;
-          end;
-        end;
-      end;
-    end;
-  end;
-
   rule "memory returns data"
     ctx[i].phase = RUNNING & ctx[i].reading
   ==>
@@ -891,6 +882,27 @@ ruleset i: Context do
       undefine c.read_current;
       c.reading := false;
       c.flag_mem := true;
+    end;
+  end;
+end;
+
+-- The unit takes the nodes in any order, which covers the lowest-first order of the engine.
+ruleset n: Node do
+  rule "multicast sends INV"
+    multicast.busy & multicast.targets[n] & room(INV)
+  ==>
+  begin
+    send(INV, multicast.line, n, multicast.context);
+    alias c: ctx[multicast.context] do
+      c.invs_out := c.invs_out + 1;
+      if !COUNT_AT_ISSUE then
+        c.acks := c.acks + 1;
+      end;
+    end;
+    multicast.targets[n] := false;
+    if count(multicast.targets) = 0 then
+      undefine multicast;
+      multicast.busy := false;
     end;
   end;
 end;
@@ -1012,9 +1024,7 @@ begin
         error "INV_ACK that no INV asked for";
       end;
       c.invs_out := c.invs_out - 1;
-      if SIGNED_ACK_COUNT | c.acks > 0 then
-        c.acks := c.acks - 1;
-      end;
+      c.acks := c.acks - 1;
     case RECALL_DATA, RECALL_RACE:
       if !c.recall_out then
         error "recall reply that no recall asked for";
@@ -1238,6 +1248,8 @@ begin
     undefine victims[v];
     victims[v].valid := false;
   end;
+  undefine multicast;
+  multicast.busy := false;
   undefine in_request;
   in_request.count := 0;
   undefine in_response;
@@ -1301,13 +1313,21 @@ begin
   for i: Context do
     if ctx[i].phase != FREE then return false; end;
   end;
-  return kept.phase = FREE & in_request.count = 0 & in_response.count = 0;
+  return kept.phase = FREE & !multicast.busy & in_request.count = 0 & in_response.count = 0;
 end;
 
 liveness "every request and write-back completes" quiet();
 
-cover "INV_ACK before the count is raised"
-  exists i: Context do ctx[i].phase = RUNNING & ctx[i].acks < 0 end;
+function multicast_size(c: ContextState): NodeCount;
+begin
+  if c.path = EVICT then return count(c.view.sharers); end;
+  if c.view.sharers[c.node] then return count(c.view.sharers) - 1; end;
+  return count(c.view.sharers);
+end;
+
+cover "INV_ACK back before the last INV of its multicast leaves"
+  multicast.busy
+  & ctx[multicast.context].invs_out + unsent(multicast.context) < multicast_size(ctx[multicast.context]);
 
 cover "PUTX waits for a context"
   in_response.count > 0 & in_response.entry[0].kind = PUTX
