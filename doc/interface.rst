@@ -628,7 +628,8 @@ Replies to a context that is not waiting
    Every reply is recorded against its context when it arrives, whether the context
    waits, runs or has not yet issued its wait. INV_ACK counts down the context's
    acknowledgement count, which a handler raises by the number of invalidations it
-   sends; an INV_ACK may arrive before the handler has raised the count. A wait ends
+   sends, all at once before the first leaves; INV_ACKs may arrive before the last
+   invalidation has left. A wait ends
    once when its condition holds, even if it already held when the wait issued.
 
 Write-back of an unlocked line

@@ -290,7 +290,11 @@ Handlers
 ~~~~~~~~
 
 Every handler runs with its line locked. The line address, requester and request
-type are in the context's request header.
+type are in the context's request header. Within a handler the order of the
+directory write and the messages is free, since the lock keeps every other handler
+of the line out; the microcode writes the directory first. A handler that waits
+twice clears with CLRF the flags that the first wait consumed, because a wake
+compares all four flags with the expected ones.
 
 GETS
    - Hit in S: add the requester to the sharers, read memory, wait, send DATA_S.
@@ -637,8 +641,9 @@ END back, since it cannot find one later and would otherwise keep every context 
 ending. A PUTX that reaches a handler just before its END is thus never lost: the
 END fails on FLAG_WB and the handler writes the line back, answers WB_ACK and ends
 again. Handlers clear FLAG_WB only after they have used the write-back it stands
-for, never before a recall; a handler that forwards a raced write-back's data
-clears it before the SEND that carries the data.
+for, never before a recall, and before their END. With the shipped handlers the END
+is part of the last SEND, which leaves no window for a later PUTX, so the late
+write-back path is kept as a guard and is reached only by special microcode images.
 
 SEND with data and MEMWR read the line buffer when their flit or request leaves its
 queue, not when they issue. A handler therefore writes its line (LBWR, MEMRD) only
@@ -921,8 +926,10 @@ the same cycle are driven from registers or from short logic on registers.
      - LOCK
    * - ``mem_release``, ``mem_ctx``, ``mem_next_pc``
      - WB
-     - registers loaded at the end of MEM: a DIRRD has left MEM, committed or
-       cancelled; its context is selectable again from the next cycle
+     - a DIRRD has left MEM, committed or cancelled; its context is selectable again
+       from the next cycle. The release is a register loaded at the end of MEM; the
+       program counter is that register with the case of a case dispatch ORed into
+       bits 4:2, formed from the WB status register
    * - ``mem_park``
      - WB
      - registered: the DIRRD found an uncorrectable error; ``mem_ctx`` is parked
