@@ -655,6 +655,12 @@ Two handlers and one free way
    write that claims a way succeeds only if no other write to the set has happened
    since the handler's directory read; the loser reads the set again.
 
+Handlers ready at once
+   The pipeline issues one instruction a cycle. Handlers that are ready to issue in
+   the same cycle take turns in the order of their context numbers (round robin),
+   starting after the one that issued last, so a ready handler waits for at most one
+   instruction of each other handler.
+
 Directory port
    The directory takes one read or one write a cycle. Correction writes of a
    single-bit error take it ahead of instructions, which then retry. A correction is

@@ -124,6 +124,9 @@ module home_engine_tb;
   int unsigned  acked_at_bring_up = 0;
   core_sample_t sample;
   bit           read_tags[64];               // contexts seen in memory read requests
+  bit           turn_watch;                  // log outbound headers and their edges
+  bit [63:0]    turn_heads[$];
+  longint unsigned turn_edges[$];
 
   assign sample = '{rst_n: rst_n, xbar_in_credit: xbar_in_credit, xbar_link_up: xbar_link_up,
                     xbar_out_valid: xbar_out_valid, xbar_out_vc: xbar_out_vc, xbar_out_flit: xbar_out_flit,
@@ -189,6 +192,10 @@ module home_engine_tb;
       env.edge_sample(seen);
       if (env.reset_acted && seen.mem_req_valid && mem_req_ready && !seen.mem_req[47])
         read_tags[seen.mem_req[45:40]] = 1;
+      if (turn_watch && seen.xbar_out_valid) begin
+        turn_heads.push_back(seen.xbar_out_flit[63:0]);
+        turn_edges.push_back(cycle);
+      end
     end
   end
 
@@ -472,6 +479,11 @@ module home_engine_tb;
   endtask
 
   // RUN: LATENCY
+  function automatic void check_wake(int measured, string what);
+    if (measured > 5)
+      fail($sformatf("%s took %0d cycles from the INV_ACK to its first instruction", what, measured));
+  endfunction
+
   task automatic run_latency();
     int        worst;
     int        measured;
@@ -530,12 +542,43 @@ module home_engine_tb;
       measured = int'(env.seen_out[{MSG_WB_ACK, address}] - env.seen_in[{MSG_INV_ACK, address}]) - 3;
       $display("wake %0d: INV_ACK sampled at edge %0d, WB_ACK sampled at edge %0d: %0d cycles", index,
                env.seen_in[{MSG_INV_ACK, address}], env.seen_out[{MSG_WB_ACK, address}], measured);
+      check_wake(measured, $sformatf("wake %0d", index));
       if (measured > worst)
         worst = measured;
       wait_idle(1000, "wake");
       wait_cycles(20 + 3 * index);
     end
     $display("FIGURE wake_cycles %0d", worst);
+
+    // A GETX handler of another node resumes with MEMWR just before the wake, so that its
+    // line-buffer reads meet the waking SEND in EX. The INV_ACKs are swept against each other.
+    set_latency(20, 20, 40, 40);
+    for (int index = 0; index < 10; index++) begin
+      bit [39:0] writer;
+      int        offset;
+      int        waited;
+      address = line_address(70 + index, 2);
+      writer = line_address(70 + index, 3);
+      set_latency(30, 30, 33 + index, 33 + index);
+      env.raw_log.delete();
+      env.raw_request(30, writer, MSG_GETX);
+      env.raw_request(20, address, MSG_GETS);
+      waited = 0;
+      while (!(env.seen_out.exists({MSG_WB_ACK, address}) && env.memory.write_seen.exists(writer)) &&
+             waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 1000)
+        fail("wake microcode did not send WB_ACK and write the other line to memory");
+      wait_idle(1000, "wake beside a memory write");
+      offset = int'(env.seen_in[{MSG_INV_ACK, address}] - env.seen_in[{MSG_INV_ACK, writer}]);
+      measured = int'(env.seen_out[{MSG_WB_ACK, address}] - env.seen_in[{MSG_INV_ACK, address}]) - 3;
+      $display("wake beside a memory write: INV_ACK %0d cycles after the writer's, write at edge %0d: %0d cycles",
+               offset, env.memory.write_seen[writer], measured);
+      check_wake(measured, "a wake beside a memory write");
+      wait_cycles(20);
+    end
   endtask
 
   // RUN: CORE RESET ALONE
@@ -1027,6 +1070,40 @@ module home_engine_tb;
     end
   endtask
 
+  // Twenty-four handlers of eight RECALL_S each, started back to back, take the pipeline in
+  // turn. Each must send its first flit after at most one instruction of every other handler
+  // plus the latency of an idle engine, for which 12 cycles leave room.
+  task automatic check_turns(int handlers);
+    bit first[int];
+    int worst;
+    worst = 0;
+    foreach (turn_heads[index]) begin
+      int        node;
+      bit [39:0] address;
+      int        waited;
+      node = turn_heads[index][15:10];
+      address = turn_heads[index][61:22];
+      if (turn_heads[index][3:0] != MSG_RECALL_S || node < 1 || node > handlers ||
+          address != line_address(60 + node, 62))
+        fail($sformatf("turn microcode sent %s for line %h to node %0d", kind_name(turn_heads[index][3:0]),
+                       address, node));
+      if (!first.exists(node)) begin
+        first[node] = 1;
+        waited = int'(turn_edges[index] - env.seen_in[{MSG_GETS, address}]);
+        if (waited > handlers + 12)
+          fail($sformatf("the handler of node %0d sent its first flit %0d cycles after its request", node, waited));
+        if (waited > worst)
+          worst = waited;
+      end
+    end
+    if (turn_heads.size() != 8 * handlers || first.size() != handlers)
+      fail($sformatf("turn microcode sent %0d flits for %0d of %0d handlers", turn_heads.size(), first.size(),
+                     handlers));
+    $display("turns: every first flit within %0d cycles of its request", worst);
+    turn_heads.delete();
+    turn_edges.delete();
+  endtask
+
   task automatic run_pipeline();
     bit [63:0] heads[int];
     bit [39:0] expected[$];
@@ -1115,6 +1192,17 @@ module home_engine_tb;
     end
     if (heads.size() != 0)
       fail($sformatf("%0d requests got no answer from the claim microcode", heads.size()));
+    env.raw_log.delete();
+
+    // handlers that take the pipeline in turn
+    load_image("tests/cases/turns.hex");
+    turn_watch = 1;
+    for (int node = 1; node <= 24; node++)
+      env.raw_request(node, line_address(60 + node, 62), MSG_GETS);
+    wait_messages(24 * 8, 3000);
+    wait_cycles(200);
+    turn_watch = 0;
+    check_turns(24);
     env.raw_log.delete();
   endtask
 
