@@ -66,6 +66,25 @@ views are abstract and typical only.
      - 0
      - die 265.0 x 189.3 = 50,152
 
+   * - r7 trial layout, new instruction forms
+     - 286be1b with the instruction-set branches
+     - routed, GDS
+     - +15.9 (flow); placed -11.0, popcount in ID
+     - 0
+     - +8.1 (flow)
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,153
+   * - r8 trial layout, synthesis without equal arms
+     - 1dc6f82
+     - routed, GDS, sign-off checks but DRC and LVS
+     - +32.0 (flow); placed +12.8
+     - 0
+     - +8.1 (flow)
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,153
+
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
-``r6_signoff_pass.rst``. ``signoff.csv`` holds r6's figures, against which the next
+``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``. ``signoff.csv`` holds r6's figures, against which the next
 whole run is compared.
