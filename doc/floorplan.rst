@@ -185,7 +185,7 @@ Power grid
      - horizontal
      - 0.288
      - 2.7
-     - over each register file
+     - over each register file, joined across the gaps of the south band
    * - M7
      - vertical
      - 0.288
@@ -211,7 +211,8 @@ Each pitch holds one VDD and one VSS strap. Vias between M6, M7 and M8 are cut a
 pitch and those between M8 and M9 at 114 nm, which keeps the deck's via spacing (45 nm for
 V6 and V7, 57 nm for V8). In the core the straps take 6% of the M5 tracks, 12% of M6 and 8%
 of M7. Over the register files they take about 20% of M5, 26% of M6 and 42% of M7, where the
-routed design uses 17%, 28% and 9%.
+routed design uses 17%, 28% and 9%. The M6 joins of the south band take a quarter of the M6
+tracks in its six pin channels, which had no straps before.
 
 M8 and M9 carry no signals, so we make them as dense as the deck allows: 1.8 um straps (at
 most 2 um) 1 um apart, the least spacing of wide metal. The hub's 16 um bump pads are on a
@@ -224,14 +225,18 @@ The twelve register files of the south band are the heaviest load. Each draws ab
 current per um of width of a north-row SRAM. With two M5 pairs over each and the M9 straps
 up to 21.6 um away, the first sign-off run found 25 mV of drop there: 14 mV along M8 to the
 nearest M9 strap and 11 mV in M7, M6 and the vias down to the pins. Each register file now
-has a grid of its own, with five M5 pairs centred on the macro, an M7 pair over every M5 pair
-and M6 at half the core pitch, so that the current drops from M8 to the pins without a run
-along M6. Back-to-back macros stand 72 to 120 nm apart, and the 2.5 um halo of one removed
-the last strap pair of the other, so their back edges have a halo of 0.2 um.
+has a grid of its own, with five M5 pairs centred on the macro, an M7 pair over every M5
+pair and M6 at half the core pitch, so that the current drops from M8 to the pins without a
+run along M6. Back-to-back macros stand 72 to 120 nm apart, and the 2.5 um halo of one
+removed the last strap pair of the other, so their back edges have a halo of 0.2 um. The
+register files' M6 straps are joined across the pin channels and the back-to-back gaps, so
+that M6 carries current along the band beside M8.
 
 Sign-off computes the static drop at the typical corner (0.7 V), with the workload's power
-(137 mW, of which the SRAMs take 129 mW) and the kit's sheet and via resistances, against a
-limit of 3% per rail.
+and the kit's sheet and via resistances, against a limit of 3% per rail. Run r6 added 2 mW to
+the Liberty power of every SRAM (137 mW, of which the SRAMs take 129 mW). The limits now take
+the Liberty power alone (93 mW, SRAMs 85 mW), which is still above the specification's 2 mW
+for each SRAM. The figures of r6:
 
 .. list-table::
    :header-rows: 1
@@ -251,9 +256,15 @@ limit of 3% per rail.
 
 The bump pads are those of the integration notes, with a VDD pad at (42.08, 19.23) um. The
 drop left is mostly the spread through M8 and M9 from pads up to 50 um away, about 17 mV to
-the middle of the context store. Our own analysis of the placed design, with the bump grid
-moved by 12.5 to 37.5 um along either axis, gives 2.8 to 3.1% on the worse rail, so the
-limit holds with little margin.
+the middle of the context store.
+
+The hub may land its grid anywhere, so we moved it over a whole period of the pattern, 100 um
+in x and 50 um in y in steps of 12.5 um (a shift of one pitch swaps VDD and VSS). Every peak is
+on the register files of the south band. The worst landing puts a row of pads just above the
+band, with the next row off the die, so that the middle of the band lies 50 um from the
+nearest pads of each net. With r6's grid it reads 3.33% at r6's power and 2.39% at the present
+sign-off power. With the M6 straps joined along the band it reads {R6AFTER} and {LOCKAFTER},
+estimates from the grid rebuilt on r6's routed database.
 
 Clock plan
 ----------

@@ -59,6 +59,52 @@ foreach {orient halo} {R0 {2.5 0.5 0.2 0.5} MY {0.2 0.5 2.5 0.5}} {
 
 pdngen
 
+# REGISTER FILE BAND
+# Each register file's M6 straps end inside the macro, so the band's current ran east and west
+# to the pads on M8 alone. The straps are joined across the pin channels and the back-to-back
+# gaps, which makes M6 a second path along the band. The halos keep every M5 and M7 strap out
+# of those gaps, so a join needs no via and meets no strap of the other net.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set regfiles {}
+foreach inst [$block getInsts] {
+    if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+        lappend regfiles [$inst getBBox]
+    }
+}
+# The widest gap is a 5 um pin channel, with each strap ending up to 1.1 um inside its macro.
+set widest_gap [expr {8 * [$block getDbUnitsPerMicron]}]
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    set rows {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m6} {
+                continue
+            }
+            foreach macro $regfiles {
+                if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax] &&
+                    [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
+                    dict lappend rows [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+                    break
+                }
+            }
+        }
+    }
+    set joins [odb::dbSWire_create $net ROUTED]
+    dict for {span pieces} $rows {
+        lassign $span y_low y_high
+        set pieces [lsort -integer -index 0 $pieces]
+        for {set i 1} {$i < [llength $pieces]} {incr i} {
+            set left [lindex $pieces [expr {$i - 1}] 1]
+            set right [lindex $pieces $i 0]
+            if {$right > $left && $right - $left <= $widest_gap} {
+                odb::dbSBox_create $joins $m6 $left $y_low $right $y_high STRIPE
+            }
+        }
+    }
+}
+
 # SUPPLY PINS
 # M8 runs to the die edge to feed the mesh past the last M9 strap, and pdngen makes pins of its
 # ends. The block's supply pins are its M9 straps alone.

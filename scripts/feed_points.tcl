@@ -8,10 +8,13 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # BUMP GRID
 # The origin, from the die's lower-left corner, is the one that the integration notes give to the
 # hub; it keeps four rows of pads on the die. Pads alternate between VDD and VSS along rows and
-# columns, with VDD at the origin.
+# columns, with VDD at the origin. HE_BUMP_ORIGIN moves the grid to check other landings.
 set bump_pitch 50.0
 set bump_size 16.0
 set bump_origin {42.08 19.23}
+if {[info exists ::env(HE_BUMP_ORIGIN)]} {
+    set bump_origin $::env(HE_BUMP_ORIGIN)
+}
 set point_step 2.0
 
 set die [$block getDieArea]
@@ -73,7 +76,11 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
 }
 
 # SIGN-OFF SOURCES
-set out [open $build/feed_points.toml w]
+set feed_file $build/feed_points.toml
+if {[info exists ::env(HE_FEED_POINTS)]} {
+    set feed_file $::env(HE_FEED_POINTS)
+}
+set out [open $feed_file w]
 foreach supply {VDD VSS} {
     set count [llength [dict get $feed_points $supply]]
     if {$count == 0} {
