@@ -62,8 +62,8 @@ pdngen
 # REGISTER FILE BAND
 # Each register file's M6 straps end inside the macro, so the band's current ran east and west
 # to the pads on M8 alone. The straps are joined across the pin channels and the back-to-back
-# gaps, which makes M6 a second path along the band. The halos keep every M5 and M7 strap out
-# of those gaps, so a join needs no via and meets no strap of the other net.
+# gaps, which makes M6 a second path along the band. A join continues its own strap on M6 and
+# crosses other straps only on M5 and M7, so it needs no via.
 set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 set regfiles {}
