@@ -10,8 +10,8 @@ stations, so the stations below are the registers of the RTL's own pipeline, and
 is covered by placement, layers and repeaters.
 
 A bus is in this plan when it is 32 bits or wider and its sources and ends lie more than a
-third of the block apart, that is more than 87.6 um across the 262.7 um width or more than
-62.6 um along the 187.7 um height. We found the buses by taking the worst path to every
+third of the block apart, that is more than 88.3 um across the 265.0 um width or more than
+63.1 um along the 189.3 um height. We found the buses by taking the worst path to every
 endpoint of the routed design, measuring the distance from its start to its end and grouping
 the endpoints by register name. Narrower vectors that reach as far, such as the next program
 counter into the 48 context records and the lock-table links, are left to the ordinary
@@ -141,8 +141,9 @@ data, which ``read_return``, ``line_fill`` and ``line_word_write`` share.
 Measured figures
 ----------------
 
-The figures come from the routed database of run r6 (see the run table), the signed-off
-layout, measured with ``make bus-plan``. Slack
+The figures come from the routed database of run r9 (see the run table), the closing
+run from a clean clone at ef91a3f, measured with ``make bus-plan`` after the sign-off
+command had written its record. Slack
 is the worst setup slack at the slow corner in the functional mode, with the flow's
 extraction, over every hop of the bus. The extent is the box around the bus's source, station
 and end pins. Wire counts the routed length of every net between two stages, and a net that
@@ -164,148 +165,149 @@ views and are estimates.
    * - writeback
      - 256
      - 5
-     - 265 x 81
-     - M2 18%, M3 10%, M4 36%, M5 5%, M6 31%, M7 1%
-     - 94989
-     - 686 (86)
-     - 121.4
+     - 265 x 92
+     - M2 18%, M3 10%, M4 36%, M5 5%, M6 30%, M7 1%
+     - 89698
+     - 577 (20)
+     - 147.2
    * - writeback_address
      - 40
      - 5
-     - 265 x 70
-     - M2 15%, M3 12%, M4 29%, M5 11%, M6 27%, M7 5%
-     - 17686
-     - 237 (34)
-     - 218.0
+     - 265 x 44
+     - M2 19%, M3 11%, M4 30%, M5 10%, M6 29%, M7 2%
+     - 15558
+     - 160 (44)
+     - 169.9
    * - read_return
      - 256
      - 1
      - 80 x 93
-     - M2 13%, M3 14%, M4 22%, M5 24%, M6 17%, M7 10%
-     - 40635
-     - 1311 (1053)
-     - 399.3
+     - M2 14%, M3 13%, M4 21%, M5 23%, M6 18%, M7 11%
+     - 39670
+     - 1354 (1095)
+     - 405.9
    * - line_fill
      - 256
      - 1
-     - 230 x 83
-     - M2 12%, M3 8%, M4 30%, M5 10%, M6 35%, M7 5%
-     - 84703
-     - 891 (547)
-     - 121.4
+     - 226 x 91
+     - M2 11%, M3 7%, M4 31%, M5 10%, M6 35%, M7 6%
+     - 81577
+     - 877 (576)
+     - 147.2
    * - lookup
      - 40
      - 2
-     - 168 x 98
-     - M2 17%, M3 25%, M4 28%, M5 12%, M6 15%, M7 3%
-     - 37157
-     - 437 (41)
-     - 131.8
+     - 168 x 60
+     - M2 16%, M3 26%, M4 28%, M5 12%, M6 14%, M7 4%
+     - 29730
+     - 391 (93)
+     - 174.8
    * - request_header
      - 64
      - 1
-     - 168 x 70
-     - M2 12%, M3 13%, M4 21%, M5 15%, M6 32%, M7 7%
-     - 21583
-     - 345 (181)
-     - 277.8
+     - 168 x 50
+     - M2 13%, M3 12%, M4 22%, M5 11%, M6 38%, M7 3%
+     - 17039
+     - 313 (176)
+     - 263.4
    * - directory_read
      - 128
      - 1
-     - 121 x 62
-     - M2 13%, M3 12%, M4 19%, M5 25%, M6 23%, M7 8%
-     - 70341
-     - 54 (0)
-     - 62.8
+     - 121 x 65
+     - M2 10%, M3 12%, M4 19%, M5 22%, M6 26%, M7 11%
+     - 74987
+     - 42 (0)
+     - 74.7
    * - directory_write
      - 128
      - 0
-     - 121 x 128
-     - M2 6%, M3 10%, M4 14%, M5 18%, M6 34%, M7 17%
-     - 66996
-     - 1319 (626)
-     - 91.0
+     - 121 x 134
+     - M2 7%, M3 11%, M4 14%, M5 20%, M6 34%, M7 15%
+     - 65468
+     - 1317 (521)
+     - 43.2
    * - result_write
      - 64
      - 0
-     - 96 x 90
-     - M2 9%, M3 13%, M4 18%, M5 23%, M6 20%, M7 17%
-     - 39093
-     - 627 (478)
-     - 213.3
+     - 96 x 94
+     - M2 11%, M3 15%, M4 17%, M5 26%, M6 15%, M7 15%
+     - 31356
+     - 357 (126)
+     - 325.2
    * - result_bypass
      - 64
      - 1
-     - 91 x 68
-     - M2 10%, M3 10%, M4 20%, M5 19%, M6 22%, M7 18%
-     - 15462
-     - 111 (41)
-     - 499.8
+     - 79 x 72
+     - M2 13%, M3 14%, M4 20%, M5 23%, M6 15%, M7 15%
+     - 15263
+     - 156 (42)
+     - 439.3
    * - microcode_fetch
      - 64
      - 1
-     - 87 x 82
-     - M2 6%, M3 11%, M4 17%, M5 24%, M6 34%, M7 7%
-     - 12192
-     - 6 (0)
-     - 407.4
+     - 102 x 86
+     - M2 4%, M3 12%, M4 11%, M5 28%, M6 33%, M7 12%
+     - 13224
+     - 27 (0)
+     - 455.5
    * - lock_address
      - 40
      - 1
-     - 94 x 69
-     - M2 8%, M3 7%, M4 21%, M5 18%, M6 28%, M7 18%
-     - 9280
-     - 102 (0)
-     - 464.3
+     - 106 x 63
+     - M2 7%, M3 10%, M4 21%, M5 17%, M6 34%, M7 13%
+     - 9228
+     - 93 (0)
+     - 441.0
    * - line_word_write
      - 64
      - 0
-     - 86 x 68
-     - M2 6%, M3 13%, M4 16%, M5 29%, M6 21%, M7 15%
-     - 28647
-     - 576 (514)
-     - 345.2
+     - 91 x 64
+     - M2 6%, M3 12%, M4 17%, M5 26%, M6 23%, M7 17%
+     - 30856
+     - 666 (532)
+     - 333.8
    * - line_word_read
      - 64
      - 1
-     - 57 x 56
-     - M2 3%, M3 7%, M4 10%, M5 22%, M6 46%, M7 11%
-     - 96453
+     - 85 x 66
+     - M2 3%, M3 7%, M4 16%, M5 16%, M6 41%, M7 18%
+     - 97573
      - 0 (0)
-     - 396.8
+     - 381.5
    * - memory_write
      - 256
      - 1
-     - 64 x 68
-     - M2 4%, M3 7%, M4 12%, M5 21%, M6 45%, M7 11%
-     - 100406
+     - 57 x 75
+     - M2 4%, M3 7%, M4 16%, M5 16%, M6 40%, M7 18%
+     - 99074
      - 0 (0)
-     - 479.5
+     - 517.2
    * - outbound_data
      - 256
      - 1
      - 211 x 186
-     - M2 4%, M3 8%, M4 11%, M5 21%, M6 45%, M7 11%
-     - 99182
-     - 259 (0)
-     - 152.6
+     - M2 4%, M3 7%, M4 15%, M5 16%, M6 40%, M7 18%
+     - 98804
+     - 256 (0)
+     - 264.0
    * - send_header
      - 64
      - 2
-     - 175 x 62
-     - M2 12%, M3 13%, M4 27%, M5 13%, M6 25%, M7 10%
-     - 20917
-     - 242 (0)
-     - 139.2
+     - 178 x 68
+     - M2 11%, M3 13%, M4 26%, M5 12%, M6 31%, M7 6%
+     - 21504
+     - 213 (0)
+     - 106.6
 
-The tightest buses are the ones that the specification names as risks. The directory read
-ends at ``wb_word`` with 59.7 ps to spare, on a path from way 2 through the tag compare and
-the hit select, of which 240 ps is the clock-to-output of the abstract SRAM view with its 10%
-derate. The lock match from the lookahead address register has 74.4 ps, and the directory
-write data 82.7 ps. The write-back stream has most of its margin inside the block, and its worst
-path is the input pin to ``in_flit_q``, because the payload half of the input register is
-placed near station 1 rather than at the west edge (``in_flit_q[165]`` sits 173 um in, behind
-three repeaters).
+The tightest buses are the ones that the specification names as risks. The directory write
+data has 43.2 ps, on a path from the error-injection register of the ring's core registers
+into way 5's write data; the functional write data from EX has more. The directory read ends
+at ``wb_word`` with 74.7 ps to spare, on a path from way 4 through the tag compare and the hit
+select, of which about 240 ps is the clock-to-output of the abstract SRAM view with its 10%
+derate. The send header reaches the west output pins with 106.6 ps, and the write-back stream
+has 147.2 ps on its worst hop, the input pin to ``in_flit_q``. The lock match from the two
+lookahead address registers has 174.8 ps (74.4 ps in r6, from the single register that the
+type decode at the pins fed).
 
 Check
 -----
