@@ -93,7 +93,7 @@ output (about 300 ps), lies far beyond it.
 
 The table gives the worst figure of each group (largest setup, hold and latest output,
 smallest earliest output) and the largest difference at one port, model minus block, in
-ps, measured on the r6 database.
+ps, measured on the database of run r9.
 
 .. list-table::
    :header-rows: 1
@@ -110,228 +110,228 @@ ps, measured on the r6 database.
    * - ``xbar_in_*``
      - setup
      - 322
-     - 213.9
-     - 213.9
-     - +0.01
-     - 118.7
-     - 118.7
-     - +0.01
-   * - 
+     - 94.8
+     - 94.8
+     - +0.21
+     - 16.3
+     - 16.3
+     - +0.02
+   * -  
      - hold
      - 322
-     - 232.4
-     - 232.4
-     - -0.01
-     - 146.2
-     - 146.2
-     - 0.00
-   * - 
+     - 220.8
+     - 220.8
+     - +0.01
+     - 147.3
+     - 147.3
+     - -0.00
+   * -  
      - clock to output, latest
      - 2
-     - 569.4
-     - 568.6
-     - +0.81
-     - 304.1
-     - 304.0
-     - +0.27
-   * - 
+     - 593.6
+     - 592.8
+     - +0.83
+     - 320.7
+     - 320.3
+     - +0.42
+   * -  
      - clock to output, earliest
      - 2
-     - 464.2
-     - 464.3
+     - 397.7
+     - 397.8
+     - -0.17
+     - 227.7
+     - 227.7
      - -0.12
-     - 256.4
-     - 256.5
-     - -0.14
    * - ``xbar_out_*``
      - setup
      - 2
-     - -51.6
-     - -51.6
-     - 0.00
-     - -50.3
-     - -50.3
-     - 0.00
-   * - 
+     - -41.2
+     - -41.2
+     - +0.00
+     - -47.9
+     - -47.9
+     - +0.00
+   * -  
      - hold
      - 2
-     - 160.4
-     - 160.4
-     - 0.00
-     - 104.4
-     - 104.4
-     - 0.00
-   * - 
+     - 197.2
+     - 197.2
+     - -0.00
+     - 134.5
+     - 134.5
+     - +0.00
+   * -  
      - clock to output, latest
      - 322
-     - 638.9
-     - 638.2
-     - +0.92
-     - 339.4
-     - 339.0
-     - +0.50
-   * - 
+     - 676.2
+     - 675.3
+     - +0.97
+     - 357.0
+     - 356.8
+     - +0.55
+   * -  
      - clock to output, earliest
      - 322
-     - 362.3
-     - 362.3
-     - -0.54
-     - 209.2
-     - 209.3
-     - -0.25
+     - 385.6
+     - 385.7
+     - -0.39
+     - 224.2
+     - 224.3
+     - -0.30
    * - ``xbar_link_*``
      - setup
      - 1
-     - 63.3
-     - 63.3
-     - 0.00
-     - 13.9
-     - 13.9
-     - 0.00
-   * - 
+     - 93.3
+     - 93.4
+     - -0.01
+     - 16.7
+     - 16.7
+     - -0.00
+   * -  
      - hold
      - 1
-     - 162.8
-     - 162.8
-     - 0.00
-     - 104.1
-     - 104.1
-     - 0.00
-   * - 
+     - 217.1
+     - 217.1
+     - +0.00
+     - 141.2
+     - 141.2
+     - +0.00
+   * -  
      - clock to output, latest
      - 1
-     - 642.1
-     - 641.8
-     - +0.32
-     - 340.9
-     - 340.7
-     - +0.17
-   * - 
+     - 665.8
+     - 665.1
+     - +0.75
+     - 349.2
+     - 348.8
+     - +0.41
+   * -  
      - clock to output, earliest
      - 1
-     - 530.0
-     - 530.6
-     - -0.60
-     - 292.6
-     - 292.9
-     - -0.28
+     - 571.2
+     - 571.4
+     - -0.21
+     - 305.0
+     - 305.1
+     - -0.09
    * - ``mem_*``
      - setup
      - 266
-     - 174.8
-     - 174.8
-     - +0.01
-     - 97.4
-     - 97.4
+     - 186.2
+     - 186.2
      - -0.01
-   * - 
+     - 85.1
+     - 85.0
+     - +0.01
+   * -  
      - hold
      - 266
-     - 206.6
-     - 206.6
-     - 0.00
-     - 143.0
-     - 143.0
-     - +0.01
-   * - 
+     - 206.7
+     - 206.7
+     - +0.00
+     - 146.4
+     - 146.4
+     - -0.00
+   * -  
      - clock to output, latest
      - 354
-     - 708.9
-     - 708.4
-     - +0.89
-     - 377.7
-     - 377.4
-     - +0.53
-   * - 
+     - 767.9
+     - 767.1
+     - +0.97
+     - 401.2
+     - 400.8
+     - +0.52
+   * -  
      - clock to output, earliest
      - 354
-     - 377.7
-     - 377.8
-     - -0.41
-     - 218.8
-     - 218.9
+     - 396.3
+     - 396.4
+     - -0.61
+     - 231.2
+     - 231.3
      - -0.32
    * - ``ring_*``
      - setup
      - 17
-     - 42.0
-     - 42.0
-     - -0.01
-     - 14.3
-     - 14.3
-     - 0.00
-   * - 
+     - 44.8
+     - 44.8
+     - -0.00
+     - 15.3
+     - 15.3
+     - -0.00
+   * -  
      - hold
      - 17
-     - 11.8
-     - 11.8
-     - 0.00
-     - 17.1
-     - 17.1
-     - 0.00
-   * - 
+     - 12.1
+     - 12.1
+     - +0.00
+     - 18.0
+     - 18.0
+     - -0.00
+   * -  
      - clock to output, latest
      - 17
-     - 241.9
-     - 241.7
+     - 257.2
+     - 257.0
      - +0.20
-     - 120.8
-     - 120.6
+     - 127.7
+     - 127.5
      - +0.17
-   * - 
+   * -  
      - clock to output, earliest
      - 17
-     - 185.5
-     - 185.5
-     - -0.09
-     - 96.6
-     - 96.6
-     - -0.03
+     - 189.9
+     - 189.9
+     - -0.10
+     - 98.7
+     - 98.8
+     - -0.04
    * - ``scan_*``
      - setup
      - 16
-     - 39.4
-     - 39.4
-     - -0.01
-     - 11.0
-     - 11.0
-     - 0.00
-   * - 
+     - 39.7
+     - 39.7
+     - +0.00
+     - 11.2
+     - 11.2
+     - +0.00
+   * -  
      - hold
      - 16
-     - 232.2
-     - 232.2
-     - 0.00
-     - 141.5
-     - 141.5
-     - 0.00
-   * - 
+     - 217.8
+     - 217.8
+     - -0.00
+     - 142.1
+     - 142.1
+     - -0.00
+   * -  
      - clock to output, latest
      - 16
-     - 592.4
-     - 591.7
-     - +0.90
-     - 335.2
-     - 334.9
-     - +0.43
-   * - 
+     - 591.4
+     - 590.5
+     - +0.91
+     - 356.3
+     - 355.9
+     - +0.44
+   * -  
      - clock to output, earliest
      - 16
-     - 203.2
-     - 203.2
-     - -0.35
-     - 104.2
-     - 104.2
-     - -0.21
-   * - resets
+     - 213.1
+     - 213.1
+     - -0.31
+     - 108.0
+     - 108.0
+     - -0.25
+   * - ``resets``
      - setup
      - 2
-     - 16.9
-     - 16.9
-     - 0.00
-     - 1.8
-     - 1.8
-     - 0.00
+     - 4.4
+     - 4.4
+     - -0.00
+     - -4.6
+     - -4.6
+     - -0.00
 
 ``xbar_link_*`` holds the two link ports of the crossbar, and ``ring_*`` the ring's data
 and valid pins. The ring's reset is counted under resets. The clock pins carry only the
@@ -372,12 +372,19 @@ covers straps of its own net wherever the grid lands. The hub's bump pads are on
 50 um grid, alternating ``VDD`` and ``VSS`` along each row and each column, and each
 pad feeds the M9 straps of its net that it covers. The sign-off configuration lists
 those points as the supply sources, for a ``VDD`` pad centred at (42.08, 19.23) um
-from the block's lower-left corner. The IR analysis and the range of bump-grid offsets that it covered are in the run records.
+from the block's lower-left corner. The IR analysis covered every landing of that grid over one period of the
+checkerboard (x offsets 0 to 87.5 um and y offsets 0 to 37.5 um from that origin, in
+12.5 um steps, 32 landings), since a shift of one pitch swaps the nets and the two
+nets' straps are not mirror images. The worst landing read 2.39% on r6's grid at
+sign-off power, and the closing run r9 passed at the origin above; the table is in
+``runs/ir_offsets.rst``.
 
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.
 
-Power at the workload is given in the closing run record.
+Power at the testbench's workload, typical corner, from run r9's sign-off: 93.3 mW, of
+which the 22 SRAMs take 85.3 mW at their Liberty power (2.55 mW for each 256 x 128,
+4.97 mW for each 64 x 64 and 4.98 mW for each 128 x 64 register file; estimates).
 
 Clocks and port budgets
 -----------------------
