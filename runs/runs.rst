@@ -85,6 +85,17 @@ views are abstract and typical only.
      - 0
      - die 265.0 x 189.3 = 50,153
 
+   * - r9 closing sign-off
+     - ef91a3f (clean clone)
+     - routed, GDS, views, SIGNOFF PASS
+     - +60.1 (sign-off); placed +63.9
+     - 0
+     - +3.5
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,152
+
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
-``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``. ``signoff.csv`` holds r6's figures, against which the next
+``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``,
+``ir_offsets.rst`` (r6's database). ``signoff.csv`` holds r9's figures, against which the next
 whole run is compared.
