@@ -95,7 +95,17 @@ views are abstract and typical only.
      - 0
      - die 265.0 x 189.3 = 50,152
 
+   * - r10 release 1.0
+     - e0c3259 (design of ef91a3f), r9's build
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +60.1 (sign-off)
+     - 0
+     - +3.5
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,152
+
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
-``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``,
+``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
 ``ir_offsets.rst`` (r6's database). ``signoff.csv`` holds r9's figures, against which the next
 whole run is compared.
