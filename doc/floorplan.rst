@@ -6,8 +6,7 @@ The home engine is placed flat in one rectangle, 1.4 times as wide as it is high
 on the bottom edge, and the logic fills the band between them. The crossbar enters on the
 west edge, the memory controller abuts the east edge, and the clocks, resets, ring and scan
 pins arrive on the north edge above the thermal monitor. The scripts in ``flow/`` compute
-every figure below from the netlist and the outline, so the plan follows the netlist until
-the outline is frozen with the RTL.
+every figure below from the netlist and the frozen outline.
 
 Figures in this note are those of the first full synthesis (44,780 cells, 12,027 flops).
 Timing and power that involve the SRAMs rest on the abstract fakeram views and are
@@ -16,18 +15,22 @@ estimates.
 Outline
 -------
 
-The outline is sized at 52% utilization: standard cells after the scan swap plus the
-macros, over the core.
+The outline was sized at 52% utilization, standard cells after the scan swap plus the
+macros over the core, on the netlist of the RTL freeze at 59def37, and is frozen since.
+``flow/floorplan.tcl`` holds the die and core as numbers and only reports the
+utilization that a new netlist gives.
 
-- Cells after the scan swap: 8,026 um2. Macros: 10 x 16.72 x 84 + 8 x 8.36 x 28 +
+- Cells after the scan swap: 8,515 um2. Macros: 10 x 16.72 x 84 + 8 x 8.36 x 28 +
   4 x 8.36 x 33.6 = 17,041 um2.
-- Core needed: (8,026 + 17,041) / 0.52 = 48,206 um2.
+- Core needed: (8,515 + 17,041) / 0.52 = 49,146 um2.
 - The core sits 1.08 um (four rows) inside the die on every side. Solving
-  (1.4 h - 2.16) (h - 2.16) = 48,206 and rounding the core to whole rows gives a die of
-  262.710 x 187.650 um and a core of 260.550 x 185.490 um (48,329 um2, 51.9%).
+  (1.4 h - 2.16) (h - 2.16) = 49,146 and rounding the core to 693 whole rows of
+  0.27 um and the die width to whole sites of 0.054 um gives a die of 264.978 x
+  189.270 um and a core of 262.818 x 187.110 um (49,176 um2, 52.0%).
 
-Placement, the tree and repair add about two points: 53.1% after placement and 54.0%
-after routing.
+Placement, the tree and repair add about two points: 54.2% after routing in r6. The
+netlist of the release (ef91a3f, 46,084 cells at synthesis) gives 51.5% at the floorplan
+and 53.6% routed (run r9).
 
 Monitor keep-out
 ----------------
