@@ -95,9 +95,9 @@ the netlists (run r6 in runs/), and both models pass.
      - With 40 contexts the occupancy of about 256 cycles gives 0.15 requests a
        cycle, short of one per six cycles.
      - throughput
-     - ``CONTEXTS`` is 48; the goal is 95% of min(contexts/240, 1/handler length).
-     - bench run ``workload``: 108.7 requests per 1,000 cycles at 9.18
-       instructions a request, ratio 0.998
+     - ``CONTEXTS`` is 48; the goal is 95% of min(contexts/240, 1/6).
+     - bench run ``workload``: 178.6 requests per 1,000 cycles at 4.19
+       instructions a request, ratio 1.07 (r9); r6 had 108.6 at 9.19
    * - R11
      - The IR-drop limit was said to leave nothing for the hub.
      - not taken
