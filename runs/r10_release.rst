@@ -54,6 +54,19 @@ other random starts and the all-ones start give the same)::
     wake 3: INV_ACK sampled at edge 32994, WB_ACK sampled at edge 33000: 3 cycles
     FIGURE wake_cycles 3
 
+IR drop at the worst landing of the bump grid. The feed points of the landing that read
+worst on r6's layout (offset 87.5, 12.5 um from the assumed origin, a swapped one) were
+made from the release database with ``HE_BUMP_ORIGIN="129.58 31.73"``, and ``signoff
+run --only ir`` on a copy of the configuration with those sources gave::
+
+    PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD at the 264 points of power.sources;
+          VSS at the 191 points of power.sources
+    ir_drop_pct 2.27 (15.9 mV)
+
+That is the 2.27% that ``runs/ir_offsets.rst`` predicted for the joined M6 straps (2.39%
+on r6's grid).
+
 Not judged: the SRAMs' timing, power and IR rest on abstract views; glitch power is left
 out; the DRC deck ran on the windows that the command draws; the netlist proof rests for
 250 of 41,193 compare points on random cycles.
