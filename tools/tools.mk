@@ -20,7 +20,7 @@ check_floorplan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR
   -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 check_bus_plan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/bus_plan.log scripts/bus_plan.tcl
-find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(LOGS)/feed_points.log scripts/feed_points.tcl
+find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(1) scripts/feed_points.tcl
 
 # SIMULATION OF THE FINAL NETLIST
 # Four states from X, with the timing of the cell models off; the log keeps the run's report.
