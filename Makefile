@@ -201,7 +201,41 @@ bus-plan: $(BUILD)/final.odb scripts/bus_plan.tcl | $(LOGS)
 feed-points: $(BUILD)/feed_points.toml
 
 $(BUILD)/feed_points.toml: $(BUILD)/final.odb scripts/feed_points.tcl | $(LOGS)
-	$(call find_feed_points)
+	$(call find_feed_points,$(LOGS)/feed_points.log)
+
+# IR DROP AT EVERY LANDING OF THE BUMP GRID
+# The hub may land its bump grid anywhere. One period of the checkerboard is covered in steps of
+# 12.5 um: 8 offsets in x and 4 in y from the origin in the integration notes. Each landing gets
+# its own feed points, a copy of the sign-off configuration with those sources, and a sign-off
+# run of the ir check alone in a folder of its own. Run with -j to take several at once.
+.PHONY: ir-landings
+
+IR_LANDINGS_DIR := $(BUILD)/ir_landings
+IR_OFFSETS_X := 0 12.5 25 37.5 50 62.5 75 87.5
+IR_OFFSETS_Y := 0 12.5 25 37.5
+IR_LANDINGS := $(foreach x,$(IR_OFFSETS_X),$(foreach y,$(IR_OFFSETS_Y),x$(x)_y$(y)))
+
+ir-landings: $(REPORTS)/ir_landings.rst
+
+.NOTINTERMEDIATE: $(IR_LANDINGS_DIR)/%/feed.toml $(IR_LANDINGS_DIR)/%/landing.toml
+
+$(REPORTS)/ir_landings.rst: $(foreach landing,$(IR_LANDINGS),$(IR_LANDINGS_DIR)/$(landing)/out/report.json) \
+  scripts/ir_landings.py | $(REPORTS)
+	python3 scripts/ir_landings.py table $(IR_LANDINGS_DIR) $@ $(IR_LANDINGS)
+
+$(IR_LANDINGS_DIR)/%/feed.toml: $(BUILD)/final.odb scripts/feed_points.tcl | $(LOGS)
+	mkdir -p $(@D)
+	export HE_BUMP_ORIGIN="$$(echo $* | tr 'xy_' '  ' | awk '{print 42.08 + $$1, 19.23 + $$2}')"; \
+	export HE_FEED_POINTS=$@; \
+	$(call find_feed_points,$(@D)/feed_points.log)
+
+$(IR_LANDINGS_DIR)/%/landing.toml: $(IR_LANDINGS_DIR)/%/feed.toml $(CONFIG) scripts/ir_landings.py
+	python3 scripts/ir_landings.py configure $(CONFIG) $< $@
+
+# The folder is emptied by each run, and a run that fails leaves its report for the table.
+$(IR_LANDINGS_DIR)/%/out/report.json: $(IR_LANDINGS_DIR)/%/landing.toml
+	signoff run $< --only ir --out $(@D) -j 1 > $(IR_LANDINGS_DIR)/$*/run.log 2>&1 || true
+	test -f $@
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+import json
+import re
+import sys
+from pathlib import Path
+
+LIMIT_PCT = 3.0
+
+
+def configure(config, feed, out):
+    text = Path(config).read_text()
+    text = re.sub(r'^sources\.(VDD|VSS) = \[.*?^\]\n', '', text, flags=re.S | re.M)
+    if 'sources.' in text:
+        sys.exit(f'{config}: sources left after removing the power sources')
+    start = text.index('[power]\n')
+    end = text.index('\n[', start + 1)
+    text = text[:end + 1] + Path(feed).read_text() + text[end + 1:]
+    Path(out).write_text(text)
+
+
+# A landing counts only with both nets' drop read from a finished run that passed.
+def drop_of(report):
+    data = json.loads(Path(report).read_text())
+    check = data['checks'].get('ir')
+    if check is None:
+        raise ValueError('no ir check in the report')
+    drops = {}
+    for item in check['items']:
+        match = re.match(r'drop/(VDD|VSS)$', item['name'])
+        if not match:
+            continue
+        value = re.match(r'([0-9.]+) % .*? ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)', item['text'])
+        if not value:
+            raise ValueError(f'unparsed item: {item["text"]}')
+        drops[match.group(1)] = (float(value.group(1)), value.group(3), item['status'])
+    if set(drops) != {'VDD', 'VSS'}:
+        raise ValueError(f'drop items found: {sorted(drops)}')
+    return check['status'], drops
+
+
+def table(folder, landings, out):
+    rows = []
+    failures = []
+    for landing in landings:
+        match = re.match(r'x([0-9.]+)_y([0-9.]+)$', landing)
+        report = Path(folder) / landing / 'out' / 'report.json'
+        try:
+            status, drops = drop_of(report)
+        except (OSError, ValueError, KeyError) as error:
+            failures.append(f'{landing}: {error}')
+            continue
+        worst = max(drops, key=lambda net: drops[net][0])
+        if status != 'pass' or drops[worst][0] > LIMIT_PCT:
+            failures.append(f'{landing}: {status}, worst {drops[worst][0]:.2f}%')
+        rows.append((match.group(1), match.group(2), drops['VDD'][0], drops['VSS'][0], worst, drops[worst][1]))
+    lines = ['.. list-table::', '   :header-rows: 1', '',
+             '   * - x (um)', '     - y (um)', '     - VDD (%)', '     - VSS (%)', '     - peak']
+    for x, y, vdd, vss, worst, where in rows:
+        lines += [f'   * - {x}', f'     - {y}', f'     - {vdd:.2f}', f'     - {vss:.2f}', f'     - {worst} at ``{where}``']
+    if rows:
+        peak = max(rows, key=lambda row: max(row[2], row[3]))
+        lines += ['', f'{len(rows)} of {len(landings)} landings read; worst {max(peak[2], peak[3]):.2f}% '
+                  f'at offset ({peak[0]}, {peak[1]}) um.']
+    lines += [f'Missing or failed: {failure}' for failure in failures]
+    Path(out).write_text('\n'.join(lines) + '\n')
+    print('\n'.join(lines))
+    return 1 if failures or len(rows) != len(landings) else 0
+
+
+if __name__ == '__main__':
+    if sys.argv[1] == 'configure':
+        configure(*sys.argv[2:5])
+    elif sys.argv[1] == 'table':
+        sys.exit(table(sys.argv[2], sys.argv[4:], sys.argv[3]))
+    else:
+        sys.exit(f'unknown command {sys.argv[1]}')
