@@ -42,10 +42,23 @@ ucode:
 	tclsh ucode/assemble.tcl ucode/handlers.uc ucode/handlers.hex
 	tclsh ucode/check_assembler.tcl
 
+# CONTENT STAMPS
+# Stages depend on the content of their inputs, not on their dates: a stamp is rewritten only
+# when its file's content changes, so a file that is checked out or written again unchanged
+# redoes nothing.
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+.NOTINTERMEDIATE: $(STAMPS)/%.sha256
+
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(RTL_LIST) $(RTL) $(SDC) tools/synth.tcl | $(REPORTS) $(LOGS)
+$(BUILD)/synth.v: $(call stamp,$(RTL_LIST) $(RTL) $(SDC) tools/synth.tcl) | $(REPORTS) $(LOGS)
 	rm -rf $(BUILD)/synth_stages
 	$(synthesize) 2>&1 | tee $(LOGS)/synth.log
 
@@ -56,20 +69,20 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.gds
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(SETUP) | $(LOGS)
+$(BUILD)/floorplan.odb: $(call stamp,$(BUILD)/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(SETUP)) | $(LOGS)
 	$(call run_stage,floorplan)
 
-$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(BUILD)/floorplan.odb $(SDC) flow/place.tcl $(SETUP)
+$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(call stamp,$(BUILD)/floorplan.odb $(SDC) flow/place.tcl $(SETUP))
 	$(call run_stage,place)
 
-$(BUILD)/cts.odb: $(BUILD)/place.odb $(SDC) flow/cts.tcl $(SETUP)
+$(BUILD)/cts.odb: $(call stamp,$(BUILD)/place.odb $(SDC) flow/cts.tcl $(SETUP))
 	$(call run_stage,cts)
 
-$(BUILD)/route.odb: $(BUILD)/cts.odb $(SDC) flow/route.tcl $(SETUP)
+$(BUILD)/route.odb: $(call stamp,$(BUILD)/cts.odb $(SDC) flow/route.tcl $(SETUP))
 	$(call run_stage,route)
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/route.odb $(SDC) flow/finish.tcl \
-  scripts/feed_points.tcl flow/stream_gds.py $(SETUP)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(call stamp,$(BUILD)/route.odb $(SDC) \
+  flow/finish.tcl scripts/feed_points.tcl flow/stream_gds.py $(SETUP))
 	$(call run_stage,finish)
 
 # LAYOUT PICTURE
@@ -84,17 +97,11 @@ $(REPORTS)/final.png: $(BUILD)/final.def flow/picture.tcl | $(REPORTS) $(LOGS)
 # is written again unchanged redoes nothing. Each corner's timing model comes from a session of
 # its own, and each mode's SDC too.
 VIEWS := $(BUILD)/views
-STAMPS := $(BUILD)/stamps
-stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _ss.lib _ff.lib .v _power.v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
 views: $(VIEW_FILES)
 
-.NOTINTERMEDIATE: $(STAMPS)/%.sha256 $(BUILD)/model_check/block_%.tsv
-
-$(STAMPS)/%.sha256: %
-	@mkdir -p $(@D)
-	@sha256sum < $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.NOTINTERMEDIATE: $(BUILD)/model_check/block_%.tsv
 
 $(VIEWS)/$(DESIGN).gds: $(call stamp,$(BUILD)/final.gds)
 $(VIEWS)/$(DESIGN).v: $(call stamp,$(BUILD)/final.v)
