@@ -222,7 +222,8 @@ cancel, replay and locks. The findings and what became of them:
      - A multicast refused for a nonempty queue reserves the port: no other
        request-channel SEND is accepted until a multicast is.
      - bench run ``acks`` (slow crossbar, a 210-cycle bound); assertions
-       ``multicast_refusal_holds`` and ``multicast_held_alone``
+       ``turn_taken`` and ``turn_alone``, which replaced the first form's checks when
+       refused multicasts were put in turn
    * - T8
      - The order of the two channels at the output register during a multicast is not
        given, and the interface does not mention multicast.

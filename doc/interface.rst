@@ -676,10 +676,12 @@ Line-buffer ports
 
 Outbound queues
    A SEND that finds no room in its channel's queue is retried later, while other
-   contexts run; the pipeline never stalls on a full queue. When messages without
-   data wait at the heads of both queues and both channels hold a credit, the
-   channels take turns. Every message without data that leaves a queue passes the
-   turn to the other channel, and a core reset gives it to the request channel.
+   contexts run; the pipeline never stalls on a full queue. When both channels have a
+   flit ready and a credit, they take turns. Every flit that the engine sends passes
+   the turn to the other channel, and a core reset gives it to the request channel.
+   The two beats of a data message still leave together, so a request flit with the
+   turn waits at most for a second beat. A request flit that holds a credit at the
+   head of its queue is sent within three cycles.
 
 Multicast invalidation
    A handler that invalidates several sharers issues one multicast. Its INVs leave on
@@ -688,6 +690,16 @@ Multicast invalidation
    between the first and the last of them. The handler's acknowledgement count covers
    every INV of the multicast before the first leaves, so INV_ACKs may come back in
    any order and at any time after their INV.
+
+Multicasts of several handlers
+   Multicasts leave one at a time, in the order in which the request channel first
+   turned them away. A handler whose multicast is turned away waits, and no other
+   request-channel message of any handler leaves until that multicast has started.
+   A multicast with *k* others ahead of it starts within (k + 1) (64 Q + 57) cycles
+   of being turned away, where Q is the larger of 4 and the longest interval in
+   which the crossbar returns a request-channel credit while the engine holds fewer
+   than four. A core reset drops the order. Response-channel messages are never
+   held by it. A multicast to no node sends nothing and never waits.
 
 Latencies
 ---------
@@ -707,10 +719,10 @@ Reply to first instruction
    From the edge at which a reply is sampled from ``xbar_in_*`` to the edge that
    loads its context's first microinstruction into the decode stage, at most 5
    cycles when the context waits for that reply alone and no other context is
-   ready. When that instruction is a SEND of a message without data and the
-   outbound channel is empty and holds a credit, its flit is loaded into the output
-   register exactly 2 edges after the decode edge, and the crossbar samples it one
-   edge later. A testbench counts the edges from sampling the reply to sampling the
+   ready. When that instruction is a SEND of a message without data, the outbound
+   channel is empty and holds a credit, and no request flit with a credit waits for
+   its turn, its flit is loaded into the output register exactly 2 edges after the
+   decode edge, and the crossbar samples it one edge later. A testbench counts the edges from sampling the reply to sampling the
    flit, minus 3.
 
 Microcode load

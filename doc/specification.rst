@@ -53,8 +53,9 @@ Units
      - 4 macros of 128 x 64
    * - outbound port
      - ``he_outbound``
-     - request and response queues, credit counters, output register
-     - 2 x 4 entries
+     - request and response queues, credit counters, output register, the order of
+       refused multicasts
+     - 2 x 4 entries; turn holder and 48 successors
    * - memory port
      - ``he_memory_port``
      - request queue, write data, read return into the line buffers,
@@ -586,25 +587,69 @@ a to every node of the mask, lowest node first, one flit a cycle as credits allo
 each with this context's number. The acknowledgement count rises by the number of
 INVs that the multicast sends (the nodes of the mask after the requester is taken
 out) when the SEND commits, so a WAIT on the count cannot see zero before every flit
-has left and been answered. An empty mask sends nothing. While a multicast is under
-way it is the head of the request channel, and the output register alternates
-between the channels as for queued messages. Only
-request-channel messages without data are multicast. The outbound port holds one
-multicast: a multicast SEND is accepted only when no multicast is under way and the
-request queue is empty, and no other request-channel SEND is accepted until the
-multicast has sent its last flit. Request-channel messages therefore leave in the
-order in which they were issued.
+has left and been answered. An empty mask sends nothing, and its SEND is accepted at
+once, whatever the port is doing. While a multicast is under way it is the head of the
+request channel. Only request-channel messages without data are multicast. The
+outbound port holds one multicast: a multicast SEND is accepted only when no multicast
+is under way and the request queue is empty, and no other request-channel SEND is
+accepted until the multicast has sent its last flit. Request-channel messages
+therefore leave in the order in which they were issued.
 
-Single SENDs of other contexts could keep the request queue from ever being empty
-when a multicast SEND tries, so a refused multicast SEND holds the port: from the
-refusal until a multicast SEND is accepted, every request-channel SEND that is not a
-multicast is refused as well. The queue then drains, and the refused SEND is accepted
-at its next try. This cannot deadlock. The queue drains by credits that the crossbar
-returns whatever the engine's request channel does, the refused context is released
-at its own program counter and tries again, and response-channel SENDs are not held.
-Request-channel messages still leave in the order of their SENDs. Multicast SENDs
-of different contexts are not ordered among themselves, so a refused one can be
-overtaken by another that reaches EX first once the port is free.
+Multicasts in turn. The first multicast SEND that the port refuses takes the turn for
+its context. From that refusal until the holder's multicast is accepted, every other
+request-channel SEND is refused, other contexts' multicasts included. The request
+queue then drains, and the holder's SEND is accepted at its first try after the last
+flit ahead of it has left. Multicast SENDs refused while the turn is held are put in
+the order of their first refusal, and each takes the turn when the one before it is
+accepted. A context that is already in the order keeps its place when it is refused
+again, so two contexts refused in consecutive cycles are served in that order.
+Response-channel SENDs are never held, and this cannot deadlock: the queue drains by
+credits that the crossbar returns whatever the engine's request channel does, and
+every context in the order comes back to its SEND, since a refusal leaves its
+program counter on it.
+
+Only these end a turn:
+
+- acceptance of the holder's multicast, which passes the turn to the next context in
+  the order, if there is one;
+- a core reset, which clears the turn and the order.
+
+No other event can take a context out of the order. A multicast SEND is cancelled
+in EX only by the port, because it carries no end and its wait acts only once the
+command commits. A directory correction cancels only DIRRD and DIRWR. An
+uncorrectable error parks only the context of a DIRRD, and the engine does not stop.
+A context in the order cannot end, so it cannot be given to a new request either.
+The microcode must therefore not be rewritten at the SEND of a context in the
+order. Writing the same image again, as a reload does, is safe.
+
+The output register gives the request channel a fair share. Every flit that loads
+it passes the turn to the other channel, and a core reset gives the turn to the
+request channel. A request flit with a credit and the turn goes ahead of a
+response SEND from EX and of the first beat of a response data message. Only the
+second beat of a data message already launched can come before it. A request flit
+that holds a credit at the head of its channel therefore leaves within three cycles
+(assertion ``request_served``).
+
+Bound. The crossbar is assumed to return a request-channel credit at least once
+every *P* cycles while the engine holds fewer than four. A credit pulse reaches the
+counter two cycles after it is sampled, so with *Q* = max(*P*, 4) a run of *F*
+request flits leaves within *F* Q + 5 cycles. A refused context is selectable in
+the next cycle, is selected after at most one instruction of each of the other 47
+contexts and reaches EX three cycles later. It thus tries again within *R* = 51
+cycles, plus one cycle for each microcode commit in between. At a refusal the request
+channel holds at most 64 flits, which is either a multicast under way (an S victim's
+multicast includes the requester, so 64; a GETX takes it out, so 63) or four queued
+messages. A multicast with *k* other multicasts ahead of it in the order is accepted
+within
+
+    (k + 1) (64 Q + R + 6) cycles
+
+of its first refusal. Each place in the order allows for 64 flits, for the cycle in
+which the port becomes free and for one retry. The holder (k = 0) waits at most
+64 Q + 57 cycles, which is 313 cycles for a crossbar that returns a credit every four
+cycles or faster and 569 cycles at one credit in eight. At most 46 other request
+contexts can be ahead. The first INV of an accepted multicast reaches the port within
+P + 8 more cycles.
 
 Reply record of a context (RDS 3): bits 3:0 the flags (bit 0 FLAG_MEM, bit 1
 FLAG_WB, bit 2 FLAG_RACE, bit 3 FLAG_DATA), bits 15:8 the acknowledgement count
@@ -695,9 +740,9 @@ results of the one before it.
 
 An instruction in EX is cancelled, and its context's program counter stays, when
 the unit it needs cannot take it that cycle: a full outbound queue (SEND), a full
-memory queue (MEMRD, MEMWR), a multicast under way or a nonempty request queue (a
-multicast SEND), a multicast under way or a refused multicast SEND not yet accepted
-(any other request-channel SEND), a busy
+memory queue (MEMRD, MEMWR), a multicast under way, a nonempty request queue or
+another context's turn (a multicast SEND with a nonempty mask), a multicast under way
+or a held turn (any other request-channel SEND), a busy
 line-buffer port (LBRD, LBWR), a busy lookup
 port (LOCK), the END rule above (END, SEND with end) or a directory correction in WB
 (DIRRD, DIRWR). A DIRRD is cancelled in MEM by a nonzero syndrome in any way. WAIT is
@@ -850,8 +895,10 @@ the same cycle are driven from registers or from short logic on registers.
    * - ``send_ready``
      - EX
      - the queue of ``ex_send_vc`` has room for the message (two entries with data);
-       for a multicast, no multicast is under way and the request queue is empty; for
-       any other request-channel message, no multicast is under way
+       for a multicast with a nonempty mask, no multicast is under way, the request
+       queue is empty and no other context holds the turn; for any other
+       request-channel message, no multicast is under way and no turn is held; always
+       for an empty mask
    * - ``mem_cmd_ready``
      - EX
      - the memory queue takes a command

@@ -51,7 +51,7 @@ module he_outbound
   logic [HEADER_BITS-1:0] launch_header_q;
   logic                   pair_valid_q;    // the second beat of the last launch is due
   logic                   launch_turn_q;
-  logic                   queued_turn_q;
+  logic                   request_turn_q;  // the request channel has the next free output cycle
 
   logic                   out_valid_q;
   logic                   out_vc_q;
@@ -60,7 +60,6 @@ module he_outbound
   logic                   payload_clk;
 
   logic                   multicast_active_q;
-  logic                   multicast_held_q;  // a refused multicast holds back single request SENDs
   logic [63:0]            multicast_rest_q;  // nodes still to be sent, while active
   logic [63:0]            multicast_first;
   logic [63:0]            multicast_after;
@@ -96,6 +95,14 @@ module he_outbound
     assign has_credit[v] = (credit_q[v] != 3'd0);
   end
 
+  // A request flit that holds a credit goes ahead of response flits when it has the turn, so
+  // that data messages and bypassed replies cannot keep it from the output register.
+  logic request_ready;
+  logic request_first;
+
+  assign request_ready = head_valid[VC_REQUEST] & ~head_data[VC_REQUEST] & has_credit[VC_REQUEST];
+  assign request_first = request_turn_q & request_ready;
+
   // LAUNCH OF DATA BEATS
   // A data beat is launched one cycle ahead of the output register, so that its payload can
   // be read from the line buffer in between. The second beat of a message goes next.
@@ -108,7 +115,7 @@ module he_outbound
   assign launch_ok = head_valid & head_data & has_credit;
   assign launch_prefer = pair_valid_q ? launch_vc_q : launch_turn_q;
   assign launch_vc = launch_ok[launch_prefer] ? launch_prefer : ~launch_prefer;
-  assign launch_any = |launch_ok;
+  assign launch_any = (|launch_ok) & ~(request_first & ~pair_valid_q);
   assign launch_take = {launch_any & launch_vc, launch_any & ~launch_vc};
 
   assign send_read = launch_any;
@@ -139,45 +146,53 @@ module he_outbound
   // OUTPUT SELECTION
   // A launched beat owns the output register. Next comes a SEND without data from EX whose
   // queue is empty, so that it leaves at the end of EX, then queued messages without data.
+  // Every flit that leaves passes the turn to the other channel, and a request flit with the
+  // turn goes first. It then waits at most for the second beat of a launched message.
   logic       bypass;
   logic       bypass_take;
   logic [1:0] queued_ok;
+  logic       turn_vc;
   logic       queued_vc;
   logic [1:0] queued_take;
+  logic       out_load;
+  logic       out_vc;
 
   assign bypass = ex_send_req
                 & ~ex_send_multicast
                 & ~ex_send_data
                 & ~head_valid[ex_send_vc]
                 & has_credit[ex_send_vc]
-                & ~launch_valid_q;
+                & ~launch_valid_q
+                & ~request_first;
   assign bypass_take = bypass & ex_commit;
 
   assign queued_ok = head_valid & ~head_data & has_credit & {2{~launch_valid_q & ~bypass}};
-  assign queued_vc = queued_ok[queued_turn_q] ? queued_turn_q : ~queued_turn_q;
+  assign turn_vc = request_turn_q ? VC_REQUEST : VC_RESPONSE;
+  assign queued_vc = queued_ok[turn_vc] ? turn_vc : ~turn_vc;
   assign queued_take = {queued_ok[1] & queued_vc, queued_ok[0] & ~queued_vc};
+
+  assign out_load = launch_valid_q | bypass_take | (|queued_take);
+  assign out_vc = launch_valid_q ? launch_vc_q : bypass ? ex_send_vc : queued_vc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-      queued_turn_q <= 1'b0;
+      request_turn_q <= 1'b1;
     end else begin
-      out_valid_q <= launch_valid_q | bypass_take | (|queued_take);
-      if (|queued_take) begin
-        queued_turn_q <= ~queued_vc;
+      out_valid_q <= out_load;
+      if (out_load) begin
+        request_turn_q <= (out_vc == VC_RESPONSE);
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    out_vc_q <= out_vc;
     if (launch_valid_q) begin
-      out_vc_q <= launch_vc_q;
       out_header_q <= launch_header_q;
     end else if (bypass) begin
-      out_vc_q <= ex_send_vc;
       out_header_q <= ex_send_header;
     end else begin
-      out_vc_q <= queued_vc;
       out_header_q <= head_header[queued_vc];
     end
   end
@@ -255,25 +270,70 @@ module he_outbound
     multicast_rest_q <= multicast_active_q ? multicast_after : ex_send_mask;
   end
 
-  // QUEUES AND CREDITS
-  logic [2:0] room_limit;
+  // MULTICAST TURN
+  // A multicast needs an empty request queue and no multicast under way. The first one
+  // refused takes the turn, and every other request SEND is refused until the holder's
+  // multicast is accepted. Multicasts refused meanwhile are linked behind it in the order of
+  // their first refusal, and each takes the turn from the one before. A held context comes
+  // back to its SEND at every try, since a refusal leaves its program counter.
+  logic                turn_valid_q;                  // a refused multicast holds the turn
+  logic [CTX_BITS-1:0] turn_ctx_q;                    // its context
+  logic [CTX_BITS-1:0] turn_tail_q;                   // last context in the order
+  logic [CONTEXTS-1:0] turn_waiting_q;                // contexts behind the holder
+  logic [CTX_BITS-1:0] turn_next_q [CONTEXTS];        // the context behind each
+  logic                multicast_empty;
+  logic                turn_holder;
+  logic                turn_join;
+  logic                turn_pass;
+  logic                turn_more;
+  logic [CTX_BITS-1:0] turn_successor;
 
-  assign room_limit = ex_send_data ? 3'(SLOTS - 2) : ex_send_multicast ? 3'd0 : 3'(SLOTS - 1);
-  assign send_ready = (count_q[ex_send_vc] <= room_limit)
-                    & ~((multicast_active_q | (multicast_held_q & ~ex_send_multicast)) & (ex_send_vc == VC_REQUEST));
+  // An empty mask sends nothing, so it neither waits nor takes the turn.
+  assign multicast_empty = (ex_send_mask == 64'd0);
+  assign turn_holder = turn_valid_q & (ex_ctx == turn_ctx_q);
+  assign turn_join = multicast_request & ~send_ready & ~turn_holder & ~turn_waiting_q[ex_ctx];
+  assign turn_pass = multicast_load & turn_holder;
+  assign turn_more = |turn_waiting_q;
+  assign turn_successor = turn_next_q[turn_ctx_q];
 
-  // A multicast needs an empty request queue, which single SENDs of other contexts could keep
-  // filling for ever. Once one is refused, single request SENDs are refused too until a
-  // multicast is accepted, so the queue drains and the refused one gets in at its next try.
   always_ff @(posedge clk) begin
     if (rst) begin
-      multicast_held_q <= 1'b0;
-    end else if (multicast_load) begin
-      multicast_held_q <= 1'b0;
-    end else if (multicast_request & ~send_ready) begin
-      multicast_held_q <= 1'b1;
+      turn_valid_q <= 1'b0;
+      turn_waiting_q <= '0;
+    end else if (turn_pass) begin
+      turn_valid_q <= turn_more;
+      if (turn_more) begin
+        turn_waiting_q[turn_successor] <= 1'b0;
+      end
+    end else if (turn_join) begin
+      turn_valid_q <= 1'b1;
+      if (turn_valid_q) begin
+        turn_waiting_q[ex_ctx] <= 1'b1;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (turn_pass) begin
+      turn_ctx_q <= turn_successor;
+    end else if (turn_join) begin
+      if (!turn_valid_q) begin
+        turn_ctx_q <= ex_ctx;
+      end else begin
+        turn_next_q[turn_tail_q] <= ex_ctx;
+      end
+      turn_tail_q <= ex_ctx;
+    end
+  end
+
+  // QUEUES AND CREDITS
+  logic [2:0] room_limit;
+  logic       request_open;
+
+  assign room_limit = ex_send_data ? 3'(SLOTS - 2) : ex_send_multicast ? 3'd0 : 3'(SLOTS - 1);
+  assign request_open = ~multicast_active_q & (~turn_valid_q | (turn_holder & ex_send_multicast));
+  assign send_ready = (ex_send_multicast & multicast_empty)
+                    | ((count_q[ex_send_vc] <= room_limit) & ((ex_send_vc == VC_RESPONSE) | request_open));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -364,18 +424,28 @@ module he_outbound
 
   // MULTICAST CHECKS
   multicast_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    multicast_load |-> !multicast_active_q && count_q[VC_REQUEST] == 3'd0);
+    multicast_load && !multicast_empty |-> !multicast_active_q && count_q[VC_REQUEST] == 3'd0);
   multicast_request_channel : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     multicast_request |-> ex_send_vc == VC_REQUEST && !ex_send_data);
   multicast_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     multicast_active_q |-> count_q[VC_REQUEST] == 3'd0 && !launch_take[VC_REQUEST]
                            && !(bypass_take && ex_send_vc == VC_REQUEST)
-                           && !(ex_commit && ex_send_req && ex_send_vc == VC_REQUEST));
+                           && !(ex_commit && ex_send_req && ex_send_vc == VC_REQUEST
+                                && !(ex_send_multicast && multicast_empty)));
   multicast_nodes_left : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     multicast_active_q |-> multicast_rest_q != 64'd0);
-  multicast_refusal_holds : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (multicast_request && !ex_commit) || (multicast_held_q && !multicast_load) |=> multicast_held_q);
-  multicast_held_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    multicast_held_q |-> !(ex_commit && ex_send_req && ex_send_vc == VC_REQUEST && !ex_send_multicast));
+  turn_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    multicast_request && !ex_commit |=> turn_valid_q);
+  turn_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    turn_valid_q && ex_commit && ex_send_req && ex_send_vc == VC_REQUEST && !(ex_send_multicast && multicast_empty)
+    |-> turn_holder && ex_send_multicast);
+  turn_holder_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    turn_valid_q |-> !turn_waiting_q[turn_ctx_q]);
+
+  // OUTPUT TURN CHECK
+  // A request flit that holds a credit at the head leaves within three cycles.
+  request_served : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(request_ready && !queued_take[VC_REQUEST], 3) && $past(request_ready && !queued_take[VC_REQUEST], 2)
+    && $past(request_ready && !queued_take[VC_REQUEST]) |-> !(request_ready && !queued_take[VC_REQUEST]));
 
 endmodule

@@ -1,6 +1,10 @@
 package he_tb_pkg;
   import he_ref_pkg::*;
 
+  // A refused SEND is back in EX within one selection of each of the 47 other contexts and
+  // the three stages after its own selection.
+  localparam int TURN_RETRY = 51;
+
   // PORT SAMPLES AND DRIVES
   typedef struct packed {
     bit         rst_n;
@@ -496,6 +500,15 @@ package he_tb_pkg;
     longint unsigned read_edge[int];
     int unsigned     multicast_bound;  // cycles from that read to the handler's first INV, 0 for unchecked
     int unsigned     multicast_worst;
+    // Multicasts served in turn: INVs expected for each watched line, the edge of its memory
+    // read, the bound on its first INV and the INVs seen so far.
+    int unsigned     turn_flits[bit [39:0]];
+    longint unsigned turn_read[bit [39:0]];
+    longint unsigned turn_bound[bit [39:0]];
+    int unsigned     turn_sent[bit [39:0]];
+    int unsigned     turn_period;      // cycles per request credit that the bound assumes
+    longint          turn_slack;       // least margin under the bound
+    int unsigned     turn_checked;
 
     function new(bit [63:0] seed);
       rng = new(seed);
@@ -755,6 +768,8 @@ package he_tb_pkg;
       if (!head[62]) begin
         seen_out[{kind, head[61:22]}] = cycle;
         watch_multicast(kind, head[21:16], head[61:22]);
+        if (kind == MSG_INV)
+          watch_turn(head[61:22]);
       end
       if (!raw) begin
         he_line record;
@@ -794,6 +809,42 @@ package he_tb_pkg;
       end else if (channel_of(kind)) begin
         read_line.delete(context_id);
       end
+    endfunction
+
+    // The bound of the specification, taken from the memory read that comes before the GETX
+    // handler's DIRWR and multicast SEND. The SEND first tries within two retry intervals, and
+    // is refused behind at most four single messages and every watched multicast that read
+    // memory before it and has not sent its last INV. Each of these takes its flits at one per
+    // credit period and one more retry interval. The first INV then waits for one credit.
+    function void turn_limit(bit [39:0] address);
+      longint unsigned limit;
+      int unsigned     period;
+      period = turn_period > 4 ? turn_period : 4;
+      limit = 2 * TURN_RETRY + (4 * period + TURN_RETRY + 6) + (period + 8);
+      foreach (turn_read[other])
+        if (turn_sent[other] < turn_flits[other])
+          limit += turn_flits[other] * period + TURN_RETRY + 6;
+      turn_read[address] = cycle;
+      turn_bound[address] = limit;
+      turn_sent[address] = 0;
+    endfunction
+
+    function void watch_turn(bit [39:0] address);
+      longint waited;
+      if (!turn_read.exists(address))
+        return;
+      turn_sent[address]++;
+      if (turn_sent[address] != 1)
+        return;
+      waited = cycle - turn_read[address];
+      turn_checked++;
+      $display("%0d first INV for line %h, read at %0d, %0d cycles after it (bound %0d)", cycle, address,
+               turn_read[address], waited, turn_bound[address]);
+      if (turn_checked == 1 || turn_bound[address] - waited < turn_slack)
+        turn_slack = turn_bound[address] - waited;
+      if (waited > turn_bound[address])
+        fail($sformatf("first INV for line %h %0d cycles after its memory read, bound %0d", address, waited,
+                       turn_bound[address]));
     endfunction
 
     function void drain();
@@ -1061,6 +1112,8 @@ package he_tb_pkg;
         if (!sample.mem_req[47]) begin
           read_line[sample.mem_req[45:40]] = sample.mem_req[39:0];
           read_edge[sample.mem_req[45:40]] = cycle;
+          if (turn_flits.exists(sample.mem_req[39:0]) && !turn_read.exists(sample.mem_req[39:0]))
+            turn_limit(sample.mem_req[39:0]);
         end
       end
 

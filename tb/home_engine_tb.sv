@@ -688,6 +688,46 @@ module home_engine_tb;
     wait_idle(3000, "INV and WB_ACK after the credits");
   endtask
 
+  // With the request channel's credits held back, one multicast is under way with INVs left
+  // to send, a second is refused and holds the turn, and a recall waits behind it. The reset
+  // must give the request channel back.
+  task automatic turn_at_reset();
+    bit [39:0] sending;
+    bit [39:0] holding;
+    bit [39:0] owned;
+    sending = line_address(220, 60);
+    holding = line_address(220, 61);
+    owned = line_address(220, 62);
+    share(sending, 0, 19);
+    share(holding, 20, 39);
+    void'(env.request(50, owned, MSG_GETX));
+    wait_idle(20000, "sharers before the reset");
+    env.xbar.credit_stop[0] = 1;
+    void'(env.request(60, sending, MSG_GETX));
+    wait_cycles(300);
+    void'(env.request(61, holding, MSG_GETX));
+    void'(env.request(51, owned, MSG_GETS));
+    wait_cycles(300);
+    if (env.seen_out.exists({MSG_INV, holding}) || env.seen_out.exists({MSG_RECALL_S, owned}))
+      fail("a request message overtook the multicast under way");
+    env.xbar.credit_stop[0] = 0;
+  endtask
+
+  task automatic turn_after_reset();
+    bit [39:0] line;
+    bit [39:0] owned;
+    line = line_address(221, 60);
+    owned = line_address(221, 61);
+    share(line, 0, 9);
+    void'(env.request(50, owned, MSG_GETX));
+    wait_idle(3000, "sharers after the reset");
+    void'(env.request(60, line, MSG_GETX));
+    void'(env.request(51, owned, MSG_GETS));
+    wait_idle(3000, "multicast and recall after a reset with the turn held");
+    if (!env.seen_out.exists({MSG_INV, line}) || !env.seen_out.exists({MSG_RECALL_S, owned}))
+      fail("no INV or RECALL_S after a reset with the turn held");
+  endtask
+
   task automatic run_reset_core();
     bit [1:0]  status;
     bit [15:0] value;
@@ -738,11 +778,13 @@ module home_engine_tb;
     env.traffic.enabled = 0;
     wait_idle(20000, "drain before the short reset");
 
-    // a reset of the minimum length, shorter than a ring cycle
+    // a reset of the minimum length, shorter than a ring cycle, with the turn held
+    turn_at_reset();
     #0.2 rst_n = 0;
     wait_cycles(4);
     #0.3 rst_n = 1;
     relink("the short reset");
+    turn_after_reset();
 
     // A reset while the ring node holds an access back for the last acknowledge to fall.
     hold_acknowledge();
@@ -936,6 +978,7 @@ module home_engine_tb;
     end
     sole_sharer_sweep();
     recalls_against_multicast();
+    multicasts_in_turn();
   endtask
 
   // The upgrade of a sole sharer multicasts to nobody and waits for the count and its memory
@@ -1011,6 +1054,60 @@ module home_engine_tb;
     $display("acks: INVs among the recalls %0d cycles after their memory read (bound %0d)", env.multicast_worst,
              env.multicast_bound);
     env.multicast_bound = 0;
+    env.xbar.request_period = 0;
+  endtask
+
+  // Multicasts in turn. The crossbar drains the request channel once in eight cycles while
+  // GETX chains keep recalls coming. In each round five GETX to lines with 56 other sharers
+  // read memory 160 cycles apart, more than the two retry intervals in which a multicast
+  // first tries, so the multicasts are refused in the order of their reads. Each one starts
+  // while the one before it still sends its 56 INVs over 448 cycles, so three wait at once.
+  task automatic multicasts_in_turn();
+    bit [39:0] lines[15];
+    env.memory.latency = 24;
+    foreach (lines[index]) begin
+      lines[index] = line_address(110 + index, 2);
+      share(lines[index], 0, 55);
+    end
+    wait_idle(40000, "sharers of the multicasts");
+    env.traffic.pool.delete();
+    fill_pool(64, 40, 1);
+    env.traffic.gets_per_mille = 0;
+    env.traffic.putx_per_mille = 0;
+    env.traffic.target = 24;
+    set_latency(0, 63, 16, 24);
+    env.xbar.request_period = 8;
+    env.turn_period = 8;
+    env.traffic.enabled = 1;
+    wait_cycles(1000);
+    foreach (lines[index])
+      env.turn_flits[lines[index]] = 56;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 5; index++) begin
+        bit [39:0] line;
+        int        waited;
+        line = lines[5 * round + index];
+        void'(env.request(56 + index, line, MSG_GETX));
+        waited = 0;
+        while (!env.turn_read.exists(line)) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 2000)
+            fail($sformatf("GETX of line %h read no memory", line));
+        end
+        wait_cycles(160);
+      end
+      wait_cycles(1500);
+    end
+    env.traffic.enabled = 0;
+    wait_idle(20000, "multicasts in turn");
+    foreach (lines[index])
+      if (env.turn_sent[lines[index]] != 56)
+        fail($sformatf("line %h: %0d INVs instead of 56", lines[index], env.turn_sent[lines[index]]));
+    $display("acks: %0d multicasts in turn, first INVs at least %0d cycles inside their bound", env.turn_checked,
+             env.turn_slack);
+    env.turn_flits.delete();
+    env.turn_read.delete();
     env.xbar.request_period = 0;
   endtask
 
