@@ -72,11 +72,13 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(B
   scripts/feed_points.tcl flow/stream_gds.py $(SETUP)
 	$(call run_stage,finish)
 
-# LAYOUT PICTURE
-picture: $(REPORTS)/final.png
+# LAYOUT PICTURES
+# The floorplan (macros, keep-out, pin groups, spare cells, cell density) and the routed
+# layout, both drawn for a width of 640 pixels.
+picture: $(REPORTS)/floorplan.png $(REPORTS)/routed.png
 
-$(REPORTS)/final.png: $(BUILD)/final.def flow/picture.tcl | $(REPORTS) $(LOGS)
-	HE_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1
+$(REPORTS)/floorplan.png $(REPORTS)/routed.png &: $(BUILD)/final.def flow/picture.py | $(REPORTS) $(LOGS)
+	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(REPORTS) > $(LOGS)/picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Everything that chip integration takes, in one folder, from the final database. These stages
