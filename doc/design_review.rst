@@ -273,3 +273,116 @@ cancel, replay and locks. The findings and what became of them:
      - Sizes re-derived from the measured occupancy (269 cycles); the rate counts
        requests and write-backs, and without write-backs it is still above the goal.
      - bench run ``workload``
+
+Request turn
+------------
+
+The change that serves refused multicasts in turn was reviewed the same way: one
+reader with no part in it got the requirements and the changed specification only,
+and worked two contexts refused in consecutive cycles, a refusal beside a correction
+cancel, a core reset with a turn held and a multicast with an empty mask, then cases
+of their own. Those four cases held. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - U1
+     - A RECALL_X refused for a held turn has no place in the order. GETX multicasts
+       keep joining it, since GETS rebuilds sharers on the response channel alone, so
+       the order never empties and the recall waits for ever.
+     - starvation
+     - Every request-channel SEND refused while a turn is held joins the order. A
+       single that holds the turn is accepted with room in the queue and no
+       multicast under way, and its acceptance passes the turn. A single refused only
+       for room, with no turn held, does not take it, because that would cut a
+       backed-up request channel to one flit per retry.
+     - bench run ``acks`` (a recall among eight multicasts: 3,054 cycles against a
+       bound of 1,225 on the earlier RTL, now 810); assertions ``turn_taken``,
+       ``turn_alone``
+   * - U2
+     - The microcode is rewritten while a context holds the turn at its SEND. The
+       context leaves the SEND for the new word, may end and be reused, and the turn
+       is never released.
+     - hang
+     - Every microcode write clears the turn and the order, and no SEND joins in the
+       write's cycle or the two after it, while older instructions can still be in
+       EX. Waiting contexts join again at their next refusal.
+     - bench run ``reload`` (the holder's SEND rewritten into a spinning loop of
+       single INVs: the recall behind it was held for good on the earlier RTL, now
+       leaves 22 cycles after the credits); assertion ``turn_in_place``
+   * - U3
+     - An S victim's multicast keeps the requester. "The nodes of the mask after the
+       requester is taken out" reads as one INV fewer than are sent.
+     - ambiguity
+     - The count rises by the INVs sent, the nodes of the mask after the requester
+       is taken out only with pos bit 4.
+     - bench run ``evict`` (the requester holds the victim); assertion
+       ``a_multicast_count``
+   * - U4
+     - With a turn held, "every other request-channel SEND is refused" contradicts
+       an empty mask being accepted whatever the port does.
+     - ambiguity
+     - Only SENDs that send a flit take part. An empty mask is never refused, never
+       takes the turn and never joins.
+     - bench run ``acks`` (sole-sharer upgrades); assertion ``turn_alone``
+   * - U5
+     - A multicast of a response type, or with end, is defined only by the assembler,
+       yet images arrive over the ring.
+     - ambiguity
+     - Decode ignores the multicast bit for a response type and end, count and owner
+       with a multicast, so no microcode word can break the request order or cancel a
+       multicast but at the port. The assembler's refusals now name the response
+       types, which it already refused.
+     - the assembler's failure case ``multicast_type.uc``; assertion
+       ``a_multicast_form``
+   * - U6
+     - The bound's instants are not defined, a place seems one cycle short, and the
+       floor of 4 in Q is not explained.
+     - ambiguity
+     - Instants are edges, a flit leaves when the output register loads it, the
+       holder's last refused try gives the spare cycle, and the floor is three cycles
+       a flit with one of margin.
+     - bench run ``acks`` (bounds counted at the ports)
+   * - U7
+     - The bound is silent on ``CONTROL.enable``, a falling link, microcode commits,
+       the value of P and what keeps the crossbar returning credits.
+     - ambiguity
+     - The bound holds with the links up and no microcode written. Enable never stops
+       selection, a link falls only at a core reset, the testbench takes P = 8, and
+       the chain from node recalls to response-channel progress is written out.
+     - bench runs ``acks`` and ``reload``
+   * - U8
+     - A core reset with a multicast partly sent: late credits could give the engine
+       five, and INV_ACKs could reach the next handler of the context.
+     - ambiguity
+     - Outbound credits restart at zero and count only while ``xbar_link_up`` is
+       high. The crossbar lowers ``xbar_link_clear`` at a falling link and raises it
+       only after discarding the old session, before ``CONTROL.enable`` is set again.
+     - bench run ``reset_core`` (reset with a multicast under way and the turn held)
+   * - U9
+     - "The turn" names both the multicast order and the output register's channel
+       priority, and acceptance is said to end a turn.
+     - editorial
+     - "Request turn" and "output priority". Acceptance passes the turn, which is free
+       only after the last holder's acceptance, a core reset or a microcode write.
+     - changed text
+   * - U10
+     - The order's state reads as 48 successors without a tail, and the holder's
+       place in the order is not stated.
+     - editorial
+     - Holder, tail and a successor per context. The holder is the order's first
+       member, and one SEND reaches EX a cycle.
+     - changed text; assertion ``turn_holder_apart``
+   * - U11
+     - Every context in the order retries at least once per 51 cycles, so a long
+       order fills the issue slots with cancelled retries.
+     - performance
+     - Noted in the specification with the bound. No throughput figure was measured
+       for a long order; the workload's multicasts are short.
+     - changed text

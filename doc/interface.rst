@@ -432,10 +432,15 @@ invalid (256 cycles). A link rises when all of these hold:
 Once up, a link stays up until the next core reset; ``*_link_clear`` and
 ``CONTROL.enable`` are not looked at again.
 
-A peer, seeing its link low, sends nothing more, zeroes its credit count for the
-engine and discards every message of the old session that it still holds for the
-engine or that the engine sent to it, including replies in flight from nodes. It
-then raises ``*_link_clear``. On the crossbar side this also means that every node
+A peer, seeing its link low, lowers ``*_link_clear``, sends nothing more, zeroes its
+credit count for the engine and discards every message of the old session that it
+still holds for the engine or that the engine sent to it, including replies in
+flight from nodes. It then raises ``*_link_clear``. The engine cannot tell a level
+left high from the old session, so the peer must have lowered it before
+``CONTROL.enable`` is set again after the reset. The engine zeroes its
+outbound credit counts at a core reset and counts ``xbar_out_credit`` pulses only
+while ``xbar_link_up`` is high, so a credit that the crossbar returns for a flit of
+the old session is never counted. On the crossbar side this also means that every node
 has dropped its copies of lines of this home slice, since the directory that
 tracked them is lost. Only then can a reply of an old session never reach a context
 of the new one.
@@ -606,7 +611,8 @@ A response follows its request's data word by three to five ``ring_clk`` edges f
 ring register and by at most eleven for a core register, counted from the edge that
 samples the data word to the edge that samples the response header. The
 microcode may be rewritten while the engine runs; a commit takes the microcode store
-for one cycle, in which no instruction is fetched.
+for one cycle, in which no instruction is fetched, and drops the order of the
+request channel (see Where requests meet).
 
 Where requests meet
 -------------------
@@ -677,28 +683,33 @@ Line-buffer ports
 Outbound queues
    A SEND that finds no room in its channel's queue is retried later, while other
    contexts run; the pipeline never stalls on a full queue. When both channels have a
-   flit ready and a credit, they take turns. Every flit that the engine sends passes
-   the turn to the other channel, and a core reset gives it to the request channel.
-   The two beats of a data message still leave together, so a request flit with the
-   turn waits at most for a second beat. A request flit that holds a credit at the
-   head of its queue is sent within three cycles.
+   flit ready and a credit, they alternate. Every flit that the engine sends gives
+   priority to the other channel, and a core reset gives it to the request channel.
+   The two beats of a data message still leave together, so a request flit with
+   priority waits at most for a second beat. A request flit that holds a credit at
+   the head of its queue is sent within three cycles.
 
 Multicast invalidation
    A handler that invalidates several sharers issues one multicast. Its INVs leave on
-   the request channel lowest node first, one flit a cycle as credits and the turn
-   allow, all with the same context number, and no other request-channel flit leaves
+   the request channel lowest node first, one flit a cycle as credits and output
+   priority allow, all with the same context number, and no other request-channel flit leaves
    between the first and the last of them. The handler's acknowledgement count covers
    every INV of the multicast before the first leaves, so INV_ACKs may come back in
    any order and at any time after their INV.
 
-Multicasts of several handlers
-   Multicasts leave one at a time, in the order in which the request channel first
-   turned them away. A handler whose multicast is turned away waits, and no other
-   request-channel message of any handler leaves until that multicast has started.
-   A multicast with *k* others ahead of it starts within (k + 1) (64 Q + 57) cycles
-   of being turned away, where Q is the larger of 4 and the longest interval in
-   which the crossbar returns a request-channel credit while the engine holds fewer
-   than four. A core reset drops the order. Response-channel messages are never
+Request-channel messages of several handlers
+   Once a multicast has been turned away, request-channel messages leave in the order
+   in which the request channel first turned their handlers away, single messages and
+   multicasts alike. A handler whose message is turned away waits, and no later
+   handler's request-channel message leaves before it. A single message turned away
+   only because the queue is full or a multicast is under way, with no multicast
+   waiting, has no place in this order until it is turned away again behind one.
+   A message with *k* others ahead of it in the order starts within
+   (k + 1) (64 Q + 57) cycles of being turned away, where Q is the larger of 4 and
+   the longest interval in which the crossbar returns a request-channel credit while
+   the engine holds fewer than four, and at most 46 messages can be ahead. The bound
+   holds while no microcode is written. A core reset or a microcode write drops the
+   order, and the handlers then take new places. Response-channel messages are never
    held by it. A multicast to no node sends nothing and never waits.
 
 Latencies
@@ -721,7 +732,7 @@ Reply to first instruction
    cycles when the context waits for that reply alone and no other context is
    ready. When that instruction is a SEND of a message without data, the outbound
    channel is empty and holds a credit, and no request flit with a credit waits for
-   its turn, its flit is loaded into the output register exactly 2 edges after the
+   priority, its flit is loaded into the output register exactly 2 edges after the
    decode edge, and the crossbar samples it one edge later. A testbench counts the edges from sampling the reply to sampling the
    flit, minus 3.
 

@@ -54,8 +54,8 @@ Units
    * - outbound port
      - ``he_outbound``
      - request and response queues, credit counters, output register, the order of
-       refused multicasts
-     - 2 x 4 entries; turn holder and 48 successors
+       refused request-channel SENDs
+     - 2 x 4 entries; holder, tail and a successor per context
    * - memory port
      - ``he_memory_port``
      - request queue, write data, read return into the line buffers,
@@ -584,72 +584,135 @@ requester is the requesting node of the context's header.
 Multicast SEND. The operand b comes from register rb and is a node mask; with pos
 bit 4 the requester is taken out of it. The outbound port sends message aux for line
 a to every node of the mask, lowest node first, one flit a cycle as credits allow,
-each with this context's number. The acknowledgement count rises by the number of
-INVs that the multicast sends (the nodes of the mask after the requester is taken
-out) when the SEND commits, so a WAIT on the count cannot see zero before every flit
-has left and been answered. An empty mask sends nothing, and its SEND is accepted at
-once, whatever the port is doing. While a multicast is under way it is the head of the
-request channel. Only request-channel messages without data are multicast. The
-outbound port holds one multicast: a multicast SEND is accepted only when no multicast
-is under way and the request queue is empty, and no other request-channel SEND is
-accepted until the multicast has sent its last flit. Request-channel messages
-therefore leave in the order in which they were issued.
+each with this context's number. When the SEND commits, the acknowledgement count
+rises by the number of INVs sent, which is the number of nodes in the mask after the
+requester is taken out with pos bit 4, and with the requester when pos bit 4 is clear
+(an S victim's multicast). A WAIT on the count therefore cannot see zero before every
+flit has left and been answered. An empty mask sends nothing, and its SEND is
+accepted at once, whatever the port is doing, and raises the count by 0. While a
+multicast is under way it is the head of the request channel. The outbound port
+holds one multicast: a multicast SEND is accepted only when no multicast is under way
+and the request queue is empty, and no other request-channel SEND is accepted until
+the multicast has sent its last flit. Request-channel messages therefore leave in the
+order in which they were issued.
 
-Multicasts in turn. The first multicast SEND that the port refuses takes the turn for
-its context. From that refusal until the holder's multicast is accepted, every other
-request-channel SEND is refused, other contexts' multicasts included. The request
-queue then drains, and the holder's SEND is accepted at its first try after the last
-flit ahead of it has left. Multicast SENDs refused while the turn is held are put in
-the order of their first refusal, and each takes the turn when the one before it is
-accepted. A context that is already in the order keeps its place when it is refused
-again, so two contexts refused in consecutive cycles are served in that order.
+Only request-channel messages without data (INV, RECALL_S, RECALL_X) are multicast.
+Decode ignores pos bit 3 when aux is a response-channel type, and such a word is an
+ordinary SEND to node b[5:0]. With pos bit 3, decode also ignores end, count and
+owner, so a multicast never ends its context and is cancelled in EX by the outbound
+port alone, whatever the microcode word holds. The assembler refuses all of these
+forms.
+
+Request turn. The request channel serves refused SENDs in the order of their first
+refusal. A request-channel SEND counts here only if it sends a flit, so an
+empty-mask multicast is never refused, never takes the turn and never joins the
+order.
+
+- The first multicast SEND that the port refuses while no context holds the turn
+  takes it, and its context becomes the holder.
+- Every request-channel SEND of another context that is refused while the turn is
+  held joins the order behind the last context in it, single SENDs and multicasts
+  alike. The holder is the first member of the order.
+- The holder alone can send on the request channel. Its single SEND is accepted when
+  no multicast is under way and the request queue has room, and its multicast when
+  no multicast is under way and the queue is empty.
+- The holder's acceptance passes the turn to the next context in the order, in the
+  next cycle. With the order empty, the turn is free.
+- A context in the order keeps its place when it is refused again, because a
+  refusal leaves its program counter on the SEND and it comes back to the same SEND.
+
+Only one SEND reaches EX in a cycle, so two contexts refused in consecutive cycles
+join in that order and are served in that order. A single SEND refused for a full
+queue or a multicast under way while no turn is held does not take the turn. Its
+wait then depends only on singles, each of one flit, which leave at one a credit,
+and it joins the order at its first refusal after a multicast has taken the turn.
+We chose this because a single that took the turn on a full queue would hold every
+other single until its own retry came round, up to *R* = 51 cycles (below), and a
+backed-up request channel would then carry one flit per retry instead of one per
+credit.
+
 Response-channel SENDs are never held, and this cannot deadlock: the queue drains by
-credits that the crossbar returns whatever the engine's request channel does, and
-every context in the order comes back to its SEND, since a refusal leaves its
-program counter on it.
+credits that the crossbar returns (see the Bound's conditions), and every context in
+the order comes back to its SEND.
 
-Only these end a turn:
+The turn is free only when the order is empty after the last holder's acceptance,
+after a core reset, or after a microcode write:
 
-- acceptance of the holder's multicast, which passes the turn to the next context in
-  the order, if there is one;
-- a core reset, which clears the turn and the order.
+- A core reset clears the turn and the order with the contexts. INVs of a multicast
+  that had already left, their credits and their INV_ACKs belong to the old link
+  session. The outbound credit counters restart at zero and count pulses only while
+  ``xbar_link_up`` is high, and the crossbar discards the old session before it
+  raises ``xbar_link_clear`` (interface document, Links and resets). So no old credit
+  is counted and no old reply reaches a context of the new session.
+- A microcode write (``ucode_write``) clears the turn and the order, and no SEND joins
+  in that cycle or the two after it, while instructions fetched before the write can
+  still be in EX. A rewrite can move a context in the order off its SEND, and that
+  context would otherwise hold the turn for good. The contexts that still wait retry
+  and join again at their next refusal, so nothing is lost but their places.
 
-No other event can take a context out of the order. A multicast SEND is cancelled
-in EX only by the port, because it carries no end and its wait acts only once the
-command commits. A directory correction cancels only DIRRD and DIRWR. An
-uncorrectable error parks only the context of a DIRRD, and the engine does not stop.
-A context in the order cannot end, so it cannot be given to a new request either.
-The microcode must therefore not be rewritten at the SEND of a context in the
-order. Writing the same image again, as a reload does, is safe.
+No other event moves a context off its SEND. A directory correction cancels only
+DIRRD and DIRWR. An uncorrectable error parks only the context of a DIRRD, and the
+engine does not stop. A context in the order cannot end, so it cannot be given to a
+new request either. ``CONTROL.enable`` only lets the links rise and never stops
+selection, and a link falls only at a core reset.
 
-The output register gives the request channel a fair share. Every flit that loads
-it passes the turn to the other channel, and a core reset gives the turn to the
-request channel. A request flit with a credit and the turn goes ahead of a
+Output priority. The output register gives the request channel a fair share. Every
+flit that loads it gives priority to the other channel, and a core reset gives it to
+the request channel. A request flit with a credit and priority goes ahead of a
 response SEND from EX and of the first beat of a response data message. Only the
-second beat of a data message already launched can come before it. A request flit
-that holds a credit at the head of its channel therefore leaves within three cycles
-(assertion ``request_served``).
+second beat of a data message already launched can come before it. In the worst case
+a request flit waits for two response beats, so a request flit that holds a credit at
+the head of its channel leaves within three cycles (assertion ``request_served``).
 
-Bound. The crossbar is assumed to return a request-channel credit at least once
-every *P* cycles while the engine holds fewer than four. A credit pulse reaches the
-counter two cycles after it is sampled, so with *Q* = max(*P*, 4) a run of *F*
-request flits leaves within *F* Q + 5 cycles. A refused context is selectable in
-the next cycle, is selected after at most one instruction of each of the other 47
-contexts and reaches EX three cycles later. It thus tries again within *R* = 51
-cycles, plus one cycle for each microcode commit in between. At a refusal the request
-channel holds at most 64 flits, which is either a multicast under way (an S victim's
-multicast includes the requester, so 64; a GETX takes it out, so 63) or four queued
-messages. A multicast with *k* other multicasts ahead of it in the order is accepted
-within
+Bound. The bound holds while the engine runs with its links up and no microcode is
+written. It assumes that the crossbar returns a request-channel credit at least once
+every *P* cycles while the engine holds fewer than four. The hub's crossbar gives no
+figure for *P*; the testbench checks the bound at *P* = 8. The crossbar can keep that
+promise because the engine's side of the chain never waits on its request channel:
+response SENDs are never held, an INV_ACK, RECALL_DATA or RECALL_RACE is taken at the
+head of the inbound response buffer in the cycle after it arrives, a PUTX waits
+there only for a context or memory room, and the write-back handler on context 47
+sends only WB_ACK. A node that holds a recall until its DATA_X arrives therefore
+always gets that DATA_X.
+
+Instants are edges of ``clk``. A flit leaves when it is loaded into the output
+register, and a SEND is refused or accepted at the edge at the end of its EX cycle.
+
+- A credit pulse reaches the counter two cycles after it is sampled, and a request
+  flit with a credit leaves within three cycles. With *Q* = max(*P*, 4) a run of *F*
+  request flits queued by an edge leaves within *F* Q + 5 cycles of it. Three cycles
+  a flit would do for a fast crossbar. The floor of 4 keeps one cycle a flit of
+  margin, and it is the figure that the testbench checks.
+- A refused context is selectable in the next cycle, is selected after at most one
+  instruction of each of the other 47 contexts and reaches EX three cycles later. It
+  thus tries again within *R* = 51 cycles of the edge that refused it. Each microcode
+  commit blocks selection for one cycle and would add it, which is why the bound
+  holds only between microcode writes.
+- At a refusal the request channel holds at most 64 flits: a multicast under way (an
+  S victim's multicast includes the requester, so up to 64; a GETX takes it out, so
+  up to 63) or four queued singles.
+
+The holder is accepted at its first try after the last flit ahead of it has left
+and, for a single, the queue has room. Its predecessor's acceptance at edge *a* puts
+at most 64 flits in the channel, which have left by *a* + 64 Q + 5. The holder's
+last refused try came at or before that edge, so it tries again by *a* + 64 Q + 5 + R
+and is accepted then. One cycle of the allowance below is spare. A request-channel
+SEND with *k* other contexts ahead of it in the order is accepted within
 
     (k + 1) (64 Q + R + 6) cycles
 
-of its first refusal. Each place in the order allows for 64 flits, for the cycle in
-which the port becomes free and for one retry. The holder (k = 0) waits at most
-64 Q + 57 cycles, which is 313 cycles for a crossbar that returns a credit every four
-cycles or faster and 569 cycles at one credit in eight. At most 46 other request
-contexts can be ahead. The first INV of an accepted multicast reaches the port within
-P + 8 more cycles.
+of its first refusal. The holder (k = 0) waits at most 64 Q + 57 cycles, which is
+313 cycles for a crossbar that returns a credit every four cycles or faster and 569
+cycles at one credit in eight. A context has one SEND at a time, so at most 46 other
+request contexts can be ahead (context 47 sends only WB_ACK), and the longest wait is
+47 (64 Q + 57) cycles, 14,711 at Q = 4. The first flit of an accepted SEND leaves
+within P + 8 more cycles.
+
+Each context in the order retries at least once every *R* cycles, and each retry is a
+cancelled issue slot. With many contexts in the order most issue slots are retries,
+so the rate of the other handlers falls while the order is long. The workload's
+multicasts are short (1.1 other sharers on average), so its throughput does not show
+this cost.
 
 Reply record of a context (RDS 3): bits 3:0 the flags (bit 0 FLAG_MEM, bit 1
 FLAG_WB, bit 2 FLAG_RACE, bit 3 FLAG_DATA), bits 15:8 the acknowledgement count
@@ -672,9 +735,11 @@ cycle of the wait's commit wakes the context in the next cycle.
 A command with wait (SEND, MEMRD or MEMWR with pos bit 5) is one instruction: if its
 unit cannot take the command, the instruction is cancelled and runs again, and the
 context does not wait. It cannot be combined with end. The assembler refuses the
-combinations that the hardware does not define: a multicast with count, end, owner
-or an immediate b, a wait on a SEND whose node is the immediate, a case table that
-is not aligned to 32 and a resume table that is not aligned to 16.
+forms that the handlers must not use: a multicast of a response-channel message or
+with count, end, owner or an immediate b, a wait on a SEND whose node is the
+immediate, a case table that is not aligned to 32 and a resume table that is not
+aligned to 16. The hardware behaviour of the multicast forms is given above, and a
+multicast with an immediate b takes the sign-extended immediate as its mask.
 
 END waits, cancelled and retried, while a PUTX delivery to its context is under
 way, while the second beat of the PUTX that started its write-back handler has not
@@ -741,10 +806,9 @@ results of the one before it.
 An instruction in EX is cancelled, and its context's program counter stays, when
 the unit it needs cannot take it that cycle: a full outbound queue (SEND), a full
 memory queue (MEMRD, MEMWR), a multicast under way, a nonempty request queue or
-another context's turn (a multicast SEND with a nonempty mask), a multicast under way
-or a held turn (any other request-channel SEND), a busy
-line-buffer port (LBRD, LBWR), a busy lookup
-port (LOCK), the END rule above (END, SEND with end) or a directory correction in WB
+a request turn held by another context (a multicast SEND with a nonempty mask), a
+multicast under way or a request turn held by another context (any other
+request-channel SEND), a busy line-buffer port (LBRD, LBWR), a busy lookup port (LOCK), the END rule above (END, SEND with end) or a directory correction in WB
 (DIRRD, DIRWR). A DIRRD is cancelled in MEM by a nonzero syndrome in any way. WAIT is
 never cancelled; a command with wait is cancelled as its command is.
 
@@ -896,9 +960,9 @@ the same cycle are driven from registers or from short logic on registers.
      - EX
      - the queue of ``ex_send_vc`` has room for the message (two entries with data);
        for a multicast with a nonempty mask, no multicast is under way, the request
-       queue is empty and no other context holds the turn; for any other
-       request-channel message, no multicast is under way and no turn is held; always
-       for an empty mask
+       queue is empty and no other context holds the request turn; for any other
+       request-channel message, no multicast is under way and no other context holds
+       the request turn; always for an empty mask
    * - ``mem_cmd_ready``
      - EX
      - the memory queue takes a command
@@ -986,8 +1050,8 @@ the same cycle are driven from registers or from short logic on registers.
 
 Between ``he_ring`` and the others: ``engine_enable`` (``CONTROL.enable``);
 ``ucode_write`` with ``ucode_write_pair`` and ``ucode_write_data``, a one-cycle
-register pulse that writes one pair into the microcode store and blocks selection in
-that cycle; ``inject_a`` and ``inject_b`` (``INJECT_A`` and ``INJECT_B``) with
+register pulse that writes one pair into the microcode store, blocks selection in
+that cycle and clears the request turn; ``inject_a`` and ``inject_b`` (``INJECT_A`` and ``INJECT_B``) with
 ``inject_done``, a pulse when a directory write has used them; ``error_report`` with
 ``error_set``, ``error_way`` and ``error_ctx``, a pulse at an uncorrectable error;
 ``issue_pulse``, one per instruction that completes without cancel; and

@@ -236,12 +236,17 @@ module he_decode
   // SEND FLAGS
   // SEND with end or wait takes its node from rb, because imm[9:0] is its target when the end
   // fails or its resume base. A multicast takes its whole mask from b, which the assembler
-  // never gives the immediate.
-  assign send_end = op_send & fields.pos[SEND_END];
-  assign send_count = op_send & fields.pos[SEND_COUNT];
-  assign send_multicast = op_send & fields.pos[SEND_MULTICAST];
-  assign node_from_owner = op_send & fields.pos[SEND_OWNER];
-  assign node_from_register = op_send & ~fields.pos[SEND_MULTICAST] & (fields.pos[SEND_END] | fields.pos[COMMAND_WAIT]);
+  // never gives the immediate. The multicast bit counts only for a request message, and a
+  // multicast ignores end, count and owner, so that any microcode word keeps the request
+  // channel's order and no multicast SEND is cancelled but by the outbound port.
+  logic multicast_bit;
+
+  assign multicast_bit = fields.pos[SEND_MULTICAST] & ~send_response;
+  assign send_end = op_send & fields.pos[SEND_END] & ~multicast_bit;
+  assign send_count = op_send & fields.pos[SEND_COUNT] & ~multicast_bit;
+  assign send_multicast = op_send & multicast_bit;
+  assign node_from_owner = op_send & fields.pos[SEND_OWNER] & ~multicast_bit;
+  assign node_from_register = op_send & ~multicast_bit & (fields.pos[SEND_END] | fields.pos[COMMAND_WAIT]);
   assign clear_requester = send_multicast & fields.pos[SEND_EXCEPT];
 
   // DIRECTORY MODES

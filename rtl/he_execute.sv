@@ -818,10 +818,10 @@ module he_execute
   a_one_in_flight_ex_wb: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ex_valid && |wb_bank |-> ex_ctx != wb_ctx);
 
-  // Encodings that the new forms exclude. A multicast ends no context, since its
-  // acknowledgements would reach the next handler of that context.
+  // A multicast ends no context, since its acknowledgements would reach the next handler of
+  // that context. Decode drops end, count and owner from it, whatever the word holds.
   a_multicast_form: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    id_valid && send_multicast |-> !id_fields.b_imm && !send_count && !node_from_owner && !send_end);
+    id_valid && send_multicast |-> !send_response && !send_count && !node_from_owner && !send_end);
   a_wait_without_end: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     id_valid && send_end |-> !wait_after);
   a_case_produced: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -368,6 +368,7 @@ module he_front
     .rst             (rst),
     .scan_en         (scan_en),
     .link_up         (xbar_link_up),
+    .ucode_write     (fetch_block),
     .xbar_out_valid  (xbar_out_valid),
     .xbar_out_vc     (xbar_out_vc),
     .xbar_out_flit   (xbar_out_flit),

@@ -6,6 +6,7 @@ module he_outbound
   input  logic                   rst,
   input  logic                   scan_en,
   input  logic                   link_up,
+  input  logic                   ucode_write,      // a microcode pair is written this cycle
 
   // CROSSBAR
   output logic                   xbar_out_valid,
@@ -95,7 +96,7 @@ module he_outbound
     assign has_credit[v] = (credit_q[v] != 3'd0);
   end
 
-  // A request flit that holds a credit goes ahead of response flits when it has the turn, so
+  // A request flit that holds a credit goes ahead of response flits when it has priority, so
   // that data messages and bypassed replies cannot keep it from the output register.
   logic request_ready;
   logic request_first;
@@ -146,8 +147,8 @@ module he_outbound
   // OUTPUT SELECTION
   // A launched beat owns the output register. Next comes a SEND without data from EX whose
   // queue is empty, so that it leaves at the end of EX, then queued messages without data.
-  // Every flit that leaves passes the turn to the other channel, and a request flit with the
-  // turn goes first. It then waits at most for the second beat of a launched message.
+  // Every flit that leaves gives priority to the other channel, and a request flit with
+  // priority goes first. It then waits at most for the second beat of a launched message.
   logic       bypass;
   logic       bypass_take;
   logic [1:0] queued_ok;
@@ -270,18 +271,22 @@ module he_outbound
     multicast_rest_q <= multicast_active_q ? multicast_after : ex_send_mask;
   end
 
-  // MULTICAST TURN
-  // A multicast needs an empty request queue and no multicast under way. The first one
-  // refused takes the turn, and every other request SEND is refused until the holder's
-  // multicast is accepted. Multicasts refused meanwhile are linked behind it in the order of
-  // their first refusal, and each takes the turn from the one before. A held context comes
-  // back to its SEND at every try, since a refusal leaves its program counter.
-  logic                turn_valid_q;                  // a refused multicast holds the turn
+  // REQUEST TURN
+  // A refused multicast takes the turn when no turn is held, and every request SEND refused
+  // while a turn is held, single or multicast, joins the order behind it. The holder alone
+  // may send on the request channel: its single once the queue has room, its multicast once
+  // the queue is empty, in either case with no multicast under way. Its acceptance passes
+  // the turn to the next context in the order. A context keeps its place when it is refused
+  // again, since a refusal leaves its program counter on the SEND.
+  logic                turn_valid_q;                  // a refused request SEND holds the turn
   logic [CTX_BITS-1:0] turn_ctx_q;                    // its context
   logic [CTX_BITS-1:0] turn_tail_q;                   // last context in the order
   logic [CONTEXTS-1:0] turn_waiting_q;                // contexts behind the holder
   logic [CTX_BITS-1:0] turn_next_q [CONTEXTS];        // the context behind each
+  logic [1:0]          write_delay_q;
   logic                multicast_empty;
+  logic                request_send;
+  logic                turn_clear;
   logic                turn_holder;
   logic                turn_join;
   logic                turn_pass;
@@ -290,14 +295,29 @@ module he_outbound
 
   // An empty mask sends nothing, so it neither waits nor takes the turn.
   assign multicast_empty = (ex_send_mask == 64'd0);
+  assign request_send = ex_send_req & (ex_send_vc == VC_REQUEST) & ~(ex_send_multicast & multicast_empty);
+
+  // A microcode write clears the turn and the order, and no SEND joins until every instruction
+  // fetched before the write has left EX. A context in the order may have left its SEND for
+  // the new word, and would otherwise hold the request channel for good.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_delay_q <= '0;
+    end else begin
+      write_delay_q <= {write_delay_q[0], ucode_write};
+    end
+  end
+
+  assign turn_clear = ucode_write | (|write_delay_q);
   assign turn_holder = turn_valid_q & (ex_ctx == turn_ctx_q);
-  assign turn_join = multicast_request & ~send_ready & ~turn_holder & ~turn_waiting_q[ex_ctx];
-  assign turn_pass = multicast_load & turn_holder;
+  assign turn_join = request_send & ~send_ready & ~turn_holder & ~turn_waiting_q[ex_ctx]
+                   & (ex_send_multicast | turn_valid_q) & ~turn_clear;
+  assign turn_pass = request_send & ex_commit & turn_holder;
   assign turn_more = |turn_waiting_q;
   assign turn_successor = turn_next_q[turn_ctx_q];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | turn_clear) begin
       turn_valid_q <= 1'b0;
       turn_waiting_q <= '0;
     end else if (turn_pass) begin
@@ -331,7 +351,7 @@ module he_outbound
   logic       request_open;
 
   assign room_limit = ex_send_data ? 3'(SLOTS - 2) : ex_send_multicast ? 3'd0 : 3'(SLOTS - 1);
-  assign request_open = ~multicast_active_q & (~turn_valid_q | (turn_holder & ex_send_multicast));
+  assign request_open = ~multicast_active_q & (~turn_valid_q | turn_holder);
   assign send_ready = (ex_send_multicast & multicast_empty)
                     | ((count_q[ex_send_vc] <= room_limit) & ((ex_send_vc == VC_RESPONSE) | request_open));
 
@@ -435,14 +455,15 @@ module he_outbound
   multicast_nodes_left : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     multicast_active_q |-> multicast_rest_q != 64'd0);
   turn_taken : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    multicast_request && !ex_commit |=> turn_valid_q);
+    request_send && !send_ready && (ex_send_multicast || turn_valid_q) && !turn_clear |=> turn_valid_q);
   turn_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    turn_valid_q && ex_commit && ex_send_req && ex_send_vc == VC_REQUEST && !(ex_send_multicast && multicast_empty)
-    |-> turn_holder && ex_send_multicast);
+    turn_valid_q && ex_commit && request_send |-> turn_holder);
   turn_holder_apart : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     turn_valid_q |-> !turn_waiting_q[turn_ctx_q]);
+  turn_in_place : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ex_commit && !turn_clear |-> !turn_waiting_q[ex_ctx] && !(turn_holder && !request_send));
 
-  // OUTPUT TURN CHECK
+  // OUTPUT PRIORITY CHECK
   // A request flit that holds a credit at the head leaves within three cycles.
   request_served : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(request_ready && !queued_take[VC_REQUEST], 3) && $past(request_ready && !queued_take[VC_REQUEST], 2)

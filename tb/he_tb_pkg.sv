@@ -503,9 +503,12 @@ package he_tb_pkg;
     // Multicasts served in turn: INVs expected for each watched line, the edge of its memory
     // read, the bound on its first INV and the INVs seen so far.
     int unsigned     turn_flits[bit [39:0]];
+    bit              turn_on_request[bit [39:0]];  // timed from the sampling of its request instead
     longint unsigned turn_read[bit [39:0]];
     longint unsigned turn_bound[bit [39:0]];
     int unsigned     turn_sent[bit [39:0]];
+    int unsigned     turn_recalls;     // recalls sent so far
+    int unsigned     turn_recalls_at[bit [39:0]];
     int unsigned     turn_period;      // cycles per request credit that the bound assumes
     longint          turn_slack;       // least margin under the bound
     int unsigned     turn_checked;
@@ -768,8 +771,10 @@ package he_tb_pkg;
       if (!head[62]) begin
         seen_out[{kind, head[61:22]}] = cycle;
         watch_multicast(kind, head[21:16], head[61:22]);
-        if (kind == MSG_INV)
-          watch_turn(head[61:22]);
+        if (kind inside {MSG_INV, MSG_RECALL_S, MSG_RECALL_X})
+          watch_turn(kind, head[61:22]);
+        if (kind inside {MSG_RECALL_S, MSG_RECALL_X})
+          turn_recalls++;
       end
       if (!raw) begin
         he_line record;
@@ -813,23 +818,28 @@ package he_tb_pkg;
 
     // The bound of the specification, taken from the memory read that comes before the GETX
     // handler's DIRWR and multicast SEND. The SEND first tries within two retry intervals, and
-    // is refused behind at most four single messages and every watched multicast that read
-    // memory before it and has not sent its last INV. Each of these takes its flits at one per
-    // credit period and one more retry interval. The first INV then waits for one credit.
-    function void turn_limit(bit [39:0] address);
+    // is refused behind at most four single messages and every watched message that started
+    // before it and has not sent its last flit. Each of these takes its flits at one per
+    // credit period and one more retry interval. The first flit then waits for one credit.
+    // A recall is timed from the edge that samples its request, and gets 8 more cycles for
+    // the allocation of its context and the directory read's release from WB. Recalls that
+    // leave in between were in the queue or ahead in the order, and each beyond the four of
+    // the queue adds one place of one flit when the first flit is judged.
+    function void turn_limit(bit [39:0] address, longint unsigned start, int unsigned lead);
       longint unsigned limit;
       int unsigned     period;
       period = turn_period > 4 ? turn_period : 4;
-      limit = 2 * TURN_RETRY + (4 * period + TURN_RETRY + 6) + (period + 8);
+      limit = lead + 2 * TURN_RETRY + (4 * period + TURN_RETRY + 6) + (period + 8);
       foreach (turn_read[other])
         if (turn_sent[other] < turn_flits[other])
           limit += turn_flits[other] * period + TURN_RETRY + 6;
-      turn_read[address] = cycle;
+      turn_read[address] = start;
       turn_bound[address] = limit;
       turn_sent[address] = 0;
+      turn_recalls_at[address] = turn_recalls;
     endfunction
 
-    function void watch_turn(bit [39:0] address);
+    function void watch_turn(bit [3:0] kind, bit [39:0] address);
       longint waited;
       if (!turn_read.exists(address))
         return;
@@ -837,14 +847,17 @@ package he_tb_pkg;
       if (turn_sent[address] != 1)
         return;
       waited = cycle - turn_read[address];
+      if (turn_recalls - turn_recalls_at[address] > 4)
+        turn_bound[address] += (turn_recalls - turn_recalls_at[address] - 4)
+                               * ((turn_period > 4 ? turn_period : 4) + TURN_RETRY + 6);
       turn_checked++;
-      $display("%0d first INV for line %h, read at %0d, %0d cycles after it (bound %0d)", cycle, address,
-               turn_read[address], waited, turn_bound[address]);
+      $display("%0d first %s for line %h, started at %0d, %0d cycles after it (bound %0d)", cycle, kind_name(kind),
+               address, turn_read[address], waited, turn_bound[address]);
       if (turn_checked == 1 || turn_bound[address] - waited < turn_slack)
         turn_slack = turn_bound[address] - waited;
       if (waited > turn_bound[address])
-        fail($sformatf("first INV for line %h %0d cycles after its memory read, bound %0d", address, waited,
-                       turn_bound[address]));
+        fail($sformatf("first %s for line %h %0d cycles after its start, bound %0d", kind_name(kind), address,
+                       waited, turn_bound[address]));
     endfunction
 
     function void drain();
@@ -939,6 +952,8 @@ package he_tb_pkg;
       end
       if (!beat)
         seen_in[{message.kind, message.address}] = cycle + 1;
+      if (!beat && turn_on_request.exists(message.address) && !turn_read.exists(message.address))
+        turn_limit(message.address, cycle + 1, 8);
       if (trace)
         $display("%0d in vc%0d %s node %0d context %0d line %h beat %0d", cycle + 1, vc, kind_name(message.kind),
                  message.source, message.context_id, message.address, beat);
@@ -1112,8 +1127,9 @@ package he_tb_pkg;
         if (!sample.mem_req[47]) begin
           read_line[sample.mem_req[45:40]] = sample.mem_req[39:0];
           read_edge[sample.mem_req[45:40]] = cycle;
-          if (turn_flits.exists(sample.mem_req[39:0]) && !turn_read.exists(sample.mem_req[39:0]))
-            turn_limit(sample.mem_req[39:0]);
+          if (turn_flits.exists(sample.mem_req[39:0]) && !turn_on_request.exists(sample.mem_req[39:0])
+              && !turn_read.exists(sample.mem_req[39:0]))
+            turn_limit(sample.mem_req[39:0], cycle, 0);
         end
       end
 

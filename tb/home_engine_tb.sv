@@ -979,6 +979,7 @@ module home_engine_tb;
     sole_sharer_sweep();
     recalls_against_multicast();
     multicasts_in_turn();
+    recall_in_turn();
   endtask
 
   // The upgrade of a sole sharer multicasts to nobody and waits for the count and its memory
@@ -1107,6 +1108,57 @@ module home_engine_tb;
     $display("acks: %0d multicasts in turn, first INVs at least %0d cycles inside their bound", env.turn_checked,
              env.turn_slack);
     env.turn_flits.delete();
+    env.turn_read.delete();
+    env.xbar.request_period = 0;
+  endtask
+
+  // A recall among multicasts. Eight GETX to lines with 56 other sharers read memory 160
+  // cycles apart behind the slow request channel, so a turn is held from the second on. A GETS
+  // to a line held in M comes after the third, and its RECALL_S is refused for the held turn.
+  // It must leave within the bound over the multicasts that started before its request, and
+  // the five that come after it must not go first.
+  task automatic recall_in_turn();
+    bit [39:0] lines[8];
+    bit [39:0] owned;
+    env.memory.latency = 24;
+    owned = line_address(140, 2);
+    foreach (lines[index]) begin
+      lines[index] = line_address(130 + index, 2);
+      share(lines[index], 0, 55);
+    end
+    void'(env.request(60, owned, MSG_GETX));
+    wait_idle(40000, "sharers and owner of the recall in turn");
+    set_latency(0, 63, 16, 24);
+    env.xbar.request_period = 8;
+    env.turn_period = 8;
+    foreach (lines[index])
+      env.turn_flits[lines[index]] = 56;
+    env.turn_flits[owned] = 1;
+    env.turn_on_request[owned] = 1;
+    foreach (lines[index]) begin
+      int waited;
+      void'(env.request(56 + index % 4, lines[index], MSG_GETX));
+      waited = 0;
+      while (!env.turn_read.exists(lines[index])) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("GETX of line %h read no memory", lines[index]));
+      end
+      wait_cycles(160);
+      if (index == 2)
+        void'(env.request(61, owned, MSG_GETS));
+    end
+    wait_idle(20000, "recall in turn");
+    if (env.turn_sent[owned] != 1)
+      fail("no RECALL_S among the multicasts");
+    foreach (lines[index])
+      if (env.turn_sent[lines[index]] != 56)
+        fail($sformatf("line %h: %0d INVs instead of 56", lines[index], env.turn_sent[lines[index]]));
+    $display("acks: RECALL_S among multicasts %0d cycles after its request (bound %0d)",
+             env.seen_out[{MSG_RECALL_S, owned}] - env.turn_read[owned], env.turn_bound[owned]);
+    env.turn_flits.delete();
+    env.turn_on_request.delete();
     env.turn_read.delete();
     env.xbar.request_period = 0;
   endtask
@@ -1637,6 +1689,52 @@ module home_engine_tb;
     if (env.reference.answered - answered_before < 100)
       fail("traffic stalled while the microcode was rewritten");
     wait_cycles(2000);
+    rewrite_with_turn();
+  endtask
+
+  // A rewrite with the turn held. With the request channel's credits held back, one multicast
+  // has INVs left to send, a second is refused and holds the turn, and a recall is refused
+  // behind it. The holder's SEND is then rewritten into a jump to a loop that spins for about
+  // 2,000 cycles and then sends its INVs one at a time. Once the credits are back, the recall
+  // must leave as soon as the first multicast has sent its last INV, not after the spin.
+  task automatic rewrite_with_turn();
+    bit [39:0]       sending;
+    bit [39:0]       holding;
+    bit [39:0]       owned;
+    longint unsigned released;
+    sending = line_address(220, 60);
+    holding = line_address(220, 61);
+    owned = line_address(220, 62);
+    env.traffic.enabled = 0;
+    wait_idle(20000, "drain before the rewrite");
+    share(sending, 0, 19);
+    share(holding, 20, 39);
+    void'(env.request(50, owned, MSG_GETX));
+    wait_idle(20000, "sharers before the rewrite");
+    env.xbar.credit_stop[0] = 1;
+    void'(env.request(60, sending, MSG_GETX));
+    wait_cycles(300);
+    void'(env.request(61, holding, MSG_GETX));
+    void'(env.request(51, owned, MSG_GETS));
+    wait_cycles(300);
+    if (env.seen_out.exists({MSG_INV, holding}) || env.seen_out.exists({MSG_RECALL_S, owned}))
+      fail("a request message overtook the multicast under way");
+
+    // the loop first, then the jump into it
+    load_image("tests/cases/invalidate_singly.hex");
+    load_image("tests/cases/invalidate_singly_entry.hex");
+    env.xbar.credit_stop[0] = 0;
+    released = cycle;
+    while (!env.seen_out.exists({MSG_RECALL_S, owned})) begin
+      @(negedge clk);
+      if (cycle > released + 300)
+        fail("RECALL_S still held 300 cycles after a rewrite with the turn held");
+    end
+    wait_idle(20000, "INVs of the rewritten handler");
+    if (env.seen_out[{MSG_INV, holding}] < env.seen_out[{MSG_RECALL_S, owned}])
+      fail("the rewritten handler sent its INVs before the recall");
+    $display("reload: RECALL_S %0d cycles after the credits came back, INVs of the rewritten handler %0d",
+             env.seen_out[{MSG_RECALL_S, owned}] - released, env.seen_out[{MSG_INV, holding}] - released);
   endtask
 
   // RUN: RANDOM
