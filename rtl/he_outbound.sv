@@ -292,6 +292,7 @@ module he_outbound
   logic                turn_pass;
   logic                turn_more;
   logic [CTX_BITS-1:0] turn_successor;
+  logic                ex_waiting;                    // the context in EX is in the order
 
   // An empty mask sends nothing, so it neither waits nor takes the turn.
   assign multicast_empty = (ex_send_mask == 64'd0);
@@ -310,11 +311,25 @@ module he_outbound
 
   assign turn_clear = ucode_write | (|write_delay_q);
   assign turn_holder = turn_valid_q & (ex_ctx == turn_ctx_q);
-  assign turn_join = request_send & ~send_ready & ~turn_holder & ~turn_waiting_q[ex_ctx]
+  assign turn_join = request_send & ~send_ready & ~turn_holder & ~ex_waiting
                    & (ex_send_multicast | turn_valid_q) & ~turn_clear;
   assign turn_pass = request_send & ex_commit & turn_holder;
   assign turn_more = |turn_waiting_q;
-  assign turn_successor = turn_next_q[turn_ctx_q];
+
+  // A context number has 64 codes for 48 contexts, so the order is read by matching each
+  // entry's number, and a code past the last context reads nothing.
+  always_comb begin
+    ex_waiting = 1'b0;
+    turn_successor = '0;
+    for (int entry = 0; entry < CONTEXTS; entry++) begin
+      if (ex_ctx == CTX_BITS'(entry)) begin
+        ex_waiting = turn_waiting_q[entry];
+      end
+      if (turn_ctx_q == CTX_BITS'(entry)) begin
+        turn_successor = turn_next_q[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | turn_clear) begin
