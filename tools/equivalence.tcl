@@ -33,19 +33,9 @@ if {[file isdirectory [file dirname $netlist]/synth_stages]} {
   set hints ""
 }
 
-# UNKNOWN VALUES
-# Where the reference holds x (a read past the end of an array, say), the netlist may take any
-# value there, as sign-off's own RTL check allows too.
-set golden_x free
-set findings [open $folder/in/findings.txt]
-foreach line [split [read $findings] \n] {
-  if {[lindex $line 0] in {x undriven full_case parallel_case}} {
-    set golden_x dont_care
-  }
-}
-close $findings
-
 # JOB
+# An x of the reference is free: the netlist must agree whatever value it takes, so an x that
+# reaches a register or an output fails the proof.
 set job [open $folder/job.yaml w]
 puts $job "input_paths:"
 puts $job "  - \['in/reference.v', 'in/reference.v.boxes'\]"
@@ -54,7 +44,7 @@ puts $job "verilog_design1_top: 'home_engine'"
 puts $job "verilog_design2_top: 'home_engine'"
 puts $job "liberty_files: \[[join [lmap library $libraries {string cat ' [file normalize $library] '}] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: $golden_x"
+puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk', 'ring_clk'\]"
 puts $job "constants: {scan_en: 0}"
