@@ -1,6 +1,11 @@
 -- SIZES
 const
   CONTEXTS: 2;            -- request contexts, and context CONTEXTS is the kept one
+  OTHERS: 2;              -- contexts after the kept one, serving lines of other sets
+  OTHER_HANDLERS: 2;
+  TURN_REQUESTS: 2;       -- budgets of the start with handlers of other sets
+  TURN_WRITEBACKS: 1;
+  TURN_ERRORS: 0;
   LINES: 3;
   REQUESTS: 3;
   WRITEBACKS: 2;
@@ -23,13 +28,14 @@ const
   DIRRD_RELEASE_AT_WB: true;    -- DIRRD releases its context after MEM has checked the read
   END_WAITS_FOR_DELIVERY: true; -- END is cancelled while a PUTX is being delivered to its context
   END_TAKES_WRITEBACK: true;    -- END with FLAG_WB set continues at the late write-back path
+  MULTICAST_TURN: true;         -- another context's multicast is refused while the turn is held
 
 type
-  Ctx: 0..CONTEXTS;
+  Ctx: 0..CONTEXTS+OTHERS;
   Line: scalarset(LINES);
   Version: 0..VERSIONS;
   Pc: 0..10;
-  Program: enum {REQUEST, WRITEBACK};
+  Program: enum {REQUEST, WRITEBACK, OTHER_SET};
   Phase: enum {FREE, LOCK_WAIT, SELECTABLE, IN_FLIGHT, WAITING, SLEEPING};
   Reason: enum {FOR_REQUEST_CHANNEL, FOR_RESPONSE_CREDIT, FOR_LOOKUP_PORT, FOR_UNLOCK, FOR_DIRECTORY,
                 FOR_DELIVERY};
@@ -40,7 +46,8 @@ type
     DIRRD, UPDATE, MULTICAST, END_HANDLER, CLAIM, LOCK, CLAIM_VICTIM, SEND_RECALL, UNLOCK,
     INSTALL, VICTIM_WB_ACK, INVALIDATE, SEND_WB_ACK};
   FlitKind: enum {INV_ACK, RECALL_DATA, RECALL_RACE, PUTX_FIRST, PUTX_SECOND};
-  ArrivalKind: enum {NOTHING, REQUEST_FLIT, PUTX_FIRST_BEAT, PUTX_SECOND_BEAT, INV_ANSWER, RECALL_ANSWER};
+  ArrivalKind: enum {NOTHING, REQUEST_FLIT, PUTX_FIRST_BEAT, PUTX_SECOND_BEAT, INV_ANSWER, RECALL_ANSWER,
+                     OTHER_REQUEST};
   CreditKind: enum {NO_CREDIT, REQUEST_CREDIT, RESPONSE_CREDIT};
   Route: enum {NO_ROUTE, DELIVER, STREAM};
 
@@ -110,6 +117,7 @@ type
     arrival: ArrivalKind;
     line: Line;
     ctx: Ctx;
+    version: Version;     -- odd for a multicast to no node
     credit: CreditKind;
     inject: boolean;
   end;
@@ -117,6 +125,11 @@ type
   Order: record
     count: 0..REQUESTS;
     entry: array[0..REQUESTS-1] of Ctx;
+  end;
+
+  Turn: record            -- refused request-channel SENDs, the holder first
+    count: 0..CONTEXTS+OTHERS;
+    entry: array[0..CONTEXTS+OTHERS-1] of Ctx;
   end;
 
 var
@@ -139,6 +152,7 @@ var
   response_credits: 0..RESPONSE_CREDITS;
   multicast_ctx: Ctx;     -- multicast unit
   multicast_left: 0..2;
+  turn: Turn;
 
   -- environment
   invs_out: array[Ctx] of 0..2;
@@ -147,6 +161,7 @@ var
   putx_out: array[Line] of boolean;     -- PUTX sent and not yet acknowledged
   putx_open: boolean;                   -- second beat still to come
   requests_left: 0..REQUESTS;
+  others_left: 0..OTHER_HANDLERS;
   writebacks_left: 0..WRITEBACKS;
   errors_left: 0..ERRORS;
 
@@ -160,6 +175,10 @@ var
 -- MICROCODE
 function operation(p: Program; pc: Pc): Operation;
 begin
+  if p = OTHER_SET then
+    if pc = 0 then return MULTICAST; end;
+    return END_HANDLER;
+  end;
   if p = WRITEBACK then
     switch pc
     case 0: return DIRRD;
@@ -212,12 +231,18 @@ begin
   end;
 end;
 
+-- A context of another set holds no line of the modelled set.
+function other(k: Ctx): boolean;
+begin
+  return k > CONTEXTS;
+end;
+
 -- LOCK TABLE
 procedure find_holder(l: Line; var found: boolean; var h: Ctx);
 begin
   found := false;
   for c: Ctx do
-    if ctx[c].phase != FREE & ctx[c].phase != LOCK_WAIT then
+    if ctx[c].phase != FREE & ctx[c].phase != LOCK_WAIT & !other(c) then
       if ctx[c].line = l then h := c; found := true; end;
     end;
   end;
@@ -229,7 +254,7 @@ end;
 function locked(l: Line): boolean;
 begin
   for c: Ctx do
-    if ctx[c].phase != FREE then
+    if ctx[c].phase != FREE & !other(c) then
       if ctx[c].line = l then return true; end;
     end;
   end;
@@ -244,7 +269,7 @@ var count: 0..CONTEXTS+2;
 begin
   count := 0;
   for c: Ctx do
-    if ctx[c].phase != FREE & ctx[c].phase != LOCK_WAIT then
+    if ctx[c].phase != FREE & ctx[c].phase != LOCK_WAIT & !other(c) then
       if ctx[c].line = l then count := count + 1; end;
     end;
   end;
@@ -346,11 +371,65 @@ end;
 function lowest_free(with_kept: boolean; var k: Ctx): boolean;
 begin
   for c: Ctx do
-    if c < CONTEXTS | with_kept then
+    if c < CONTEXTS | (with_kept & c = CONTEXTS) then
       if ctx[c].phase = FREE then k := c; return true; end;
     end;
   end;
   return false;
+end;
+
+-- REQUEST TURN
+-- The version read stands for the sharers of a hit: an even version has two to
+-- invalidate, an odd one none besides the requester. A handler of another set
+-- invalidates one node, or none with an odd version.
+function sharers(c: Ctx): 0..2;
+begin
+  if ctx[c].version % 2 = 1 then return 0; end;
+  if ctx[c].program = OTHER_SET then return 1; end;
+  return 2;
+end;
+
+function in_turn(k: Ctx): boolean;
+begin
+  for i: 0..CONTEXTS+OTHERS-1 do
+    if i < turn.count then
+      if turn.entry[i] = k then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function holds_turn(k: Ctx): boolean;
+begin
+  return turn.count > 0 & turn.entry[0] = k;
+end;
+
+-- A context refused again keeps its place.
+procedure join_turn(k: Ctx);
+begin
+  if !in_turn(k) then
+    turn.entry[turn.count] := k;
+    turn.count := turn.count + 1;
+  end;
+end;
+
+procedure pass_turn();
+begin
+  for i: 0..CONTEXTS+OTHERS-1 do
+    if i < turn.count - 1 then turn.entry[i] := turn.entry[i + 1]; end;
+  end;
+  turn.count := turn.count - 1;
+  undefine turn.entry[turn.count];
+end;
+
+-- Only what the port does, without the turn. The request queue and the credits are
+-- one count here, so a multicast never waits for the queue to drain.
+function port_takes(k: Ctx): boolean;
+begin
+  if operation(ctx[k].program, ctx[k].pc) = SEND_RECALL then
+    return request_credits > 0 & multicast_left = 0;
+  end;
+  return multicast_left = 0;
 end;
 
 function condition_holds(c: Ctx): boolean;
@@ -368,7 +447,9 @@ procedure resume(c: Ctx);
 begin
   alias x: ctx[c] do
     x.phase := SELECTABLE;
-    if x.condition = ACKS_ZERO then
+    if x.program = OTHER_SET then
+      x.pc := 1;
+    elsif x.condition = ACKS_ZERO then
       -- The abstract hit path's table sends every index to END as well, which takes
       -- a write-back that a PUTX delivered meanwhile.
       x.pc := 3;
@@ -386,7 +467,11 @@ end;
 function awake(k: Ctx): boolean;
 begin
   switch ctx[k].reason
-  case FOR_REQUEST_CHANNEL: return request_credits > 0 & multicast_left = 0;
+  case FOR_REQUEST_CHANNEL:
+    -- A context outside the order joins it at its next refusal once a turn is held.
+    if !in_turn(k) then return turn.count > 0 | port_takes(k); end;
+    return port_takes(k)
+           & (holds_turn(k) | (!MULTICAST_TURN & operation(ctx[k].program, ctx[k].pc) = MULTICAST));
   case FOR_RESPONSE_CREDIT: return response_credits > 0;
   case FOR_LOOKUP_PORT: return !(in_response_count > 0 & in_response[0].kind = PUTX_FIRST);
   case FOR_UNLOCK: return !locked(ctx[k].victim) & !victim.valid;
@@ -434,8 +519,8 @@ var
 begin
   -- SEL
   picked := false;
-  for step: 1..CONTEXTS+1 do
-    k := (last_selected + step) % (CONTEXTS + 1);
+  for step: 1..CONTEXTS+OTHERS+1 do
+    k := (last_selected + step) % (CONTEXTS + OTHERS + 1);
     if !picked & ctx[k].phase = SELECTABLE then
       picked := true;
       pick := k;
@@ -464,13 +549,18 @@ begin
   if executing then
     c := execute.ctx;
     o := operation(ctx[c].program, ctx[c].pc);
-    if o = SEND_RECALL & (request_credits = 0 | multicast_left > 0) then
+    -- A single refused while no turn is held does not take it.
+    if o = SEND_RECALL & (request_credits = 0 | multicast_left > 0 | (turn.count > 0 & !holds_turn(c))) then
       cancel := true;
       ctx[c].reason := FOR_REQUEST_CHANNEL;
+      if turn.count > 0 then join_turn(c); end;
     end;
-    if o = MULTICAST & multicast_left > 0 then
+    -- A multicast to no node is accepted whatever the port does.
+    if o = MULTICAST & sharers(c) > 0
+       & (multicast_left > 0 | (turn.count > 0 & !holds_turn(c) & MULTICAST_TURN)) then
       cancel := true;
       ctx[c].reason := FOR_REQUEST_CHANNEL;
+      join_turn(c);
     end;
     if (o = SEND_WB_ACK | o = VICTIM_WB_ACK) & response_credits = 0 then
       cancel := true;
@@ -500,7 +590,7 @@ begin
     if request_lookup then
       request_line := in_request[0];
       for k: Ctx do
-        if ctx[k].phase != FREE then
+        if ctx[k].phase != FREE & !other(k) then
           if ctx[k].line = request_line & ctx[k].tail then
             tail_found := true;
             tail_is_victim := false;
@@ -584,9 +674,13 @@ begin
         versions[x.line] := x.version + 1;
         x.pc := 2;
       case MULTICAST:
-        -- The version read stands for the sharers: an even version has two to
-        -- invalidate, an odd one has none besides the requester.
-        if x.version % 2 = 0 then invs := 2; else invs := 0; end;
+        invs := sharers(c);
+        if invs > 0 then
+          if turn.count > 0 then
+            assert turn.entry[0] = c "multicast accepted out of the order of refusals";
+            pass_turn();
+          end;
+        end;
         if COUNT_AT_ISSUE then
           x.acks := x.acks + invs;
         end;
@@ -598,6 +692,10 @@ begin
         x.phase := WAITING;
       case SEND_RECALL:
         assert x.status_valid "instruction uses a status that no read has written";
+        if turn.count > 0 then
+          assert turn.entry[0] = c "recall accepted out of the order of refusals";
+          pass_turn();
+        end;
         request_credits := request_credits - 1;
         recall_out[c] := true;
         x.condition := RECALL_DONE;
@@ -905,6 +1003,27 @@ begin
       owned[ctx[input.ctx].victim] := false;
     end;
     recall_out[input.ctx] := false;
+  case OTHER_REQUEST:
+    found := false;
+    for k: Ctx do
+      if other(k) & !found & ctx[k].phase = FREE then
+        found := true;
+        undefine ctx[k];
+        ctx[k].phase := SELECTABLE;
+        ctx[k].program := OTHER_SET;
+        ctx[k].pc := 0;
+        ctx[k].version := input.version;
+        ctx[k].status_valid := false;
+        ctx[k].claim := false;
+        ctx[k].acks := 0;
+        ctx[k].flag_data := false;
+        ctx[k].flag_race := false;
+        ctx[k].flag_wb := false;
+        ctx[k].delivery := false;
+        ctx[k].tail := true;
+      end;
+    end;
+    others_left := others_left - 1;
   else
   end;
   if !isundefined(f.kind) then
@@ -940,8 +1059,8 @@ end;
 -- A request credit returns in any cycle after the node has answered its flit, since
 -- a node takes a request only when its answer can follow. The crossbar may hold it
 -- longer, so a recall can find no credit.
-function unanswered(): 0..2*(CONTEXTS+1);
-var count: 0..2*(CONTEXTS+1);
+function unanswered(): 0..2*(CONTEXTS+OTHERS+1);
+var count: 0..2*(CONTEXTS+OTHERS+1);
 begin
   count := 0;
   for k: Ctx do
@@ -1019,6 +1138,18 @@ ruleset l: Line do
   end;
 end;
 
+ruleset v: 0..1 do
+  rule "cycle in which a handler of another set starts"
+    others_left > 0 & exists k: Ctx do other(k) & ctx[k].phase = FREE end
+  ==>
+  var input: Input;
+  begin
+    input := arrival(OTHER_REQUEST);
+    input.version := v;
+    cycle(input);
+  end;
+end;
+
 ruleset k: Ctx do
   rule "cycle with an INV_ACK"
     invs_out[k] > 0 & !putx_open & in_response_count < RESPONSE_SLOTS
@@ -1042,7 +1173,8 @@ ruleset k: Ctx do
 end;
 
 -- START
-startstate
+procedure initialize(requests: 0..REQUESTS; others: 0..OTHER_HANDLERS; writebacks: 0..WRITEBACKS;
+                     errors: 0..ERRORS);
 begin
   for k: Ctx do
     undefine ctx[k];
@@ -1074,6 +1206,8 @@ begin
   response_credits := 0;
   undefine multicast_ctx;
   multicast_left := 0;
+  undefine turn;
+  turn.count := 0;
   for l: Line do
     owned[l] := true;
     putx_out[l] := false;
@@ -1085,9 +1219,20 @@ begin
   putx_open := false;
   idle := false;
   impossible := false;
-  requests_left := REQUESTS;
-  writebacks_left := WRITEBACKS;
-  errors_left := ERRORS;
+  requests_left := requests;
+  others_left := others;
+  writebacks_left := writebacks;
+  errors_left := errors;
+end;
+
+startstate "modelled set alone"
+begin
+  initialize(REQUESTS, 0, WRITEBACKS, ERRORS);
+end;
+
+startstate "with handlers of other sets"
+begin
+  initialize(TURN_REQUESTS, OTHER_HANDLERS, TURN_WRITEBACKS, TURN_ERRORS);
 end;
 
 -- PROPERTIES
@@ -1108,6 +1253,15 @@ invariant "the directory keeps every entry"
 invariant "entries hold their latest value"
   way.state = DV -> way.version = versions[way.tag];
 
+-- Nothing but its acceptance may take a context in the order off its SEND.
+invariant "every context in the turn order stays at its SEND"
+  forall i: 0..CONTEXTS+OTHERS-1 do
+    i < turn.count
+    -> ctx[turn.entry[i]].phase != FREE & ctx[turn.entry[i]].phase != WAITING
+       & (operation(ctx[turn.entry[i]].program, ctx[turn.entry[i]].pc) = MULTICAST
+          | operation(ctx[turn.entry[i]].program, ctx[turn.entry[i]].pc) = SEND_RECALL)
+  end;
+
 -- The finished state is the only one that no cycle changes, so that deadlock
 -- detection catches every other.
 rule "finished"
@@ -1118,13 +1272,14 @@ begin
 end;
 
 cover "INV_ACK back before the last INV of its multicast leaves"
-  multicast_left > 0 & invs_out[multicast_ctx] + multicast_left < 2;
+  multicast_left > 0 & ctx[multicast_ctx].program = REQUEST
+  & invs_out[multicast_ctx] + multicast_left < 2;
 
 cover "multicast waits for a credit while the kept context holds a write-back and a PUTX waits"
   multicast_left > 0 & request_credits = 0
   & ctx[CONTEXTS].phase != FREE & ctx[CONTEXTS].program = WRITEBACK
   & in_response_count > 0 & in_response[0].kind = PUTX_FIRST
-  & forall k: Ctx do ctx[k].phase != FREE end;
+  & forall k: Ctx do other(k) | ctx[k].phase != FREE end;
 
 cover "recall cancelled without a request credit"
   execute.valid & operation(ctx[execute.ctx].program, ctx[execute.ctx].pc) = SEND_RECALL
@@ -1132,7 +1287,7 @@ cover "recall cancelled without a request credit"
 
 cover "hit with no sharer to invalidate"
   execute.valid & operation(ctx[execute.ctx].program, ctx[execute.ctx].pc) = MULTICAST
-  & ctx[execute.ctx].version % 2 = 1;
+  & ctx[execute.ctx].program = REQUEST & ctx[execute.ctx].version % 2 = 1;
 
 cover "recall wake takes the resume table"
   exists k: Ctx do ctx[k].phase != FREE & ctx[k].program = REQUEST & ctx[k].pc = 10 end;
@@ -1154,3 +1309,20 @@ cover "request matches a tail that ends in the same cycle"
   & in_request_count > 0 & ctx[execute.ctx].tail & in_request[0] = ctx[execute.ctx].line;
 
 cover "PUTX delivered to a holder" route = DELIVER;
+
+cover "two contexts in the turn order" turn.count > 1;
+
+cover "multicast refused for the turn alone"
+  execute.valid & operation(ctx[execute.ctx].program, ctx[execute.ctx].pc) = MULTICAST
+  & sharers(execute.ctx) > 0 & turn.count > 0 & !holds_turn(execute.ctx) & multicast_left = 0;
+
+cover "recall refused for the turn alone"
+  execute.valid & operation(ctx[execute.ctx].program, ctx[execute.ctx].pc) = SEND_RECALL
+  & turn.count > 0 & !holds_turn(execute.ctx) & request_credits > 0 & multicast_left = 0;
+
+cover "recall holds the turn"
+  turn.count > 0 & operation(ctx[turn.entry[0]].program, ctx[turn.entry[0]].pc) = SEND_RECALL;
+
+cover "multicast to no node while another context holds the turn"
+  execute.valid & operation(ctx[execute.ctx].program, ctx[execute.ctx].pc) = MULTICAST
+  & sharers(execute.ctx) = 0 & turn.count > 0;
