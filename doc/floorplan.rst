@@ -279,11 +279,24 @@ and the clock gates of the pipeline, lock table, line-buffer path and context st
 - Both trees are built from LVT buffers (BUFx4, BUFx8 and BUFx12, with a BUFx16f at the
   root), routed on M4 to M7 and estimated with M5's resistance. Skew is bounded at 40 ps,
   so the builder spends none of it on timing.
-- The SRAM clock pins are taken off the clock before the tree is built. Afterwards each
-  SRAM gets a BUFx8 of its own, hung on the net that feeds the leaf buffer of the nearest
-  flop, so it is clocked like its neighbours. The tree builder would otherwise give the
-  macros a tree of their own, and a clock pin loads 25 fF at the far top corner of its
-  macro, which made a shared leaf net 375 ps slow.
+- The SRAM clock pins are taken off the clock before the tree is built, since the tree
+  builder would otherwise give the macros a tree of their own. Afterwards each SRAM gets a
+  BUFx16f driver in the row nearest its clock pin, which lies at the top corner of the macro,
+  84 um from the nearest row in the north row. The driver is fed by a BUFx12 beside a tree
+  buffer, on that buffer's input net, and SRAMs that meet at one tree buffer share it. The
+  feed starts beside the leaf buffer nearest the pin and climbs the tree, three levels at
+  most, until the SRAM pin is no later than the registers' mean arrival at FF.
+- The placement estimate gives a driver's wire over a north-row macro twice the delay that
+  it has once routed (64 against 30 ps at FF on directory way 0), so half of that wire's
+  estimate is taken off before the comparison. Aimed at the estimate alone, the north row
+  came 40 ps early at FF and 90 ps at SS, and the spread of all sink arrivals broke its
+  111 ps bound.
+- The clock gate of the memory port's read-return register (``fill_data_q``, its tag and
+  beat) hangs one level above where the builder put it, so that these registers are clocked
+  about 32 ps (SS) ahead of the mean, within the port skew limit of 55.5 ps. The flow does
+  this for every gate whose registers all take inputs, unless they load another register
+  with less than 40 ps of hold slack at FF. The crossbar's input register stays, because it
+  loads the FIFO entries straight.
 - The SDC is read again once the tree is built, so the port budgets count from the mean
   arrival at the registers. Setup is then repaired with SLVT allowed, and hold at both
   corners with a 5 ps margin and without SLVT.
@@ -303,6 +316,102 @@ and the clock gates of the pipeline, lock table, line-buffer path and context st
      - 91 to 92
      - 1
      - 26
+
+The routed SRAM clock pins arrive from 215 to 274 ps at SS against a register mean of
+279 ps, the north row earliest.
+
+SRAM clock arrival
+~~~~~~~~~~~~~~~~~~
+
+The late SRAM clocks of release 1.0 were not intended. Its flow hung each SRAM's buffer
+beside the leaf buffer of a nearby flop, so that the SRAM would be clocked like its
+neighbours, but that buffer stood up to 195 um from the clock pin. On the routed database
+of run r9 the SRAM pins arrived 13 to 88 ps after the registers' mean of 284.8 ps at SS, and
+directory way 7 came last at 372.7 ps. The placement estimate, from which the hold repair
+after the tree worked, put way 7 at 451 ps.
+
+A late SRAM clock gives its input paths (address, write data) the lateness as setup slack
+and takes it from the read paths. The inputs did not need it, while their hold check (the
+macro's 50 ps plus the lateness) cost 1,657 hold buffers in r9, 553 of them on the
+directory ways and up to 13 in series on one write-data path. The figures for way 7,
+routed, are below. The read path runs from the way through the SEC-DED check to the
+write-back registers (``wb_word``, ``wb_bank``), the write path ends at the way's address and
+write-data pins, and the rows marked computed move the clock pin and keep everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - way 7
+     - clock pin, SS / FF (ps)
+     - read setup, SS (ps)
+     - write setup, SS (ps)
+     - input hold, FF (ps)
+   * - r9, as routed
+     - 372.7 / 250.0
+     - +93.8
+     - +110.8
+     - +17.7
+   * - r9, pin at the mean (computed)
+     - 284.8 / 176.8
+     - +181.7
+     - +22.9
+     - +90.9
+   * - this plan, as routed
+     - 225.9 / 160.5
+     - +40.0
+     - +63.7
+     - +91.5
+   * - this plan, r9's lateness (computed)
+     - 366.8 / 244.6
+     - -100.9
+     - +204.6
+     - +7.4
+
+The write slack of r9 includes the hold buffers that the late clock put on the write path,
+and a path that meets its margin is not sized further, so read slacks differ between the two
+layouts by more than the clock. Within one layout the trade is exact: each picosecond of
+lateness moves one from the read path to the write path. This plan's read path, as sized,
+would fail by 101 ps with r9's lateness. The fetch banks bound how early the SRAMs may come:
+the dispatcher's ready flags into their enable keep +25.5 ps at SS with their clock 43 ps
+ahead of the mean.
+
+Hold
+~~~~
+
+Hold repair adds buffers of three kinds, counted by the worst path through each buffer on
+the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - r9
+     - this plan
+   * - scan hop, QN straight to the next flop's SI
+     - 1,528
+     - 1,800
+   * - register to an SRAM input
+     - 1,657
+     - 351
+   * - input pin to its register
+     - 677
+     - 443
+   * - register to register, data pin
+     - 3
+     - 16
+   * - total
+     - 3,865
+     - 2,610
+
+A scan hop has no logic, and two neighbouring flops on different gated branches share the
+tree only near its root, so the 5% derates leave 10 to 15 ps between their early and late
+arrivals at FF. Against a clock-to-output of about 40 ps, the 8 ps uncertainty, the SI hold
+time and the 5 ps margin, most hops fall a few picoseconds short, and one buffer each mends
+them. An input's hold counts from the reference register's early arrival with no common path
+to credit, so an input register needs about 40 ps at FF against some 20 ps of port buffer and
+wire. The remaining SRAM-input buffers are mostly on the microcode write data into the fetch
+banks, whose clock pins the placement estimate puts 20 ps after the mean at FF and routing
+14 ps before it.
 
 Scan chains
 -----------
