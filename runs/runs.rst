@@ -107,5 +107,6 @@ views are abstract and typical only.
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
-``ir_offsets.rst`` (r6's database). ``signoff.csv`` holds r9's figures, against which the next
-whole run is compared.
+``ir_offsets.rst`` (r6's database), ``r11_turn_bench.rst`` (bench, coverage and mutants of the
+request turn, with the current testbench's failures on 1.0's RTL). ``signoff.csv`` holds r9's
+figures, against which the next whole run is compared.
