@@ -420,8 +420,13 @@ The flops are swapped for their scan twins (DFFHQNx1 to x3 to SDFHx1 to x3) afte
 netlist is read, and stitched by location after global placement. The 210 ring-clock flops
 form chain 15 alone. The 11,817 core flops are cut into 15 vertical stripes of equal count
 (787 or 788 flops), and each chain runs down one half of its stripe and up the other, so
-both ends lie near the scan pins. A chain that would end on a synchronizer's first stage
-starts with it instead.
+both ends lie near the scan pins. Each half is walked in bands 10 um high, and the direction
+alternates from band to band. Within a band the flops of one clock net, as placement sees it
+(a gate output or ``clk``), are stitched as one run, and the runs follow their mean x. Two
+neighbours on different gated branches share the tree only near its root, and the derates on
+the rest leave most such hops short of hold. About one hop in ten joins two clock nets,
+against more than half with a plain sort by height. A chain that would end on a
+synchronizer's first stage starts with it instead.
 
 Checks
 ------

@@ -33,12 +33,15 @@ proc scan_flops_of {clock} {
     return $names
 }
 
+# {x y clock_net} of a flop
 proc location_of {name} {
-    set box [[[ord::get_db_block] findInst $name] getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inst [[ord::get_db_block] findInst $name]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [[[$inst findITerm CLK] getNet] getName]
 }
 
-# {name x y} sorted by x, then cut into parts of near equal size
+# {name x y clock_net} sorted by x, then cut into parts of near equal size
 proc split_by_x {flops parts} {
     set located [lsort -integer -index 1 [lmap name $flops {concat [list $name] [location_of $name]}]]
     set groups {}
@@ -51,11 +54,57 @@ proc split_by_x {flops parts} {
     return $groups
 }
 
+# Within a band the flops of one clock net (a gate output or clk, since the tree is not built
+# yet) are stitched as one run, so that a scan hop seldom joins two gated branches. Such branches
+# share the tree only near its root, and the derates on the rest cost most of those hops a hold
+# buffer. Each run goes in the band's direction, and the runs follow their mean x.
+proc band_order {located eastward} {
+    set runs {}
+    foreach entry $located {
+        dict lappend runs [lindex $entry 3] $entry
+    }
+    set order [expr {$eastward ? "-increasing" : "-decreasing"}]
+    set keyed {}
+    dict for {net members} $runs {
+        set sum 0.0
+        foreach entry $members {
+            set sum [expr {$sum + [lindex $entry 1]}]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] [lsort -integer $order -index 1 $members]]
+    }
+    set flops {}
+    foreach run [lsort -real $order -index 0 $keyed] {
+        lappend flops {*}[lindex $run 1]
+    }
+    return $flops
+}
+
+# Bands of 10 um, walked down the west half and up the east half. The last band going down
+# runs east, and the first band going up continues east from there.
+set band_height [expr {10 * [$block getDbUnitsPerMicron]}]
+
 proc serpentine {located} {
+    global band_height
     set half [expr {[llength $located] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $located 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $located $half end]]
-    lmap entry [concat $down $up] {lindex $entry 0}
+    set order {}
+    foreach part [list [lrange $located 0 [expr {$half - 1}]] [lrange $located $half end]] \
+      direction {-decreasing -increasing} {
+        set bands {}
+        foreach entry $part {
+            dict lappend bands [expr {[lindex $entry 2] / $band_height}] $entry
+        }
+        set keys [lsort -integer $direction [dict keys $bands]]
+        set count [llength $keys]
+        for {set index 0} {$index < $count} {incr index} {
+            if {$direction eq "-decreasing"} {
+                set eastward [expr {($count - 1 - $index) % 2 == 0}]
+            } else {
+                set eastward [expr {$index % 2 == 0}]
+            }
+            lappend order {*}[band_order [dict get $bands [lindex $keys $index]] $eastward]
+        }
+    }
+    lmap entry $order {lindex $entry 0}
 }
 
 set core_flops [scan_flops_of clk]
