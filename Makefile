@@ -69,7 +69,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 finish: $(BUILD)/final.gds
 
-$(BUILD)/floorplan.odb: $(call stamp,$(BUILD)/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl $(SETUP)) | $(LOGS)
+$(BUILD)/floorplan.odb: $(call stamp,$(BUILD)/synth.v $(SDC) flow/floorplan.tcl flow/pdn.tcl flow/spares.tcl $(SETUP)) | $(LOGS)
 	$(call run_stage,floorplan)
 
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.v &: $(call stamp,$(BUILD)/floorplan.odb $(SDC) flow/place.tcl $(SETUP))

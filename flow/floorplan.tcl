@@ -282,6 +282,9 @@ place_edge_pins $north_pins north M5 $keepout_llx $keepout_urx
 # POWER GRID
 source flow/pdn.tcl
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # CHECKS AND DATABASE
 report_design_area
 write_db $build/floorplan.odb

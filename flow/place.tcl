@@ -21,13 +21,15 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # Chains are stitched by location on the placed flops: ring_clk flops form chain 15 alone, and
 # the clk flops are cut into 15 vertical stripes of equal count. Each chain runs down one half of
 # its stripe and back up the other, so both ends lie near the scan pins on the north edge.
+# The spare flops stay off the chains.
 set chain_count 16
 
 proc scan_flops_of {clock} {
     set names {}
     foreach cell [all_registers -clock $clock -cells] {
-        if {[string match SDFH* [get_property $cell ref_name]]} {
-            lappend names [get_full_name $cell]
+        set name [get_full_name $cell]
+        if {[string match SDFH* [get_property $cell ref_name]] && ![string match spare_* $name]} {
+            lappend names $name
         }
     }
     return $names

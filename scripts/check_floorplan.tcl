@@ -243,12 +243,14 @@ proc next_in_chain {net chain} {
     return ""
 }
 
+# Spare flops belong on no chain and are not counted.
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
+set on_chain {}
 set chained 0
 set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -263,6 +265,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
             break
         }
         set flop [$next getInst]
+        dict set on_chain [$flop getName] $chain
         dict set clocks [clock_source [$flop findITerm CLK]] 1
         incr length
         set net [[$flop findITerm QN] getNet]
@@ -279,6 +282,124 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result scan_balance [expr {$spread <= 1}] "chains 0 to 14 hold [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 result scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+
+# SPARE CELLS
+# Clusters are the cells named spare_NN_*. Each holds the same 16 RVT cells, fixed, outside the
+# keep-out (checked with every instance above) and off the chains. Every input but the flop's
+# clock is on the cluster's tie net, every output is open, and all but the flop are dont_touch,
+# as is the tie net.
+set spare_mix {AO22x1 AOI21x1 AOI22x1 BUFx2 BUFx4 INVx2 INVx2 INVx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 OAI21x1
+    OAI22x1 SDFHx1 TIELOx1}
+set spare_clusters 72
+set spare_reach_limit 20.0
+
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> number]} {
+        dict lappend clusters $number $inst
+    }
+}
+
+set wrong_mix {}
+set unprotected {}
+set miswired {}
+set chained_spares {}
+set centres {}
+set spare_cells 0
+dict for {number cells} $clusters {
+    incr spare_cells [llength $cells]
+    set masters [lsort [lmap inst $cells {regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {}}]]
+    if {$masters ne [lsort $spare_mix]} {
+        lappend wrong_mix "spare_$number ([llength $cells] cells)"
+    }
+
+    set tie_net [$block findNet spare_${number}_tie_lo]
+    if {$tie_net eq "NULL" || ![$tie_net isDoNotTouch]} {
+        lappend unprotected spare_${number}_tie_lo
+    }
+    set llx 1e30
+    set lly 1e30
+    set urx -1e30
+    set ury -1e30
+    foreach inst $cells {
+        set name [$inst getName]
+        set flop [string match SDFH* [[$inst getMaster] getName]]
+        if {![$inst isFixed] || (!$flop && ![$inst isDoNotTouch])} {
+            lappend unprotected $name
+        }
+        if {$flop && [dict exists $on_chain $name]} {
+            lappend chained_spares "$name (chain [dict get $on_chain $name])"
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set pin [$mterm getName]
+            if {$flop && $pin eq "CLK"} {
+                set ok [expr {[clock_source $iterm] eq "clk"}]
+            } elseif {[$mterm getIoType] eq "INPUT" || [string match TIELO* [[$inst getMaster] getName]]} {
+                set ok [expr {$net ne "NULL" && $net eq $tie_net}]
+            } else {
+                set ok [expr {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1}]
+            }
+            if {!$ok} {
+                lappend miswired $name/$pin
+            }
+        }
+        set box [$inst getBBox]
+        set llx [expr {min($llx, [microns [$box xMin]])}]
+        set lly [expr {min($lly, [microns [$box yMin]])}]
+        set urx [expr {max($urx, [microns [$box xMax]])}]
+        set ury [expr {max($ury, [microns [$box yMax]])}]
+    }
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] != [llength [lsearch -all -glob \
+            [lmap iterm [$tie_net getITerms] {[$iterm getInst] getName}] spare_${number}_*]]} {
+        lappend miswired spare_${number}_tie_lo
+    }
+    lappend centres [list $number [expr {($llx + $urx) / 2}] [expr {($lly + $ury) / 2}]]
+}
+result spare_clusters [expr {[dict size $clusters] == $spare_clusters && [llength $wrong_mix] == 0}] \
+    "[dict size $clusters] clusters (plan $spare_clusters x [llength $spare_mix]), $spare_cells cells, wrong mix: [lrange $wrong_mix 0 4]"
+result spare_protection [expr {[llength $unprotected] == 0}] \
+    "[llength $unprotected] spare cells or tie nets not fixed or not dont_touch: [lrange $unprotected 0 4]"
+result spare_wiring [expr {[llength $miswired] == 0 && $spare_cells > 0}] \
+    "[llength $miswired] pins off their tie net, not open or off clk: [lrange $miswired 0 4]"
+result spare_scan [expr {[llength $chained_spares] == 0}] "[llength $chained_spares] spare flops on a chain: [lrange $chained_spares 0 4]"
+
+foreach centre $centres {
+    puts [format "spare_%s centre %.2f %.2f" {*}$centre]
+}
+
+# Reach: the distance from a row position, every 2 um along each row and at both ends, to the
+# nearest cluster centre.
+set worst 0.0
+set worst_at {0 0}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_llx [microns [$box xMin]]
+    set row_urx [microns [$box xMax]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set steps [expr {max(1, int(ceil(($row_urx - $row_llx) / 2.0)))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set x [expr {$row_llx + ($row_urx - $row_llx) * $step / $steps}]
+        set nearest 1e30
+        foreach centre $centres {
+            set distance [expr {($x - [lindex $centre 1]) ** 2 + ($y - [lindex $centre 2]) ** 2}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_at [list $x $y]
+        }
+    }
+}
+set worst [expr {sqrt($worst)}]
+result spare_reach [expr {[llength $centres] > 0 && $worst <= $spare_reach_limit}] \
+    [format "worst %.2f um at %.1f %.1f (at most %.0f um)" $worst {*}$worst_at $spare_reach_limit]
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -177,9 +177,10 @@ proc trace_chains {netlist report output} {
     }
     close $file
 
+    # Spare flops are on no chain.
     set scan_flops 0
     foreach instance [array names cell_of] {
-        incr scan_flops [string match SDFH* $cell_of($instance)]
+        incr scan_flops [expr {[string match SDFH* $cell_of($instance)] && ![string match spare_* $instance]}]
     }
     set lengths {}
     set inversions {}
