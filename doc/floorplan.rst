@@ -423,20 +423,141 @@ form chain 15 alone. The 11,817 core flops are cut into 15 vertical stripes of e
 both ends lie near the scan pins. A chain that would end on a synchronizer's first stage
 starts with it instead.
 
+Spare cells
+-----------
+
+Metal-only changes after tape-out draw on clusters of spare cells, which the floorplan places
+and fixes before global placement (``flow/spares.tcl``). There are 72 clusters of 16 RVT
+cells each, 1,152 cells in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - name in the cluster
+     - use
+   * - INVx2
+     - 2
+     - ``invx2_0``, ``invx2_1``
+     - inversion, and the select inverter of a mux
+   * - INVx4, BUFx2, BUFx4
+     - 1 each
+     - ``invx4``, ``bufx2``, ``bufx4``
+     - buffering, and drive for a longer new wire
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - gating and decode terms
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - complex terms
+   * - AO22x1
+     - 1
+     - ``ao22``
+     - a 2:1 mux, with one INVx2 on its select
+   * - SDFHx1
+     - 1
+     - ``sdfh``
+     - a register, the scan flop that the design uses
+   * - TIELOx1
+     - 1
+     - ``tielo``
+     - holds every input of the cluster low
+
+Each instance is named ``spare_NN_<cell>``, with NN the cluster number from 00, so that an
+ECO finds a cell by name. The tie net of a cluster is ``spare_NN_tie_lo``.
+
+Spacing
+~~~~~~~
+
+A hand change may add up to 20 um of new wire from the logic it changes to a spare cell. On
+M3 that is 2.5 fF, the input load of two to three x1 gates, and under 1 ps of wire delay at
+the kit's resistance, so the nearest cluster costs a hand change little more than a cell
+beside the logic would. Every row position must therefore lie within 20 um of a cluster
+centre, the middle of the cluster's two rows.
+
+- The core is cut into 10 x 10 tiles of 26.3 x 18.7 um. A tile whose rows cover at least a
+  tenth of its area gets one cluster, at the centroid of those rows. 72 tiles qualify, and the
+  script stops with an error if the floorplan ever gives another count.
+- The tiles left out lie under the macros, or hold a sliver of rows beside them (the west
+  2.2 um of the gap above the monitor, for example) that a neighbouring tile's cluster
+  reaches.
+- A cluster takes two abutting rows, 3.4 um wide, on free sites inside its tile as near the
+  centroid as the taps allow. Clusters are numbered tile by tile from the south-west corner,
+  west to east and then south to north.
+
+The floorplan check measures the reach on every row, every 2 um and at both row ends, and
+prints the centre of each cluster. On the first layout with spares the worst reach was
+16.9 um, on the east side of the middle band.
+
+Area and wiring
+~~~~~~~~~~~~~~~
+
+A cluster takes 6.64 um of row (1.79 um2), so the 72 clusters take 129.1 um2, 1.4% of the
+standard-cell area of the routed block (9,519 um2 on the first layout with spares).
+
+- The TIELOx1 of a cluster drives every input of the cluster, the flop's D, SI and SE
+  included, so that no input floats and every cell rests in one state. Every output is open.
+- The flop's clock pin is on ``clk``. The tree builder balances it with the registers, so
+  that a register added by an ECO is clocked like its neighbours.
+- The spare flops are on no scan chain. Stitching skips ``spare_*``, and the scan checks
+  leave them out of their counts. A register that an ECO takes from a cluster is therefore
+  not covered by scan.
+- Clusters use free row sites alone, outside every hard blockage, so none enters the
+  keep-out or a macro halo.
+
+Protection
+~~~~~~~~~~
+
+Every spare cell is placed with a fixed status, so that placement and legalisation leave it
+where it is. Every cell but the flop, and every tie net, is dont_touch, so that repair,
+resizing and buffering leave them alone. The flop cannot be dont_touch, because the tree
+builder must move its clock pin onto a leaf buffer. It sits on no timing path (its data pins
+are constant and its output is open), so repair has no reason to change it, and the
+floorplan check counts it on the placed and on the final database. Filler insertion fills around the clusters, and the ECO's
+filler removal takes only filler cells.
+
+Use in an ECO
+~~~~~~~~~~~~~
+
+An ECO finds the cluster nearest the change from the centres that the floorplan check
+prints, and takes a cell of the kind it needs by name. It then:
+
+1. clears dont_touch on the cell and on the cluster's tie net,
+2. takes the used inputs off the tie net and connects them and the output to the logic,
+   leaving the unused inputs tied,
+3. sets dont_touch on the tie net again, and routes the changed nets alone, as
+   ``flow/eco.tcl`` does after its repair.
+
+The cells stay where they are, so the change touches metal and vias alone. A used flop keeps
+its place on the clock tree and needs only its D and QN connected, with SE and SI left tied.
+No script of the flow makes such a change yet.
+
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` runs on the placed database and fails on any of these:
+``scripts/check_floorplan.tcl`` runs on the placed database (``make check-floorplan``) and
+on the final one (``make check-final``), and fails on any of these:
 
 - die width over height within 0.5% of 1.4, utilization from 51.5% to 56%,
 - an instance or an M1 to M7 shape in the keep-out, or a missing blockage or obstruction over it,
 - a macro not R0 or MY, not fixed, or outside the core,
 - a pin off its edge or above M7, or signal wire above M7,
 - a scan chain that does not run from its ``scan_in`` to its ``scan_out``, mixes clocks,
-  or differs from the other core chains by more than one flop, or a scan flop on no chain.
+  or differs from the other core chains by more than one flop, or a scan flop on no chain
+  (spare flops left out),
+- a count of spare clusters other than 72, a cluster whose cells differ from the 16 above,
+  a spare cell that is not fixed or (but the flop) not dont_touch, a tie net that is not
+  dont_touch, an input off its cluster's tie net, an output that drives anything, a spare
+  flop whose clock does not come from ``clk`` or that sits on a chain,
+- a row position further than 20 um from the nearest cluster centre.
 
 It was seen to fail on a copy of the placed database with one directory way moved into
-the keep-out and turned R90 (keep-out and macro checks failed).
+the keep-out and turned R90 (keep-out and macro checks failed), and on copies with spare
+clusters deleted: one cluster failed the count, and four in the south-west corner failed
+the count and the reach (33.6 um).
 
 What was run
 ------------

@@ -476,3 +476,35 @@ one flop of each other in length. In ``shift`` both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1; ``test_mode`` also hands the reset pins straight to
 the logic, and the clock gates open on ``scan_en``. ``make scan-shift`` shifts a pattern
 through every chain of the final netlist.
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes, spread over its standard-cell area in
+72 clusters. They are ordinary cells of the layout and of the netlist views, and the
+floorplan notes give their plan and how an ECO uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells
+     - 1,152 RVT cells, 16 in each of 72 clusters
+   * - instance names
+     - ``spare_NN_<cell>``, NN from 00 to 71, such as ``spare_07_nand2_1`` or
+       ``spare_07_sdfh``
+   * - tie nets
+     - ``spare_NN_tie_lo``, one for each cluster
+   * - area
+     - 129.1 um2, 1.4% of the standard-cell area
+   * - leakage at SS
+     - 1.4 uW
+   * - clock load
+     - 72 SDFHx1 clock pins on ``clk``, balanced by the block's tree; 62 uW at SS with the
+       SDC's activity defaults
+
+Every input of a cluster is held low by the cluster's own TIELOx1, and every output is open,
+so the cells add nothing to any path and the placed netlist with them is proved equal to the
+RTL. The spare flops are on no scan chain, so the chains hold the design's own flops alone.
+The hub needs to do nothing for them.
