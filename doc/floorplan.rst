@@ -36,8 +36,8 @@ Monitor keep-out
 ----------------
 
 The monitor (22 x 22 um plus a 2 um halo) is centred at a third of the die width and half
-its height: (87.570, 93.825). The keep-out is the 26 x 26 um square x 74.570 to 100.570,
-y 80.825 to 106.825. It holds a hard placement blockage and a routing obstruction on each
+its height: (88.326, 94.635). The keep-out is the 26 x 26 um square x 75.326 to 101.326,
+y 81.635 to 107.635. It holds a hard placement blockage and a routing obstruction on each
 of M1 to M7. The rows under it are split, so no rail, tap or filler enters it, and the
 M5 to M7 straps stop at its edges. M8 and M9 cross it.
 
@@ -142,7 +142,7 @@ the north row, whose macros would leave its pins a lane of 7 um.
      - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
        ``ring_in_*``, ``ring_out_*``
      - 72
-     - 74.57 to 100.57
+     - 75.33 to 101.33
      - 0.361
      - M5
 

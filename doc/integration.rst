@@ -357,7 +357,7 @@ Placement on the hub
 - Clocks, resets, ring and scan pins sit on the north edge.
 - The block keeps out of a 26 x 26 um square (a 22 x 22 um process and thermal
   monitor with a 2 um halo) centred a third of the width in from the west edge, at
-  mid-height: x 74.570 to 100.570 um, y 80.825 to 106.825 um. It holds no cells and
+  mid-height: x 75.326 to 101.326 um, y 81.635 to 107.635 um. It holds no cells and
   no M1 to M7 routing. The hub places its monitor there; the block's M8 and M9 straps
   cross it.
 - Signals use M1 to M7 only, and every pin is on M4 or below M7. M8 and M9 carry power
