@@ -281,10 +281,10 @@ def floorplan(layout, path):
 
     # LEGEND
     legend = picture.layer("legend", 0x000000)
-    x = picture.key(legend, keepout_shapes, "keep-out", die.left, die.bottom - 6, size)
+    x = picture.key(legend, keepout_shapes, "keep-out", die.left, die.bottom - 13, size)
     spare_label = f"{len(spares)} spare cells in {clusters.count()} clusters" if spares else "no spare cells"
-    picture.key(legend, spare_shapes, spare_label, x, die.bottom - 6, size)
-    y = die.bottom - 16
+    picture.key(legend, spare_shapes, spare_label, x, die.bottom - 13, size)
+    y = die.bottom - 21
     picture.text(legend, "placed-cell density", die.left, y, size, halign=db.HAlign.HAlignLeft)
     x = die.left + 0.82 * size * 21
     low = 0
@@ -293,7 +293,7 @@ def floorplan(layout, path):
         x = picture.key(legend, shapes, label, x, y, size)
         low = bound
 
-    picture.save(path, db.DBox(die.left - 12, die.bottom - 20, die.right + 12, die.top + 17))
+    picture.save(path, db.DBox(die.left - 12, die.bottom - 25, die.right + 12, die.top + 17))
 
 
 def routed(layout, path):
