@@ -216,7 +216,9 @@ proc tree_driver {inst} {
     return NULL
 }
 
-# Feed an SRAM driver from the feed buffer beside a tree buffer, made when first needed
+# Feed an SRAM driver from the feed buffer beside a tree buffer, made when first needed.
+# The feed net is named apart from its buffer, since a Verilog module has one name space for
+# nets and instances and the netlist readers of sign-off refuse a clash.
 set feed_buffers {}
 proc hang_sram_driver {index beside} {
     global feed_buffers sram_feed_master
@@ -225,7 +227,7 @@ proc hang_sram_driver {index beside} {
     if {![dict exists $feed_buffers $key]} {
         set count [dict size $feed_buffers]
         set buffer [odb::dbInst_create $block $sram_feed_master sram_clock_feed_$count]
-        set net [odb::dbNet_create $block sram_clock_feed_$count]
+        set net [odb::dbNet_create $block sram_feed_clock_$count]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [[$beside findITerm A] getNet]
         [$buffer findITerm Y] connect $net
