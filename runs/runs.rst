@@ -105,8 +105,46 @@ views are abstract and typical only.
      - 0
      - die 265.0 x 189.3 = 50,152
 
+   * - r11 bench of the request turn
+     - 9475877; RTL of 9bc4692 and 3086023 against the current bench
+     - bench, coverage and mutants; fails on 1.0's RTL as intended
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r12 trial layouts a to d (clock plan, scan order, spare cells)
+     - 9475877, 9fff17e, f0a029b, a36a8c0
+     - routed, GDS; a with slack, electrical and clocks checks
+     - a +46.2, b +20.4, c +1.9, d +44.5 (flow); a +58.5 (sign-off)
+     - 0
+     - +8.1 (flow), a +7.3 (sign-off)
+     - none (a 306, d 143 tracks over the adjusted capacity, all with free tracks)
+     - 0
+     - die 265.0 x 189.3 = 50,152
+   * - r13 closing attempt of 1.1
+     - 09e1f74 (clean clone)
+     - routed, GDS; sign-off stopped: the netlist reader refused a net named like a buffer
+     - not reached
+     - 
+     - 
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,152
+   * - r14 closing sign-off of 1.1
+     - ec15030 (clean clone)
+     - routed, GDS, views, SIGNOFF PASS
+     - +57.0 (sign-off); placed +53.4
+     - 0
+     - +1.6 (FF)
+     - none (143 tracks over the adjusted capacity, all with free tracks)
+     - 0
+     - die 265.0 x 189.3 = 50,152
+
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
 ``ir_offsets.rst`` (r6's database), ``r11_turn_bench.rst`` (bench, coverage and mutants of the
-request turn, with the current testbench's failures on 1.0's RTL). ``signoff.csv`` holds r9's
-figures, against which the next whole run is compared.
+request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_layouts.rst``,
+``r13_failed_closing.rst``, ``r14_closing_signoff.rst`` (with the IR drop at all 32 landings).
+``signoff.csv`` holds r14's figures, against which the next whole run is compared.

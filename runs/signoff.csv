@@ -1,21 +1,21 @@
 name,figure,value
 home_engine,bench_contexts,48
-home_engine,bench_cycles,43024
-home_engine,bench_microinstructions_per_request,4.189
-home_engine,bench_requests_per_kcycle,178.59
+home_engine,bench_cycles,43123
+home_engine,bench_microinstructions_per_request,4.193
+home_engine,bench_requests_per_kcycle,177.7
 home_engine,bench_wake_cycles,3
 home_engine,bench_writeback_cycles,4
-home_engine,cell_area_um2,9174.01
+home_engine,cell_area_um2,9400.29
 home_engine,core_area_um2,49175.9
 home_engine,die_area_um2,50152.4
-home_engine,excepted_endpoints,4022
+home_engine,excepted_endpoints,4122
 home_engine,exceptions,9
-home_engine,hold_slack_ns,0.003526
+home_engine,hold_slack_ns,0.001551
 home_engine,max_delays_ns,11.111
 home_engine,period_ns,1.111
-home_engine,power_mw,93.2916
-home_engine,setup_slack_ns,0.060089
-home_engine,synth_cells,46084
-home_engine,throughput_ratio,1.07154
-home_engine,timed_endpoints,56541
-home_engine,wire_length_um,789219
+home_engine,power_mw,94.1069
+home_engine,setup_slack_ns,0.057044
+home_engine,synth_cells,47819
+home_engine,throughput_ratio,1.0662
+home_engine,timed_endpoints,57941
+home_engine,wire_length_um,809058

@@ -1,0 +1,149 @@
+r14: closing sign-off of release 1.1
+====================================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of ec15030 with an empty
+build folder: the request turn, the spare cells, the SRAM clock drivers at their pins, the
+scan bands stitched by clock net and the renamed feed nets. The run wrote
+``runs/signoff.csv``, so its record check reads not applicable.
+
+Result
+------
+
+::
+
+    PASS  rtl          7 of 7 items passed, 1159 s
+            note: not a full proof: 253 of 42243 compare points rest on 20000 random cycles
+    PASS  drc          3 of 3 items passed, 2676 s
+            note: the deck ran on 103 of the die's 513 windows; --seed draws others
+            note: 79749 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 2783 s
+    SIGNOFF PASS home_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+The project's own checks passed after it: floorplan, layers and spare cells (32 of 32,
+worst spare reach 16.90 um), clocks and SLVT share (5 of 5), scan shift through all 16
+chains at 100 MHz, outputs known for 400 cycles after reset, the bus plan (17 of 17) and the
+timing models against the block (1,338 ports at SS and FF, none beyond 2 ps). The flow, the
+views, the sign-off and the own checks took 59 minutes on eight threads, beside five IR
+runs. The final database is byte for byte that of trial r12 d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r9 (1.0)
+     - r14 (1.1)
+   * - setup slack, SS, func
+     - +60.1 ps
+     - +57.0 ps
+   * - hold slack, worst corner
+     - +3.5 ps
+     - +1.6 ps (FF)
+   * - setup slack, SS, shift
+     - +232.4 ps
+     - +194.0 ps
+   * - cells at synthesis, logic cells
+     - 46,084
+     - 47,819, 47,705
+   * - placed cells (spares)
+     - 55,478
+     - 56,856 (1,152)
+   * - standard-cell area, routed
+     - 9,174 um2
+     - 9,400 um2
+   * - hold buffers, final database
+     - 3,865
+     - 1,266
+   * - SLVT share
+     - 1.7%
+     - 1.6% (905 of 56,200)
+   * - clock insertion and skew at SS, all sinks
+     - 295 to 399 ps, 104.3 ps
+     - 244.2 to 336.1 ps, 91.9 ps
+   * - wire length
+     - 789,220 um
+     - 809,058 um
+   * - power at the workload
+     - 93.3 mW
+     - 94.1 mW (85.5 mW in the SRAMs)
+   * - IR drop at the assumed landing
+     - 1.87%
+     - 1.87%
+   * - requests per 1,000 cycles, microinstructions per request
+     - 178.59, 4.189
+     - 177.70, 4.193
+   * - throughput against min(48/240, 1/6)
+     - 1.07
+     - 1.066
+   * - lines and branches covered
+     - 99.9%, 99.8%
+     - 100%, 100%
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - write-back and wake latency (RTL bench)
+     - 4 and 3 cycles
+     - 4 and 3 cycles
+
+Worst paths
+-----------
+
+At sign-off the worst setup path at SS runs from the scheduler's round-robin state
+(``u_round_robin.above_q[1]``) into fetch bank 0's address, +57.0 ps. The worst hold path
+at FF is ``scan_in[3]`` into the SI pin of a context's resume register, +1.6 ps in both
+modes; the flow's own extraction gave it +8.1 ps, and its repair keeps a 5 ps margin.
+
+The worst path of 1.0, from the memory port's ``slot_fetch_q`` into the dispatcher's
+acknowledgement counts, passes 19 cells and has +101.7 ps at SS with the flow's extraction
+(``slot_ctx_q`` into the same counts +85.4 ps). It is still the path that a faster clock
+meets first in the front end, since the counts sum every change of one cycle; the request
+turn did not touch it.
+
+Hold buffers
+------------
+
+Counted on the final database by the worst hold path through each buffer at FF, with the
+trial script of r12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - r9
+     - r14
+   * - scan hop
+     - 1,528
+     - 403
+   * - register to an SRAM input
+     - 1,657
+     - 527
+   * - input pin to its register
+     - 677
+     - 315
+   * - register to register, or through logic into SI
+     - 3
+     - 21
+   * - total (BUFx2, BUFx4)
+     - 3,865 (2,868, 972)
+     - 1,266 (935, 331)
+
+By group: ``fill_data_q`` 608 to 269, the response FIFO entries 384 to 23, ``in_flit_q``
+165 to 33, ``first_data_q`` 139 to 11, the lock-table addresses 119 to 16, the outbound
+header slots 112 to 53, ``wdata_q`` and the request FIFO under 6 each. The largest group
+left is the microcode write data into the fetch banks, 470 buffers. Hold-buffer area fell
+from 310.6 to 102.0 um2, and standard-cell leakage at SS is 228.7 uW. Power at the
+workload went from 93.3 to 94.1 mW all the same: the request turn added 1,735 cells at
+synthesis and the spare flops' clock pins take 62 uW, against the 2,599 hold buffers that
+went.
+
+Not run or not judged
+---------------------
+
+- The DRC deck ran on 103 of the die's 513 windows, as the sign-off command draws them;
+  79,749 markers in 13 rules that stock blocks also break are not judged.
+- The netlist proof (rtl) rests for 253 of 42,243 compare points on 20,000 random cycles
+  (the README lists them by group).
+- Glitch power is left out; SRAM timing, power and IR rest on abstract views.
+- The netlist figures of the latencies come from the release run r15's gate-level runs on
+  the same database.
+- The hold-buffer counts come from a script outside the project, not from the sign-off.
