@@ -134,15 +134,17 @@ west-east runs on the horizontal layers M4 and M6, and the runs between the macr
 the logic band on M5 and M7. Repeaters are the buffers and inverters that placement, tree and
 routing repair put on a bus. None is placed by hand.
 
-Most repeaters are hold buffers. About 650 sit between the ``mem_rdata`` pins, whose minimum
-input delay is 0, and ``fill_data_q``, and about 700 sit in front of the line-buffer write
-data, which ``read_return``, ``line_fill`` and ``line_word_write`` share.
+Most repeaters are buffers for wire and fanout. Hold buffers are left mainly between the
+``mem_rdata`` pins, whose minimum input delay is 0, and ``fill_data_q`` (269 in run r14,
+about 650 in release 1.0). The line-buffer write data, which ``read_return``, ``line_fill``
+and ``line_word_write`` share, had about 700 in 1.0 and has none since its SRAMs are
+clocked from their pins.
 
 Measured figures
 ----------------
 
-The figures come from the routed database of run r9 (see the run table), the closing
-run from a clean clone at ef91a3f, measured with ``make bus-plan`` after the sign-off
+The figures come from the routed database of run r14 (see the run table), the closing
+run from a clean clone at ec15030, measured with ``make bus-plan`` after the sign-off
 command had written its record. Slack
 is the worst setup slack at the slow corner in the functional mode, with the flow's
 extraction, over every hop of the bus. The extent is the box around the bus's source, station
@@ -165,149 +167,147 @@ views and are estimates.
    * - writeback
      - 256
      - 5
-     - 265 x 92
-     - M2 18%, M3 10%, M4 36%, M5 5%, M6 30%, M7 1%
-     - 89698
-     - 577 (20)
-     - 147.2
+     - 265 x 93
+     - M2 17%, M3 16%, M4 35%, M5 6%, M6 26%, M7 1%
+     - 92665
+     - 601 (0)
+     - 124.4
    * - writeback_address
      - 40
      - 5
-     - 265 x 44
-     - M2 19%, M3 11%, M4 30%, M5 10%, M6 29%, M7 2%
-     - 15558
-     - 160 (44)
-     - 169.9
+     - 265 x 50
+     - M2 13%, M3 16%, M4 27%, M5 10%, M6 32%, M7 2%
+     - 16551
+     - 146 (1)
+     - 204.0
    * - read_return
      - 256
      - 1
      - 80 x 93
-     - M2 14%, M3 13%, M4 21%, M5 23%, M6 18%, M7 11%
-     - 39670
-     - 1354 (1095)
-     - 405.9
+     - M2 12%, M3 15%, M4 21%, M5 24%, M6 17%, M7 11%
+     - 35514
+     - 527 (269)
+     - 397.4
    * - line_fill
      - 256
      - 1
-     - 226 x 91
-     - M2 11%, M3 7%, M4 31%, M5 10%, M6 35%, M7 6%
-     - 81577
-     - 877 (576)
-     - 147.2
+     - 224 x 91
+     - M2 12%, M3 11%, M4 32%, M5 10%, M6 30%, M7 5%
+     - 78747
+     - 345 (0)
+     - 124.4
    * - lookup
      - 40
      - 2
-     - 168 x 60
-     - M2 16%, M3 26%, M4 28%, M5 12%, M6 14%, M7 4%
-     - 29730
-     - 391 (93)
-     - 174.8
+     - 177 x 74
+     - M2 14%, M3 23%, M4 28%, M5 11%, M6 21%, M7 3%
+     - 40162
+     - 421 (0)
+     - 72.8
    * - request_header
      - 64
      - 1
-     - 168 x 50
-     - M2 13%, M3 12%, M4 22%, M5 11%, M6 38%, M7 3%
-     - 17039
-     - 313 (176)
-     - 263.4
+     - 177 x 52
+     - M2 9%, M3 15%, M4 23%, M5 13%, M6 35%, M7 5%
+     - 19631
+     - 167 (55)
+     - 204.0
    * - directory_read
      - 128
      - 1
-     - 121 x 65
-     - M2 10%, M3 12%, M4 19%, M5 22%, M6 26%, M7 11%
-     - 74987
-     - 42 (0)
-     - 74.7
+     - 121 x 67
+     - M2 11%, M3 11%, M4 20%, M5 22%, M6 25%, M7 11%
+     - 77057
+     - 61 (0)
+     - 68.9
    * - directory_write
      - 128
      - 0
-     - 121 x 134
-     - M2 7%, M3 11%, M4 14%, M5 20%, M6 34%, M7 15%
-     - 65468
-     - 1317 (521)
-     - 43.2
+     - 138 x 133
+     - M2 5%, M3 11%, M4 13%, M5 20%, M6 33%, M7 17%
+     - 58563
+     - 753 (0)
+     - 80.6
    * - result_write
      - 64
      - 0
      - 96 x 94
-     - M2 11%, M3 15%, M4 17%, M5 26%, M6 15%, M7 15%
-     - 31356
-     - 357 (126)
-     - 325.2
+     - M2 11%, M3 16%, M4 17%, M5 28%, M6 14%, M7 14%
+     - 31776
+     - 281 (1)
+     - 276.4
    * - result_bypass
      - 64
      - 1
-     - 79 x 72
-     - M2 13%, M3 14%, M4 20%, M5 23%, M6 15%, M7 15%
-     - 15263
-     - 156 (42)
-     - 439.3
+     - 80 x 70
+     - M2 12%, M3 16%, M4 19%, M5 26%, M6 15%, M7 11%
+     - 16569
+     - 177 (0)
+     - 450.6
    * - microcode_fetch
      - 64
      - 1
-     - 102 x 86
-     - M2 4%, M3 12%, M4 11%, M5 28%, M6 33%, M7 12%
-     - 13224
-     - 27 (0)
-     - 455.5
+     - 87 x 86
+     - M2 4%, M3 15%, M4 11%, M5 29%, M6 29%, M7 12%
+     - 11116
+     - 12 (0)
+     - 506.0
    * - lock_address
      - 40
      - 1
-     - 106 x 63
-     - M2 7%, M3 10%, M4 21%, M5 17%, M6 34%, M7 13%
-     - 9228
-     - 93 (0)
-     - 441.0
+     - 91 x 69
+     - M2 7%, M3 10%, M4 23%, M5 18%, M6 27%, M7 15%
+     - 9961
+     - 112 (0)
+     - 470.1
    * - line_word_write
      - 64
      - 0
-     - 91 x 64
-     - M2 6%, M3 12%, M4 17%, M5 26%, M6 23%, M7 17%
-     - 30856
-     - 666 (532)
-     - 333.8
+     - 111 x 70
+     - M2 5%, M3 14%, M4 17%, M5 28%, M6 18%, M7 18%
+     - 27336
+     - 143 (0)
+     - 321.3
    * - line_word_read
      - 64
      - 1
-     - 85 x 66
-     - M2 3%, M3 7%, M4 16%, M5 16%, M6 41%, M7 18%
-     - 97573
+     - 89 x 67
+     - M2 4%, M3 7%, M4 16%, M5 15%, M6 40%, M7 18%
+     - 92611
      - 0 (0)
-     - 381.5
+     - 410.9
    * - memory_write
      - 256
      - 1
-     - 57 x 75
-     - M2 4%, M3 7%, M4 16%, M5 16%, M6 40%, M7 18%
-     - 99074
+     - 53 x 75
+     - M2 4%, M3 7%, M4 16%, M5 15%, M6 39%, M7 18%
+     - 94212
      - 0 (0)
-     - 517.2
+     - 599.0
    * - outbound_data
      - 256
      - 1
      - 211 x 186
-     - M2 4%, M3 7%, M4 15%, M5 16%, M6 40%, M7 18%
-     - 98804
-     - 256 (0)
-     - 264.0
+     - M2 4%, M3 7%, M4 16%, M5 16%, M6 39%, M7 18%
+     - 98317
+     - 307 (0)
+     - 107.6
    * - send_header
      - 64
      - 2
-     - 178 x 68
-     - M2 11%, M3 13%, M4 26%, M5 12%, M6 31%, M7 6%
-     - 21504
-     - 213 (0)
-     - 106.6
+     - 170 x 72
+     - M2 11%, M3 16%, M4 25%, M5 14%, M6 25%, M7 10%
+     - 22632
+     - 265 (0)
+     - 124.4
 
-The tightest buses are the ones that the specification names as risks. The directory write
-data has 43.2 ps, on a path from the error-injection register of the ring's core registers
-into way 5's write data; the functional write data from EX has more. The directory read ends
-at ``wb_word`` with 74.7 ps to spare, on a path from way 4 through the tag compare and the hit
-select, of which about 240 ps is the clock-to-output of the abstract SRAM view with its 10%
-derate. The send header reaches the west output pins with 106.6 ps, and the write-back stream
-has 147.2 ps on its worst hop, the input pin to ``in_flit_q``. The lock match from the two
-lookahead address registers has 174.8 ps (74.4 ps in r6, from the single register that the
-type decode at the pins fed).
+The tightest buses are the directory read, which ends at ``wb_word`` with 68.9 ps to spare on
+a path from way 7 through the tag compare and the hit select, of which about 240 ps is the
+clock-to-output of the abstract SRAM view with its 10% derate, and the lock match from the
+two lookahead address registers, 72.8 ps into the dispatcher's ``putx_target_q``. The
+directory write data has 80.6 ps, from EX's owner operand into way 7, and the outbound data
+reaches the west output pins with 107.6 ps. The write-back stream has 124.4 ps on its worst
+hop, the input pin to ``in_flit_q``.
 
 Check
 -----

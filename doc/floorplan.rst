@@ -29,8 +29,8 @@ utilization that a new netlist gives.
   189.270 um and a core of 262.818 x 187.110 um (49,176 um2, 52.0%).
 
 Placement, the tree and repair add about two points: 54.2% after routing in r6. The
-netlist of the release (ef91a3f, 46,084 cells at synthesis) gives 51.5% at the floorplan
-and 53.6% routed (run r9).
+netlist of release 1.1 (47,819 cells at synthesis, with the spare cells) gives 52.0% at the
+floorplan and 54.0% routed (run r14).
 
 Monitor keep-out
 ----------------
@@ -305,20 +305,21 @@ and the clock gates of the pipeline, lock table, line-buffer path and context st
    :header-rows: 1
 
    * - clock
-     - latency (ps)
+     - insertion, all sinks (ps)
      - skew (ps)
-     - largest slew at a register (ps)
+     - largest slew at a sink (ps)
    * - ``clk``
-     - 280 to 308
-     - 29
-     - 46
+     - 244 to 336 (12,703 sinks)
+     - 48 at the registers (sign-off), 92 with the SRAM pins
+     - 38
    * - ``ring_clk``
-     - 91 to 92
-     - 1
-     - 26
+     - 94 to 96 (210 sinks)
+     - 2
+     - under 38
 
-The routed SRAM clock pins arrive from 215 to 274 ps at SS against a register mean of
-279 ps, the north row earliest.
+These are the figures of run r14 at SS. The routed SRAM clock pins arrive from 244 to 312 ps
+at SS against a register mean of 292 ps: line-buffer lanes 0 and 1 earliest, context-store
+banks 0 to 3 latest. At FF they arrive from 150 to 193 ps against a mean of 179 ps.
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
@@ -356,70 +357,86 @@ write-data pins, and the rows marked computed move the clock pin and keep everyt
      - +181.7
      - +22.9
      - +90.9
-   * - this plan, as routed
+   * - first layout of this plan, as routed
      - 225.9 / 160.5
      - +40.0
      - +63.7
      - +91.5
-   * - this plan, r9's lateness (computed)
+   * - first layout of this plan, r9's lateness (computed)
      - 366.8 / 244.6
      - -100.9
      - +204.6
      - +7.4
+   * - r14, as routed
+     - 265.2 / 178.1
+     - +68.9
+     - +80.6
+     - +116.2
 
 The write slack of r9 includes the hold buffers that the late clock put on the write path,
 and a path that meets its margin is not sized further, so read slacks differ between the two
 layouts by more than the clock. Within one layout the trade is exact: each picosecond of
 lateness moves one from the read path to the write path. This plan's read path, as sized,
-would fail by 101 ps with r9's lateness. The fetch banks bound how early the SRAMs may come:
-the dispatcher's ready flags into their enable keep +25.5 ps at SS with their clock 43 ps
-ahead of the mean.
+would fail by 101 ps with r9's lateness. The fetch banks bound how early the SRAMs may come: in run r14 the scheduler's round-robin
+state into their address is the worst setup path of the block, +57.0 ps at sign-off, with
+their clock 22 ps ahead of the register mean at SS.
 
 Hold
 ~~~~
 
-Hold repair adds buffers of three kinds, counted by the worst path through each buffer on
-the routed database.
+Hold repair adds buffers of three main kinds, counted by the worst path through each buffer on
+the final database. Release 1.0 is run r9; release 1.1 is run r13, with the SRAM drivers at
+their pins and the scan bands stitched by clock net (next section).
 
 .. list-table::
    :header-rows: 1
 
    * - kind
      - r9
-     - this plan
+     - r13
    * - scan hop, QN straight to the next flop's SI
      - 1,528
-     - 1,800
+     - 403
    * - register to an SRAM input
      - 1,657
-     - 351
+     - 527
    * - input pin to its register
      - 677
-     - 443
+     - 315
    * - register to register, data pin
      - 3
-     - 16
+     - 4
+   * - through logic into an SI pin
+     -
+     - 17
    * - total
      - 3,865
-     - 2,610
+     - 1,266
 
 A scan hop has no logic, and two neighbouring flops on different gated branches share the
 tree only near its root, so the 5% derates leave 10 to 15 ps between their early and late
 arrivals at FF. Against a clock-to-output of about 40 ps, the 8 ps uncertainty, the SI hold
-time and the 5 ps margin, most hops fall a few picoseconds short, and one buffer each mends
-them. An input's hold counts from the reference register's early arrival with no common path
-to credit, so an input register needs about 40 ps at FF against some 20 ps of port buffer and
-wire. The remaining SRAM-input buffers are mostly on the microcode write data into the fetch
-banks, whose clock pins the placement estimate puts 20 ps after the mean at FF and routing
-14 ps before it.
+time and the 5 ps margin, most such hops fall a few picoseconds short, and one buffer each
+mends them. An input's hold counts from the reference register's early arrival with no
+common path to credit, so an input register needs about 40 ps at FF against some 20 ps of
+port buffer and wire.
+
+By the register or pin that the buffers protect, the groups named in the 1.0 review went
+as follows: ``fill_data_q`` 608 to 269, the response FIFO entries 384 to 23,
+``in_flit_q`` 165 to 33, ``first_data_q`` 139 to 11, the lock-table addresses 119 to 16,
+the outbound header slots 112 to 53, and ``wdata_q`` and the request FIFO from 122 and 107
+to under 6 each. The largest group left is the microcode write data into the two fetch
+banks (470 buffers), where the macros' 50 ps hold time meets write-data registers a few
+cells away. Those paths carry over 600 ps of setup slack, so a later clock leaf for the
+write-data registers would take most of these buffers off. That change is untried.
 
 Scan chains
 -----------
 
 The flops are swapped for their scan twins (DFFHQNx1 to x3 to SDFHx1 to x3) after the
 netlist is read, and stitched by location after global placement. The 210 ring-clock flops
-form chain 15 alone. The 11,817 core flops are cut into 15 vertical stripes of equal count
-(787 or 788 flops), and each chain runs down one half of its stripe and up the other, so
+form chain 15 alone. The 12,597 core flops are cut into 15 vertical stripes of equal count
+(839 or 840 flops), and each chain runs down one half of its stripe and up the other, so
 both ends lie near the scan pins. Each half is walked in bands 10 um high, and the direction
 alternates from band to band. Within a band the flops of one clock net, as placement sees it
 (a gate output or ``clk``), are stitched as one run, and the runs follow their mean x. Two
@@ -494,14 +511,14 @@ centre, the middle of the cluster's two rows.
   west to east and then south to north.
 
 The floorplan check measures the reach on every row, every 2 um and at both row ends, and
-prints the centre of each cluster. On the first layout with spares the worst reach was
-16.9 um, on the east side of the middle band.
+prints the centre of each cluster. In the closing run r14 the worst reach was
+16.9 um, at (238.0, 57.1) on the east side.
 
 Area and wiring
 ~~~~~~~~~~~~~~~
 
 A cluster takes 6.64 um of row (1.79 um2), so the 72 clusters take 129.1 um2, 1.4% of the
-standard-cell area of the routed block (9,519 um2 on the first layout with spares).
+standard-cell area of the routed block (9,400 um2 in run r14).
 
 - The TIELOx1 of a cluster drives every input of the cluster, the flop's D, SI and SE
   included, so that no input floats and every cell rests in one state. Every output is open.

@@ -93,7 +93,7 @@ output (about 300 ps), lies far beyond it.
 
 The table gives the worst figure of each group (largest setup, hold and latest output,
 smallest earliest output) and the largest difference at one port, model minus block, in
-ps, measured on the database of run r9.
+ps, measured on the database of run r14.
 
 .. list-table::
    :header-rows: 1
@@ -110,155 +110,155 @@ ps, measured on the database of run r9.
    * - ``xbar_in_*``
      - setup
      - 322
-     - 94.8
-     - 94.8
-     - +0.21
-     - 16.3
-     - 16.3
-     - +0.02
+     - 126.0
+     - 126.0
+     - +0.03
+     - 34.1
+     - 34.1
+     - +0.01
    * -  
      - hold
      - 322
-     - 220.8
-     - 220.8
-     - +0.01
-     - 147.3
-     - 147.3
-     - -0.00
+     - 247.6
+     - 247.6
+     - +0.00
+     - 151.6
+     - 151.6
+     - -0.01
    * -  
      - clock to output, latest
      - 2
-     - 593.6
-     - 592.8
-     - +0.83
-     - 320.7
-     - 320.3
-     - +0.42
+     - 642.1
+     - 641.4
+     - +0.71
+     - 334.3
+     - 333.9
+     - +0.38
    * -  
      - clock to output, earliest
      - 2
-     - 397.7
-     - 397.8
+     - 479.4
+     - 479.6
+     - -0.25
+     - 262.8
+     - 263.0
      - -0.17
-     - 227.7
-     - 227.7
-     - -0.12
    * - ``xbar_out_*``
      - setup
      - 2
-     - -41.2
-     - -41.2
+     - 8.4
+     - 8.4
      - +0.00
-     - -47.9
-     - -47.9
-     - +0.00
+     - -32.1
+     - -32.1
+     - -0.00
    * -  
      - hold
      - 2
-     - 197.2
-     - 197.2
+     - 215.9
+     - 215.9
      - -0.00
-     - 134.5
-     - 134.5
-     - +0.00
+     - 140.2
+     - 140.2
+     - -0.00
    * -  
      - clock to output, latest
      - 322
-     - 676.2
-     - 675.3
-     - +0.97
-     - 357.0
-     - 356.8
-     - +0.55
+     - 690.8
+     - 690.1
+     - +0.91
+     - 381.9
+     - 381.5
+     - +0.49
    * -  
      - clock to output, earliest
      - 322
-     - 385.6
-     - 385.7
-     - -0.39
-     - 224.2
-     - 224.3
-     - -0.30
+     - 378.5
+     - 378.5
+     - -0.43
+     - 215.4
+     - 215.4
+     - -0.26
    * - ``xbar_link_*``
      - setup
      - 1
-     - 93.3
-     - 93.4
-     - -0.01
-     - 16.7
-     - 16.7
-     - -0.00
+     - 33.9
+     - 33.9
+     - +0.00
+     - -3.5
+     - -3.5
+     - +0.00
    * -  
      - hold
      - 1
-     - 217.1
-     - 217.1
+     - 198.9
+     - 198.9
      - +0.00
-     - 141.2
-     - 141.2
-     - +0.00
+     - 124.4
+     - 124.4
+     - -0.00
    * -  
      - clock to output, latest
      - 1
-     - 665.8
-     - 665.1
-     - +0.75
-     - 349.2
-     - 348.8
-     - +0.41
+     - 710.7
+     - 709.8
+     - +0.92
+     - 366.9
+     - 366.6
+     - +0.32
    * -  
      - clock to output, earliest
      - 1
-     - 571.2
-     - 571.4
+     - 598.5
+     - 598.9
+     - -0.42
+     - 318.7
+     - 318.9
      - -0.21
-     - 305.0
-     - 305.1
-     - -0.09
    * - ``mem_*``
      - setup
      - 266
-     - 186.2
-     - 186.2
-     - -0.01
-     - 85.1
-     - 85.0
+     - 209.0
+     - 209.0
+     - +0.01
+     - 95.1
+     - 95.1
      - +0.01
    * -  
      - hold
      - 266
-     - 206.7
-     - 206.7
-     - +0.00
-     - 146.4
-     - 146.4
+     - 226.1
+     - 226.1
      - -0.00
+     - 150.1
+     - 150.1
+     - +0.00
    * -  
      - clock to output, latest
      - 354
-     - 767.9
-     - 767.1
-     - +0.97
-     - 401.2
-     - 400.8
-     - +0.52
+     - 730.5
+     - 729.9
+     - +0.91
+     - 385.9
+     - 385.6
+     - +0.55
    * -  
      - clock to output, earliest
      - 354
-     - 396.3
-     - 396.4
-     - -0.61
-     - 231.2
-     - 231.3
-     - -0.32
+     - 388.6
+     - 388.6
+     - -0.38
+     - 225.3
+     - 225.5
+     - -0.25
    * - ``ring_*``
      - setup
      - 17
-     - 44.8
-     - 44.8
-     - -0.00
-     - 15.3
-     - 15.3
+     - 45.1
+     - 45.1
+     - -0.01
+     - 15.6
+     - 15.6
      - -0.00
    * -  
      - hold
@@ -266,71 +266,71 @@ ps, measured on the database of run r9.
      - 12.1
      - 12.1
      - +0.00
-     - 18.0
-     - 18.0
-     - -0.00
+     - 17.6
+     - 17.6
+     - +0.00
    * -  
      - clock to output, latest
      - 17
-     - 257.2
-     - 257.0
-     - +0.20
-     - 127.7
-     - 127.5
-     - +0.17
+     - 242.0
+     - 241.8
+     - +0.24
+     - 121.0
+     - 120.8
+     - +0.19
    * -  
      - clock to output, earliest
      - 17
-     - 189.9
-     - 189.9
-     - -0.10
-     - 98.7
-     - 98.8
-     - -0.04
+     - 188.9
+     - 189.0
+     - -0.06
+     - 97.7
+     - 97.7
+     - -0.02
    * - ``scan_*``
      - setup
      - 16
-     - 39.7
-     - 39.7
+     - 40.9
+     - 40.9
      - +0.00
-     - 11.2
-     - 11.2
+     - 11.9
+     - 11.9
      - +0.00
    * -  
      - hold
      - 16
-     - 217.8
-     - 217.8
-     - -0.00
-     - 142.1
-     - 142.1
-     - -0.00
+     - 238.2
+     - 238.2
+     - +0.01
+     - 147.6
+     - 147.6
+     - +0.00
    * -  
      - clock to output, latest
      - 16
-     - 591.4
-     - 590.5
-     - +0.91
-     - 356.3
-     - 355.9
-     - +0.44
+     - 607.1
+     - 606.5
+     - +0.90
+     - 348.0
+     - 347.6
+     - +0.52
    * -  
      - clock to output, earliest
      - 16
-     - 213.1
-     - 213.1
-     - -0.31
-     - 108.0
-     - 108.0
-     - -0.25
+     - 184.5
+     - 184.5
+     - -0.37
+     - 95.4
+     - 95.4
+     - -0.27
    * - ``resets``
      - setup
      - 2
-     - 4.4
-     - 4.4
-     - -0.00
-     - -4.6
-     - -4.6
+     - 5.1
+     - 5.1
+     - +0.00
+     - -4.4
+     - -4.4
      - -0.00
 
 ``xbar_link_*`` holds the two link ports of the crossbar, and ``ring_*`` the ring's data
@@ -339,9 +339,9 @@ tree's arcs and are not compared.
 
 ``make check-views-fault`` shows the check failing. It copies the SS model with the hold
 arc of ``xbar_in_flit[0]`` made 25 ps shorter and passes only when the check fails on
-that pin::
+that pin (run r14's database)::
 
-    FAIL xbar_in_flit[0]: hold 156.07 ps in the model, 181.07 ps in the block
+    FAIL xbar_in_flit[0]: hold 186.72 ps in the model, 211.72 ps in the block
     1338 ports of the block, 1338 of the model, 1 beyond 2.0 ps or unmatched
 
 Placement on the hub
@@ -382,8 +382,8 @@ worst landing (runs r9 and r10); the table is in ``runs/ir_offsets.rst``.
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.
 
-Power at the testbench's workload, typical corner, from run r9's sign-off: 93.3 mW, of
-which the 22 SRAMs take 85.3 mW at their Liberty power (2.55 mW for each 256 x 128,
+Power at the testbench's workload, typical corner, from run r14's sign-off: 94.1 mW, of
+which the 22 SRAMs take 85.5 mW at their Liberty power (2.55 mW for each 256 x 128,
 4.97 mW for each 64 x 64 and 4.98 mW for each 128 x 64 register file; estimates).
 
 Clocks and port budgets
