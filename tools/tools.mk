@@ -20,6 +20,8 @@ check_floorplan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR
   -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 check_bus_plan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/bus_plan.log scripts/bus_plan.tcl
+count_hold_buffers = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/hold_buffers.log \
+  scripts/hold_buffers.tcl
 find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(1) scripts/feed_points.tcl
 
 # SIMULATION OF THE FINAL NETLIST
