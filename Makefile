@@ -203,6 +203,16 @@ reset-x: scripts/reset_x_check.sv $(NETLIST_MODELS) | $(LOGS)
 bus-plan: $(BUILD)/final.odb scripts/bus_plan.tcl | $(LOGS)
 	$(call check_bus_plan,$(BUILD)/final.odb)
 
+# HOLD BUFFERS
+# The buffers that hold repair added, by kind and by the registers or SRAM pins that they serve,
+# from the final database at FF. A report of figures, not a check of the sign-off.
+.PHONY: hold-buffers
+
+hold-buffers: $(REPORTS)/hold_buffers.rpt
+
+$(REPORTS)/hold_buffers.rpt: $(BUILD)/final.odb scripts/hold_buffers.tcl $(SDC) $(SETUP) | $(REPORTS) $(LOGS)
+	$(call count_hold_buffers)
+
 # SUPPLY FEED POINTS
 # Where the hub's bump pads cover the M9 straps, written as sign-off's power sources.
 .PHONY: feed-points
