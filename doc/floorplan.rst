@@ -384,34 +384,33 @@ their clock 22 ps ahead of the register mean at SS.
 Hold
 ~~~~
 
-Hold repair adds buffers of three main kinds, counted by the worst path through each buffer on
-the final database. Release 1.0 is run r9; release 1.1 is run r13, with the SRAM drivers at
-their pins and the scan bands stitched by clock net (next section).
+Hold repair adds buffers of three main kinds, counted on the final database by ``make
+hold-buffers``: a buffer on a wire that runs through buffers alone from a register's output to
+scan inputs is a scan hop, and every other one is classed by the worst hold path through it at
+FF. Release 1.0 is run r9; release 1.1 is run r14, with the SRAM drivers at their pins and the
+scan bands stitched by clock net (next section).
 
 .. list-table::
    :header-rows: 1
 
    * - kind
      - r9
-     - r13
+     - r14
    * - scan hop, QN straight to the next flop's SI
      - 1,528
-     - 403
+     - 404
    * - register to an SRAM input
      - 1,657
      - 527
-   * - input pin to its register
+   * - input pin to its register or to an SI pin
      - 677
-     - 315
-   * - register to register, data pin
+     - 331
+   * - register to register
      - 3
      - 4
-   * - through logic into an SI pin
-     -
-     - 17
-   * - total
-     - 3,865
-     - 1,266
+   * - total (BUFx2, BUFx4)
+     - 3,865 (2,868, 972)
+     - 1,266 (935, 331)
 
 A scan hop has no logic, and two neighbouring flops on different gated branches share the
 tree only near its root, so the 5% derates leave 10 to 15 ps between their early and late
@@ -422,10 +421,10 @@ common path to credit, so an input register needs about 40 ps at FF against some
 port buffer and wire.
 
 By the register or pin that the buffers protect, the groups named in the 1.0 review went
-as follows: ``fill_data_q`` 608 to 269, the response FIFO entries 384 to 23,
-``in_flit_q`` 165 to 33, ``first_data_q`` 139 to 11, the lock-table addresses 119 to 16,
-the outbound header slots 112 to 53, and ``wdata_q`` and the request FIFO from 122 and 107
-to under 6 each. The largest group left is the microcode write data into the two fetch
+as follows, scan hops into them included: ``fill_data_q`` 608 to 269, the response FIFO
+entries 384 to 23, ``in_flit_q`` 165 to 33, ``first_data_q`` 139 to 11, the lock-table
+addresses 119 to 17, the outbound header slots 112 to 57, ``wdata_q`` 122 to 4 and the
+request FIFO 107 to 2. The largest group left is the microcode write data into the two fetch
 banks (470 buffers), where the macros' 50 ps hold time meets write-data registers a few
 cells away. Those paths carry over 600 ps of setup slack, so a later clock leaf for the
 write-data registers would take most of these buffers off. That change is untried.

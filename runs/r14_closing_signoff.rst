@@ -27,6 +27,12 @@ timing models against the block (1,338 ports at SS and FF, none beyond 2 ps). Th
 views, the sign-off and the own checks took 59 minutes on eight threads, beside five IR
 runs. The final database is byte for byte that of trial r12 d.
 
+Its build was lost with the machine that ran it. The same command in a new clean clone of
+ec15030 with an empty build folder gave the same final DEF (MD5 7056d81f...), the same
+sign-off result with ``runs/signoff.csv`` written equal to the committed one, and the same
+own-check results; the sign-off took 36 minutes there. The release run r15, the IR drop at
+every landing and the hold-buffer counts below were made on that repeated build.
+
 .. list-table::
    :header-rows: 1
 
@@ -102,8 +108,10 @@ turn did not touch it.
 Hold buffers
 ------------
 
-Counted on the final database by the worst hold path through each buffer at FF, with the
-trial script of r12:
+Counted on the final database by ``make hold-buffers`` (``scripts/hold_buffers.tcl``): a
+buffer on a wire that runs, through buffers alone, from a register's output to scan inputs
+only is a scan hop; every other one is classed by the worst hold path through it at FF, with
+the flow's extraction. 1.0's figures are those of r9's database.
 
 .. list-table::
    :header-rows: 1
@@ -113,25 +121,26 @@ trial script of r12:
      - r14
    * - scan hop
      - 1,528
-     - 403
+     - 404
    * - register to an SRAM input
      - 1,657
      - 527
-   * - input pin to its register
+   * - input pin to its register, or to SI
      - 677
-     - 315
-   * - register to register, or through logic into SI
+     - 331
+   * - register to register
      - 3
-     - 21
+     - 4
    * - total (BUFx2, BUFx4)
      - 3,865 (2,868, 972)
      - 1,266 (935, 331)
 
-By group: ``fill_data_q`` 608 to 269, the response FIFO entries 384 to 23, ``in_flit_q``
-165 to 33, ``first_data_q`` 139 to 11, the lock-table addresses 119 to 16, the outbound
-header slots 112 to 53, ``wdata_q`` and the request FIFO under 6 each. The largest group
-left is the microcode write data into the fetch banks, 470 buffers. Hold-buffer area fell
-from 310.6 to 102.0 um2, and standard-cell leakage at SS is 228.7 uW. Power at the
+By the registers that the buffers serve, scan hops into them included: ``fill_data_q`` 608
+to 269, the response FIFO entries 384 to 23, ``in_flit_q`` 165 to 33, ``first_data_q`` 139 to
+11, the lock-table addresses 119 to 17, the outbound header slots 112 to 57, ``wdata_q`` 122
+to 4 and the request FIFO 107 to 2. The largest group left is the microcode write data into
+the fetch banks, 470 buffers (467 on bank 1's ``wd_in``). Hold-buffer area fell from 310.6
+to 101.9 um2, and standard-cell leakage at SS is 228.7 uW. Power at the
 workload went from 93.3 to 94.1 mW all the same: the request turn added 1,735 cells at
 synthesis and the spare flops' clock pins take 62 uW, against the 2,599 hold buffers that
 went.
@@ -146,4 +155,8 @@ Not run or not judged
 - Glitch power is left out; SRAM timing, power and IR rest on abstract views.
 - The netlist figures of the latencies come from the release run r15's gate-level runs on
   the same database.
-- The hold-buffer counts come from a script outside the project, not from the sign-off.
+- The hold-buffer counts come from the project's own script, not from the sign-off. Its
+  trial version, outside the project, gave 403 scan hops, 315 input and 21 register buffers,
+  16 on the lock-table addresses and 53 on the header slots; the committed script puts
+  the scan inputs that ports drive with the inputs. On the placed database, which has no
+  hold buffer, it fails as it should.

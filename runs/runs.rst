@@ -141,10 +141,20 @@ views are abstract and typical only.
      - none (143 tracks over the adjusted capacity, all with free tracks)
      - 0
      - die 265.0 x 189.3 = 50,152
+   * - r15 release 1.1
+     - ec15030 with r14's ``runs/signoff.csv``, r14's repeated build
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +57.0 (sign-off)
+     - 0
+     - +1.6 (FF)
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,152
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
 ``ir_offsets.rst`` (r6's database), ``r11_turn_bench.rst`` (bench, coverage and mutants of the
 request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_layouts.rst``,
-``r13_failed_closing.rst``, ``r14_closing_signoff.rst`` (with the IR drop at all 32 landings).
+``r13_failed_closing.rst``, ``r14_closing_signoff.rst`` (with the IR drop at all 32 landings),
+``r15_release.rst``.
 ``signoff.csv`` holds r14's figures, against which the next whole run is compared.
