@@ -266,8 +266,10 @@ um in x and 50 um in y in steps of 12.5 um (a shift of one pitch swaps VDD and V
 peak is on the register files of the south band. The worst landing puts a row of pads just
 above the band, with the next row off the die, so that the middle of the band lies under a
 pad of one net and 50 um from the nearest pads of the other. With r6's grid it reads 3.33%
-at r6's power and 2.39% at the present sign-off power. With the M6 straps joined along the
-band it reads 3.17% and 2.27%, estimates from the grid rebuilt on r6's routed database.
+at r6's power and 2.39% at the sign-off power of release 1.0. With the M6 straps joined
+along the band it read 3.17% and 2.27%, estimates from the grid rebuilt on r6's routed
+database. Measured on release 1.1's layout at all 32 landings (run r14), the drop is 1.73%
+to 2.27%, the worst at that same landing, offset (87.5, 12.5) um, on VSS.
 
 Clock plan
 ----------

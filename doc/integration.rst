@@ -375,9 +375,10 @@ those points as the supply sources, for a ``VDD`` pad centred at (42.08, 19.23) 
 from the block's lower-left corner. The IR analysis covered every landing of that grid over one period of the
 checkerboard (x offsets 0 to 87.5 um and y offsets 0 to 37.5 um from that origin, in
 12.5 um steps, 32 landings), since a shift of one pitch swaps the nets and the two
-nets' straps are not mirror images. The worst landing read 2.39% on r6's grid at
-sign-off power; the release layout reads 1.87% at the origin above and 2.27% at that
-worst landing (runs r9 and r10); the table is in ``runs/ir_offsets.rst``.
+nets' straps are not mirror images. On release 1.1's layout (run r14, whose record holds
+the table) every landing holds 3% on both rails: 1.87% at the origin above, 1.73% at the
+best landing and 2.27% at the worst, offset (87.5, 12.5) um, each at the context-store
+banks of the south band.
 
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.

@@ -145,6 +145,197 @@ workload went from 93.3 to 94.1 mW all the same: the request turn added 1,735 ce
 synthesis and the spare flops' clock pins take 62 uW, against the 2,599 hold buffers that
 went.
 
+IR drop at every landing
+------------------------
+
+``make ir-landings -j 5 THREADS=1`` on the repeated build, with the last twelve landings
+run nine at a time once the release run had ended: for each of the 32 landings of the
+hub's bump grid over one period of its checkerboard (x offsets 0 to 87.5 um, y offsets 0 to
+37.5 um from the origin of the integration notes, steps of 12.5 um), feed points made from the
+final database, a copy of the sign-off configuration with those sources, and ``signoff run
+--only ir`` with a folder of its own. The table below is the target's report, as
+``scripts/ir_landings.py`` wrote it; the target fails unless all 32 runs passed with both
+rails at 3% or less. Each run took about 20 minutes on one thread. Six of them, started
+while 14 ran at once, were stopped by the machine's memory limit (an IR solver or the
+activity model's compiler killed); the table's first pass listed them as missing and failed,
+and they passed when run again, six at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - y (um)
+     - VDD (%)
+     - VSS (%)
+     - peak
+   * - 0
+     - 0
+     - 1.59
+     - 1.87
+     - VSS at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 0
+     - 12.5
+     - 1.81
+     - 2.07
+     - VSS at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 0
+     - 25
+     - 1.94
+     - 1.36
+     - VDD at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 0
+     - 37.5
+     - 1.85
+     - 1.38
+     - VDD at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 12.5
+     - 0
+     - 1.72
+     - 1.83
+     - VSS at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 12.5
+     - 12.5
+     - 1.87
+     - 2.02
+     - VSS at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 12.5
+     - 25
+     - 2.03
+     - 1.43
+     - VDD at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 12.5
+     - 37.5
+     - 1.95
+     - 1.52
+     - VDD at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 25
+     - 0
+     - 1.80
+     - 1.87
+     - VSS at ``u_pipeline.u_context_store.g_register[6].u_bank.u_macro``
+   * - 25
+     - 12.5
+     - 1.97
+     - 2.08
+     - VSS at ``u_pipeline.u_context_store.g_register[6].u_bank.u_macro``
+   * - 25
+     - 25
+     - 1.82
+     - 1.73
+     - VDD at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 25
+     - 37.5
+     - 1.77
+     - 1.84
+     - VSS at ``u_pipeline.u_context_store.g_register[2].u_bank.u_macro``
+   * - 37.5
+     - 0
+     - 1.86
+     - 1.97
+     - VSS at ``u_pipeline.u_context_store.u_header.u_macro``
+   * - 37.5
+     - 12.5
+     - 2.03
+     - 2.19
+     - VSS at ``u_pipeline.u_context_store.u_header.u_macro``
+   * - 37.5
+     - 25
+     - 1.75
+     - 1.76
+     - VSS at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 37.5
+     - 37.5
+     - 1.73
+     - 1.91
+     - VSS at ``u_pipeline.u_context_store.g_register[3].u_bank.u_macro``
+   * - 50
+     - 0
+     - 1.85
+     - 1.56
+     - VDD at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 50
+     - 12.5
+     - 2.01
+     - 1.75
+     - VDD at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 50
+     - 25
+     - 1.85
+     - 1.59
+     - VDD at ``u_pipeline.u_context_store.g_register[2].u_bank.u_macro``
+   * - 50
+     - 37.5
+     - 1.61
+     - 1.73
+     - VSS at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 62.5
+     - 0
+     - 1.96
+     - 1.63
+     - VDD at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 62.5
+     - 12.5
+     - 2.13
+     - 1.82
+     - VDD at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 62.5
+     - 25
+     - 1.95
+     - 1.55
+     - VDD at ``u_pipeline.u_context_store.g_register[3].u_bank.u_macro``
+   * - 62.5
+     - 37.5
+     - 1.73
+     - 1.69
+     - VDD at ``u_pipeline.u_context_store.g_register[2].u_bank.u_macro``
+   * - 75
+     - 0
+     - 1.79
+     - 2.00
+     - VSS at ``u_pipeline.u_context_store.g_register[2].u_bank.u_macro``
+   * - 75
+     - 12.5
+     - 1.96
+     - 2.20
+     - VSS at ``u_pipeline.u_context_store.g_register[2].u_bank.u_macro``
+   * - 75
+     - 25
+     - 1.81
+     - 1.69
+     - VDD at ``u_pipeline.u_context_store.g_register[4].u_bank.u_macro``
+   * - 75
+     - 37.5
+     - 1.77
+     - 1.75
+     - VDD at ``u_pipeline.u_context_store.g_register[2].u_bank.u_macro``
+   * - 87.5
+     - 0
+     - 1.75
+     - 2.08
+     - VSS at ``u_pipeline.u_context_store.g_register[3].u_bank.u_macro``
+   * - 87.5
+     - 12.5
+     - 1.93
+     - 2.27
+     - VSS at ``u_pipeline.u_context_store.g_register[3].u_bank.u_macro``
+   * - 87.5
+     - 25
+     - 1.83
+     - 1.63
+     - VDD at ``u_pipeline.u_context_store.g_register[5].u_bank.u_macro``
+   * - 87.5
+     - 37.5
+     - 1.83
+     - 1.80
+     - VDD at ``u_pipeline.u_context_store.g_register[3].u_bank.u_macro``
+
+32 of 32 landings read; worst 2.27% at offset (87.5, 12.5) um.
+
+Every landing holds 3% on both rails. The best reads 1.73%; the worst, 2.27% on VSS at
+offset (87.5, 12.5) um, is the landing that r6's layout had predicted worst (2.39% there, and
+2.27% with the M6 straps joined). VDD reads at most 2.13%. Every peak is on the context-store
+banks of the south band.
+
 Not run or not judged
 ---------------------
 
