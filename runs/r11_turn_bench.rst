@@ -145,4 +145,5 @@ Failed or not checked
 - The recall figure of 1.0 needs the adapted bench described above. Its unmodified bench
   stops at the first multicast over its bound.
 - Run ``reset_core`` with the turn held passed on both older RTLs, so it has no failing
-  output. It guards the reset of the turn but caught no fault here.
+  output. It guards the reset of the turn but caught no fault here; run r16 shows it
+  failing on a copy of the RTL whose turn survives a short reset.

@@ -150,11 +150,20 @@ views are abstract and typical only.
      - none
      - 0
      - die 265.0 x 189.3 = 50,152
+   * - r16 reset with the turn held, against a faulty RTL
+     - c4b885f with a turn that a short reset keeps (scratch)
+     - bench: ``reset_core`` fails, by assertion and by the bench's own check
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
 ``ir_offsets.rst`` (r6's database), ``r11_turn_bench.rst`` (bench, coverage and mutants of the
 request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_layouts.rst``,
 ``r13_failed_closing.rst``, ``r14_closing_signoff.rst`` (with the IR drop at all 32 landings),
-``r15_release.rst``.
+``r15_release.rst``, ``r16_reset_turn_fault.rst``.
 ``signoff.csv`` holds r14's figures, against which the next whole run is compared.
