@@ -1,11 +1,14 @@
-r16: the core reset's release of the request turn, against a faulty RTL
-=======================================================================
+r16: the releases of the request turn, against faulty RTL
+=========================================================
 
-Run ``reset_core`` resets the core while a refused multicast holds the request turn and a
-recall waits behind it, and then asks for a multicast and a recall again. On 1.0's RTL,
-which has no turn, it passes (run r11), so until this run it had never been seen to catch a
-fault. Here it runs against a faulty copy of the current RTL whose turn survives a short
-reset.
+The specification (Microinstructions, Request turn) frees a held turn in three ways: the
+holder's acceptance, a core reset and a microcode write. Run ``reset_core`` resets the core
+while a refused multicast holds the turn and a recall waits behind it, and then asks for a
+multicast and a recall again; run ``reload`` rewrites the microcode while the turn is held.
+On 1.0's RTL, which has no turn, ``reset_core`` passes (run r11), so until this run it had
+never been seen to catch a fault; ``reload`` fails there, since 1.0 lets the recall wait
+behind multicasts that it does not order. Here each runs against a copy of the current RTL
+with the release in question taken out.
 
 What was run
 ------------
@@ -52,8 +55,27 @@ since the turn still names a context that the reset emptied::
 The other eleven runs pass in both, so only ``reset_core`` reaches a reset with the turn
 held. Both ways, the run catches a turn that a reset does not release.
 
+A microcode write
+-----------------
+
+In a second scratch clone, the turn and its order are no longer cleared by a microcode write
+(SENDs still do not join in the three cycles of the write)::
+
+    if (rst) begin  // was: if (rst | turn_clear)
+
+With the assertions, ``reload`` fails at ``turn_in_place`` (line 478 of that copy); without
+them, at the bench's own check::
+
+    FAIL  bench        15 of 16 items passed, 30 s
+            fail run/test=reload: BENCH FAIL cycle 65899: RECALL_S still held 300 cycles
+            after a rewrite with the turn held
+
+The other eleven runs pass again.
+
 Not run
 -------
 
-The fault was tried on RTL only, not on a netlist; error stop and the cancel in EX, the
-other two releases of the turn, were not tried against faults here.
+The faults were tried on RTL only, not on a netlist. An error stop and a cancel in EX free
+no turn: the specification shows that neither moves a context off its SEND, and the review
+of the turn (Design review) covers them by run ``acks`` and the protocol models, not by a
+fault.

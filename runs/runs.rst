@@ -150,9 +150,9 @@ views are abstract and typical only.
      - none
      - 0
      - die 265.0 x 189.3 = 50,152
-   * - r16 reset with the turn held, against a faulty RTL
-     - c4b885f with a turn that a short reset keeps (scratch)
-     - bench: ``reset_core`` fails, by assertion and by the bench's own check
+   * - r16 the turn's releases, against faulty RTL
+     - c4b885f with a turn that a short reset, or a microcode write, keeps (scratch)
+     - bench: ``reset_core`` and ``reload`` fail, by assertion and by the bench's own checks
      - not timed
      - 
      - 
