@@ -21,5 +21,16 @@ release run is ``signoff run signoff/home_engine.toml --release`` on that build.
      - r9 (``runs/r9_closing_signoff.rst``)
      - r10 (``runs/r10_release.rst``)
      - ``SIGNOFF PASS``, 28 passed in r9 and 29 in r10, none open
+   * - 1.1
+     - the commit that adds this row
+     - ec15030
+     - r14 (``runs/r14_closing_signoff.rst``)
+     - r15 (``runs/r15_release.rst``)
+     - ``SIGNOFF PASS``, 28 passed in r14 and 29 in r15, none open
 
-Release 1.0 is also tagged ``v1.0`` in the repository it was made in.
+Release 1.1 carries the request turn, the spare cells and the findings of the review of
+1.0. The commits between its design commit and its commit add run records, documents and the
+hold-buffer count (``make hold-buffers``, a report on the final database); none of them
+changes a step of the flow, the views or the bench. Its commit is the one that adds this
+row (``git log --format=%h -S r15_release -- doc/releases.rst``), since a commit cannot
+name itself.
