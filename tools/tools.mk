@@ -5,10 +5,13 @@ TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 # SYNTHESIS
 SYNTH := gatesyn
 synthesize = $(SYNTH) tools/synth.tcl $(BUILD) $(RTL_LIST)
+synthesize_list = $(SYNTH) tools/synth.tcl $(BUILD) $(1)
 
 # PLACE AND ROUTE
 PNR := laypnr -exit -no_init -no_splash
 run_stage = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl
+run_eco = HE_BUILD=$(BUILD) HE_BASE=$(BASE) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/eco.log \
+  flow/eco_corrected.tcl
 run_views = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(1) $(PNR) -threads $(THREADS) -log $(LOGS)/views_$(1).log flow/views.tcl
 write_view_sdc = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(2) HE_MODE=$(1) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/view_sdc_$(1).log flow/view_sdc.tcl
