@@ -1,5 +1,8 @@
 DESIGN := home_engine
-BUILD := build/$(DESIGN)
+ECO := home_engine_eco1
+LEVEL ?= $(DESIGN)
+BASE := build/$(DESIGN)
+BUILD := build/$(LEVEL)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 THREADS ?= 4
@@ -17,9 +20,9 @@ RTL_LIST := rtl/files.f
 RTL := $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_LIST) 2>/dev/null)
 SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
-CONFIG := signoff/$(DESIGN).toml
+CONFIG := signoff/$(LEVEL).toml
 
-.PHONY: all tools model ucode picture synth floorplan place cts route finish views equivalence early check-floorplan check-final bench signoff ci clean
+.PHONY: all tools model ucode picture synth floorplan place cts route finish views equivalence early check-floorplan check-final bench signoff signoff-level ci clean
 
 all: finish
 
@@ -55,6 +58,7 @@ $(STAMPS)/%.sha256: %
 	@mkdir -p $(@D)
 	@sha256sum < $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+ifeq ($(LEVEL),$(DESIGN))
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
@@ -84,6 +88,41 @@ $(BUILD)/route.odb: $(call stamp,$(BUILD)/cts.odb $(SDC) flow/route.tcl $(SETUP)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(call stamp,$(BUILD)/route.odb $(SDC) \
   flow/finish.tcl scripts/feed_points.tcl flow/stream_gds.py $(SETUP))
 	$(call run_stage,finish)
+
+else
+# ECO 1: STATUS.corrected
+# Release 1.1's RTL, flow and settings stay as they are, so that the level home_engine rebuilds its
+# final database. The RTL and test changes are patches, applied to a copy of rtl/ and tb/ in this
+# level's build folder. The patched RTL is synthesized only for the equivalence check; the layout
+# is the ECO script's rewiring of spare cells on release 1.1's final database.
+ECO_SOURCES := $(BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+BENCH_SOURCES := $(wildcard tb/*.sv) tb/files.f
+
+$(ECO_SOURCES)/patched: $(call stamp,$(ECO_PATCHES) $(RTL_LIST) $(RTL) $(BENCH_SOURCES) design.json eco/design.py)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	sed 's@^rtl/@$(ECO_SOURCES)/rtl/@' $(RTL_LIST) > $(ECO_SOURCES)/rtl/files.f
+	python3 eco/design.py design.json $(ECO_SOURCES) $(BUILD)/design.json
+	touch $@
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(ECO_SOURCES)/patched $(call stamp,$(SDC) tools/synth.tcl) | $(REPORTS) $(LOGS)
+	rm -rf $(BUILD)/synth_stages
+	$(call synthesize_list,$(ECO_SOURCES)/rtl/files.f) 2>&1 | tee $(LOGS)/synth.log
+
+# The start is release 1.1's final database, which the level home_engine builds.
+finish: $(BUILD)/final.gds
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_power.v $(BUILD)/final.gds \
+  $(REPORTS)/scan_chains.rpt &: $(call stamp,$(BASE)/final.odb $(BASE)/reports/scan_chains.rpt $(SDC) \
+  flow/eco_corrected.tcl flow/stream_gds.py $(SETUP)) | $(REPORTS) $(LOGS)
+	$(run_eco)
+
+endif
 
 # LAYOUT PICTURES
 # The floorplan (macros, keep-out, pin groups, spare cells, cell density) and the routed
@@ -163,8 +202,11 @@ $(BUILD)/equivalence/passed: $(BUILD)/place.v $(RTL_LIST) $(RTL) tools/equivalen
 	$(call prove_equivalence,$(BUILD)/equivalence,$(BUILD)/place.v)
 	touch $@
 
-early: $(BUILD)/place.def
-	signoff run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS)
+# The ECO level is not placed in CI, so its constraints are judged on its synthesized netlist.
+EARLY_INPUT := $(if $(filter $(ECO),$(LEVEL)),$(BUILD)/synth.v,$(BUILD)/place.def)
+
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(THREADS)
 
 check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	$(call check_floorplan,$(BUILD)/place.odb)
@@ -258,30 +300,52 @@ $(IR_LANDINGS_DIR)/%/out/report.json: $(IR_LANDINGS_DIR)/%/landing.toml
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench:
-	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(DESIGN).bench -j $(THREADS)
+bench: $(if $(filter $(ECO),$(LEVEL)),$(BUILD)/src/patched)
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(LEVEL).bench -j $(THREADS)
 
 # SIGN-OFF
 # The project's own checks follow the sign-off command.
 OWN_CHECKS := check-final check-clocks scan-shift reset-x bus-plan check-views
 
-# The own checks run even when the sign-off command fails, and the target fails if either does.
-signoff: $(BUILD)/final.gds $(BUILD)/final.def views
+# The own checks run even when the sign-off command fails, and a level fails if either does.
+signoff-level: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.def views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
+# Both levels: release 1.1 is built first, since it is the ECO's start, then the two are signed off
+# side by side, each with THREADS threads and a log of its own.
+signoff:
+	$(MAKE) LEVEL=$(DESIGN) finish views
+	$(MAKE) LEVEL=$(ECO) finish views synth
+	status=0; \
+	jobs=""; \
+	for level in $(DESIGN) $(ECO); do \
+	  $(MAKE) LEVEL=$$level signoff-level > build/signoff_$$level.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for level in $(DESIGN) $(ECO); do \
+	  echo "=== $$level"; grep -E '^SIGNOFF|passed, .* failed|FAIL|Error' build/signoff_$$level.log; \
+	done; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
 # Two lanes: the bench checks (with coverage and mutants) beside the flow from synthesis to
-# the placed database. Each lane keeps its own thread count, so the two fill 14 cores.
+# the placed database. The bench lane then takes the ECO level: its patched copy, synthesis,
+# early checks on that netlist and its bench. Each lane keeps its own thread count, so the two
+# fill 14 cores.
 CI_BENCH_THREADS := 6
 CI_FLOW_THREADS := 8
 CI_FLOW_STEPS := tools synth place equivalence early check-floorplan
+CI_ECO_STEPS := synth early bench
 
 ci:
 	@mkdir -p build; \
-	$(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) > build/ci_bench.log 2>&1 & \
+	{ $(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) && \
+	  $(MAKE) --no-print-directory LEVEL=$(ECO) $(CI_ECO_STEPS) BENCH_CHECKS=lock,design,bench \
+	    THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
 	bench_job=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_FLOW_STEPS); do \

@@ -243,10 +243,22 @@ proc next_in_chain {net chain} {
     return ""
 }
 
-# Spare flops belong on no chain and are not counted.
+# Spare cells that an ECO has taken are listed in its report, and count as logic. The other spare
+# flops belong on no chain and are not counted.
+set eco_cells {}
+if {[file exists $build/reports/eco_cells.rpt]} {
+    set file [open $build/reports/eco_cells.rpt]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] > 0} {
+            dict set eco_cells [lindex $line 0] 1
+        }
+    }
+    close $file
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] &&
+        (![string match spare_* [$inst getName]] || [dict exists $eco_cells [$inst getName]])} {
         incr scan_flops
     }
 }
@@ -323,6 +335,9 @@ dict for {number cells} $clusters {
     set ury -1e30
     foreach inst $cells {
         set name [$inst getName]
+        if {[dict exists $eco_cells $name]} {
+            continue
+        }
         set flop [string match SDFH* [[$inst getMaster] getName]]
         if {![$inst isFixed] || (!$flop && ![$inst isDoNotTouch])} {
             lappend unprotected $name

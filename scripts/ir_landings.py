@@ -7,15 +7,30 @@ from pathlib import Path
 LIMIT_PCT = 3.0
 
 
-def configure(config, feed, out):
-    text = Path(config).read_text()
+def with_sources(text, feed, name):
     text = re.sub(r'^sources\.(VDD|VSS) = \[.*?^\]\n', '', text, flags=re.S | re.M)
     if 'sources.' in text:
-        sys.exit(f'{config}: sources left after removing the power sources')
+        sys.exit(f'{name}: sources left after removing the power sources')
     start = text.index('[power]\n')
     end = text.index('\n[', start + 1)
-    text = text[:end + 1] + Path(feed).read_text() + text[end + 1:]
-    Path(out).write_text(text)
+    return text[:end + 1] + Path(feed).read_text() + text[end + 1:]
+
+
+# The [power] table may stand in the configuration or in a file that it includes. That file is
+# copied beside the landing's configuration with the landing's sources.
+def configure(config, feed, out):
+    text = Path(config).read_text()
+    if '[power]\n' in text:
+        Path(out).write_text(with_sources(text, feed, config))
+        return
+    for included in re.findall(r'"([^"]+\.toml)"', text.split('\n', 1)[0]):
+        included_text = Path(included).read_text()
+        if '[power]\n' in included_text:
+            copy = Path(out).with_name(Path(included).name)
+            copy.write_text(with_sources(included_text, feed, included))
+            Path(out).write_text(text.replace(f'"{included}"', f'"{copy}"', 1))
+            return
+    sys.exit(f'{config}: no [power] table in it or in its includes')
 
 
 # A landing counts only with both nets' drop read from a finished run that passed.
