@@ -386,3 +386,95 @@ of their own. Those four cases held. The findings and what became of them:
      - Noted in the specification with the bound. No throughput figure was measured
        for a long order; the workload's multicasts are short.
      - changed text
+
+Correction report (ECO 1)
+-------------------------
+
+The ECO that adds ``STATUS.corrected`` was reviewed by one reader with no part in it, who
+got the requirements, the changed specification and interface notes and the ECO plan
+(doc/eco.rst), and worked the set and clear race, both resets, a dropped correction, a
+single and a double error in one set, the gate function against the RTL with every flop's
+QN, the reset's polarity, the scan insertion and the sign-off configuration. The gate
+function, the polarities, the reset, ``wb_correct``'s one pulse per correction write, the
+chain balance and the clock of the new register held. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The test change was still empty when read, so no simulation checked bit 4 and
+       the ECO's fault could not fail the bench.
+     - high
+     - The test change checks bit 4 at every read of ``STATUS`` against the reference
+       model, and adds the correction checks to the ``ecc`` run.
+     - bench run ``ecc``; fault ``corrected_never_set``
+   * - E2
+     - A DIRWR to another way of the set drops the correction, but the faulty word
+       stays, so the retried read corrects it and sets the bit. The text said the word
+       had been replaced.
+     - ambiguity
+     - The specification now says which way the DIRWR wrote decides it.
+     - bench run ``ecc`` (sweep of a hit around the rewrite of its set)
+   * - E3
+     - The set and clear order was stated only in internal cycles, which no port shows,
+       so a read during traffic had no predictable bit 4.
+     - ambiguity
+     - The interface notes now say the order is free, with the rule that a model
+       checks: a correction is returned by the first or second read after it, and a
+       read returns 1 only after a correction.
+     - reference model; bench run ``ecc`` (sweep of the correction against the read)
+   * - E4
+     - A read whose data word the node samples just before ``ring_rst_n`` reaches it
+       through the synchronizer still clears the bit, while the pin is already low.
+     - ambiguity
+     - The interface notes say the outcome is free for a read in flight at the ring
+       reset, and the model leaves the next value open.
+     - bench run ``ecc`` (ring reset during a read)
+   * - E5
+     - The bit cannot tell which of the eight macros needs corrections.
+     - scope
+     - The purpose now reads as a report that corrections keep occurring. A way field
+       would take three more flops and a wider read mux than one cluster holds.
+     - changed text
+   * - E6
+     - Arming the same bit in ``INJECT_A`` and ``INJECT_B`` cancels, so "arming both
+       gives an uncorrectable word" misleads a test writer.
+     - editorial
+     - The interface notes say the two bits must differ.
+     - changed text
+   * - E7
+     - Chain 5 grows from 839 to 840 flops, and every hop inverts, so the chain's
+       polarity at ``scan_out[5]`` flips against release 1.1.
+     - integration
+     - Stated in doc/eco.rst and the integration notes. The scan shift simulation takes
+       each chain's polarity from the netlist.
+     - ``make scan-shift`` on the ECO level
+   * - E8
+     - The ECO script finds the STATUS decode by its net name and checks only that it
+       is an OR4 fed from the address; another OR4 of the read mux passes that check.
+     - weakness
+     - Not changed. The equivalence of the ECO's netlist with the patched RTL's
+       catches a wrong decode, and the bench on the final netlist reads bit 4.
+     - sign-off ``equiv`` and ``gatesim`` on ``home_engine_eco1``
+   * - E9
+     - The count of rerouted nets had no bound.
+     - weakness
+     - Bounded by a goal at the count of changed nets.
+     - sign-off ``goals``
+   * - E10
+     - The figure of about 160 ps for ``wb_correct``'s path had no source in the
+       script's reports, and the new scan hop was not reported.
+     - editorial
+     - The script reports the path before and after, and the hop into the chain.
+     - ``reports/eco_before.rpt``, ``eco_after.rpt``
+   * - E11
+     - "The next read returns 1 again" implies the sampling read returned 1.
+     - editorial
+     - Reworded.
+     - changed text

@@ -454,7 +454,12 @@ read data, and the engine may send requests, from the first cycle that
 Ring reset. ``ring_rst_n`` passes its own synchronizer. While the ring node is in
 reset, ``ring_out_valid`` is low and ring words are ignored. The core keeps running,
 and a ring access that was under way is abandoned; its core-side effect, if it had
-started, completes. A ring reset alone never changes a core register.
+started, completes. A ring reset alone never changes a core register. For a read
+of ``STATUS`` that core-side effect is the clear of ``STATUS.corrected``: the report
+is then lost with the abandoned response. Whether a read in flight when
+``ring_rst_n`` falls has started its core side is free, since the reset reaches the
+node through its synchronizer up to two ``ring_clk`` edges later, so the next read of
+``STATUS`` may return either value.
 
 Core reset alone. The ring node keeps forwarding. A read or write of a core register
 is answered at once with status *not ready* and has no effect. Ring registers keep
@@ -534,7 +539,9 @@ Core registers sit in the ``clk`` domain and are reached through the handshake
      - read
      - 0
      - bit 0 directory written; bit 1 ``xbar_link_up``; bit 2 ``mem_link_up``;
-       bit 3 a context is parked on an uncorrectable directory error
+       bit 3 a context is parked on an uncorrectable directory error; bit 4
+       ``corrected`` (release 1.2; 0 in 1.1): a single-bit error was corrected since
+       the last read of ``STATUS``, cleared by the read that returns it; bits 15:5 zero
    * - 0x03
      - ``ERROR``
      - core
@@ -603,7 +610,8 @@ Core registers sit in the ``clk`` domain and are reached through the handshake
 
 Writes to a read-only register and accesses to other addresses answer status 2.
 Injection: the next directory write by a microinstruction inverts each armed bit of
-the stored 128-bit word and disarms it. Arming both gives an uncorrectable word. The
+the stored 128-bit word and disarms it. Arming both with different bits gives an
+uncorrectable word; the same bit in both cancels out. The
 stored word holds the sharers in bits 63:0, the tag in 95:64, the state in 97:96, the
 owner in 103:98, zeros in 119:104 and the check bits in 127:120.
 
@@ -672,7 +680,14 @@ Directory port
    The directory takes one read or one write a cycle. Correction writes of a
    single-bit error take it ahead of instructions, which then retry. A correction is
    dropped if another write reached the set after the read that found the error; the
-   read is retried in either case.
+   read is retried in either case. Only a correction that is written sets
+   ``STATUS.corrected``.
+
+Correction and a read of ``STATUS``
+   The order is free. A correction is returned by the first or the second read of
+   ``STATUS`` whose core side follows it, never by neither, and a read returns 1 only if
+   a correction was written since the core side of the read before it. A correction in
+   the cycle in which a read samples the register is returned by the next read.
 
 Line-buffer ports
    The line buffers take one read and one write a cycle. Writes: read data from

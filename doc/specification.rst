@@ -337,7 +337,10 @@ Directory errors
    A directory read whose eight ways carry a single-bit error is cancelled, the
    first such way is rewritten corrected, and the read is retried. An uncorrectable
    error parks the context with its line locked, blocks its writes and records set,
-   way and context in ``ERROR`` and ``ERROR_CONTEXT``.
+   way and context in ``ERROR`` and ``ERROR_CONTEXT``. From release 1.2 every
+   correction write also sets ``STATUS.corrected``, which firmware polls to see that
+   corrections keep occurring, before a macro fails for good. The bit does not say
+   which way was corrected.
 
 The handlers are microcode source in ``ucode/handlers.uc``; ``ucode/assemble.tcl``
 builds ``ucode/handlers.hex``, which the testbench loads over the ring.
@@ -815,6 +818,25 @@ never cancelled; a command with wait is cancelled as its command is.
 A parked context is not released. A DIRRD whose set holds both a single and a double
 error parks its context and corrects nothing.
 
+Correction report (release 1.2). ``STATUS.corrected`` is a core register. It is set
+at the edge that ends the cycle of a correction write, and cleared at the edge that
+ends a core-side read of ``STATUS``, which returns the value before that edge. Set
+wins over clear, so a correction in the cycle that a read samples is returned by
+the next read, and no correction goes unreported between two reads. The rules
+below follow from taking the correction write itself as the event:
+
+- A dropped correction (a DIRWR reached the set since the read) sets nothing. If
+  the DIRWR wrote the faulty way, that word is new, with new check bits; if it wrote
+  another way, the retried read finds the same error, corrects it and sets the bit.
+- A read that finds a single-bit error in one way and an uncorrectable error in
+  another corrects nothing, so it leaves the bit as it was; bit 3 and ``ERROR``
+  report it.
+- A core reset clears the bit. A ring reset alone never changes it. A ring reset
+  abandons a read in flight; if the core side of that read has already taken place,
+  the bit is cleared and the value it returned is lost with the response. Firmware
+  that resets the ring reads ``STATUS`` again and may miss one report, never an
+  uncorrectable error, which ``ERROR`` keeps.
+
 The directory is read and written at the EX/MEM edge, one access a cycle, so a read
 sees every earlier write. A correction write uses the edge at the end of WB and
 wins over any directory access in EX. A correction is dropped when a DIRWR reached
@@ -1054,5 +1076,7 @@ register pulse that writes one pair into the microcode store, blocks selection i
 that cycle and clears the request turn; ``inject_a`` and ``inject_b`` (``INJECT_A`` and ``INJECT_B``) with
 ``inject_done``, a pulse when a directory write has used them; ``error_report`` with
 ``error_set``, ``error_way`` and ``error_ctx``, a pulse at an uncorrectable error;
+``correction`` (release 1.2), the WB register that writes a correction, a pulse in
+the cycle of the correction write;
 ``issue_pulse``, one per instruction that completes without cancel; and
 ``handler_start``, one per context allocated.
