@@ -65,10 +65,106 @@ report_tns >> $reports/eco_before.rpt
 report_checks -through [get_pins {u_pipeline.u_directory.wb_correct$_DFF_P_/QN}] -path_delay max -corner ss \
     >> $reports/eco_before.rpt
 
+# WIRING LEVEL
+# The ECO may change M1 to M4 and the vias up to V3, so every net that it touches must have its
+# 1.1 wires on those layers alone. This is the highest routing level of a net's wires.
+set routing_levels {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        dict set routing_levels [$layer getName] [$layer getRoutingLevel]
+    }
+}
+set top_level [dict get $routing_levels M4]
+set shape_itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc wire_level {net} {
+    set level 0
+    if {[$net getWire] eq "NULL"} {
+        return 0
+    }
+    $::shape_itr begin [$net getWire]
+    while {[$::shape_itr next $::shape]} {
+        if {[$::shape isVia]} {
+            set via [$::shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$::shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$::shape getTechLayer]
+        }
+        set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+    return $level
+}
+
+# Nets of one signal: every net behind a net through buffers and inverters, with the same
+# polarity. Spare cells are left out.
+proc same_signal {net} {
+    set inverted 0
+    while {[llength [$net getBTerms]] == 0} {
+        set inst [driver_of $net]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+            break
+        }
+        set inverted [expr {$inverted ^ [string match INV* $master]}]
+        set net [pin_net $inst A]
+    }
+    set nets {}
+    set frontier [list [list $net $inverted]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net inverted
+            if {!$inverted} {
+                lappend nets $net
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] && ![string match spare_* [$inst getName]]} {
+                    lappend next [list [pin_net $inst Y] [expr {$inverted ^ [string match INV* $master]}]]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $nets
+}
+
+# Of several nets of one signal, the one nearest a point whose wires stay within the ECO's layers
+proc low_tap {nets point what} {
+    set best ""
+    set best_reach 1e30
+    foreach net $nets {
+        if {[wire_level $net] > $::top_level} {
+            continue
+        }
+        set reach [net_reach $net $point]
+        if {$reach < $best_reach} {
+            set best_reach $reach
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        error "ECO: no net of $what has its wires on M1 to M4"
+    }
+    return $best
+}
+
+# Nearest pin of a net to a point
+proc net_reach {net point} {
+    set best 1e30
+    foreach iterm [$net getITerms] {
+        set best [expr {min($best, [distance [centre [$iterm getInst]] $point])}]
+    }
+    return $best
+}
+
 # SIGNALS OF THE CHANGE
 # Every register keeps its RTL name, and each flop has only QN, which holds the complement of
-# the register. The status decode and the read strobe are taken where the read mux of bit 4
-# already forms them.
+# the register.
 set correction_flop [find_inst {u_pipeline.u_directory.wb_correct$_DFF_P_}]
 set correction_n [pin_net $correction_flop QN]
 
@@ -77,78 +173,108 @@ set read_data_next [pin_net $read_data_flop D]
 set hold_mux [driver_of $read_data_next]
 expect_master $hold_mux OAI22* "read_data\[4\]/D"
 
-# The mux holds the register unless its read strobe is high: Y = (read & value) | (~read & old).
-set read_n [pin_net $hold_mux B1]
-set read_strobe [driver_of $read_n]
-expect_master $read_strobe INV* "the read strobe's complement"
-expect_master [driver_of [pin_net $read_strobe A]] AND4* "the read strobe"
+# The mux holds the register unless the read strobe is high: Y = (read & value) | (~read & old).
+# Its B1 is the strobe's complement, from an inverter of the AND4 of the access handshake.
+set read_strobe [driver_of [pin_net [driver_of [pin_net $hold_mux B1]] A]]
+expect_master [driver_of [pin_net $hold_mux B1]] INV* "the read strobe's complement"
+expect_master $read_strobe AND4* "the read strobe"
+set read_nets [same_signal [pin_net $read_strobe Y]]
 
-# The decode of address 0x02 is the only net of the read mux that is low for STATUS alone.
-set status_n [$block findNet _023037_]
-if {$status_n eq "NULL"} {
-    error "ECO: no net _023037_ for the STATUS decode"
+# The address registers' complements, from their QN
+set address_n {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    dict set address_n $bit [pin_net [find_inst "u_ring.u_node.request_address\[$bit\]\$_DFFE_PP_"] QN]
 }
-expect_master [driver_of $status_n] OR4* "the STATUS decode"
-proc check_decode_source {net} {
-    set source [driver_of $net]
-    if {[string match SDFH* [[$source getMaster] getName]]} {
-        if {![string match {u_ring.u_node.request_address*} [$source getName]]} {
-            error "ECO: the STATUS decode reaches [$source getName]"
-        }
-        return
+
+# DECODE BY FUNCTION
+# A net's value for each of the 256 addresses, from the cells' Liberty functions and the
+# address registers' QN. A cone that reaches any other source is no decode of the address.
+set decode_values {}
+proc address_values {net} {
+    if {[dict exists $::decode_values $net]} {
+        return [dict get $::decode_values $net]
     }
-    foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal]} {
-            check_decode_source [$iterm getNet]
+    dict for {bit address_net} $::address_n {
+        if {$net eq $address_net} {
+            set values {}
+            for {set address 0} {$address < 256} {incr address} {
+                lappend values [expr {!(($address >> $bit) & 1)}]
+            }
+            dict set ::decode_values $net $values
+            return $values
+        }
+    }
+    set inst [driver_of $net]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match TIE* $master] || [$inst isBlock]} {
+        error "not an address decode"
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [[$iterm getMTerm] getName]
+        }
+    }
+    set function [get_property [lindex [get_lib_pins */$master/$output] 0] function]
+    set inputs {}
+    foreach pin [lsort -unique [regexp -all -inline {[A-Z][A-Z0-9]*} $function]] {
+        dict set inputs $pin [address_values [pin_net $inst $pin]]
+    }
+    set expression [string map {* " && " + " || "} [regsub -all {([A-Z][A-Z0-9]*)} $function {$v(\1)}]]
+    set values {}
+    for {set address 0} {$address < 256} {incr address} {
+        dict for {pin pin_values} $inputs {
+            set v($pin) [lindex $pin_values $address]
+        }
+        lappend values [expr $expression]
+    }
+    dict set ::decode_values $net $values
+    return $values
+}
+
+# The decode of addresses 0 to 7 (bits 7 to 3 zero), searched among the nets up to four cells
+# behind the address registers.
+set upper_zero {}
+for {set address 0} {$address < 256} {incr address} {
+    lappend upper_zero [expr {$address < 8}]
+}
+set frontier [dict values $address_n]
+set upper_zero_nets {}
+for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match spare_* [$inst getName]] ||
+                [string match SDFH* [[$inst getMaster] getName]] || [$inst isBlock]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+    }
+    set frontier [lsort -unique $next]
+    foreach net $frontier {
+        if {![catch {address_values $net} values] && $values eq $upper_zero} {
+            lappend upper_zero_nets $net
         }
     }
 }
-foreach iterm [[driver_of $status_n] getITerms] {
-    if {[$iterm isInputSignal]} {
-        check_decode_source [$iterm getNet]
-    }
+set upper_zero_nets [lsort -unique $upper_zero_nets]
+if {[llength $upper_zero_nets] == 0} {
+    error "ECO: no net decodes address bits 7 to 3 as zero"
 }
 
 # The core reset as error_parked takes it: that register's next state is AOI21(~parked, ~report, rst).
 set parked_next [driver_of [pin_net [find_inst {u_ring.u_core_registers.error_parked$_DFFE_PP_}] D]]
 expect_master $parked_next AOI21* "error_parked/D"
-set reset [pin_net $parked_next B]
+set reset_nets [same_signal [pin_net $parked_next B]]
 
-# The reset tree: every net behind the same source through buffers and inverter pairs, each with
-# its polarity against the net above.
-proc tree_root {net} {
-    set inverted 0
-    while {1} {
-        set inst [driver_of $net]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV)} $master]} {
-            return [list $net $inverted]
-        }
-        set inverted [expr {$inverted ^ [string match INV* $master]}]
-        set net [pin_net $inst A]
-    }
-}
-lassign [tree_root $reset] reset_root reset_root_inverted
-set reset_nets {}
-set frontier [list [list $reset_root $reset_root_inverted]]
-while {[llength $frontier] > 0} {
-    set next {}
-    foreach entry $frontier {
-        lassign $entry net inverted
-        if {!$inverted} {
-            lappend reset_nets $net
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] && ![string match spare_* [$inst getName]]} {
-                lappend next [list [pin_net $inst Y] [expr {$inverted ^ [string match INV* $master]}]]
-            }
-        }
-    }
-    set frontier $next
-}
-puts "ECO: reset tree from [$reset_root getName], [llength $reset_nets] nets of the reset's polarity"
+puts "ECO: [llength $read_nets] nets of the read strobe, [llength $upper_zero_nets] of the upper address\
+    decode, [llength $reset_nets] of the core reset"
 
 # SPARE CLUSTERS
 # A cluster is the 16 cells named spare_NN_*. One that the ECO may take has every input on its
@@ -191,23 +317,24 @@ proc cluster_centre {cluster} {
         [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
-# Nearest pin of a net to a point
-proc net_reach {net point} {
-    set best 1e30
-    foreach iterm [$net getITerms] {
-        set best [expr {min($best, [distance [centre [$iterm getInst]] $point])}]
-    }
-    return $best
-}
-
 # CLUSTER CHOICE
 # The logic cluster is the free one with the least summed distance to what its cells connect
-# to: the read strobe, the decode, the read mux and its register, the nearest net of the reset
-# tree and the correction register. wb_correct drives a path with little more than 160 ps of
-# slack from an x1 flop, so the long wire to the logic hangs on a spare buffer of the free
-# cluster nearest that flop.
-set anchors [list [centre $read_strobe] [centre [driver_of $status_n]] [centre $hold_mux] \
-    [centre $read_data_flop] [centre $correction_flop]]
+# to: the read strobe, the upper address decode, the address registers 0 to 2, the read mux and
+# its register, the core reset and the correction register. wb_correct is an x1 flop on a path
+# with 164 ps of setup slack at sign-off, so the long wire to the logic hangs on a spare buffer
+# of the free cluster nearest that flop.
+proc signal_reach {nets point} {
+    set reach 1e30
+    foreach net $nets {
+        set reach [expr {min($reach, [net_reach $net $point])}]
+    }
+    return $reach
+}
+set signals [list $read_nets $upper_zero_nets $reset_nets]
+for {set bit 0} {$bit < 3} {incr bit} {
+    lappend signals [same_signal [dict get $address_n $bit]]
+}
+set anchors [list [centre $hold_mux] [centre $read_data_flop] [centre $correction_flop]]
 set best_cluster ""
 set best_cost 1e30
 set costs {}
@@ -220,11 +347,9 @@ foreach cluster [lsort [dict keys $clusters]] {
     foreach anchor $anchors {
         set cost [expr {$cost + [distance $anchor $point]}]
     }
-    set reach 1e30
-    foreach net $reset_nets {
-        set reach [expr {min($reach, [net_reach $net $point])}]
+    foreach nets $signals {
+        set cost [expr {$cost + [signal_reach $nets $point]}]
     }
-    set cost [expr {$cost + $reach}]
     lappend costs [list $cluster $cost]
     if {$cost < $best_cost} {
         set best_cost $cost
@@ -235,26 +360,30 @@ if {$best_cluster eq ""} {
     error "ECO: no free spare cluster"
 }
 set logic_point [cluster_centre $best_cluster]
-set reset_net ""
-set reach 1e30
-foreach net $reset_nets {
-    set this [net_reach $net $logic_point]
-    if {$this < $reach} {
-        set reach $this
-        set reset_net $net
-    }
-}
 
-set buffer_cluster ""
-set nearest 1e30
-foreach cluster [dict keys $clusters] {
-    if {$cluster ne $best_cluster && [cluster_free $cluster]} {
-        set this [distance [cluster_centre $cluster] [centre $correction_flop]]
-        if {$this < $nearest} {
-            set nearest $this
-            set buffer_cluster $cluster
+# Spare buffers for long branches: the BUFx2 or BUFx4 of another free cluster nearest a point
+set taken_buffers {}
+proc take_buffer {point} {
+    set best ""
+    set nearest 1e30
+    dict for {cluster cells} $::clusters {
+        if {$cluster eq $::best_cluster || ![cluster_free $cluster]} {
+            continue
+        }
+        foreach role {bufx2 bufx4} {
+            set inst [dict get $cells $role]
+            set this [distance [centre $inst] $point]
+            if {![dict exists $::taken_buffers [$inst getName]] && $this < $nearest} {
+                set nearest $this
+                set best $inst
+            }
         }
     }
+    if {$best eq ""} {
+        error "ECO: no free spare buffer"
+    }
+    dict set ::taken_buffers [$best getName] 1
+    return $best
 }
 
 set out [open $reports/eco_clusters.rpt w]
@@ -262,14 +391,52 @@ foreach entry [lsort -real -index 1 $costs] {
     puts $out [format "%s %8.1f um" [lindex $entry 0] [microns [lindex $entry 1]]]
 }
 close $out
-puts [format "ECO: logic in %s at (%.1f, %.1f), summed reach %.1f um; buffer in %s, %.1f um from wb_correct" \
-    $best_cluster {*}[lmap value $logic_point {microns $value}] [microns $best_cost] $buffer_cluster [microns $nearest]]
-puts [format "ECO: reset from net %s, %.1f um away" [$reset_net getName] [microns $reach]]
+puts [format "ECO: logic in %s at (%.1f, %.1f), summed reach %.1f um" \
+    $best_cluster {*}[lmap value $logic_point {microns $value}] [microns $best_cost]]
+
+# TAPS
+# A tap more than 20 um from the cluster hangs on a spare buffer beside its nearest pin, so that
+# the long wire loads no existing net. The reset tree runs on x1 inverters with 177 ps of setup
+# slack at the tap, which 75 um of wire took below zero.
+set branch_limit [expr {20 * $dbu}]
+proc nearest_pin {net point} {
+    set best ""
+    set nearest 1e30
+    foreach iterm [$net getITerms] {
+        set this [distance [centre [$iterm getInst]] $point]
+        if {$this < $nearest} {
+            set nearest $this
+            set best [centre [$iterm getInst]]
+        }
+    }
+    return $best
+}
+set read [low_tap $read_nets $logic_point "the read strobe"]
+set upper_zero [low_tap $upper_zero_nets $logic_point "the upper address decode"]
+set reset_net [low_tap $reset_nets $logic_point "the core reset"]
+set address_0_n [low_tap [same_signal [dict get $address_n 0]] $logic_point "~request_address\[0\]"]
+set address_1_n [low_tap [same_signal [dict get $address_n 1]] $logic_point "~request_address\[1\]"]
+set address_2_n [low_tap [same_signal [dict get $address_n 2]] $logic_point "~request_address\[2\]"]
+foreach net [list $correction_n $read_data_next] {
+    if {[wire_level $net] > $top_level} {
+        error "ECO: [$net getName] has wires above M4"
+    }
+}
+set branch_buffers {}
+foreach {name net} [list correction $correction_n reset $reset_net] {
+    if {[net_reach $net $logic_point] > $branch_limit} {
+        dict set branch_buffers $name [take_buffer [nearest_pin $net $logic_point]]
+    }
+}
+foreach net [list $read $upper_zero $reset_net $address_0_n $address_1_n $address_2_n] {
+    puts [format "ECO: tap %s, %.1f um from the cluster" [$net getName] [microns [net_reach $net $logic_point]]]
+}
 
 # SCAN CHAIN
 # The chains are followed from scan_in over buffers and inverters. The new register joins the
 # chain that passes nearest among those with the fewest flops, so that chains 0 to 14 stay within
-# one flop of each other, ahead of the flop of that chain nearest the cluster.
+# one flop of each other, ahead of the flop of that chain nearest the cluster whose SI net stays
+# on M1 to M4. Its scan enable comes from the nearest such net of the scan enable's tree.
 proc next_scan_pin {net chain} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -306,7 +473,7 @@ dict for {chain flops} $chain_flops {
     }
     foreach flop [lrange $flops 1 end] {
         set this [distance [centre $flop] $logic_point]
-        if {$this < $nearest} {
+        if {$this < $nearest && [wire_level [pin_net $flop SI]] <= $top_level} {
             set nearest $this
             set next_flop $flop
             set scan_chain $chain
@@ -315,23 +482,28 @@ dict for {chain flops} $chain_flops {
 }
 puts [format "ECO: chain %d (%d flops), ahead of %s, %.1f um from the cluster" \
     $scan_chain $shortest [$next_flop getName] [microns $nearest]]
+set scan_enable [low_tap [same_signal [pin_net $next_flop SE]] $logic_point "the scan enable"]
 
 # ROUTING LAYERS
 # The global router must see the edits to route the changed nets, so it starts here. Their
 # routes are kept to M2 to M4, so that M5 to M9 and the vias above V3 keep their shapes.
 set_routing_layers -signal M2-M4 -clock $clock_layers
-set_global_routing_layer_adjustment M5-M7 1.0
 global_route -start_incremental
 
 # REWIRING
-# The register:  corrected' = ~rst & (wb_correct | (corrected & ~status_read))
-# The read mux:  read_data[4]' = old | (status_read & corrected)
-#   status_read  = NOR2(~read, ~status)
-#   kept         = NOR2(~corrected, status_read)
-#   kept_n       = INV(kept)
-#   next         = AOI21(~wb_correct, kept_n, rst)
-#   corrected    = INV(~corrected)
-#   read_next    = AO22(status_read, corrected, old, old)
+# The register:  corrected' = ~rst & (correction | (corrected & ~status_read))
+# The read mux:  read_data[4]' = old | (status_read & corrected), since the old mux gives 0
+#                for STATUS
+#   near        = NAND2(read, upper_zero)                  ~(read & address[7:3] == 0)
+#   low_zero    = NAND2(~address[2], ~address[0])          address[2] | address[0]
+#   match       = NOR2(near, low_zero)
+#   match_n     = INVx4(match)
+#   status_read = AOI22(match_n, match_n, ~address[1], ~address[1])
+#   kept        = NOR2(~corrected, status_read)
+#   kept_n      = INVx2(kept)
+#   next        = AOI21(~correction, kept_n, rst)          far taps through a spare buffer
+#   corrected   = INVx2(~corrected)
+#   read_next   = AO22(status_read, corrected, old, old)
 set cells [dict get $clusters $best_cluster]
 set flop [dict get $cells sdfh]
 set touched {}
@@ -369,9 +541,10 @@ proc new_net {name} {
     return $net
 }
 
-set used [list $flop [dict get $cells nor2_0] [dict get $cells nor2_1] [dict get $cells invx2_0] \
-    [dict get $cells aoi21] [dict get $cells invx2_1] [dict get $cells ao22] \
-    [dict get [dict get $clusters $buffer_cluster] bufx2]]
+set used [concat $flop [dict values $branch_buffers]]
+foreach role {nand2_0 nand2_1 nor2_0 invx4 aoi22 nor2_1 invx2_0 aoi21 invx2_1 ao22} {
+    lappend used [dict get $cells $role]
+}
 # The spares and their tie nets are dont_touch, and the tie nets stay so for the cells left.
 set tie_nets {}
 foreach inst $used {
@@ -392,19 +565,50 @@ foreach net [dict values $tie_nets] {
 set corrected_n [new_net u_ring.u_core_registers.corrected_n]
 set corrected [new_net u_ring.u_core_registers.corrected]
 set status_read [new_net u_ring.u_core_registers.status_read]
+set near [new_net eco_status_near]
+set low_zero [new_net eco_status_low_zero]
+set match [new_net eco_status_match]
+set match_n [new_net eco_status_match_n]
 set kept [new_net eco_corrected_kept]
 set kept_n [new_net eco_corrected_kept_n]
 set corrected_next [new_net eco_corrected_next]
-set correction_far [new_net eco_correction_n_buffered]
+
+# A tap beyond the limit reaches the logic through its buffer.
+proc branch {name net} {
+    if {![dict exists $::branch_buffers $name]} {
+        return $net
+    }
+    set buffer [dict get $::branch_buffers $name]
+    set far [new_net eco_${name}_buffered]
+    wire $buffer A $net
+    wire $buffer Y $far
+    return $far
+}
+set correction_far [branch correction $correction_n]
+set reset_far [branch reset $reset_net]
 set read_next [new_net eco_read_data_4_next]
 
-set buffer [dict get [dict get $clusters $buffer_cluster] bufx2]
-wire $buffer A $correction_n
-wire $buffer Y $correction_far
 
-wire [dict get $cells nor2_0] A $read_n
-wire [dict get $cells nor2_0] B $status_n
-wire [dict get $cells nor2_0] Y $status_read
+wire [dict get $cells nand2_0] A $read
+wire [dict get $cells nand2_0] B $upper_zero
+wire [dict get $cells nand2_0] Y $near
+
+wire [dict get $cells nand2_1] A $address_2_n
+wire [dict get $cells nand2_1] B $address_0_n
+wire [dict get $cells nand2_1] Y $low_zero
+
+wire [dict get $cells nor2_0] A $near
+wire [dict get $cells nor2_0] B $low_zero
+wire [dict get $cells nor2_0] Y $match
+
+wire [dict get $cells invx4] A $match
+wire [dict get $cells invx4] Y $match_n
+
+wire [dict get $cells aoi22] A1 $match_n
+wire [dict get $cells aoi22] A2 $match_n
+wire [dict get $cells aoi22] B1 $address_1_n
+wire [dict get $cells aoi22] B2 $address_1_n
+wire [dict get $cells aoi22] Y $status_read
 
 wire [dict get $cells nor2_1] A $corrected_n
 wire [dict get $cells nor2_1] B $status_read
@@ -415,7 +619,7 @@ wire [dict get $cells invx2_0] Y $kept_n
 
 wire [dict get $cells aoi21] A1 $correction_far
 wire [dict get $cells aoi21] A2 $kept_n
-wire [dict get $cells aoi21] B $reset_net
+wire [dict get $cells aoi21] B $reset_far
 wire [dict get $cells aoi21] Y $corrected_next
 
 wire [dict get $cells invx2_1] A $corrected_n
@@ -428,10 +632,10 @@ wire [dict get $cells ao22] B2 $read_data_next
 wire [dict get $cells ao22] Y $read_next
 wire $read_data_flop D $read_next
 
-# The register goes into the chain ahead of the chosen flop, and takes that flop's scan enable.
+# The register goes into the chain ahead of the chosen flop.
 set scan_net [pin_net $next_flop SI]
 wire $flop D $corrected_next
-wire $flop SE [pin_net $next_flop SE]
+wire $flop SE $scan_enable
 wire $flop SI $scan_net
 wire $flop QN $corrected_n
 wire $next_flop SI $corrected_n
@@ -457,8 +661,14 @@ close $in
 close $out
 
 # ROUTING
-# Only the nets that gained or lost a pin are routed again. The detailed router keeps the flow's
-# layer range, since a lower top layer routes every net with wire above it anew.
+# Only the nets that gained or lost a pin are routed, on M2 to M4. Every one of them had its 1.1
+# wires on M1 to M4, so the detailed router can take M4 as its top layer without routing any
+# net anew for wire above it.
+foreach net [dict values $touched] {
+    if {[wire_level $net] > $top_level} {
+        error "ECO: [$net getName] has wires above M4"
+    }
+}
 foreach net [dict values $cut] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -472,10 +682,9 @@ global_route -end_incremental
 # The detailed router also moves the wires of neighbouring nets to make room for a changed one.
 # Every other net is made special while it routes, with a copy of its wires as special wires,
 # so that the changed nets are routed around them and nothing else moves. Their own wires stay
-# as they are, and the copies are removed after.
+# as they are, and the copies are removed after. The router counts the copies' own spacing
+# against each other as violations, which the check after their removal does not see.
 set held {}
-set shape_itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
         continue
@@ -499,7 +708,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $held] nets held as special wiring"
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 0
+detailed_route -bottom_routing_layer M2 -top_routing_layer M4 -output_drc $reports/eco_drc.rpt -verbose 0
 
 foreach net $held {
     foreach swire [$net getSWires] {
@@ -507,6 +716,12 @@ foreach net $held {
     }
     $net clearSpecial
 }
+foreach net [dict values $touched] {
+    if {[wire_level $net] > $top_level} {
+        error "ECO: the router took [$net getName] above M4"
+    }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set out [open $reports/eco_nets.rpt w]
 foreach name [lsort [dict keys $touched]] {

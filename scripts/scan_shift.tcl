@@ -180,9 +180,12 @@ proc trace_chains {netlist report output} {
     # Spare flops are on no chain until an ECO takes one, which moves its D off the tie net.
     set scan_flops 0
     foreach instance [array names cell_of] {
+        if {![string match SDFH* $cell_of($instance)]} {
+            continue
+        }
         set spare [expr {[string match spare_* $instance] &&
             [string match spare_*_tie_lo [dict get $pins_of($instance) D]]}]
-        incr scan_flops [expr {[string match SDFH* $cell_of($instance)] && !$spare}]
+        incr scan_flops [expr {!$spare}]
     }
     set lengths {}
     set inversions {}
