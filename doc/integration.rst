@@ -14,6 +14,12 @@ their pins and obstructions.
 Views
 -----
 
+Release 1.2 is ECO 1 (doc/eco.rst) on release 1.1's routed block: the same outline, pins,
+placement, base layers, clock tree and power grid, with ``STATUS.corrected`` (interface
+document, Registers) built from spare cells and wired on M1 to M4. Its views come from the
+ECO level, ``make LEVEL=home_engine_eco1 views``, in ``build/home_engine_eco1/views/``; those
+of release 1.1 stay in ``build/home_engine/views/``. The file names are the same.
+
 ``make views`` writes every view into ``build/home_engine/views/`` from the final
 database of the routed block. The models, the parasitics and the constraints come from
 sessions of the router's timer, one corner or one mode at a time.
@@ -478,6 +484,10 @@ one flop of each other in length. In ``shift`` both clocks run at 100 MHz with
 the logic, and the clock gates open on ``scan_en``. ``make scan-shift`` shifts a pattern
 through every chain of the final netlist.
 
+In release 1.2 the ECO's register ``STATUS.corrected`` sits on chain 5, which grows from 839
+to 840 flops. Every hop inverts, so chain 5's polarity at ``scan_out[5]`` is the opposite of
+release 1.1's, and the chip's scan patterns must come from the ECO's netlist.
+
 Spare cells
 -----------
 
@@ -509,3 +519,7 @@ Every input of a cluster is held low by the cluster's own TIELOx1, and every out
 so the cells add nothing to any path and the placed netlist with them is proved equal to the
 RTL. The spare flops are on no scan chain, so the chains hold the design's own flops alone.
 The hub needs to do nothing for them.
+
+Release 1.2's ECO takes 13 of them: eleven cells and the flop of ``spare_66``, and the BUFx4
+of ``spare_40`` and ``spare_48`` (the ECO's ``reports/eco_cells.rpt`` lists them). The flop
+joins chain 5. The other 1,139 stay tied.
