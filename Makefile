@@ -127,10 +127,15 @@ endif
 # LAYOUT PICTURES
 # The floorplan (macros, keep-out, pin groups, spare cells, cell density) and the routed
 # layout, both drawn for a width of 640 pixels.
-picture: $(REPORTS)/floorplan.png $(REPORTS)/routed.png
+# On the ECO level a third picture shows the wiring of the nets that the ECO routed and the spare
+# cells that it took.
+ECO_PICTURE := $(if $(filter $(ECO),$(LEVEL)),$(REPORTS)/eco.png)
+ECO_LISTS := $(if $(filter $(ECO),$(LEVEL)),$(REPORTS)/eco_nets.rpt $(REPORTS)/eco_cells.rpt)
 
-$(REPORTS)/floorplan.png $(REPORTS)/routed.png &: $(BUILD)/final.def flow/picture.py | $(REPORTS) $(LOGS)
-	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(REPORTS) > $(LOGS)/picture.log 2>&1
+picture: $(REPORTS)/floorplan.png $(REPORTS)/routed.png $(ECO_PICTURE)
+
+$(REPORTS)/floorplan.png $(REPORTS)/routed.png $(ECO_PICTURE) &: $(BUILD)/final.def flow/picture.py | $(REPORTS) $(LOGS)
+	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(REPORTS) $(ECO_LISTS) > $(LOGS)/picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Everything that chip integration takes, in one folder, from the final database. These stages
@@ -254,6 +259,14 @@ hold-buffers: $(REPORTS)/hold_buffers.rpt
 
 $(REPORTS)/hold_buffers.rpt: $(BUILD)/final.odb scripts/hold_buffers.tcl $(SDC) $(SETUP) | $(REPORTS) $(LOGS)
 	$(call count_hold_buffers)
+
+# PATHS OF THE ECO
+# Setup at SS and hold at FF on the sign-off's parasitics of this level: the block's worst and,
+# on the ECO level, the worst path through each cell that the ECO took. A report of figures.
+.PHONY: eco-paths
+
+eco-paths: $(BUILD)/final.odb scripts/eco_paths.tcl $(SDC) $(SETUP) | $(REPORTS) $(LOGS)
+	$(call report_eco_paths)
 
 # SUPPLY FEED POINTS
 # Where the hub's bump pads cover the M9 straps, written as sign-off's power sources.

@@ -459,13 +459,16 @@ chain balance and the clock of the new register held. The findings:
      - The ECO script finds the STATUS decode by its net name and checks only that it
        is an OR4 fed from the address; another OR4 of the read mux passes that check.
      - weakness
-     - Not changed. The equivalence of the ECO's netlist with the patched RTL's
-       catches a wrong decode, and the bench on the final netlist reads bit 4.
-     - sign-off ``equiv`` and ``gatesim`` on ``home_engine_eco1``
+     - The script no longer takes the read mux's decode, which is routed up to M7. It
+       finds the decode of address bits 7 to 3 by evaluating nets over the 256
+       addresses from the cells' Liberty functions, and takes bits 2 to 0 from the
+       address registers' QN.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` on ``home_engine_eco1``
    * - E9
      - The count of rerouted nets had no bound.
      - weakness
-     - Bounded by a goal at the count of changed nets.
+     - Bounded by a goal at the count of the nets that the ECO touches (26), now that every
+       other net is held while the router runs.
      - sign-off ``goals``
    * - E10
      - The figure of about 160 ps for ``wb_correct``'s path had no source in the

@@ -55,6 +55,7 @@ def read_def(def_file):
     )
     config.macro_resolution_mode = 1
     config.instance_property_name = "name"
+    config.net_property_name = "net"
 
     # Supply straps and vias on datatypes of their own, so that the routed picture leaves
     # them out. The vias of the straps would draw the straps again.
@@ -326,11 +327,72 @@ def routed(layout, path):
     picture.save(path, db.DBox(die.left - 2, die.bottom - 9, die.right + 2, die.top + 2))
 
 
+# An ECO's wiring: the nets that it routed, by layer, and the spare cells that it took
+ECO_LAYERS = [
+    ("M1", 0x9a9a9a),
+    ("M2", 0x3c78d8),
+    ("M3", 0x2ca25f),
+    ("M4", 0xe69138),
+]
+
+
+def eco(layout, path, net_names, cell_names):
+    die, macros, keepouts, _, _, _ = placement(layout)
+    picture = Picture()
+    size = 2.0
+    dbu = layout.dbu
+
+    wires = []
+    for name, color in ECO_LAYERS:
+        shapes = picture.layer(f"{name} of the ECO", color, width=2)
+        wires.append((name, shapes))
+        for datatype in (0, 7):
+            index = layout.find_layer(db.LayerInfo(name + ("" if datatype == 0 else ".VIA")))
+            if index is None:
+                continue
+            iterator = layout.top_cell().begin_shapes_rec(index)
+            while not iterator.at_end():
+                shape = iterator.shape()
+                if shape.property("net") in net_names and shape.dpolygon is not None:
+                    shapes.insert(shape.dpolygon.transformed(iterator.dtrans()))
+                iterator.next()
+
+    cells = picture.layer("spare cells taken", 0xff00c8, 0x800064, width=2)
+    for instance in layout.top_cell().each_inst():
+        if instance.property("name") in cell_names:
+            cells.insert(instance.dbbox())
+    macro_shapes = picture.layer("macros", 0xffffff, 0x000000, pattern=1, width=2)
+    for _, box in macros:
+        macro_shapes.insert(box)
+
+    region = db.DBox()
+    for shapes in [shapes for _, shapes in wires] + [cells]:
+        for shape in shapes.each():
+            region += shape.dbbox()
+    box = region.enlarged(8, 8) & db.DBox(die.left, die.bottom, die.right, die.top)
+
+    legend = picture.layer("legend", 0x000000)
+    y = box.bottom - 3
+    x = box.left
+    for name, shapes in wires:
+        x = picture.key(legend, shapes, name, x, y, size)
+    picture.key(legend, cells, "spare cells taken", x, y, size)
+    print(f"{len(net_names)} nets, {len(cell_names)} cells of the ECO")
+    picture.save(path, db.DBox(box.left - 1, box.bottom - 6, box.right + 1, box.top + 1))
+
+
 def main():
     def_file, report_dir = sys.argv[1], sys.argv[2]
     layout = read_def(def_file)
     floorplan(layout, os.path.join(report_dir, "floorplan.png"))
     routed(layout, os.path.join(report_dir, "routed.png"))
+    if len(sys.argv) > 4:
+        with open(sys.argv[3]) as file:
+            net_names = {line.split()[0] for line in file if line.strip()}
+        with open(sys.argv[4]) as file:
+            cell_names = {line.split()[0] for line in file if line.strip()}
+        # The routed picture's view has taken the layout, so it is read again.
+        eco(read_def(def_file), os.path.join(report_dir, "eco.png"), net_names, cell_names)
 
 
 if __name__ == "__main__":

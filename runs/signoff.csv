@@ -19,3 +19,23 @@ home_engine,synth_cells,47819
 home_engine,throughput_ratio,1.0662
 home_engine,timed_endpoints,57941
 home_engine,wire_length_um,809058
+home_engine_eco1,bench_contexts,48
+home_engine_eco1,bench_cycles,43123
+home_engine_eco1,bench_microinstructions_per_request,4.193
+home_engine_eco1,bench_requests_per_kcycle,177.7
+home_engine_eco1,bench_wake_cycles,3
+home_engine_eco1,bench_writeback_cycles,4
+home_engine_eco1,cell_area_um2,9400.29
+home_engine_eco1,core_area_um2,49175.9
+home_engine_eco1,die_area_um2,50152.4
+home_engine_eco1,excepted_endpoints,4128
+home_engine_eco1,exceptions,9
+home_engine_eco1,hold_slack_ns,0.001175
+home_engine_eco1,max_delays_ns,11.111
+home_engine_eco1,period_ns,1.111
+home_engine_eco1,power_mw,94.107
+home_engine_eco1,setup_slack_ns,0.057044
+home_engine_eco1,synth_cells,48396
+home_engine_eco1,throughput_ratio,1.0662
+home_engine_eco1,timed_endpoints,57945
+home_engine_eco1,wire_length_um,809492

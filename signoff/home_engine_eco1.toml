@@ -37,8 +37,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The nets that the ECO touches: 12 new ones and 14 that gained or lost a pin. Every other net is
+# held while the router runs, so no neighbour moves.
 [[goal]]
 figure = "nets_rerouted"
+max = 26
 
 # The report of corrections is the ECO's function: without it the bench must fail.
 [[fault]]
