@@ -25,7 +25,8 @@ check_bus_plan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR)
   -log $(LOGS)/bus_plan.log scripts/bus_plan.tcl
 count_hold_buffers = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/hold_buffers.log \
   scripts/hold_buffers.tcl
-report_eco_paths = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_PARASITICS=build/signoff/$(LEVEL)/parasitics $(PNR) \
+report_eco_paths = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_PARASITICS=build/signoff/$(LEVEL)/parasitics \
+  HE_ECO_REPORTS=build/$(ECO)/reports $(PNR) \
   -threads $(THREADS) -log $(LOGS)/eco_paths.log scripts/eco_paths.tcl
 find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(1) scripts/feed_points.tcl
 
