@@ -1,7 +1,9 @@
-# Setup at SS and hold at FF on sign-off's own parasitics of a level: the worst of the block, and,
-# where the level is an ECO, the worst path through each cell that the ECO took. A report of
-# figures for the run records; the sign-off command judges the slack. The run fails when the
-# sign-off's parasitics are missing or when a cell of the ECO's list is not in the database.
+# Setup at SS and hold at FF on sign-off's own parasitics of a level: the worst of the block,
+# the worst path through the driver of each existing net that the ECO rewired (HE_ECO_REPORTS
+# names the ECO's reports, so that the start database gives the figures before), and, where
+# the level is the ECO, the worst path through each cell that it took. A report of figures for
+# the run records; the sign-off command judges the slack. The run fails when the sign-off's
+# parasitics or the ECO's lists are missing, or when a cell of the list is not in the database.
 
 source flow/setup.tcl
 
@@ -29,10 +31,44 @@ foreach {corner delay} {ss max ff min} {
         [get_full_name [get_property $path endpoint]]]
 }
 
+# THROUGH THE NETS THAT THE ECO REWIRED
+set eco_reports $::env(HE_ECO_REPORTS)
+if {![file exists $eco_reports/eco_nets.rpt]} {
+    error "no list of the ECO's nets in $eco_reports"
+}
+set block [ord::get_db_block]
+set file [open $eco_reports/eco_nets.rpt]
+foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [string match spare_* $name]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$driver eq "" || [string match spare_* $driver]} {
+        continue
+    }
+    foreach {corner delay} {ss max ff min} {
+        set path [lindex [find_timing_paths -through [get_pins $driver] -path_delay $delay -corner $corner \
+            -sort_by_slack] 0]
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        if {$path eq ""} {
+            puts $out [format "net %-16s %s %-5s no constrained path" $name $corner $check]
+            continue
+        }
+        puts $out [format "net %-16s %s %-5s %8.1f ps  %s to %s" $name $corner $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $file
+
 # THROUGH THE ECO'S CELLS
 set list $reports/eco_cells.rpt
 if {[file exists $list]} {
-    set block [ord::get_db_block]
     set file [open $list]
     foreach line [split [read $file] \n] {
         if {[llength $line] == 0} {
