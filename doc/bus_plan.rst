@@ -143,9 +143,12 @@ clocked from their pins.
 Measured figures
 ----------------
 
-The figures come from the routed database of run r14 (see the run table), the closing
-run from a clean clone at ec15030, measured with ``make bus-plan`` after the sign-off
-command had written its record. Slack
+The figures come from the ECO level's routed database of run r19 (release 1.2, see the run
+table), the closing run from a clean clone at cae7ba6, measured by ``make bus-plan`` in that
+run. They equal those of release 1.1 (r14) but for two slacks: the line-word read 410.8 ps
+(410.9) and the send header 122.0 ps (124.4) on its worst hop, ``out_header_q[53]`` to its
+output pin. None of that hop's nets is among the ECO's, and the cause of the 2.4 ps at the
+flow's extraction was not traced. Slack
 is the worst setup slack at the slow corner in the functional mode, with the flow's
 extraction, over every hop of the bus. The extent is the box around the bus's source, station
 and end pins. Wire counts the routed length of every net between two stages, and a net that
@@ -275,7 +278,7 @@ views and are estimates.
      - M2 4%, M3 7%, M4 16%, M5 15%, M6 40%, M7 18%
      - 92611
      - 0 (0)
-     - 410.9
+     - 410.8
    * - memory_write
      - 256
      - 1
@@ -299,7 +302,7 @@ views and are estimates.
      - M2 11%, M3 16%, M4 25%, M5 14%, M6 25%, M7 10%
      - 22632
      - 265 (0)
-     - 124.4
+     - 122.0
 
 The tightest buses are the directory read, which ends at ``wb_word`` with 68.9 ps to spare on
 a path from way 7 through the tag compare and the hit select, of which about 240 ps is the

@@ -526,8 +526,8 @@ standard-cell area of the routed block (9,400 um2 in run r14).
 - The flop's clock pin is on ``clk``. The tree builder balances it with the registers, so
   that a register added by an ECO is clocked like its neighbours.
 - The spare flops are on no scan chain. Stitching skips ``spare_*``, and the scan checks
-  leave them out of their counts. A register that an ECO takes from a cluster is therefore
-  not covered by scan.
+  leave them out of their counts until an ECO takes one. An ECO puts a register that it
+  takes on a chain by rewiring the chain at that flop (doc/eco.rst).
 - Clusters use free row sites alone, outside every hard blockage, so none enters the
   keep-out or a macro halo.
 
@@ -551,12 +551,13 @@ prints, and takes a cell of the kind it needs by name. It then:
 1. clears dont_touch on the cell and on the cluster's tie net,
 2. takes the used inputs off the tie net and connects them and the output to the logic,
    leaving the unused inputs tied,
-3. sets dont_touch on the tie net again, and routes the changed nets alone, as
-   ``flow/eco.tcl`` does after its repair.
+3. sets dont_touch on the tie net again, and routes the changed nets alone, with every
+   other net held.
 
 The cells stay where they are, so the change touches metal and vias alone. A used flop keeps
-its place on the clock tree and needs only its D and QN connected, with SE and SI left tied.
-No script of the flow makes such a change yet.
+its place on the clock tree. ``flow/eco_corrected.tcl`` makes such a change for release 1.2
+(doc/eco.rst): it took 13 cells of three clusters, put its register on chain 5 and routed 26
+nets on M1 to M4.
 
 Checks
 ------
@@ -570,11 +571,13 @@ on the final one (``make check-final``), and fails on any of these:
 - a pin off its edge or above M7, or signal wire above M7,
 - a scan chain that does not run from its ``scan_in`` to its ``scan_out``, mixes clocks,
   or differs from the other core chains by more than one flop, or a scan flop on no chain
-  (spare flops left out),
+  (spare flops left out, but those that an ECO took, which its ``reports/eco_cells.rpt``
+  lists),
 - a count of spare clusters other than 72, a cluster whose cells differ from the 16 above,
   a spare cell that is not fixed or (but the flop) not dont_touch, a tie net that is not
   dont_touch, an input off its cluster's tie net, an output that drives anything, a spare
-  flop whose clock does not come from ``clk`` or that sits on a chain,
+  flop whose clock does not come from ``clk`` or that sits on a chain (each but for the cells
+  that an ECO took),
 - a row position further than 20 um from the nearest cluster centre.
 
 It was seen to fail on a copy of the placed database with one directory way moved into

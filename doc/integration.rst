@@ -99,7 +99,9 @@ output (about 300 ps), lies far beyond it.
 
 The table gives the worst figure of each group (largest setup, hold and latest output,
 smallest earliest output) and the largest difference at one port, model minus block, in
-ps, measured on the database of run r14.
+ps, measured on the ECO level's database of run r19 (release 1.2). Against release 1.1's
+(run r14) a group's worst figure moved by at most 0.4 ps, and no difference between model and
+block by more than 0.03 ps.
 
 .. list-table::
    :header-rows: 1
@@ -121,22 +123,22 @@ ps, measured on the database of run r14.
      - +0.03
      - 34.1
      - 34.1
-     - +0.01
+     - +0.02
    * -  
      - hold
      - 322
      - 247.6
      - 247.6
-     - +0.00
-     - 151.6
-     - 151.6
      - -0.01
+     - 151.6
+     - 151.6
+     - +0.01
    * -  
      - clock to output, latest
      - 2
      - 642.1
      - 641.4
-     - +0.71
+     - +0.70
      - 334.3
      - 333.9
      - +0.38
@@ -145,7 +147,7 @@ ps, measured on the database of run r14.
      - 2
      - 479.4
      - 479.6
-     - -0.25
+     - -0.26
      - 262.8
      - 263.0
      - -0.17
@@ -154,7 +156,7 @@ ps, measured on the database of run r14.
      - 2
      - 8.4
      - 8.4
-     - +0.00
+     - -0.00
      - -32.1
      - -32.1
      - -0.00
@@ -163,7 +165,7 @@ ps, measured on the database of run r14.
      - 2
      - 215.9
      - 215.9
-     - -0.00
+     - +0.00
      - 140.2
      - 140.2
      - -0.00
@@ -193,7 +195,7 @@ ps, measured on the database of run r14.
      - +0.00
      - -3.5
      - -3.5
-     - +0.00
+     - -0.00
    * -  
      - hold
      - 1
@@ -202,13 +204,13 @@ ps, measured on the database of run r14.
      - +0.00
      - 124.4
      - 124.4
-     - -0.00
+     - +0.00
    * -  
      - clock to output, latest
      - 1
      - 710.7
      - 709.8
-     - +0.92
+     - +0.91
      - 366.9
      - 366.6
      - +0.32
@@ -217,7 +219,7 @@ ps, measured on the database of run r14.
      - 1
      - 598.5
      - 598.9
-     - -0.42
+     - -0.41
      - 318.7
      - 318.9
      - -0.21
@@ -226,19 +228,19 @@ ps, measured on the database of run r14.
      - 266
      - 209.0
      - 209.0
-     - +0.01
+     - -0.01
      - 95.1
      - 95.1
-     - +0.01
+     - -0.01
    * -  
      - hold
      - 266
      - 226.1
      - 226.1
-     - -0.00
+     - -0.01
      - 150.1
      - 150.1
-     - +0.00
+     - +0.01
    * -  
      - clock to output, latest
      - 354
@@ -262,7 +264,7 @@ ps, measured on the database of run r14.
      - 17
      - 45.1
      - 45.1
-     - -0.01
+     - -0.00
      - 15.6
      - 15.6
      - -0.00
@@ -271,23 +273,23 @@ ps, measured on the database of run r14.
      - 17
      - 12.1
      - 12.1
-     - +0.00
+     - -0.00
      - 17.6
      - 17.6
      - +0.00
    * -  
      - clock to output, latest
      - 17
-     - 242.0
-     - 241.8
+     - 242.4
+     - 242.2
      - +0.24
+     - 121.1
      - 121.0
-     - 120.8
      - +0.19
    * -  
      - clock to output, earliest
      - 17
-     - 188.9
+     - 189.0
      - 189.0
      - -0.06
      - 97.7
@@ -296,18 +298,18 @@ ps, measured on the database of run r14.
    * - ``scan_*``
      - setup
      - 16
+     - 41.0
      - 40.9
-     - 40.9
-     - +0.00
+     - +0.01
      - 11.9
      - 11.9
-     - +0.00
+     - -0.01
    * -  
      - hold
      - 16
      - 238.2
      - 238.2
-     - +0.01
+     - -0.00
      - 147.6
      - 147.6
      - +0.00
@@ -316,15 +318,15 @@ ps, measured on the database of run r14.
      - 16
      - 607.1
      - 606.5
-     - +0.90
+     - +0.91
      - 348.0
      - 347.6
      - +0.52
    * -  
      - clock to output, earliest
      - 16
-     - 184.5
-     - 184.5
+     - 184.6
+     - 184.6
      - -0.37
      - 95.4
      - 95.4
@@ -337,7 +339,7 @@ ps, measured on the database of run r14.
      - +0.00
      - -4.4
      - -4.4
-     - -0.00
+     - +0.00
 
 ``xbar_link_*`` holds the two link ports of the crossbar, and ``ring_*`` the ring's data
 and valid pins. The ring's reset is counted under resets. The clock pins carry only the
@@ -384,12 +386,14 @@ checkerboard (x offsets 0 to 87.5 um and y offsets 0 to 37.5 um from that origin
 nets' straps are not mirror images. On release 1.1's layout (run r14, whose record holds
 the table) every landing holds 3% on both rails: 1.87% at the origin above, 1.73% at the
 best landing and 2.27% at the worst, offset (87.5, 12.5) um, each at the context-store
-banks of the south band.
+banks of the south band. Release 1.2's ECO changes no supply shape and moves the power by
+0.1 uW; at the origin its drop is 1.586% on VDD and 1.874% on VSS, as 1.1's (run r19).
 
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.
 
-Power at the testbench's workload, typical corner, from run r14's sign-off: 94.1 mW, of
+Power at the testbench's workload, typical corner, from run r19's sign-off of release 1.2 (the
+same as 1.1's in r14): 94.1 mW, of
 which the 22 SRAMs take 85.5 mW at their Liberty power (2.55 mW for each 256 x 128,
 4.97 mW for each 64 x 64 and 4.98 mW for each 128 x 64 register file; estimates).
 
