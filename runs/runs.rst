@@ -159,11 +159,50 @@ views are abstract and typical only.
      - 
      - 
      - 
+   * - r17 ECO 1 trials
+     - scripts between 9762fb4 and 1a76080, uncommitted, on r14's repeated build
+     - eight runs of the ECO script: routing, held nets, taps and buffers
+     - h: +44.47 (router's extraction, as 1.1); g: -34.84 on the reset tree
+     - g: -314.85
+     - +8.05 (router's extraction)
+     - none
+     - 0 (a: 134,241 with M4 as the top layer)
+     - no cell added, removed, moved or resized
+   * - r18 first sign-off of the ECO level
+     - aac9dd0 with trial f's layout, then f08087b's scripts, on r14's repeated build
+     - SIGNOFF FAIL (equiv undecided, no record), then SIGNOFF PASS at patience 8, recorded
+     - +57.0 (sign-off)
+     - 0
+     - +1.2 (FF)
+     - none
+     - 0
+     - as 1.1; 26 nets on M1 to M4
+   * - r19 closing sign-off of 1.2, both levels
+     - cae7ba6 (clean clone, design commit f08087b)
+     - 1.1 and the ECO, views, SIGNOFF PASS for both
+     - +57.0 both (sign-off)
+     - 0
+     - +1.6 (1.1), +1.2 (ECO) (FF)
+     - none
+     - 0
+     - die 265.0 x 189.3 = 50,152; ECO 26 nets on M1 to M4
+   * - r20 release 1.2, both levels
+     - cae7ba6 with r19's build
+     - whole sign-off with the release bars, SIGNOFF PASS for both (1.1's first attempt
+       stopped for want of memory beside the ECO's)
+     - +57.0 both (sign-off)
+     - 0
+     - +1.6 (1.1), +1.2 (ECO) (FF)
+     - none
+     - 0
+     - as r19
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
 ``ir_offsets.rst`` (r6's database), ``r11_turn_bench.rst`` (bench, coverage and mutants of the
 request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_layouts.rst``,
 ``r13_failed_closing.rst``, ``r14_closing_signoff.rst`` (with the IR drop at all 32 landings),
-``r15_release.rst``, ``r16_reset_turn_fault.rst``.
-``signoff.csv`` holds r14's figures, against which the next whole run is compared.
+``r15_release.rst``, ``r16_reset_turn_fault.rst``, ``r17_eco_trials.rst``,
+``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``.
+``signoff.csv`` holds r14's figures for ``home_engine`` and r18's for ``home_engine_eco1``,
+against which the next whole run of each level is compared.
