@@ -4,7 +4,7 @@ Releases
 A release is named by its commit, since a clone need not carry tags. The design commit is
 the last one that changed a file the flow or the bench reads. The closing run is ``make
 signoff`` from a clean clone of the design commit with an empty build folder, and the
-release run is ``signoff run signoff/home_engine.toml --release`` on that build.
+release run is ``signoff run signoff/<level>.toml --release`` on that build, for each level.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,13 @@ release run is ``signoff run signoff/home_engine.toml --release`` on that build.
      - r14 (``runs/r14_closing_signoff.rst``)
      - r15 (``runs/r15_release.rst``)
      - ``SIGNOFF PASS``, 28 passed in r14 and 29 in r15, none open
+   * - 1.2
+     - the commit that adds this row
+     - f08087b
+     - r19 (``runs/r19_closing_signoff.rst``), both levels
+     - r20 (``runs/r20_release.rst``), both levels
+     - ``SIGNOFF PASS`` for ``home_engine`` (release 1.1 rebuilt, the same final DEF) and
+       ``home_engine_eco1`` (ECO 1), none open
 
 Release 1.1 carries the request turn, the spare cells and the findings of the review of
 1.0. The commits between its design commit and its commit add run records, documents and the
@@ -34,3 +41,11 @@ hold-buffer count (``make hold-buffers``, a report on the final database); none 
 changes a step of the flow, the views or the bench. Its commit is the one that adds this
 row (``git log --format=%h -S r15_release -- doc/releases.rst``), since a commit cannot
 name itself.
+
+Release 1.2 is release 1.1 with ECO 1 (doc/eco.rst), which adds ``STATUS.corrected`` from spare
+cells on 1.1's routed database. Its design commit holds 1.1's RTL, flow and settings unchanged,
+so that the level ``home_engine`` rebuilds 1.1, and the ECO as patches, a script and a sign-off
+configuration of its own. The closing run r19 was made from a clean clone of cae7ba6, which
+adds only the record of r18 to f08087b. The later commits add run records and documents.
+Its commit is the one that adds its row (``git log --format=%h -S r20_release --
+doc/releases.rst``).
