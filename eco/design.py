@@ -1,9 +1,9 @@
 import json
 import sys
 
-# The design description of the ECO level: the same as release 1.1's, with the RTL, the bench and
-# the reference model taken from the patched copy. The checks of the correction report run at the
-# start of the ecc run, since the sign-off takes twelve runs at most.
+# The design description of an ECO level: the same as release 1.1's, with the RTL, the bench and
+# the reference model taken from the patched copy. Checks that an ECO adds open an existing run,
+# since the sign-off takes twelve runs at most.
 source, copy, output = sys.argv[1:4]
 
 with open(source) as file:

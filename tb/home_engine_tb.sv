@@ -146,10 +146,17 @@ module home_engine_tb;
     end
   end
 
-  // The ring clock starts with an offset that drifts against clk.
+  // The ring clock starts with an offset that drifts against clk. The seed regression varies its
+  // period and its first edge: +ring_period_ns (10 by default) and +ring_phase_ns (3.7).
   initial begin
-    #3.7;
-    forever #5 ring_clk = ~ring_clk;
+    realtime ring_period;
+    realtime ring_phase;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period))
+      ring_period = 10.0;
+    if (!$value$plusargs("ring_phase_ns=%f", ring_phase))
+      ring_phase = 3.7;
+    #(ring_phase);
+    forever #(ring_period / 2.0) ring_clk = ~ring_clk;
   end
 
   // CORE PORTS
