@@ -24,3 +24,18 @@
          .scan_en (scan_en),
          .gclk    (entry_clk)
        );
+@@ -436,6 +442,14 @@
+         data_q <= ex_send_data;
+       end
+ 
++      // A slot that holds a queued entry, or the header of the multicast under way, is never
++      // written.
++      logic occupied;
++
++      assign occupied = ({1'b0, 2'(2'(s) - read_q[v])} < count_q[v]) | (multicast_head[v] & (read_q[v] == 2'(s)));
++
++      slot_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(slot_write && (first || second) && occupied));
++
+       assign entry_header_q[v][s] = header_q;
+       assign entry_ctx_q[v][s] = ctx_q;
+       assign entry_data_q[v][s] = data_q;
