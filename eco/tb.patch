@@ -93,7 +93,7 @@
        // passed the synchronizer and reached the logic.
 --- a/tb/home_engine_tb.sv
 +++ b/tb/home_engine_tb.sv
-@@ -279,6 +279,11 @@
+@@ -286,6 +286,11 @@
        fail($sformatf("CONTROL read with clk stepped answered status %0d, value %h", status, value));
    endtask
  
@@ -105,7 +105,7 @@
    task automatic read32(input bit [7:0] low, output bit [31:0] value);
      bit [15:0] half;
      ring.read(low, half);
-@@ -361,7 +366,7 @@
+@@ -368,7 +373,7 @@
      contexts = value[5:0];
      if (contexts != 48)
        fail($sformatf("CONFIG reads %0d contexts", contexts));
@@ -114,7 +114,7 @@
      if (value[3:1] != 0)
        fail($sformatf("STATUS %h before CONTROL.enable", value));
      answered_at_bring_up = env.reference.answered;
-@@ -389,7 +394,7 @@
+@@ -396,7 +401,7 @@
        fail("the first request was not offered in the cycle after the first credit");
      if (env.xbar.first_credit_edge != env.xbar.up_edge + 1)
        fail("the first credit did not come in the cycle after xbar_link_up rose");
@@ -123,7 +123,7 @@
      if (value[3:0] != 4'b0111)
        fail($sformatf("STATUS reads %h with both links up", value));
    endtask
-@@ -415,7 +420,7 @@
+@@ -422,7 +427,7 @@
          fail($sformatf("HANDLERS reads %0d, expected %0d to %0d", handlers, low, high));
      end
      if (test_name != "ecc") begin
@@ -132,7 +132,7 @@
        if (value[3])
          fail("STATUS shows a parked context");
      end
-@@ -629,10 +634,8 @@
+@@ -636,10 +641,8 @@
    // RUN: CORE RESET ALONE
    // Links after a reset that kept the microcode: CONTROL.enable and both link-clear inputs
    // are set at once, and the links must still wait for the directory.
@@ -145,7 +145,7 @@
      while (env.xbar.link_up || env.memory.link_up)
        @(negedge clk);
      env.xbar.clear = 1;
-@@ -642,7 +645,7 @@
+@@ -649,7 +652,7 @@
        @(negedge clk);
      if (!env.xbar.link_up || env.xbar.up_edge < released + 256)
        fail($sformatf("xbar_link_up rose %0d cycles after %s", env.xbar.up_edge - released, what));
@@ -154,7 +154,7 @@
      if (value[2:0] != 3'b111)
        fail($sformatf("STATUS reads %h after %s", value, what));
      answered_at_bring_up = env.reference.answered;
-@@ -783,7 +786,7 @@
+@@ -790,7 +793,7 @@
      #0.2 rst_n = 0;
      wait_cycles(4);
      #0.3 rst_n = 1;
@@ -163,7 +163,7 @@
      turn_after_reset();
  
      // A reset while the ring node holds an access back for the last acknowledge to fall.
-@@ -801,7 +804,7 @@
+@@ -808,7 +811,7 @@
      wait_cycles(4);
      #0.3 rst_n = 1;
      env.xbar.credit_stop[0] = 1;
@@ -172,7 +172,7 @@
      outbound_turn(0);
  
      // With test_mode high the pin reaches the logic without the synchronizer, so the links
-@@ -815,11 +818,32 @@
+@@ -822,11 +825,32 @@
      wait_cycles(2);
      #0.3 rst_n = 1;
      env.xbar.credit_stop[0] = 1;
@@ -206,7 +206,7 @@
    // The reset lands at a different point of a core-register access each time, and the
    // next access starts in the first ring cycle after the reset ends.
    task automatic run_reset_ring();
-@@ -836,22 +860,8 @@
+@@ -843,22 +867,8 @@
      for (int attempt = 0; attempt < 4; attempt++) begin
        int answered_before;
        answered_before = env.reference.answered;
@@ -231,7 +231,7 @@
        if (attempt % 2 == 0) begin
          ring.read(REG_CONTROL, value);
          if (value != 1)
-@@ -1561,9 +1571,9 @@
+@@ -1568,9 +1578,9 @@
        fail($sformatf("injection register %h reads %h after a directory write", register, value));
    endtask
  
@@ -243,7 +243,7 @@
      line = line_address(set, 1);
      void'(env.request(1, line, MSG_GETS));
      wait_idle(3000, "sharer");
-@@ -1571,11 +1581,22 @@
+@@ -1578,11 +1588,22 @@
      void'(env.request(owner_case ? 1 : 2, line, owner_case ? MSG_GETX : MSG_GETS));
      wait_idle(3000, "write with an injected error");
      expect_disarmed(REG_INJECT_A, bit_index);
@@ -269,7 +269,7 @@
      if (value[3])
        fail($sformatf("a single-bit error in bit %0d parked a context", bit_index));
      ring.read(REG_ERROR, value);
-@@ -1590,6 +1611,27 @@
+@@ -1597,6 +1618,27 @@
      single_error(set, bit_index, 0);
    endtask
  
@@ -297,7 +297,7 @@
    task automatic run_ecc();
      bit [39:0] line;
      bit [39:0] neighbour;
-@@ -1618,8 +1660,10 @@
+@@ -1625,8 +1667,10 @@
      void'(env.request(5, neighbour, MSG_GETS));
      wait_idle(3000, "neighbour write");
      expect_disarmed(REG_INJECT_A, 5);
@@ -308,7 +308,7 @@
      void'(env.request(7, neighbour, MSG_GETX));
      wait_idle(3000, "read of the neighbour");
  
-@@ -1636,31 +1680,20 @@
+@@ -1643,31 +1687,20 @@
        arm(REG_INJECT_A, 69);
        void'(env.request(2, line, MSG_GETS));
        wait_idle(3000, "write with an injected error");
@@ -344,7 +344,7 @@
      if (value[3] != 1)
        fail($sformatf("STATUS reads %h after an uncorrectable error", value));
      ring.read(REG_ERROR, value);
-@@ -1677,6 +1710,181 @@
+@@ -1684,6 +1717,181 @@
      wait_cycles(4000);
    endtask
  
@@ -526,7 +526,7 @@
    // RUN: MICROCODE RELOAD
    task automatic run_reload();
      int answered_before;
-@@ -1827,7 +2035,12 @@
+@@ -1834,7 +2042,12 @@
        "evict":      run_evict();
        "pipeline":   run_pipeline();
        "same_line":  run_same_line();
