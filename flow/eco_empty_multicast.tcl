@@ -267,7 +267,14 @@ foreach inst $used {
         {*}[lmap value [centre $inst] {microns $value}]]
 }
 close $out
-file copy -force $base/reports/scan_chains.rpt $reports/scan_chains.rpt
+
+# No flop is added, so the scan report is the start's. It is written anew rather than copied,
+# since a copy keeps the old date and make would then take the ECO for out of date.
+set in [open $base/reports/scan_chains.rpt]
+set out [open $reports/scan_chains.rpt w]
+puts -nonewline $out [read $in]
+close $in
+close $out
 
 source flow/eco_finish.tcl
 foreach gate $gates {

@@ -1,0 +1,45 @@
+deliberate test bug: the second ECO's RTL change taken back out, so that a multicast SEND with an
+empty mask again writes its header into the request slot under the write pointer, as in release
+1.2. The bench must fail on it.
+
+--- a/build/home_engine_eco2/src/rtl/he_outbound.sv
++++ b/build/home_engine_eco2/src/rtl/he_outbound.sv
+@@ -408,13 +408,7 @@
+     end
+ 
+     // The free slots under the write pointer take every SEND that has room, and only a commit
+-    // moves the pointer. A multicast with an empty mask is ready at once but sends nothing, so it
+-    // writes no slot: the slot under the pointer may hold the header of a multicast under way,
+-    // or the head of a full queue. Only the request channel carries multicasts.
+-    logic slot_write;
+-
+-    assign slot_write = mine & send_ready & ~((1'(v) == VC_REQUEST) & ex_send_multicast & multicast_empty);
+-
++    // moves the pointer.
+     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+       logic                   first;
+       logic                   second;
+@@ -431,7 +425,7 @@
+ 
+       he_clock_gate u_gate (
+         .clk     (clk),
+-        .enable  (slot_write & (first | second)),
++        .enable  (mine & send_ready & (first | second)),
+         .scan_en (scan_en),
+         .gclk    (entry_clk)
+       );
+@@ -442,14 +436,6 @@
+         data_q <= ex_send_data;
+       end
+ 
+-      // A slot that holds a queued entry, or the header of the multicast under way, is never
+-      // written.
+-      logic occupied;
+-
+-      assign occupied = ({1'b0, 2'(2'(s) - read_q[v])} < count_q[v]) | (multicast_head[v] & (read_q[v] == 2'(s)));
+-
+-      slot_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(slot_write && (first || second) && occupied));
+-
+       assign entry_header_q[v][s] = header_q;
+       assign entry_ctx_q[v][s] = ctx_q;
+       assign entry_data_q[v][s] = data_q;
