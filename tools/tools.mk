@@ -11,7 +11,7 @@ synthesize_list = $(SYNTH) tools/synth.tcl $(BUILD) $(1)
 PNR := laypnr -exit -no_init -no_splash
 run_stage = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl
 run_eco = HE_BUILD=$(BUILD) HE_BASE=$(BASE) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/eco.log \
-  flow/eco_corrected.tcl
+  $(ECO_SCRIPT)
 run_views = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(1) $(PNR) -threads $(THREADS) -log $(LOGS)/views_$(1).log flow/views.tcl
 write_view_sdc = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(2) HE_MODE=$(1) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/view_sdc_$(1).log flow/view_sdc.tcl
@@ -26,7 +26,7 @@ check_bus_plan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR)
 count_hold_buffers = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/hold_buffers.log \
   scripts/hold_buffers.tcl
 report_eco_paths = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_PARASITICS=build/signoff/$(LEVEL)/parasitics \
-  HE_ECO_REPORTS=build/$(ECO)/reports $(PNR) \
+  HE_ECO_REPORTS=$(ECO_REPORTS) $(PNR) \
   -threads $(THREADS) -log $(LOGS)/eco_paths.log scripts/eco_paths.tcl
 find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(1) scripts/feed_points.tcl
 
@@ -34,6 +34,18 @@ find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(1) scripts/feed_points.tcl
 # Four states from X, with the timing of the cell models off; the log keeps the run's report.
 SIM := poppy sim
 simulate_netlist = $(SIM) --top $(1) -nospecify --threads $(THREADS) $(2) 2>&1 | tee $(3)
+
+# SEED REGRESSION
+# The simulator builds the bench with Verilator's options, and each run is a single-threaded
+# binary. The run option seeds the simulator itself, so that a run repeats exactly. The last two
+# patterns are the simulator's closing report and its error lines.
+BENCH_SIM := poppy verilate
+compile_bench := $(BENCH_SIM) --binary --timing --timescale {timescale} -Wno-fatal -Wno-lint -Wno-style \
+  --top-module {top} --Mdir {out} -o bench -j {threads} -f {files}
+bench_executable := {out}/bench
+BENCH_SEED_OPTION := +verilator+seed+{seed}
+BENCH_TRAILER := ^- [^ ]
+BENCH_ERRORS := %Error|%Fatal|Assertion failed
 
 # EQUIVALENCE
 # The placed netlist may hold any of the three flavours at the slow corner, and the macros.
