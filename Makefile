@@ -1,7 +1,9 @@
 DESIGN := home_engine
 ECO := home_engine_eco1
+ECO2 := home_engine_eco2
+ECO_LEVELS := $(ECO) $(ECO2)
+LEVELS := $(DESIGN) $(ECO_LEVELS)
 LEVEL ?= $(DESIGN)
-BASE := build/$(DESIGN)
 BUILD := build/$(LEVEL)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -44,6 +46,13 @@ model:
 ucode:
 	tclsh ucode/assemble.tcl ucode/handlers.uc ucode/handlers.hex
 	tclsh ucode/check_assembler.tcl
+
+# Releases 1.1 and 1.2 load the workaround image instead (Integration notes, section Workaround
+# for releases 1.1 and 1.2). It is committed as well.
+.PHONY: ucode-workaround
+
+ucode-workaround:
+	tclsh ucode/assemble.tcl ucode/workaround.uc ucode/workaround.hex
 
 # CONTENT STAMPS
 # Stages depend on the content of their inputs, not on their dates: a stamp is rewritten only
@@ -89,14 +98,24 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(c
   flow/finish.tcl scripts/feed_points.tcl flow/stream_gds.py $(SETUP))
 	$(call run_stage,finish)
 
-else
-# ECO 1: STATUS.corrected
+else ifneq ($(filter $(ECO_LEVELS),$(LEVEL)),)
+# METAL-ONLY ECOS
 # Release 1.1's RTL, flow and settings stay as they are, so that the level home_engine rebuilds its
-# final database. The RTL and test changes are patches, applied to a copy of rtl/ and tb/ in this
-# level's build folder. The patched RTL is synthesized only for the equivalence check; the layout
-# is the ECO script's rewiring of spare cells on release 1.1's final database.
-ECO_SOURCES := $(BUILD)/src
+# final database. The RTL and test changes of each ECO are patches, applied in order to a copy of
+# rtl/ and tb/ in the level's build folder. The patched RTL is synthesized only for the equivalence
+# check; the layout is the ECO script's rewiring of spare cells on the previous level's final
+# database. ECO 1 (release 1.2) reports corrections in STATUS; ECO 2 (release 1.3) keeps a
+# multicast with an empty mask out of the request slots.
+ifeq ($(LEVEL),$(ECO))
+BASE := build/$(DESIGN)
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SCRIPT := flow/eco_corrected.tcl
+else
+BASE := build/$(ECO)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/eco2/rtl.patch eco/eco2/tb.patch
+ECO_SCRIPT := flow/eco_empty_multicast.tcl
+endif
+ECO_SOURCES := $(BUILD)/src
 BENCH_SOURCES := $(wildcard tb/*.sv) tb/files.f
 
 $(ECO_SOURCES)/patched: $(call stamp,$(ECO_PATCHES) $(RTL_LIST) $(RTL) $(BENCH_SOURCES) design.json eco/design.py)
@@ -114,14 +133,16 @@ $(BUILD)/synth.v: $(ECO_SOURCES)/patched $(call stamp,$(SDC) tools/synth.tcl) | 
 	rm -rf $(BUILD)/synth_stages
 	$(call synthesize_list,$(ECO_SOURCES)/rtl/files.f) 2>&1 | tee $(LOGS)/synth.log
 
-# The start is release 1.1's final database, which the level home_engine builds.
+# The start is the previous level's final database, which that level's make builds.
 finish: $(BUILD)/final.gds
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_power.v $(BUILD)/final.gds \
   $(REPORTS)/scan_chains.rpt &: $(call stamp,$(BASE)/final.odb $(BASE)/reports/scan_chains.rpt $(SDC) \
-  flow/eco_corrected.tcl flow/stream_gds.py $(SETUP)) | $(REPORTS) $(LOGS)
+  $(ECO_SCRIPT) flow/eco_common.tcl flow/eco_finish.tcl flow/stream_gds.py $(SETUP)) | $(REPORTS) $(LOGS)
 	$(run_eco)
 
+else
+$(error LEVEL must be one of $(LEVELS))
 endif
 
 # LAYOUT PICTURES
@@ -129,8 +150,8 @@ endif
 # layout, both drawn for a width of 640 pixels.
 # On the ECO level a third picture shows the wiring of the nets that the ECO routed and the spare
 # cells that it took.
-ECO_PICTURE := $(if $(filter $(ECO),$(LEVEL)),$(REPORTS)/eco.png)
-ECO_LISTS := $(if $(filter $(ECO),$(LEVEL)),$(REPORTS)/eco_nets.rpt $(REPORTS)/eco_cells.rpt)
+ECO_PICTURE := $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(REPORTS)/eco.png)
+ECO_LISTS := $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(REPORTS)/eco_nets.rpt $(REPORTS)/eco_cells.rpt)
 
 picture: $(REPORTS)/floorplan.png $(REPORTS)/routed.png $(ECO_PICTURE)
 
@@ -208,7 +229,7 @@ $(BUILD)/equivalence/passed: $(BUILD)/place.v $(RTL_LIST) $(RTL) tools/equivalen
 	touch $@
 
 # The ECO level is not placed in CI, so its constraints are judged on its synthesized netlist.
-EARLY_INPUT := $(if $(filter $(ECO),$(LEVEL)),$(BUILD)/synth.v,$(BUILD)/place.def)
+EARLY_INPUT := $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/synth.v,$(BUILD)/place.def)
 
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(THREADS)
@@ -265,6 +286,10 @@ $(REPORTS)/hold_buffers.rpt: $(BUILD)/final.odb scripts/hold_buffers.tcl $(SDC) 
 # on the ECO level, the worst path through each cell that the ECO took. A report of figures.
 .PHONY: eco-paths
 
+# On a level before an ECO, ECO_REPORTS names that ECO's reports, so that the figures before come from
+# the same paths.
+ECO_REPORTS ?= $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(REPORTS),build/$(ECO)/reports)
+
 eco-paths: $(BUILD)/final.odb scripts/eco_paths.tcl $(SDC) $(SETUP) | $(REPORTS) $(LOGS)
 	$(call report_eco_paths)
 
@@ -313,7 +338,7 @@ $(IR_LANDINGS_DIR)/%/out/report.json: $(IR_LANDINGS_DIR)/%/landing.toml
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench: $(if $(filter $(ECO),$(LEVEL)),$(BUILD)/src/patched)
+bench: $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/src/patched)
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(LEVEL).bench -j $(THREADS)
 
 # SIGN-OFF
@@ -327,43 +352,84 @@ signoff-level: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.def views
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# Both levels: release 1.1 is built first, since it is the ECO's start, then the two are signed off
-# side by side, each with THREADS threads and a log of its own.
+# Every level: each is built in turn, since each ECO starts from the level before, then they are
+# signed off two at a time, each with THREADS threads and a log of its own. Three sign-offs side by
+# side need more memory than the machine has.
+SIGNOFF_JOBS ?= 2
+
 signoff:
 	$(MAKE) LEVEL=$(DESIGN) finish views
 	$(MAKE) LEVEL=$(ECO) finish views synth
+	$(MAKE) LEVEL=$(ECO2) finish views synth
 	status=0; \
-	jobs=""; \
-	for level in $(DESIGN) $(ECO); do \
+	running=0; \
+	for level in $(LEVELS); do \
+	  if [ $$running -ge $(SIGNOFF_JOBS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
 	  $(MAKE) LEVEL=$$level signoff-level > build/signoff_$$level.log 2>&1 & \
-	  jobs="$$jobs $$!"; \
+	  running=$$((running + 1)); \
 	done; \
-	for job in $$jobs; do wait $$job || status=1; done; \
-	for level in $(DESIGN) $(ECO); do \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for level in $(LEVELS); do \
 	  echo "=== $$level"; grep -E '^SIGNOFF|passed, .* failed|FAIL|Error' build/signoff_$$level.log; \
 	done; \
 	exit $$status
 
+# SEED REGRESSION
+# Every bench run over many seeds, over core periods from 0.9 to 1.6 ns and over four other ring
+# clocks, on one build of the level's bench. THREADS runs go at a time, each pinned to a CPU of its
+# own (REGRESS_CPUS, such as 8-15, chooses them). The CI subset takes eight random seeds at the
+# nominal period and at 1.3 ns, and the twelve runs at 1.3 ns. UCODE=path runs every case with
+# another microcode image. The tables go to reports/regress.rst and reports/regress_ci.rst.
+.PHONY: regress regress-ci
+
+REGRESS_DESIGN := $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/design.json)
+REGRESS_SOURCES := $(if $(filter $(DESIGN),$(LEVEL)),,$(BUILD)/src/patched)
+REGRESS_MODELS := $(wildcard models/*.v)
+regress_run = python3 scripts/regress.py --level $(LEVEL) --design $(REGRESS_DESIGN) --subset $(1) \
+  --out $(BUILD)/regress --report $(REPORTS)/$(2).rst -j $(THREADS) $(if $(REGRESS_CPUS),--cpus $(REGRESS_CPUS)) \
+  $(if $(UCODE),--ucode $(UCODE)) --compile '$(compile_bench)' --executable '$(bench_executable)' \
+  --seed-option '$(BENCH_SEED_OPTION)' --trailer '$(BENCH_TRAILER)' --error '$(BENCH_ERRORS)' \
+  --models $(REGRESS_MODELS)
+
+regress: $(REGRESS_SOURCES) | $(REPORTS)
+	$(call regress_run,full,regress)
+
+regress-ci: $(REGRESS_SOURCES) | $(REPORTS)
+	$(call regress_run,ci,regress_ci)
+
 # CONTINUOUS INTEGRATION
-# Two lanes: the bench checks (with coverage and mutants) beside the flow from synthesis to
-# the placed database. The bench lane then takes the ECO level: its patched copy, synthesis,
-# early checks on that netlist and its bench. Each lane keeps its own thread count, so the two
-# fill 14 cores.
+# Two lanes. The bench lane runs the sign-off command's bench checks (with coverage and mutants)
+# on release 1.1, then the bench of each ECO level on its patched copy, then the CI subset of the
+# seed regression on ECO 2. Releases 1.1 and 1.2 carry the fault that ECO 2 fixes, so the
+# regression runs on ECO 2 alone. The flow lane runs synthesis and the flow to the placed
+# database, then ECO 2's synthesis and the early checks on that netlist; ECO 2's patches hold
+# ECO 1's. The patched copies are made first, so that the lanes never make them at once. Each
+# lane keeps its own thread count, so the two fill 14 cores.
 CI_BENCH_THREADS := 6
 CI_FLOW_THREADS := 8
 CI_FLOW_STEPS := tools synth place equivalence early check-floorplan
-CI_ECO_STEPS := synth early bench
+CI_ECO_FLOW_STEPS := synth early
+CI_ECO_BENCH_CHECKS := lock,design,bench
 
 ci:
 	@mkdir -p build; \
+	for level in $(ECO_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level build/$$level/src/patched > build/ci_patched.log 2>&1 || \
+	    { cat build/ci_patched.log; echo "=== patched copy of $$level FAILED"; exit 1; }; \
+	done; \
 	{ $(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) && \
-	  $(MAKE) --no-print-directory LEVEL=$(ECO) $(CI_ECO_STEPS) BENCH_CHECKS=lock,design,bench \
-	    THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
+	  for level in $(ECO_LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level bench BENCH_CHECKS=$(CI_ECO_BENCH_CHECKS) \
+	      THREADS=$(CI_BENCH_THREADS) || exit 1; \
+	  done && \
+	  $(MAKE) --no-print-directory LEVEL=$(ECO2) regress-ci THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
 	bench_job=$$!; \
 	passed=0; failed=0; \
-	for step in $(CI_FLOW_STEPS); do \
+	for step in $(CI_FLOW_STEPS) $(addprefix $(ECO2):,$(CI_ECO_FLOW_STEPS)); do \
+	  level=$(DESIGN); target=$$step; \
+	  case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; esac; \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(CI_FLOW_THREADS); then \
+	  if $(MAKE) --no-print-directory LEVEL=$$level $$target THREADS=$(CI_FLOW_THREADS); then \
 	    passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
