@@ -39,3 +39,15 @@
        assign entry_header_q[v][s] = header_q;
        assign entry_ctx_q[v][s] = ctx_q;
        assign entry_data_q[v][s] = data_q;
+@@ -478,6 +492,11 @@
+   turn_in_place : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+     ex_commit && !turn_clear |-> !turn_waiting_q[ex_ctx] && !(turn_holder && !request_send));
+ 
++  // The header of a multicast under way stays in its slot until its last flit has left.
++  multicast_header_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
++    multicast_active_q && $past(multicast_active_q)
++    |-> $stable(entry_header_q[VC_REQUEST][read_q[VC_REQUEST]]) && $stable(entry_ctx_q[VC_REQUEST][read_q[VC_REQUEST]]));
++
+   // OUTPUT PRIORITY CHECK
+   // A request flit that holds a credit at the head leaves within three cycles.
+   request_served : assert property (@(posedge clk) disable iff (rst !== 1'b0)
