@@ -287,7 +287,8 @@ $(REPORTS)/hold_buffers.rpt: $(BUILD)/final.odb scripts/hold_buffers.tcl $(SDC) 
 .PHONY: eco-paths
 
 # On a level before an ECO, ECO_REPORTS names that ECO's reports, so that the figures before come from
-# the same paths.
+# the same paths. It defaults to ECO 1's, and ECO 2's figures before need
+# make LEVEL=home_engine_eco1 eco-paths ECO_REPORTS=build/home_engine_eco2/reports.
 ECO_REPORTS ?= $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(REPORTS),build/$(ECO)/reports)
 
 eco-paths: $(BUILD)/final.odb scripts/eco_paths.tcl $(SDC) $(SETUP) | $(REPORTS) $(LOGS)
@@ -400,8 +401,8 @@ regress-ci: $(REGRESS_SOURCES) | $(REPORTS)
 # CONTINUOUS INTEGRATION
 # Two lanes. The bench lane runs the sign-off command's bench checks (with coverage and mutants)
 # on release 1.1, then the bench of each ECO level on its patched copy, then the CI subset of the
-# seed regression on ECO 2. Releases 1.1 and 1.2 carry the fault that ECO 2 fixes, so the
-# regression runs on ECO 2 alone. The flow lane runs synthesis and the flow to the placed
+# seed regression on ECO 2, and on ECO 1 with the workaround image. Releases 1.1 and 1.2 carry
+# the fault that ECO 2 fixes, so their shipped handlers are not regressed. The flow lane runs synthesis and the flow to the placed
 # database, then ECO 2's synthesis and the early checks on that netlist; ECO 2's patches hold
 # ECO 1's. The patched copies are made first, so that the lanes never make them at once. Each
 # lane keeps its own thread count, so the two fill 14 cores.
@@ -410,6 +411,7 @@ CI_FLOW_THREADS := 8
 CI_FLOW_STEPS := tools synth place equivalence early check-floorplan
 CI_ECO_FLOW_STEPS := synth early
 CI_ECO_BENCH_CHECKS := lock,design,bench
+WORKAROUND_IMAGE := ucode/workaround.hex
 
 ci:
 	@mkdir -p build; \
@@ -422,7 +424,9 @@ ci:
 	    $(MAKE) --no-print-directory LEVEL=$$level bench BENCH_CHECKS=$(CI_ECO_BENCH_CHECKS) \
 	      THREADS=$(CI_BENCH_THREADS) || exit 1; \
 	  done && \
-	  $(MAKE) --no-print-directory LEVEL=$(ECO2) regress-ci THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
+	  $(MAKE) --no-print-directory LEVEL=$(ECO2) regress-ci THREADS=$(CI_BENCH_THREADS) && \
+	  $(MAKE) --no-print-directory LEVEL=$(ECO) regress-ci UCODE=$(WORKAROUND_IMAGE) \
+	    THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
 	bench_job=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_FLOW_STEPS) $(addprefix $(ECO2):,$(CI_ECO_FLOW_STEPS)); do \

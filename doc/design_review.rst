@@ -481,3 +481,145 @@ chain balance and the clock of the new register held. The findings:
      - editorial
      - Reworded.
      - changed text
+
+Empty multicast (ECO 2)
+-----------------------
+
+Releases 1.1 and 1.2 send INVs to nodes that are not sharers when other seeds or clock
+periods are run (run r21). The fault and the gaps in verification that let it through:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - M1
+     - A multicast with an empty mask is accepted at once and writes its header into the
+       request slot under the write pointer, which holds the header of a multicast under way
+       (or the head of a full queue). The rest of that multicast, or the queued recall,
+       leaves as INVs with the other handler's line and context: its nodes keep S or M, its
+       handler waits for good, a stray INV can reach a node in M, and the stray INV_ACKs
+       hang the other handler or let a later one on that context grant M early (run r21).
+     - high
+     - ECO 2 takes the empty multicast out of the request slots' write enable (doc/eco2.rst),
+       from two spare cells on 1.2's routed database. Releases 1.1 and 1.2 can load the
+       workaround microcode (integration notes).
+     - the directed case in the sign-off's bench, assertion ``slot_free``, ``make
+       regress``; fault ``empty_multicast_writes_slot``
+   * - M2
+     - Each of the sign-off's twelve runs uses one seed at one core period and one ring
+       phase, so traffic that meets the fault only at other seeds or phases was never run.
+     - verification
+     - A seed regression of the project's own runs every bench run over many seeds, core
+       periods from 0.9 to 1.6 ns and four other ring clocks; CI runs a fixed subset.
+     - ``make regress``, ``make regress-ci`` in CI
+   * - M3
+     - No check watched the request slots: ``multicast_in_order`` checks the commits while a
+       multicast is under way and leaves the empty multicast out, since it sends nothing.
+     - verification
+     - Assertion ``slot_free`` in every slot of both channels: a slot that holds a queued
+       entry or the multicast under way is never written. It fails on 1.2's enable.
+     - every bench run
+   * - M4
+     - The review of the request turn read the specification only, where an empty multicast
+       is accepted at once, which is right; the slot write lies below it. No mutant of the
+       slots' enable was drawn, and a mutant measures how the bench sees a change, not
+       whether the design meets its intent.
+     - verification
+     - The review of ECO 2 (below) read the RTL change, the netlist change, the tests and
+       the workaround as well as the specification, and ran its own variants.
+     - the review of ECO 2
+
+Review of ECO 2
+---------------
+
+The cause, the fix, the netlist change, the new tests and the workaround microcode were
+reviewed by one reader with no part in them, who got the requirements, the specification and
+interface notes, run r21, doc/eco2.rst, both patches, the regression, the ECO script and its
+sign-off configuration, and the microcode. The reader built 1.2, 1.3 and the fault level in
+scratch and ran variants of the directed case. The cause was found complete: every other SEND
+that is ready writes only a free slot (singles, two-beat data SENDs, nonempty multicasts,
+bypassed SENDs, uncommitted SENDs), decode keeps multicasts off the response channel, and a
+reset or a microcode write cannot leave an empty multicast waiting. The fix keeps every promise
+of the specification, the netlist change implements it exactly, the directed case fails on 1.2
+at several periods and seeds with no check loosened, and the workaround removes every empty
+multicast. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - F1
+     - The statement of what the fault does in silicon left out effects that variants of the
+       directed case produced on 1.2: a full queue loses its head recall; a stray INV reaches
+       a node in M; the empty multicast's own handler can hang on a negative count; the early
+       grant happens (DATA_X at cycle 88574 with an INV_ACK due 400 cycles later).
+     - medium
+     - Run r21 and row M1 state every effect, and r21 no longer says that the early grant
+       was not seen.
+     - run r21
+   * - F2
+     - The specification and doc/eco2.rst point to Releases, and M1 to a workaround section
+       of the integration notes, which did not yet exist; this review's table was missing.
+     - medium
+     - Releases states the fault, the releases that carry it and the fix; the integration
+       notes have the workaround section; this table.
+     - Releases, Integration notes
+   * - F3
+     - The workaround image was not regressed.
+     - low
+     - ``make regress LEVEL=home_engine_eco1 UCODE=ucode/workaround.hex`` is recorded in r22,
+       and CI runs its subset.
+     - ``make ci``
+   * - F4
+     - The S victim's multicast in the workaround is nonempty only because no handler writes
+       an S way with an empty sharer mask.
+     - low
+     - Stated in the workaround's source.
+     - ``ucode/workaround.uc``
+   * - F5
+     - The enables of slots 0 and 2 also feed the next state of their ``reading_q`` flops,
+       which the documents did not mention.
+     - low
+     - The function is kept, since those cells also take the data SEND, which is never a
+       multicast. doc/eco2.rst says so, and the sign-off's equivalence proves it.
+     - sign-off ``equiv``
+   * - F6
+     - ``slot_free`` checks the design's own enable and pointers, not the effect.
+     - low
+     - Added ``multicast_header_held``: the header and context of a multicast under way stay
+       in their slot until its last flit. It fails one cycle after the overwrite on 1.2's
+       enable. A check in the reference model that all INVs of one multicast carry one line
+       and context was not added, since the model does not see which INVs form one multicast;
+       the directed case checks it for its own multicast.
+     - every bench run
+   * - F7
+     - The bench of level ``home_engine`` was edited in place (the ring clock's plusargs), so
+       it no longer matches release 1.1's design commit.
+     - low
+     - Kept in ``tb/``, since the regression varies the ring clock on every level, and
+       recorded in Releases: the defaults give 1.1's runs exactly.
+     - Releases
+   * - F8
+     - Wording: the stray INV left 476 cycles after the overwrite, not 270; the bench path; a
+       missing section; the model's "DATA_X before the INV_ACK" is bookkeeping, not silicon;
+       the enable slack before and after; two long lines.
+     - editorial
+     - Corrected.
+     - changed text
+   * - F9
+     - ``ECO_REPORTS`` on level ``home_engine_eco1`` defaults to ECO 1's own reports, so ECO
+       2's figures before need an override.
+     - low
+     - The Makefile says to give ``ECO_REPORTS=build/home_engine_eco2/reports`` for them.
+     - ``make eco-paths``
+

@@ -14,11 +14,14 @@ their pins and obstructions.
 Views
 -----
 
-Release 1.2 is ECO 1 (doc/eco.rst) on release 1.1's routed block: the same outline, pins,
-placement, base layers, clock tree and power grid, with ``STATUS.corrected`` (interface
-document, Registers) built from spare cells and wired on M1 to M4. Its views come from the
-ECO level, ``make LEVEL=home_engine_eco1 views``, in ``build/home_engine_eco1/views/``; those
-of release 1.1 stay in ``build/home_engine/views/``. The file names are the same.
+Release 1.3 is ECO 2 (doc/eco2.rst) on release 1.2's routed block, and 1.2 is ECO 1
+(doc/eco.rst) on 1.1's: the same outline, pins, placement, base layers, clock tree and power
+grid in all three. ECO 1 adds ``STATUS.corrected`` (interface document, Registers); ECO 2 keeps
+a multicast with an empty mask out of the request slots, which fixes the fault of 1.1 and 1.2
+described below. Both are built from spare cells and wired on M1 to M4. The views of 1.3 come
+from its level, ``make LEVEL=home_engine_eco2 views``, in ``build/home_engine_eco2/views/``;
+those of 1.2 and 1.1 stay in ``build/home_engine_eco1/views/`` and ``build/home_engine/views/``.
+The file names are the same.
 
 ``make views`` writes every view into ``build/home_engine/views/`` from the final
 database of the routed block. The models, the parasitics and the constraints come from
@@ -477,6 +480,148 @@ node forwards what is not for it, with the latency that the interface document g
 Core registers are reached through a four-phase handshake with two-flop synchronizers
 on each side. The microcode store (1,024 instructions) is written over the ring after
 every core reset.
+
+Workaround for releases 1.1 and 1.2
+-----------------------------------
+
+Releases 1.1 and 1.2 carry a fault in the outbound port that microcode can avoid. A multicast
+SEND whose mask is empty is accepted at once, and the port still writes its header into the
+request slot under the write pointer. While another handler's multicast is under way, that
+slot holds the active multicast's header, so the remaining INVs of that multicast leave with
+the other handler's line and context, and with a full request queue the same write replaces
+the head recall. Handlers then hang with their lines locked, an INV can reach a node in M, and
+a handler can grant M while a sharer still holds S (run r21). Release 1.3 corrects the port
+(ECO 2: a multicast with an empty mask writes no request slot). On 1.1 and 1.2 the hub loads
+a different microcode image instead.
+
+The shipped handlers issue an empty multicast in one place: a GETX that hits in S while the
+requester is the only sharer, which multicasts INV to the sharers but the requester and waits
+for the count and memory. The workaround image tests that mask first. When it is empty, the
+handler reads memory, writes the directory and waits for memory alone, with no SEND.
+Otherwise it multicasts exactly as before. The eviction of an S victim also multicasts, but
+to the victim's full sharer set, requester included, and that set is never empty, because
+every directory write of state S names the requester. So no handler of the image issues a
+multicast with an empty mask.
+
+What the hub loads
+~~~~~~~~~~~~~~~~~~
+
+- ``ucode/workaround.hex`` in place of ``ucode/handlers.hex``, over the ring after every core
+  reset and before ``CONTROL.enable``, as in Resets and links above. ``make
+  ucode-workaround`` rebuilds it from ``ucode/workaround.uc``.
+- The same image for any rewrite while the engine runs. Writing the shipped handlers again
+  brings the fault back.
+- The image has 304 words (152 pairs), against 288 (144 pairs) for the shipped handlers.
+  The multicast and DATA_X of the GETX hit in S keep their addresses (0x072 and 0x073), so a
+  patch written for the shipped GETX path fits this image too.
+
+Release 1.3 runs either image correctly, so the hub can keep the workaround image on all
+three releases at the cost below, or load the shipped handlers on 1.3.
+
+Cost
+~~~~
+
+Only the GETX hit in S changes. It runs three more instructions (the mask, a jump out of its
+case table and the branch), and its memory read comes three instructions later, still ahead
+of the multicast or the wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - shipped handlers
+     - workaround
+   * - GETX hit in S with other sharers, instructions from the directory read to DATA_X
+     - 5
+     - 8
+   * - GETX hit in S with the requester alone, the same
+     - 5
+     - 8
+   * - GETX handler, instruction words
+     - 22
+     - 26, and one more resume table of 16 words
+   * - image
+     - 288 words, 89 instructions
+     - 304 words, 94 instructions
+   * - workload, microinstructions per request, seed 1
+     - 4.193
+     - 4.612
+   * - workload, microinstructions per request, mean of seeds 1 to 8
+     - 4.19
+     - 4.59
+   * - workload, requests per 1,000 cycles, seed 1
+     - 177.70
+     - 174.13
+   * - workload, requests per 1,000 cycles, mean of seeds 1 to 8
+     - 177.8
+     - 175.4
+
+The workload figures come from the testbench's run ``workload`` on release 1.2's RTL at
+1.111 ns. The workload is held by its 48 contexts and the 240-cycle replies, not by the
+pipeline, so the 9% longer average handler costs 1.4% of its throughput. A load that the
+pipeline limits would lose up to the full 9%. The latency checks of the testbench see no
+change: the sole sharer's DATA_X leaves 13 cycles after its
+memory read up to a read latency of 4 with either image, and every multicast of the run
+``acks`` starts within its bound.
+
+What it does not cover
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Any other image. The port still accepts an empty multicast and writes the slot, so
+  microcode for 1.1 and 1.2 must never issue a multicast whose mask can be empty. A handler
+  that cannot rule it out tests the mask first, as this image does.
+- The testbench's own images (``wake.hex``, ``pipeline.hex`` and the others) send no
+  multicast and are unchanged.
+
+Verification
+~~~~~~~~~~~~
+
+We ran the seed regression (``make regress LEVEL=home_engine_eco1``, with ``UCODE`` naming
+the image) on release 1.2's RTL with each image. It takes every bench run at core periods
+from 0.9 to 1.6 ns over seeds 1 to 8, random seeds up to 64 at 1.111 ns and four other ring
+clocks over seeds 1 to 4, 1,112 runs in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - image
+     - runs
+     - failed
+   * - 1.2
+     - shipped handlers
+     - 1,112
+     - 63, each an INV to a node that is not a sharer (runs ``random``, ``reload``,
+       ``reset_ring``, ``reset_core`` and ``ecc``)
+   * - 1.2
+     - workaround
+     - 1,112
+     - 0
+   * - 1.1
+     - shipped handlers
+     - 20
+     - 8
+   * - 1.1
+     - workaround
+     - 20
+     - 0
+   * - 1.3
+     - either
+     - 20 each
+     - 0
+
+The 20 runs on 1.1 and 1.3 are the twelve runs at 1.111 ns and the eight that fail on 1.2
+with the shipped handlers (random seeds 2, 4, 8 and 10 at 1.111 ns, ``reload`` at 1.0 and
+1.05 ns, ``reset_ring`` at 1.2 ns and ``random`` at 1.3 ns). The runs that rewrite or check
+handlers pass with the workaround image: ``latency`` writes ``wake.hex`` over it,
+``reset_core`` loads it again after a core reset, and ``reload`` writes it over itself and
+then jumps from the held multicast at 0x072 to ``invalidate_singly.hex``, whose RECALL_S and
+INVs leave at the same cycles as with the shipped handlers. The run ``pipeline`` loads only
+its own images, so it never runs the workaround image. We also watched the port with a
+monitor that is not part of the testbench. With the shipped handlers it counted 16 empty
+multicasts in the run ``acks`` and one in ``workload``, and in each of the eight failing runs
+exactly one empty multicast while another was under way, just before the failure. With the
+workaround image it counted none in any of these ten runs.
 
 Test
 ----

@@ -707,8 +707,8 @@ Outbound queues
 Multicast invalidation
    A handler that invalidates several sharers issues one multicast. Its INVs leave on
    the request channel lowest node first, one flit a cycle as credits and output
-   priority allow, all with the same context number, and no other request-channel flit leaves
-   between the first and the last of them. The handler's acknowledgement count covers
+   priority allow, all with the line and the context number of its handler, and no
+   other request-channel flit leaves between the first and the last of them. The handler's acknowledgement count covers
    every INV of the multicast before the first leaves, so INV_ACKs may come back in
    any order and at any time after their INV.
 
@@ -725,7 +725,8 @@ Request-channel messages of several handlers
    the engine holds fewer than four, and at most 46 messages can be ahead. The bound
    holds while no microcode is written. A core reset or a microcode write drops the
    order, and the handlers then take new places. Response-channel messages are never
-   held by it. A multicast to no node sends nothing and never waits.
+   held by it. A multicast to no node sends nothing, never waits, and changes no
+   message that is queued or under way.
 
 Latencies
 ---------

@@ -49,3 +49,34 @@ configuration of its own. The closing run r19 was made from a clean clone of cae
 adds only the record of r18 to f08087b. The later commits add run records and documents.
 Its commit is the one that adds its row (``git log --format=%h -S r20_release --
 doc/releases.rst``).
+
+Fault in releases 1.1 and 1.2
+-----------------------------
+
+Releases 1.1 and 1.2 carry a fault that came with 1.1's request turn and that release 1.3
+fixes (run r21, Design review M1 to M4). A multicast SEND with an empty mask, which a handler
+issues for a GETX or upgrade from the only sharer of a line, is accepted at once and writes
+its header into the request slot under the write pointer. While another handler's multicast
+is under way, its remaining INVs then leave with the wrong line and context; with a full
+request queue the head recall is lost. In silicon this hangs handlers with their lines
+locked, can send an INV to a node in M, and can let a later handler grant M while a sharer
+still holds S. The sign-off's bench missed it, since each of its runs uses one seed at one
+clock phase; the seed regression (``make regress``) finds it on 1.2's RTL in 63 of 1,112
+runs.
+
+On silicon of 1.1 or 1.2, load the workaround image ``ucode/workaround.hex`` in place of the
+shipped handlers (Integration notes, Workaround for releases 1.1 and 1.2): it never issues a
+multicast with an empty mask. Release 1.0 does not carry the fault. Release 1.3 (ECO 2,
+doc/eco2.rst) fixes it in hardware with two spare cells on 1.2's routed database.
+
+Building earlier releases
+-------------------------
+
+Main builds releases 1.1 (``LEVEL=home_engine``), 1.2 (``home_engine_eco1``) and 1.3
+(``home_engine_eco2``); ``make signoff`` builds and signs off all three. 1.1's RTL, flow and
+settings are those of its design commit, and its final DEF is the same. Its bench differs
+from 1.1's in one respect: the ring clock's period and first edge come from plusargs, whose
+defaults give 1.1's runs exactly, so that the seed regression can vary them on every level.
+Release 1.0 is built from its release commit: ``git checkout 9bc4692`` (tag ``v1.0``), then
+``make signoff``.
+

@@ -1,0 +1,104 @@
+ECO 2: a multicast with an empty mask writes no request slot
+============================================================
+
+Release 1.3 is release 1.2 with one fault fixed as a metal-only change on 1.2's routed
+database (level ``home_engine_eco1``). The fault came with release 1.1's request turn and is
+described in the run record r21 and in Releases. A multicast SEND with an empty mask is
+accepted at once, and the outbound port wrote its header into the request slot under the
+write pointer. While another context's multicast is under way, that slot holds the active
+multicast's header, so its remaining INVs left with the other handler's line and context.
+
+The level ``home_engine_eco2`` is the ECO. The levels ``home_engine`` (1.1) and
+``home_engine_eco1`` (1.2) stay as released, and ``make`` rebuilds both.
+
+Function
+--------
+
+The request channel's slots are written through clock gates whose enable is the SEND with
+room, ``mine & send_ready``, and the slot under the write pointer. The RTL change
+(``eco/eco2/rtl.patch``, applied after ECO 1's) takes the empty multicast out of that enable
+on the request channel, the only channel that carries multicasts:
+
+.. code-block:: text
+
+   slot_write = mine & send_ready & ~(ex_send_multicast & multicast_empty)
+   enable[s]  = slot_write & (first[s] | second[s])
+
+The empty multicast is still accepted at once and raises the acknowledgement count by 0, as
+the specification (Multicast SEND) requires. The change also adds the assertion
+``slot_free``: no slot that holds a queued entry or the header of the multicast under way is
+written. On 1.2's enable it fails at the overwrite itself.
+
+The change adds a second assertion, ``multicast_header_held``, on the effect: the header and
+context of a multicast under way stay in their slot until its last flit has left. It fails one
+cycle after the overwrite on 1.2's enable.
+
+The test change (``eco/eco2/tb.patch``) adds a directed case of the failing sequence to the
+end of run ``acks``: an empty multicast while four INVs of another handler's multicast are
+held back, then another while four recalls fill the request queue. The seed regression
+(``make regress``) runs every bench run over many seeds and clock periods. Run r22 records
+both.
+
+Netlist change
+--------------
+
+In 1.2's netlist the four request-slot gates (``u_front.u_outbound.g_queue[0].g_slot[0..3]
+.u_gate.u_icg``) take their enables from two AO32 and two OA211 cells, which share one input
+net, the AND3 of the SEND, the request channel and ``send_ready``. The empty multicast
+``ex_send_nodes & (ex_b == 0)`` already exists as an AND3 of two AND trees over the mask
+register, and an inverter gives its complement to another cell. The script finds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - how it is found
+   * - the four slot gates
+     - by their RTL instance names
+   * - ``slot_write`` before the change
+     - the one net that all four enable drivers read, driven by an AND cell
+   * - ``~(ex_send_multicast & multicast_empty)``
+     - by function: every net up to eight cells behind ``ex_send_nodes`` and ``ex_b[63:0]``
+       is evaluated from the cells' Liberty functions and the registers' QN, for the one
+       vector where the empty multicast is 1, the 65 vectors one bit away and 64 random
+       ones, and the net that gives the complement is taken
+
+It then takes a NAND2 and an INVx4 of one free spare cluster:
+
+.. code-block:: text
+
+   slot_write_n = NAND2(slot_write, ~empty)
+   slot_write'  = INVx4(slot_write_n)        to the six enable-driver pins that read slot_write
+
+The AND4 that also reads ``slot_write`` keeps it. The enable drivers of slots 0 and 2 also
+feed the next state of those slots' ``reading_q`` flops, together with the data SEND, which is
+never a multicast, so their function is kept. The sign-off's equivalence proves the final
+netlist against the RTL with both patches.
+
+Cluster choice
+--------------
+
+The cluster is the free one with the least summed distance to the four enable drivers, the
+nearest pin of ``slot_write`` and the nearest net of the complement whose wires stay on M1 to
+M4 (``reports/eco_clusters.rpt``). The drivers lie within 4 um of each other, so no tap needs
+a spare buffer: at the router's extraction the worst of the four enables had 280.2 ps of setup
+slack before the change and 235.2 ps after.
+
+Layout
+------
+
+The rules are ECO 1's. No cell is added, removed, moved or resized, and no flop is added, so
+the scan chains are 1.2's. The tie-offs of the two cells are released from their cluster's
+tie net. Only the nets that gained or lost a pin are routed, on M2 to M4, with every other
+net held as special wiring. Every touched net had its wires on M1 to M4 before the change.
+The change set is M1 to M4 and V1 to V3; the sign-off's ``[frozen]`` table holds the rest
+against 1.2's final layout.
+
+Sign-off
+--------
+
+``signoff/home_engine_eco2.toml`` includes the locked limits and the common settings, and
+adds the ``[frozen]`` table against ECO 1's final DEF, goals of no cell added, removed,
+moved or resized, at most five rerouted nets (two new ones, ``slot_write``, the complement
+and the tie net), and a fault that takes the RTL change back out, on which the bench must
+fail. ``make signoff`` builds the three levels in turn and signs them off two at a time.
