@@ -39,3 +39,23 @@ home_engine_eco1,synth_cells,48396
 home_engine_eco1,throughput_ratio,1.0662
 home_engine_eco1,timed_endpoints,57945
 home_engine_eco1,wire_length_um,809492
+home_engine_eco2,bench_contexts,48
+home_engine_eco2,bench_cycles,43123
+home_engine_eco2,bench_microinstructions_per_request,4.193
+home_engine_eco2,bench_requests_per_kcycle,177.7
+home_engine_eco2,bench_wake_cycles,3
+home_engine_eco2,bench_writeback_cycles,4
+home_engine_eco2,cell_area_um2,9400.29
+home_engine_eco2,core_area_um2,49175.9
+home_engine_eco2,die_area_um2,50152.4
+home_engine_eco2,excepted_endpoints,4128
+home_engine_eco2,exceptions,9
+home_engine_eco2,hold_slack_ns,0.00124
+home_engine_eco2,max_delays_ns,11.111
+home_engine_eco2,period_ns,1.111
+home_engine_eco2,power_mw,94.1075
+home_engine_eco2,setup_slack_ns,0.057044
+home_engine_eco2,synth_cells,47955
+home_engine_eco2,throughput_ratio,1.0662
+home_engine_eco2,timed_endpoints,57945
+home_engine_eco2,wire_length_um,809522

@@ -1,9 +1,11 @@
 include = ["signoff/home_engine.limits.toml", "signoff/home_engine.common.toml"]
 design = "build/home_engine_eco2/design.json"
 
-# The patched RTL is synthesized anew, as for ECO 1, and its SEC-DED logic comes out in another
-# structure than the layout keeps. ECO 1's equivalence needed eight times the default time-outs.
-patience = 8
+# The patched RTL is synthesized anew, as for ECO 1, and parts of its logic come out in another
+# structure than the layout keeps. At eight times the default effort the equivalence left seven
+# write-back registers of the execute stage undecided (run r22); the checker's last step on the
+# same problem at 64 times proved every point in 18 minutes.
+patience = 64
 
 [files]
 synth = "build/home_engine_eco2/synth.v"
