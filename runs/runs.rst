@@ -196,6 +196,25 @@ views are abstract and typical only.
      - none
      - 0
      - as r19
+   * - r21 the empty-multicast fault of 1.1 and 1.2
+     - 1.2's RTL and bench (a3d521c), scratch monitors
+     - eight failing cases traced to an empty multicast writing a request slot; RTL only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - no layout
+   * - r22 ECO 2's tests, regression, workaround, first sign-off
+     - 1d85e9d to a9eaf5e, working build with r19's 1.1 and 1.2
+     - regression 63 of 1,112 fail on 1.2, none on ECO 2 or on 1.2 with the workaround;
+       ECO 2 SIGNOFF FAIL (equiv undecided at patience 8, a fault patch changed in the run)
+     - +57.0 (sign-off)
+     - 0
+     - +1.24 (FF)
+     - none
+     - 0
+     - as 1.2; 5 nets on M1 to M4
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -203,6 +222,7 @@ Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.
 request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_layouts.rst``,
 ``r13_failed_closing.rst``, ``r14_closing_signoff.rst`` (with the IR drop at all 32 landings),
 ``r15_release.rst``, ``r16_reset_turn_fault.rst``, ``r17_eco_trials.rst``,
-``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``.
-``signoff.csv`` holds r14's figures for ``home_engine`` and r18's for ``home_engine_eco1``,
-against which the next whole run of each level is compared.
+``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``,
+``r21_empty_multicast_fault.rst``, ``r22_eco2_tests_and_first_signoff.rst``.
+``signoff.csv`` holds r14's figures for ``home_engine``, r18's for ``home_engine_eco1`` and
+r22's for ``home_engine_eco2``, against which the next whole run of each level is compared.
