@@ -35,131 +35,51 @@ if {[dict size $shared] != 1} {
 set slot_write [lindex [dict values $shared] 0]
 expect_master [driver_of $slot_write] AND* "the request SEND with room"
 
-# EMPTY MULTICAST BY FUNCTION
-# empty = ex_send_nodes & (ex_b == 0), the multicast whose mask is empty. A net's value comes from
-# the cells' Liberty functions and the registers' QN, for the one vector where it must be 1, the
-# 65 vectors one bit away and 64 random ones. A cone that reaches any other source is no decode of
-# these registers. The sign-off's equivalence proves the result.
-set sources {}
-dict set sources [pin_net [find_inst {u_pipeline.u_execute.ex_send_nodes$_DFF_P_}] QN] 64
-for {set bit 0} {$bit < 64} {incr bit} {
-    dict set sources [pin_net [find_inst "u_pipeline.u_execute.ex_b\[$bit\]\$_DFF_P_"] QN] $bit
-}
-set vectors {}
-set expected {}
-set base_vector [lrepeat 65 0]
-lset base_vector 64 1
-lappend vectors $base_vector
-lappend expected 1
-for {set bit 0} {$bit < 65} {incr bit} {
-    set vector $base_vector
-    lset vector $bit [expr {1 - [lindex $vector $bit]}]
-    lappend vectors $vector
-    lappend expected 0
-}
-expr {srand(17)}
-for {set index 0} {$index < 64} {incr index} {
-    set vector {}
-    for {set bit 0} {$bit < 65} {incr bit} {
-        lappend vector [expr {rand() < 0.5}]
-    }
-    lappend vectors $vector
-    lappend expected [expr {$vector eq $base_vector}]
-}
-
-set cone_values {}
-set not_decode {}
-proc cone_values {net} {
-    if {[dict exists $::cone_values $net]} {
-        return [dict get $::cone_values $net]
-    }
-    if {[dict exists $::not_decode $net]} {
-        error "not a decode of the multicast registers"
-    }
-    if {[dict exists $::sources $net]} {
-        set bit [dict get $::sources $net]
-        set values [lmap vector $::vectors {expr {1 - [lindex $vector $bit]}}]
-        dict set ::cone_values $net $values
-        return $values
-    }
-    set inst [driver_of $net]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] || [string match TIE* $master] || [$inst isBlock]} {
-        dict set ::not_decode $net 1
-        error "not a decode of the multicast registers"
-    }
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output [[$iterm getMTerm] getName]
-        }
-    }
-    set function [get_property [lindex [get_lib_pins */$master/$output] 0] function]
-    set inputs {}
-    foreach pin [lsort -unique [regexp -all -inline {[A-Z][A-Z0-9]*} $function]] {
-        if {[catch {cone_values [pin_net $inst $pin]} pin_values]} {
-            dict set ::not_decode $net 1
-            error $pin_values
-        }
-        dict set inputs $pin $pin_values
-    }
-    set expression [string map {* " && " + " || "} [regsub -all {([A-Z][A-Z0-9]*)} $function {$v(\1)}]]
-    set values {}
-    for {set index 0} {$index < [llength $::vectors]} {incr index} {
-        dict for {pin pin_values} $inputs {
-            set v($pin) [lindex $pin_values $index]
-        }
-        lappend values [expr $expression]
-    }
-    dict set ::cone_values $net $values
-    return $values
-}
-
-# Searched among the nets up to eight cells behind the registers, in both polarities.
-set complement [lmap value $expected {expr {1 - $value}}]
-set empty_nets {}
-set empty_n_nets {}
-set frontier [dict keys $sources]
-for {set depth 0} {$depth < 8} {incr depth} {
-    set next {}
-    foreach net $frontier {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [string match spare_* [$inst getName]] ||
-                [string match SDFH* [[$inst getMaster] getName]] || [$inst isBlock]} {
-                continue
+# BUSY REQUEST QUEUE
+# A multicast under way or a full request queue (count 4, the only count with bit 2 set) blocks
+# every request slot write. Both are registers, whose QN give their complements; the signals
+# themselves are taken from the inverters behind them.
+proc complement_nets {net} {
+    set nets {}
+    set frontier [list [list $net 0]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net inverted
+            if {$inverted} {
+                lappend nets $net
             }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master] && ![string match spare_* [$inst getName]]} {
+                    lappend next [list [pin_net $inst Y] [expr {$inverted ^ [string match INV* $master]}]]
                 }
             }
         }
+        set frontier $next
     }
-    set frontier [lsort -unique $next]
-    foreach net $frontier {
-        if {[catch {cone_values $net} values]} {
-            continue
-        }
-        if {$values eq $expected} {
-            lappend empty_nets $net
-        } elseif {$values eq $complement} {
-            lappend empty_n_nets $net
-        }
-    }
+    return $nets
 }
-set empty_nets [lsort -unique $empty_nets]
-set empty_n_nets [lsort -unique $empty_n_nets]
-puts "ECO: slot write [$slot_write getName], [llength $empty_nets] nets of the empty multicast,\
-    [llength $empty_n_nets] of its complement"
-if {[llength $empty_n_nets] == 0} {
-    error "ECO: no net gives the complement of the empty multicast"
-}
+set active_nets [complement_nets [pin_net [find_inst {u_front.u_outbound.multicast_active_q$_DFF_P_}] QN]]
+set full_nets [complement_nets [pin_net [find_inst {u_front.u_outbound.count_q[0][2]$_DFF_P_}] QN]]
+puts "ECO: slot write [$slot_write getName], [llength $active_nets] nets of multicast_active_q,\
+    [llength $full_nets] of count_q\[0\]\[2\]"
 
 # CLUSTER CHOICE
-# The free cluster with the least summed distance to the enable drivers, the slot write net and
-# the nearest net of the empty multicast's complement.
+# The free cluster with the least summed distance to the enable drivers and to the nearest net of
+# each signal whose wires stay on M1 to M4.
 set anchors [lmap driver $drivers {centre $driver}]
+set signals [list [list $slot_write] $active_nets $full_nets]
+proc signal_reach {nets point} {
+    set reach 1e30
+    foreach net $nets {
+        if {[wire_level $net] <= $::top_level} {
+            set reach [expr {min($reach, [net_reach $net $point])}]
+        }
+    }
+    return $reach
+}
 set best_cluster ""
 set best_cost 1e30
 set costs {}
@@ -168,14 +88,10 @@ foreach cluster [lsort [dict keys $clusters]] {
         continue
     }
     set point [cluster_centre $cluster]
-    set cost [net_reach $slot_write $point]
-    set reach 1e30
-    foreach net $empty_n_nets {
-        if {[wire_level $net] <= $top_level} {
-            set reach [expr {min($reach, [net_reach $net $point])}]
-        }
+    set cost 0
+    foreach nets $signals {
+        set cost [expr {$cost + [signal_reach $nets $point]}]
     }
-    set cost [expr {$cost + $reach}]
     foreach anchor $anchors {
         set cost [expr {$cost + [distance $anchor $point]}]
     }
@@ -197,11 +113,14 @@ close $out
 puts [format "ECO: logic in %s at (%.1f, %.1f), summed reach %.1f um" \
     $best_cluster {*}[lmap value $logic_point {microns $value}] [microns $best_cost]]
 
-set empty_n [low_tap $empty_n_nets $logic_point "the empty multicast's complement"]
 if {[wire_level $slot_write] > $top_level} {
     error "ECO: [$slot_write getName] has wires above M4"
 }
-puts [format "ECO: tap %s, %.1f um from the cluster" [$empty_n getName] [microns [net_reach $empty_n $logic_point]]]
+set active_tap [low_tap $active_nets $logic_point "multicast_active_q"]
+set full_tap [low_tap $full_nets $logic_point "count_q\[0\]\[2\]"]
+foreach net [list $active_tap $full_tap] {
+    puts [format "ECO: tap %s, %.1f um from the cluster" [$net getName] [microns [net_reach $net $logic_point]]]
+}
 
 # TIMING BEFORE
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -215,18 +134,22 @@ foreach gate $gates {
     report_checks -to [get_pins [$gate getName]/ENA] -path_delay max -corner ss >> $reports/eco_before.rpt
     report_checks -to [get_pins [$gate getName]/ENA] -path_delay min -corner ff >> $reports/eco_before.rpt
 }
+foreach net [list $active_tap $full_tap] {
+    report_checks -through [get_nets [$net getName]] -path_delay max -corner ss >> $reports/eco_before.rpt
+}
 
 # ROUTING LAYERS
 set_routing_layers -signal M2-M4 -clock $clock_layers
 global_route -start_incremental
 
 # REWIRING
-#   write_n = NAND2(slot_write, ~empty)
-#   write   = INVx4(write_n)            to each pin of the four enable drivers on slot_write
+#   idle         = NOR2(multicast_active_q, count_q[0][2])   no multicast under way, queue not full
+#   slot_write_n = NAND2(slot_write, idle)
+#   slot_write'  = INVx4(slot_write_n)        to each pin of the four enable drivers on slot_write
 set cells [dict get $clusters $best_cluster]
 set touched {}
 set cut {}
-set used [list [dict get $cells nand2_0] [dict get $cells invx4]]
+set used [list [dict get $cells nor2_0] [dict get $cells nand2_0] [dict get $cells invx4]]
 set tie_net [$block findNet ${best_cluster}_tie_lo]
 foreach inst $used {
     $inst setDoNotTouch 0
@@ -237,11 +160,15 @@ foreach inst $used {
 }
 $tie_net setDoNotTouch 1
 
+set idle [new_net u_front.u_outbound.g_queue_0.request_idle]
 set write_n [new_net u_front.u_outbound.g_queue_0.slot_write_n]
 set write [new_net u_front.u_outbound.g_queue_0.slot_write]
 
+wire [dict get $cells nor2_0] A $active_tap
+wire [dict get $cells nor2_0] B $full_tap
+wire [dict get $cells nor2_0] Y $idle
 wire [dict get $cells nand2_0] A $slot_write
-wire [dict get $cells nand2_0] B $empty_n
+wire [dict get $cells nand2_0] B $idle
 wire [dict get $cells nand2_0] Y $write_n
 wire [dict get $cells invx4] A $write_n
 wire [dict get $cells invx4] Y $write
@@ -282,6 +209,9 @@ foreach gate $gates {
         >> $reports/eco_after.rpt
     report_checks -to [get_pins [$gate getName]/ENA] -path_delay min -corner ff -format full_clock_expanded \
         >> $reports/eco_after.rpt
+}
+foreach net [list $active_tap $full_tap] {
+    report_checks -through [get_nets [$net getName]] -path_delay max -corner ss >> $reports/eco_after.rpt
 }
 report_worst_slack -max
 report_worst_slack -min

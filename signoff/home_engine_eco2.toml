@@ -2,9 +2,10 @@ include = ["signoff/home_engine.limits.toml", "signoff/home_engine.common.toml"]
 design = "build/home_engine_eco2/design.json"
 
 # The patched RTL is synthesized anew, as for ECO 1, and parts of its logic come out in another
-# structure than the layout keeps. At eight times the default effort the equivalence left seven
-# write-back registers of the execute stage undecided (run r22); the checker's last step on the
-# same problem at 64 times proved every point in 18 minutes.
+# structure than the layout keeps. The equivalence runs with 64 times the default time-outs. A
+# first form of the change, which gated the slots with the empty multicast itself, left seven
+# write-back registers of the execute stage undecided (runs r22 and r23); this form, gated by
+# registers alone, is proved (r23).
 patience = 64
 
 [files]
@@ -19,7 +20,7 @@ gds = "build/home_engine_eco2/final.gds"
 start = "build/home_engine_eco1/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "ECO 2 takes two spare cells and routes only the nets that it rewires, on M1 to M4, with every other net held"
+reason = "ECO 2 takes three spare cells and routes only the nets that it rewires, on M1 to M4, with every other net held"
 
 [[goal]]
 figure = "cells_added"
@@ -37,11 +38,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets that ECO 2 touches: the two new ones, the slot write net that loses the enable pins, the
-# empty multicast's complement that gains a pin, and the spare cluster's tie net.
+# The nets that ECO 2 touches: the three new ones, the slot write net that loses the enable pins,
+# the two register signals that gain a pin, and the spare cluster's tie net.
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 7
 
 # A multicast with an empty mask must write no request slot: without the fix the bench must fail.
 [[fault]]

@@ -1,21 +1,22 @@
 --- a/rtl/he_outbound.sv
 +++ b/rtl/he_outbound.sv
-@@ -408,7 +408,13 @@
+@@ -408,7 +408,14 @@
      end
  
      // The free slots under the write pointer take every SEND that has room, and only a commit
 -    // moves the pointer.
-+    // moves the pointer. A multicast with an empty mask is ready at once but sends nothing, so it
-+    // writes no slot: the slot under the pointer may hold the header of a multicast under way,
-+    // or the head of a full queue. Only the request channel carries multicasts.
++    // moves the pointer. While a multicast is under way or the request queue is full, the slot
++    // under the pointer holds the multicast's header or the queue's head, and the only request
++    // SEND that can be ready is a multicast with an empty mask, which sends nothing. No request
++    // slot is written then.
 +    logic slot_write;
 +
-+    assign slot_write = mine & send_ready & ~((1'(v) == VC_REQUEST) & ex_send_multicast & multicast_empty);
++    assign slot_write = mine & send_ready & ~((1'(v) == VC_REQUEST) & (multicast_active_q | (count_q[v] >= 3'(SLOTS))));
 +
      for (genvar s = 0; s < SLOTS; s++) begin : g_slot
        logic                   first;
        logic                   second;
-@@ -425,7 +431,7 @@
+@@ -425,7 +432,7 @@
  
        he_clock_gate u_gate (
          .clk     (clk),
@@ -24,7 +25,7 @@
          .scan_en (scan_en),
          .gclk    (entry_clk)
        );
-@@ -436,6 +442,14 @@
+@@ -436,6 +443,14 @@
          data_q <= ex_send_data;
        end
  
@@ -39,7 +40,7 @@
        assign entry_header_q[v][s] = header_q;
        assign entry_ctx_q[v][s] = ctx_q;
        assign entry_data_q[v][s] = data_q;
-@@ -478,6 +492,11 @@
+@@ -478,6 +493,11 @@
    turn_in_place : assert property (@(posedge clk) disable iff (rst !== 1'b0)
      ex_commit && !turn_clear |-> !turn_waiting_q[ex_ctx] && !(turn_holder && !request_send));
  

@@ -4,22 +4,23 @@ empty mask again writes its header into the request slot under the write pointer
 
 --- a/build/home_engine_eco2/src/rtl/he_outbound.sv
 +++ b/build/home_engine_eco2/src/rtl/he_outbound.sv
-@@ -408,13 +408,7 @@
+@@ -408,14 +408,7 @@
      end
  
      // The free slots under the write pointer take every SEND that has room, and only a commit
--    // moves the pointer. A multicast with an empty mask is ready at once but sends nothing, so it
--    // writes no slot: the slot under the pointer may hold the header of a multicast under way,
--    // or the head of a full queue. Only the request channel carries multicasts.
+-    // moves the pointer. While a multicast is under way or the request queue is full, the slot
+-    // under the pointer holds the multicast's header or the queue's head, and the only request
+-    // SEND that can be ready is a multicast with an empty mask, which sends nothing. No request
+-    // slot is written then.
 -    logic slot_write;
 -
--    assign slot_write = mine & send_ready & ~((1'(v) == VC_REQUEST) & ex_send_multicast & multicast_empty);
+-    assign slot_write = mine & send_ready & ~((1'(v) == VC_REQUEST) & (multicast_active_q | (count_q[v] >= 3'(SLOTS))));
 -
 +    // moves the pointer.
      for (genvar s = 0; s < SLOTS; s++) begin : g_slot
        logic                   first;
        logic                   second;
-@@ -431,7 +425,7 @@
+@@ -432,7 +425,7 @@
  
        he_clock_gate u_gate (
          .clk     (clk),
@@ -28,7 +29,7 @@ empty mask again writes its header into the request slot under the write pointer
          .scan_en (scan_en),
          .gclk    (entry_clk)
        );
-@@ -442,14 +436,6 @@
+@@ -443,14 +436,6 @@
          data_q <= ex_send_data;
        end
  
@@ -43,7 +44,7 @@ empty mask again writes its header into the request slot under the write pointer
        assign entry_header_q[v][s] = header_q;
        assign entry_ctx_q[v][s] = ctx_q;
        assign entry_data_q[v][s] = data_q;
-@@ -492,11 +478,6 @@
+@@ -493,11 +478,6 @@
    turn_in_place : assert property (@(posedge clk) disable iff (rst !== 1'b0)
      ex_commit && !turn_clear |-> !turn_waiting_q[ex_ctx] && !(turn_holder && !request_send));
  
