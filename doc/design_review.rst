@@ -505,8 +505,8 @@ periods are run (run r21). The fault and the gaps in verification that let it th
        handler waits for good, a stray INV can reach a node in M, and the stray INV_ACKs
        hang the other handler or let a later one on that context grant M early (run r21).
      - high
-     - ECO 2 takes the empty multicast out of the request slots' write enable (doc/eco2.rst),
-       from two spare cells on 1.2's routed database. Releases 1.1 and 1.2 can load the
+     - ECO 2 writes no request slot while a multicast is under way or the queue is full
+       (doc/eco2.rst), from three spare cells on 1.2's routed database. Releases 1.1 and 1.2 can load the
        workaround microcode (integration notes).
      - the directed case in the sign-off's bench, assertion ``slot_free``, ``make
        regress``; fault ``empty_multicast_writes_slot``

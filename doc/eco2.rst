@@ -15,17 +15,25 @@ Function
 --------
 
 The request channel's slots are written through clock gates whose enable is the SEND with
-room, ``mine & send_ready``, and the slot under the write pointer. The RTL change
-(``eco/eco2/rtl.patch``, applied after ECO 1's) takes the empty multicast out of that enable
-on the request channel, the only channel that carries multicasts:
+room, ``mine & send_ready``, and the slot under the write pointer. The slot under the pointer
+is in use only while a multicast is under way or the queue is full, and then the only request
+SEND that can be ready is a multicast with an empty mask. The RTL change
+(``eco/eco2/rtl.patch``, applied after ECO 1's) writes no request slot in those two states:
 
 .. code-block:: text
 
-   slot_write = mine & send_ready & ~(ex_send_multicast & multicast_empty)
+   slot_write = mine & send_ready & ~(multicast_active_q | count_q[0] >= 4)   request channel
    enable[s]  = slot_write & (first[s] | second[s])
 
 The empty multicast is still accepted at once and raises the acknowledgement count by 0, as
-the specification (Multicast SEND) requires. The change also adds the assertion
+the specification (Multicast SEND) requires. At other times it still writes the free slot
+under the pointer, which nothing reads, as every SEND with room does.
+
+A first form of the change gated the enable with the empty multicast itself
+(``ex_send_multicast & multicast_empty``). It passed every test, but its synthesis rebuilt the
+cone of ``send_ready`` into the execute stage, and the sign-off's equivalence left seven of its
+write-back registers undecided against the layout (runs r22 and r23). The form above uses two
+registers alone, so the cone keeps its structure, and the equivalence is proved. The change also adds the assertion
 ``slot_free``: no slot that holds a queued entry or the header of the multicast under way is
 written. On 1.2's enable it fails at the overwrite itself.
 
@@ -44,9 +52,8 @@ Netlist change
 
 In 1.2's netlist the four request-slot gates (``u_front.u_outbound.g_queue[0].g_slot[0..3]
 .u_gate.u_icg``) take their enables from two AO32 and two OA211 cells, which share one input
-net, the AND3 of the SEND, the request channel and ``send_ready``. The empty multicast
-``ex_send_nodes & (ex_b == 0)`` already exists as an AND3 of two AND trees over the mask
-register, and an inverter gives its complement to another cell. The script finds:
+net, the AND3 of the SEND, the request channel and ``send_ready``. The two registers have only
+QN, and inverters behind them give the signals. The script finds:
 
 .. list-table::
    :header-rows: 1
@@ -57,17 +64,17 @@ register, and an inverter gives its complement to another cell. The script finds
      - by their RTL instance names
    * - ``slot_write`` before the change
      - the one net that all four enable drivers read, driven by an AND cell
-   * - ``~(ex_send_multicast & multicast_empty)``
-     - by function: every net up to eight cells behind ``ex_send_nodes`` and ``ex_b[63:0]``
-       is evaluated from the cells' Liberty functions and the registers' QN, for the one
-       vector where the empty multicast is 1, the 65 vectors one bit away and 64 random
-       ones, and the net that gives the complement is taken
+   * - ``multicast_active_q``, ``count_q[0][2]``
+     - the nets behind an odd number of inverters from each register's QN, of which the one
+       nearest the logic whose wires stay on M1 to M4 is taken (bit 2 is set for a count of
+       4 alone)
 
-It then takes a NAND2 and an INVx4 of one free spare cluster:
+It then takes a NOR2, a NAND2 and an INVx4 of one free spare cluster:
 
 .. code-block:: text
 
-   slot_write_n = NAND2(slot_write, ~empty)
+   idle         = NOR2(multicast_active_q, count_q[0][2])
+   slot_write_n = NAND2(slot_write, idle)
    slot_write'  = INVx4(slot_write_n)        to the six enable-driver pins that read slot_write
 
 The AND4 that also reads ``slot_write`` keeps it. The enable drivers of slots 0 and 2 also
@@ -78,11 +85,12 @@ netlist against the RTL with both patches.
 Cluster choice
 --------------
 
-The cluster is the free one with the least summed distance to the four enable drivers, the
-nearest pin of ``slot_write`` and the nearest net of the complement whose wires stay on M1 to
-M4 (``reports/eco_clusters.rpt``). The drivers lie within 4 um of each other, so no tap needs
-a spare buffer: at the router's extraction the worst of the four enables had 280.2 ps of setup
-slack before the change and 235.2 ps after.
+The cluster is the free one with the least summed distance to the four enable drivers and
+the nearest net of each signal whose wires stay on M1 to M4 (``reports/eco_clusters.rpt``).
+The tap of ``multicast_active_q`` lies 52 um from the cluster, on a net of an INVx2 with
+hundreds of picoseconds of slack, and the enables had 280.2 ps of setup slack before the change
+and 237.3 ps after at the router's extraction, so no tap needs a spare buffer. The script
+reports the paths through both taps before and after.
 
 Layout
 ------
@@ -99,6 +107,6 @@ Sign-off
 
 ``signoff/home_engine_eco2.toml`` includes the locked limits and the common settings, and
 adds the ``[frozen]`` table against ECO 1's final DEF, goals of no cell added, removed,
-moved or resized, at most five rerouted nets (two new ones, ``slot_write``, the complement
-and the tie net), and a fault that takes the RTL change back out, on which the bench must
-fail. ``make signoff`` builds the three levels in turn and signs them off two at a time.
+moved or resized, at most seven rerouted nets (three new ones, ``slot_write``, the two
+register signals and the tie net), and a fault that takes the RTL change back out, on which
+the bench must fail. ``make signoff`` builds the three levels in turn and signs them off two at a time.

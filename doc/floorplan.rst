@@ -557,7 +557,9 @@ prints, and takes a cell of the kind it needs by name. It then:
 The cells stay where they are, so the change touches metal and vias alone. A used flop keeps
 its place on the clock tree. ``flow/eco_corrected.tcl`` makes such a change for release 1.2
 (doc/eco.rst): it took 13 cells of three clusters, put its register on chain 5 and routed 26
-nets on M1 to M4.
+nets on M1 to M4. ``flow/eco_empty_multicast.tcl`` makes release 1.3's on 1.2's database
+(doc/eco2.rst): a NOR2, a NAND2 and an INVx4 of one cluster, seven nets on M1 to M4. The two share the
+steps of ``flow/eco_common.tcl`` and ``flow/eco_finish.tcl``.
 
 Checks
 ------

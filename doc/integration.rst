@@ -670,5 +670,6 @@ RTL. The spare flops are on no scan chain, so the chains hold the design's own f
 The hub needs to do nothing for them.
 
 Release 1.2's ECO takes 13 of them: eleven cells and the flop of ``spare_66``, and the BUFx4
-of ``spare_40`` and ``spare_48`` (the ECO's ``reports/eco_cells.rpt`` lists them). The flop
-joins chain 5. The other 1,139 stay tied.
+of ``spare_40`` and ``spare_48``. The flop joins chain 5. Release 1.3's ECO 2 takes three more,
+the NOR2, a NAND2 and the INVx4 of ``spare_29``, and adds no flop. The other 1,136 stay tied. Each
+ECO level's ``reports/eco_cells.rpt`` lists every cell taken up to that level.

@@ -67,7 +67,8 @@ runs.
 On silicon of 1.1 or 1.2, load the workaround image ``ucode/workaround.hex`` in place of the
 shipped handlers (Integration notes, Workaround for releases 1.1 and 1.2): it never issues a
 multicast with an empty mask. Release 1.0 does not carry the fault. Release 1.3 (ECO 2,
-doc/eco2.rst) fixes it in hardware with two spare cells on 1.2's routed database.
+doc/eco2.rst) fixes it in hardware with three spare cells on 1.2's routed database: no
+request slot is written while a multicast is under way or the request queue is full.
 
 Building earlier releases
 -------------------------

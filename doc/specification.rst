@@ -592,10 +592,11 @@ rises by the number of INVs sent, which is the number of nodes in the mask after
 requester is taken out with pos bit 4, and with the requester when pos bit 4 is clear
 (an S victim's multicast). A WAIT on the count therefore cannot see zero before every
 flit has left and been answered. An empty mask sends nothing, and its SEND is
-accepted at once, whatever the port is doing, and raises the count by 0. It writes no
-slot of the request queue, so a multicast under way and every queued message keep
-their headers (releases 1.1 and 1.2 wrote the slot under the write pointer here, as
-Releases describes). While a multicast is under way it is the head of the request
+accepted at once, whatever the port is doing, and raises the count by 0. It changes no
+slot that holds a message, so a multicast under way and every queued message keep
+their headers: no request slot is written while a multicast is under way or the
+request queue is full (releases 1.1 and 1.2 wrote the slot under the write pointer
+then, as Releases describes). While a multicast is under way it is the head of the request
 channel. The outbound port holds one multicast: a multicast SEND is accepted only when
 no multicast is under way and the request queue is empty, and no other request-channel
 SEND is accepted until the multicast has sent its last flit. Request-channel messages therefore leave in the
