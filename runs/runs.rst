@@ -215,6 +215,16 @@ views are abstract and typical only.
      - none
      - 0
      - as 1.2; 5 nets on M1 to M4
+   * - r23 closing run of a9eaf5e, three levels
+     - a9eaf5e (clean clone)
+     - SIGNOFF PASS for 1.1 and 1.2; ECO 2's first form SIGNOFF FAIL (equiv, 7 registers
+       undecided at patience 64); the second form's equivalence passed alone
+     - +57.0 (sign-off)
+     - 0
+     - +1.6 (1.1), +1.2 (1.2, ECO 2) (FF)
+     - none
+     - 0
+     - as r22
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -223,6 +233,7 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r13_failed_closing.rst``, ``r14_closing_signoff.rst`` (with the IR drop at all 32 landings),
 ``r15_release.rst``, ``r16_reset_turn_fault.rst``, ``r17_eco_trials.rst``,
 ``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``,
-``r21_empty_multicast_fault.rst``, ``r22_eco2_tests_and_first_signoff.rst``.
+``r21_empty_multicast_fault.rst``, ``r22_eco2_tests_and_first_signoff.rst``,
+``r23_failed_closing.rst``.
 ``signoff.csv`` holds r14's figures for ``home_engine``, r18's for ``home_engine_eco1`` and
 r22's for ``home_engine_eco2``, against which the next whole run of each level is compared.
