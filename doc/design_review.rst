@@ -590,8 +590,9 @@ multicast. The findings:
      - The enables of slots 0 and 2 also feed the next state of their ``reading_q`` flops,
        which the documents did not mention.
      - low
-     - The function is kept, since those cells also take the data SEND, which is never a
-       multicast. doc/eco2.rst says so, and the sign-off's equivalence proves it.
+     - The function is kept, since a data SEND is ready only with at most two entries queued
+       and no multicast under way, where the gate is open. doc/eco2.rst says so, and the
+       sign-off's equivalence proves it.
      - sign-off ``equiv``
    * - F6
      - ``slot_free`` checks the design's own enable and pointers, not the effect.
@@ -622,4 +623,78 @@ multicast. The findings:
      - low
      - The Makefile says to give ``ECO_REPORTS=build/home_engine_eco2/reports`` for them.
      - ``make eco-paths``
+
+The first form of the change (``~(ex_send_multicast & multicast_empty)``) was replaced after
+the review, since its equivalence with the layout stayed undecided (runs r22 and r23). The
+second form, which blocks every request slot write while a multicast is under way or the
+queue is full, was reviewed again by another reader with no part in it, who got the same
+documents, the new patch, the ECO script and the final netlist, and ran 348 bench runs with
+checks of their own: that every request SEND ready in those two states is an empty multicast,
+that every occupied slot still holds what its own SEND wrote, and that no reading flag sits on
+a free slot. All passed, and the second check fired on 1.2's enable. 112 empty multicasts met a
+blocking state and 1,014 a free slot. The gate was found exact, the free slot that an empty
+multicast still writes is never used, bit 2 of the count is ``>= 4`` for all eight values, and
+the netlist change matches the RTL for every register value. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - G1
+     - The README stated the closing and release runs of the second form before they were
+       run.
+     - medium
+     - The README's status follows the records of runs r24 and r25.
+     - README
+   * - G2
+     - The reason why the ``reading_q`` next state keeps its function fitted the first form.
+     - low
+     - Row F5 and doc/eco2.rst give the second form's reason.
+     - changed text
+   * - G3
+     - The review summary credited the first form.
+     - low
+     - This paragraph and table.
+     - changed text
+   * - G4
+     - doc/eco2.rst counted two cells leaving the tie net; the change uses three.
+     - editorial
+     - Corrected.
+     - changed text
+   * - G5
+     - "Bit 2 is set for a count of 4 alone" holds for reachable counts only.
+     - editorial
+     - doc/eco2.rst says that bit 2 is ``>= 4`` for all eight values. The ECO script's
+       comment keeps the shorter wording, since a change of the script after the closing
+       run's commit would move the release's design commit.
+     - changed text
+   * - G6
+     - "Hundreds of picoseconds of slack" at the ``multicast_active_q`` tap had no source.
+     - editorial
+     - doc/eco2.rst quotes the script's reports: 188.8 ps before, 131.8 ps after.
+     - ``reports/eco_before.rpt``, ``eco_after.rpt``
+   * - G7
+     - "Which nothing reads": the head logic reads the free slot, but uses it only when the
+       head is valid.
+     - editorial
+     - Reworded.
+     - changed text
+   * - G8
+     - ``multicast_header_held`` leaves out the slot's data flag, which chooses between the
+       launch and the queued path.
+     - low
+     - Not added: the RTL change is frozen at the release's design commit. The flag is
+       written by the same gated clock as the header, which ``slot_free`` covers.
+     - ``slot_free``
+   * - G9
+     - Every empty multicast that met a full queue came from the directed case; no random
+       run produced one.
+     - low
+     - Noted in run r22 and in the README's weaknesses.
+     - run r22
 

@@ -27,7 +27,8 @@ SEND that can be ready is a multicast with an empty mask. The RTL change
 
 The empty multicast is still accepted at once and raises the acknowledgement count by 0, as
 the specification (Multicast SEND) requires. At other times it still writes the free slot
-under the pointer, which nothing reads, as every SEND with room does.
+under the pointer, which nothing uses before a later SEND writes it, as every SEND with room
+does.
 
 A first form of the change gated the enable with the empty multicast itself
 (``ex_send_multicast & multicast_empty``). It passed every test, but its synthesis rebuilt the
@@ -66,8 +67,8 @@ QN, and inverters behind them give the signals. The script finds:
      - the one net that all four enable drivers read, driven by an AND cell
    * - ``multicast_active_q``, ``count_q[0][2]``
      - the nets behind an odd number of inverters from each register's QN, of which the one
-       nearest the logic whose wires stay on M1 to M4 is taken (bit 2 is set for a count of
-       4 alone)
+       nearest the logic whose wires stay on M1 to M4 is taken (bit 2 is set for counts 4
+       to 7, and the count never exceeds 4, so bit 2 alone is ``count_q[0] >= 4``)
 
 It then takes a NOR2, a NAND2 and an INVx4 of one free spare cluster:
 
@@ -78,8 +79,9 @@ It then takes a NOR2, a NAND2 and an INVx4 of one free spare cluster:
    slot_write'  = INVx4(slot_write_n)        to the six enable-driver pins that read slot_write
 
 The AND4 that also reads ``slot_write`` keeps it. The enable drivers of slots 0 and 2 also
-feed the next state of those slots' ``reading_q`` flops, together with the data SEND, which is
-never a multicast, so their function is kept. The sign-off's equivalence proves the final
+feed the next state of those slots' ``reading_q`` flops, together with the data SEND. A data
+SEND is ready only when the request queue holds at most two entries and no multicast is under
+way, so the gate is open whenever the data term is true, and their function is kept. The sign-off's equivalence proves the final
 netlist against the RTL with both patches.
 
 Cluster choice
@@ -87,16 +89,16 @@ Cluster choice
 
 The cluster is the free one with the least summed distance to the four enable drivers and
 the nearest net of each signal whose wires stay on M1 to M4 (``reports/eco_clusters.rpt``).
-The tap of ``multicast_active_q`` lies 52 um from the cluster, on a net of an INVx2 with
-hundreds of picoseconds of slack, and the enables had 280.2 ps of setup slack before the change
-and 237.3 ps after at the router's extraction, so no tap needs a spare buffer. The script
+The tap of ``multicast_active_q`` lies 52 um from the cluster, on a net of an INVx2. At the
+router's extraction the worst path through it went from 188.8 ps of setup slack to 131.8 ps,
+and the enables from 280.2 ps to 237.3 ps, so no tap needs a spare buffer. The script
 reports the paths through both taps before and after.
 
 Layout
 ------
 
 The rules are ECO 1's. No cell is added, removed, moved or resized, and no flop is added, so
-the scan chains are 1.2's. The tie-offs of the two cells are released from their cluster's
+the scan chains are 1.2's. The tie-offs of the three cells are released from their cluster's
 tie net. Only the nets that gained or lost a pin are routed, on M2 to M4, with every other
 net held as special wiring. Every touched net had its wires on M1 to M4 before the change.
 The change set is M1 to M4 and V1 to V3; the sign-off's ``[frozen]`` table holds the rest

@@ -39,6 +39,9 @@ RECALL_S. It prints::
    * - ECO 2 with its fault patch
      - fails as 1.2
 
+Only the directed case reaches the full queue: in 348 runs of a later review, every empty
+multicast that met a full request queue came from it, and none from a random run.
+
 The twelve runs took 18.9 s and 23.0 s together in two Verilator builds on a loaded machine
 (21.6 s before the case). The sign-off's bench check on ECO 2 below gave 16 of 16 items.
 
