@@ -143,12 +143,13 @@ clocked from their pins.
 Measured figures
 ----------------
 
-The figures come from the ECO level's routed database of run r19 (release 1.2, see the run
-table), the closing run from a clean clone at cae7ba6, measured by ``make bus-plan`` in that
-run. They equal those of release 1.1 (r14) but for two slacks: the line-word read 410.8 ps
-(410.9) and the send header 122.0 ps (124.4) on its worst hop, ``out_header_q[53]`` to its
-output pin. None of that hop's nets is among the ECO's, and the cause of the 2.4 ps at the
-flow's extraction was not traced. Slack
+The figures come from ECO 2's routed database of run r24 (release 1.3, see the run table),
+the closing run from a clean clone at d8dad08, measured by ``make bus-plan`` in that run. They
+equal those of release 1.2 in the same run but for four slacks: ``outbound_data`` 106.0 ps
+(107.6), ``send_header`` 121.1 ps (122.0) on its worst hop, ``out_header_q[53]`` to its
+output pin, and two that moved by 0.1 ps. ECO 2's wiring lies beside the outbound port, but
+none of those hops' nets is among its nets; the cause was not traced, as for the 2.4 ps of
+release 1.2 against 1.1 (122.0 against 124.4 ps). Slack
 is the worst setup slack at the slow corner in the functional mode, with the flow's
 extraction, over every hop of the bus. The extent is the box around the bus's source, station
 and end pins. Wire counts the routed length of every net between two stages, and a net that
@@ -262,7 +263,7 @@ views and are estimates.
      - M2 7%, M3 10%, M4 23%, M5 18%, M6 27%, M7 15%
      - 9961
      - 112 (0)
-     - 470.1
+     - 470.0
    * - line_word_write
      - 64
      - 0
@@ -278,7 +279,7 @@ views and are estimates.
      - M2 4%, M3 7%, M4 16%, M5 15%, M6 40%, M7 18%
      - 92611
      - 0 (0)
-     - 410.8
+     - 410.9
    * - memory_write
      - 256
      - 1
@@ -294,7 +295,7 @@ views and are estimates.
      - M2 4%, M3 7%, M4 16%, M5 16%, M6 39%, M7 18%
      - 98317
      - 307 (0)
-     - 107.6
+     - 106.0
    * - send_header
      - 64
      - 2
@@ -302,7 +303,7 @@ views and are estimates.
      - M2 11%, M3 16%, M4 25%, M5 14%, M6 25%, M7 10%
      - 22632
      - 265 (0)
-     - 122.0
+     - 121.1
 
 The tightest buses are the directory read, which ends at ``wb_word`` with 68.9 ps to spare on
 a path from way 7 through the tag compare and the hit select, of which about 240 ps is the

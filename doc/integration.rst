@@ -102,9 +102,10 @@ output (about 300 ps), lies far beyond it.
 
 The table gives the worst figure of each group (largest setup, hold and latest output,
 smallest earliest output) and the largest difference at one port, model minus block, in
-ps, measured on the ECO level's database of run r19 (release 1.2). Against release 1.1's
-(run r14) a group's worst figure moved by at most 0.4 ps, and no difference between model and
-block by more than 0.03 ps.
+ps, measured on ECO 2's database of run r24 (release 1.3). Against release 1.2's (run r24 as
+well) a group's worst figure moved by at most 1.7 ps, in the crossbar groups alone (clock to
+output of ``xbar_in_*`` and ``xbar_out_*``, setup of ``xbar_link_*``; the cause was not
+traced), and no difference between model and block by more than 0.01 ps.
 
 .. list-table::
    :header-rows: 1
@@ -139,20 +140,20 @@ block by more than 0.03 ps.
    * -  
      - clock to output, latest
      - 2
-     - 642.1
-     - 641.4
-     - +0.70
-     - 334.3
-     - 333.9
+     - 643.1
+     - 642.4
+     - +0.71
+     - 334.8
+     - 334.4
      - +0.38
    * -  
      - clock to output, earliest
      - 2
-     - 479.4
-     - 479.6
-     - -0.26
-     - 262.8
-     - 263.0
+     - 480.4
+     - 480.5
+     - -0.25
+     - 263.3
+     - 263.4
      - -0.17
    * - ``xbar_out_*``
      - setup
@@ -175,29 +176,29 @@ block by more than 0.03 ps.
    * -  
      - clock to output, latest
      - 322
-     - 690.8
-     - 690.1
+     - 692.5
+     - 691.7
      - +0.91
-     - 381.9
-     - 381.5
+     - 382.5
+     - 382.2
      - +0.49
    * -  
      - clock to output, earliest
      - 322
      - 378.5
      - 378.5
-     - -0.43
+     - -0.42
      - 215.4
      - 215.4
      - -0.26
    * - ``xbar_link_*``
      - setup
      - 1
-     - 33.9
-     - 33.9
-     - +0.00
-     - -3.5
-     - -3.5
+     - 33.0
+     - 33.0
+     - -0.00
+     - -3.9
+     - -3.9
      - -0.00
    * -  
      - hold
@@ -389,14 +390,15 @@ checkerboard (x offsets 0 to 87.5 um and y offsets 0 to 37.5 um from that origin
 nets' straps are not mirror images. On release 1.1's layout (run r14, whose record holds
 the table) every landing holds 3% on both rails: 1.87% at the origin above, 1.73% at the
 best landing and 2.27% at the worst, offset (87.5, 12.5) um, each at the context-store
-banks of the south band. Release 1.2's ECO changes no supply shape and moves the power by
-0.1 uW; at the origin its drop is 1.586% on VDD and 1.874% on VSS, as 1.1's (run r19).
+banks of the south band. The ECOs of releases 1.2 and 1.3 change no supply shape and move the
+power by under 1 uW; at the origin the drop of 1.3 is 1.586% on VDD and 1.874% on VSS, as
+1.1's (run r24).
 
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.
 
-Power at the testbench's workload, typical corner, from run r19's sign-off of release 1.2 (the
-same as 1.1's in r14): 94.1 mW, of
+Power at the testbench's workload, typical corner, from run r24's sign-off of release 1.3 (the
+same as 1.1's in r14 and 1.2's in r19): 94.1 mW, of
 which the 22 SRAMs take 85.5 mW at their Liberty power (2.55 mW for each 256 x 128,
 4.97 mW for each 64 x 64 and 4.98 mW for each 128 x 64 register file; estimates).
 

@@ -34,6 +34,13 @@ release run is ``signoff run signoff/<level>.toml --release`` on that build, for
      - r20 (``runs/r20_release.rst``), both levels
      - ``SIGNOFF PASS`` for ``home_engine`` (release 1.1 rebuilt, the same final DEF) and
        ``home_engine_eco1`` (ECO 1), none open
+   * - 1.3
+     - the commit that adds this row
+     - 2fab9b3
+     - r24 (``runs/r24_closing_signoff.rst``), three levels
+     - r25 (``runs/r25_release.rst``), three levels
+     - ``SIGNOFF PASS`` for ``home_engine`` (1.1) and ``home_engine_eco1`` (1.2), both rebuilt
+       with the same final DEFs, and ``home_engine_eco2`` (ECO 2), none open
 
 Release 1.1 carries the request turn, the spare cells and the findings of the review of
 1.0. The commits between its design commit and its commit add run records, documents and the
@@ -49,6 +56,15 @@ configuration of its own. The closing run r19 was made from a clean clone of cae
 adds only the record of r18 to f08087b. The later commits add run records and documents.
 Its commit is the one that adds its row (``git log --format=%h -S r20_release --
 doc/releases.rst``).
+
+Release 1.3 is release 1.2 with ECO 2 (doc/eco2.rst), which fixes the fault below from three
+spare cells on 1.2's routed database. Its design commit holds 1.1's RTL, flow and settings and
+ECO 1 unchanged, so that main rebuilds 1.1 and 1.2, and ECO 2 as patches, a script and a
+sign-off configuration of its own. The closing run r24 was made from a clean clone of d8dad08,
+which adds only documents to 2fab9b3; ECO 1's sign-off in it was stopped by the kernel for
+want of memory and was run again alone in the same build. Every change of function since 1.3
+also passes the seed regression (``make regress``) on the newest level. Its commit is the one
+that adds its row (``git log --format=%h -S r25_release -- doc/releases.rst``).
 
 Fault in releases 1.1 and 1.2
 -----------------------------

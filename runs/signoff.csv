@@ -50,12 +50,12 @@ home_engine_eco2,core_area_um2,49175.9
 home_engine_eco2,die_area_um2,50152.4
 home_engine_eco2,excepted_endpoints,4128
 home_engine_eco2,exceptions,9
-home_engine_eco2,hold_slack_ns,0.00124
+home_engine_eco2,hold_slack_ns,0.00102
 home_engine_eco2,max_delays_ns,11.111
 home_engine_eco2,period_ns,1.111
-home_engine_eco2,power_mw,94.1075
+home_engine_eco2,power_mw,94.1077
 home_engine_eco2,setup_slack_ns,0.057044
-home_engine_eco2,synth_cells,47955
+home_engine_eco2,synth_cells,48379
 home_engine_eco2,throughput_ratio,1.0662
 home_engine_eco2,timed_endpoints,57945
-home_engine_eco2,wire_length_um,809522
+home_engine_eco2,wire_length_um,809570
