@@ -225,6 +225,25 @@ views are abstract and typical only.
      - none
      - 0
      - as r22
+   * - r24 closing sign-off of 1.3, three levels
+     - d8dad08 (clean clone, design commit 2fab9b3)
+     - 1.1, 1.2 and ECO 2 with views, SIGNOFF PASS for all three (1.2's run again alone after
+       the kernel stopped it for want of memory), recorded
+     - +57.0 all three (sign-off)
+     - 0
+     - +1.55 (1.1), +1.18 (1.2), +1.02 (ECO 2) (FF)
+     - none
+     - 0
+     - as r19; ECO 2 7 nets on M1 to M4
+   * - r25 release 1.3, three levels
+     - d8dad08 with r24's build
+     - whole sign-off with the release bars, SIGNOFF PASS for all three
+     - +57.0 all three (sign-off)
+     - 0
+     - as r24
+     - none
+     - 0
+     - as r24
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -234,6 +253,6 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r15_release.rst``, ``r16_reset_turn_fault.rst``, ``r17_eco_trials.rst``,
 ``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``,
 ``r21_empty_multicast_fault.rst``, ``r22_eco2_tests_and_first_signoff.rst``,
-``r23_failed_closing.rst``.
-``signoff.csv`` holds r14's figures for ``home_engine``, r18's for ``home_engine_eco1`` and
-r22's for ``home_engine_eco2``, against which the next whole run of each level is compared.
+``r23_failed_closing.rst``, ``r24_closing_signoff.rst``, ``r25_release.rst``.
+``signoff.csv`` holds r24's figures for all three levels, against which the next whole run of
+each level is compared.
