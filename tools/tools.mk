@@ -28,6 +28,8 @@ count_hold_buffers = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(T
 report_eco_paths = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_PARASITICS=build/signoff/$(LEVEL)/parasitics \
   HE_ECO_REPORTS=$(ECO_REPORTS) $(PNR) \
   -threads $(THREADS) -log $(LOGS)/eco_paths.log scripts/eco_paths.tcl
+retime = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CHECK_DB=$(1) HE_MODE=$(2) $(PNR) -threads $(THREADS) \
+  -log $(LOGS)/retime_$(2).log scripts/retime.tcl
 find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(1) scripts/feed_points.tcl
 
 # SIMULATION OF THE FINAL NETLIST
@@ -59,8 +61,9 @@ EQUIVALENCE_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(foreach macro,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(NLDM)/$(macro).lib)
 
 # The checker refuses paths through a symbolic link, and build/ may be one.
-write_reference = $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
-  --findings $(1)/in/findings.txt -o $(1)/in/reference.v -f $(RTL_LIST)
+write_reference = $(call write_reference_of,$(RTL_LIST),$(1)/in/findings.txt,$(1)/in/reference.v)
+write_reference_of = $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+  --findings $(2) -o $(3) -f $(1)
 prove_equivalence = tclsh tools/equivalence.tcl $(2) $(1) $(EQUIVALENCE_LIBS) && \
   cd "$$(realpath $(1))" && eqcheck --config job.yaml
 check_clocks = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
