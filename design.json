@@ -39,7 +39,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -36,17 +36,17 @@ set ring_edge [at_mean_arrival ring_clk]
 # crossbar
 set xbar_inputs [get_ports xbar_* -filter "direction == input"]
 set xbar_outputs [get_ports xbar_* -filter "direction == output"]
-set_input_delay {*}$core_edge -max 555 $xbar_inputs
+set_input_delay {*}$core_edge -max $xbar_budget $xbar_inputs
 set_input_delay {*}$core_edge -min 0 $xbar_inputs
-set_output_delay {*}$core_edge -max 555 $xbar_outputs
+set_output_delay {*}$core_edge -max $xbar_budget $xbar_outputs
 set_output_delay {*}$core_edge -min 0 $xbar_outputs
 
 # memory
 set mem_inputs [get_ports mem_* -filter "direction == input"]
 set mem_outputs [get_ports mem_* -filter "direction == output"]
-set_input_delay {*}$core_edge -max 445 $mem_inputs
+set_input_delay {*}$core_edge -max $mem_budget $mem_inputs
 set_input_delay {*}$core_edge -min 0 $mem_inputs
-set_output_delay {*}$core_edge -max 445 $mem_outputs
+set_output_delay {*}$core_edge -max $mem_budget $mem_outputs
 set_output_delay {*}$core_edge -min 0 $mem_outputs
 
 # scan chains 0 to 14
@@ -92,9 +92,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # BETWEEN THE CLOCKS
 # The ring and the core meet only at the four-phase handshake. Request and acknowledge pass
 # two-flop synchronizers, and the held data is stable for two cycles of the receiving clock
-# before it is taken, so each direction is bounded by one core period with no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1111
+# before it is taken, so each direction is bounded by one functional core period
+# (crossing_bound) with no hold check, in both modes.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_bound
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring: acknowledge, held read data and the core's ready level, bounded as above.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $crossing_bound
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -28,6 +28,7 @@ module he_core_registers
   output logic [7:0]   inject_b,
   input  logic         inject_done,
   input  logic         error_report,
+  input  logic         correction,
   input  logic [7:0]   error_set,
   input  logic [2:0]   error_way,
   input  logic [5:0]   error_ctx,
@@ -166,6 +167,23 @@ module he_core_registers
     end
   end
 
+  // CORRECTION REPORT
+  // A correction in the cycle of the clearing read wins, so that the next read still shows it.
+  logic corrected;
+  logic status_read;
+
+  assign status_read = read & (request_address == ADDRESS_STATUS);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected <= 1'b0;
+    end else if (correction) begin
+      corrected <= 1'b1;
+    end else if (status_read) begin
+      corrected <= 1'b0;
+    end
+  end
+
   // COUNTERS
   logic [31:0] issued;
   logic [31:0] handlers;
@@ -206,7 +224,7 @@ module he_core_registers
   always_comb begin
     case (request_address)
       ADDRESS_CONTROL:       read_value = {15'd0, engine_enable};
-      ADDRESS_STATUS:        read_value = {12'd0, error_parked, mem_link_up, xbar_link_up, init_done};
+      ADDRESS_STATUS:        read_value = {11'd0, corrected, error_parked, mem_link_up, xbar_link_up, init_done};
       ADDRESS_ERROR:         read_value = {5'd0, first_way, first_set};
       ADDRESS_ERROR_CONTEXT: read_value = {10'd0, first_context};
       ADDRESS_INJECT_A:      read_value = {8'd0, inject_a};

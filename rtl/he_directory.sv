@@ -32,6 +32,7 @@ module he_directory
   input  logic [7:0]            inject_b,
   output logic                  inject_done,
   output logic                  error_report,
+  output logic                  correction,
   output logic [SET_BITS-1:0]   error_set,
   output logic [2:0]            error_way,
   output logic [CTX_BITS-1:0]   error_ctx,
@@ -349,6 +350,7 @@ module he_directory
 
   // ERROR REPORT
   assign error_report = wb_uncorrectable;
+  assign correction = wb_correct;
   assign error_set = wb_set;
   assign error_way = wb_error_way;
   assign error_ctx = wb_ctx;

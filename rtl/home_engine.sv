@@ -128,6 +128,7 @@ module home_engine
   logic [7:0]            inject_b;
   logic                  inject_done;
   logic                  error_report;
+  logic                  correction;
   logic [SET_BITS-1:0]   error_set;
   logic [2:0]            error_way;
   logic [CTX_BITS-1:0]   error_ctx;
@@ -280,6 +281,7 @@ module home_engine
     .inject_b         (inject_b),
     .inject_done      (inject_done),
     .error_report     (error_report),
+    .correction       (correction),
     .error_set        (error_set),
     .error_way        (error_way),
     .error_ctx        (error_ctx),
@@ -306,6 +308,7 @@ module home_engine
     .inject_b         (inject_b),
     .inject_done      (inject_done),
     .error_report     (error_report),
+    .correction       (correction),
     .error_set        (error_set),
     .error_way        (error_way),
     .error_ctx        (error_ctx),

@@ -2,7 +2,7 @@
 
 module reset_x_check_tb;
 
-  localparam int CORE_PERIOD = 1111;
+  localparam int CORE_PERIOD = 1000;
   localparam int RING_PERIOD = 10000;
   localparam int RESET_RING_CYCLES = 6;   // also 54 core cycles
   localparam int CHECK_CYCLES = 400;      // past the 256 cycles of directory initialization

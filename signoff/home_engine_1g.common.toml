@@ -8,20 +8,20 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # PORTS
-# Shift runs at 100 MHz on both clocks, and its SDC keeps the functional budgets.
+# Shift runs at 100 MHz on both clocks, and its SDC keeps the functional budgets of the 1 GHz grade.
 [[timing.port]]
 name = "xbar_*"
 modes = ["shift"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "mem_*"
 modes = ["shift"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -36,8 +36,8 @@ load_ff = 5
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -169,6 +169,9 @@ package he_ref_pkg;
     int unsigned outstanding;          // requests not yet answered
     bit          pending_set[bit [45:0]];
     bit          writeback_set[bit [45:0]];
+    int unsigned faulty[bit [7:0]];    // bits inverted in the corrupted word of a set
+    bit          corrected;            // STATUS.corrected as the next read must return it
+    bit          corrected_known = 1;  // low while an abandoned read may have cleared it
 
     function he_line line(bit [39:0] address, bit [511:0] memory_value);
       if (!lines.exists(address))
@@ -429,6 +432,69 @@ package he_ref_pkg;
         if (!held && !record.parked && stored != record.value)
           fail($sformatf("memory holds a stale value of line %h", address));
       end
+    endfunction
+
+    // DIRECTORY ERRORS
+    // The bench tells the model which write took the armed bits and which read came next.
+    function void directory_written(bit [7:0] set, int unsigned inverted);
+      faulty[set] = inverted;
+    endfunction
+
+    function void directory_read(bit [7:0] set);
+      if (!faulty.exists(set) || faulty[set] != 1)
+        return;
+      faulty.delete(set);
+      corrected = 1;
+      corrected_known = 1;
+    endfunction
+
+    // A write to the set may drop the correction of this read, so that only the bench can
+    // tell from the timing whether it was written.
+    function void correction_unknown(bit [7:0] set);
+      faulty.delete(set);
+      if (!corrected)
+        corrected_known = 0;
+    endfunction
+
+    // STATUS READS
+    function void status_read(bit [15:0] value, string what);
+      if (value[15:5] != 0)
+        fail($sformatf("STATUS reads %h %s, bits 15:5 are not zero", value, what));
+      if (corrected_known && value[4] != corrected)
+        fail($sformatf("STATUS reads %h %s, corrected should be %0d", value, what, corrected));
+      corrected = 0;
+      corrected_known = 1;
+    endfunction
+
+    // The correction of the set is written close to the edge at which the read samples
+    // STATUS. Written before it, it is returned now. Written at that edge or later, it is
+    // kept for the next read, since set wins over clear.
+    function void status_read_racing(bit [7:0] set, bit [15:0] value, string what);
+      if (value[15:5] != 0)
+        fail($sformatf("STATUS reads %h %s, bits 15:5 are not zero", value, what));
+      if (corrected_known && corrected && !value[4])
+        fail($sformatf("STATUS reads %h %s, corrected should be 1", value, what));
+      faulty.delete(set);
+      if (!value[4]) begin
+        corrected = 1;
+        corrected_known = 1;
+      end else if (corrected || !corrected_known) begin
+        corrected_known = 0;
+      end else begin
+        corrected = 0;
+      end
+    endfunction
+
+    // A ring reset abandoned a read of STATUS, whose core side may have cleared the bit.
+    function void status_lost();
+      if (corrected)
+        corrected_known = 0;
+    endfunction
+
+    function void core_reset();
+      faulty.delete();
+      corrected = 0;
+      corrected_known = 1;
     endfunction
 
     // A core reset ends the session: nodes drop every copy and memory is the truth.

@@ -1056,6 +1056,8 @@ package he_tb_pkg;
       else
         reset_edges = 0;
       core_in_reset = reset_edges >= 4;
+      if (core_in_reset)
+        reference.core_reset();
 
       // Registers start at any value, so no output is judged before the first reset has
       // passed the synchronizer and reached the logic.
