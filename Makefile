@@ -1,9 +1,9 @@
+# The block's top module is home_engine. Main builds the 1 GHz grade, level home_engine_1g, from the
+# RTL of record; the released 900 MHz levels are rebuilt from their design commit by make released.
 DESIGN := home_engine
-ECO := home_engine_eco1
-ECO2 := home_engine_eco2
-ECO_LEVELS := $(ECO) $(ECO2)
-LEVELS := $(DESIGN) $(ECO_LEVELS)
-LEVEL ?= $(DESIGN)
+GRADE := home_engine_1g
+LEVELS := $(GRADE)
+LEVEL ?= $(GRADE)
 BUILD := build/$(LEVEL)
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -67,7 +67,7 @@ $(STAMPS)/%.sha256: %
 	@mkdir -p $(@D)
 	@sha256sum < $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-ifeq ($(LEVEL),$(DESIGN))
+ifeq ($(LEVEL),$(GRADE))
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 
@@ -98,49 +98,6 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds &: $(c
   flow/finish.tcl scripts/feed_points.tcl flow/stream_gds.py $(SETUP))
 	$(call run_stage,finish)
 
-else ifneq ($(filter $(ECO_LEVELS),$(LEVEL)),)
-# METAL-ONLY ECOS
-# Release 1.1's RTL, flow and settings stay as they are, so that the level home_engine rebuilds its
-# final database. The RTL and test changes of each ECO are patches, applied in order to a copy of
-# rtl/ and tb/ in the level's build folder. The patched RTL is synthesized only for the equivalence
-# check; the layout is the ECO script's rewiring of spare cells on the previous level's final
-# database. ECO 1 (release 1.2) reports corrections in STATUS; ECO 2 (release 1.3) keeps a
-# multicast with an empty mask out of the request slots.
-ifeq ($(LEVEL),$(ECO))
-BASE := build/$(DESIGN)
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SCRIPT := flow/eco_corrected.tcl
-else
-BASE := build/$(ECO)
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/eco2/rtl.patch eco/eco2/tb.patch
-ECO_SCRIPT := flow/eco_empty_multicast.tcl
-endif
-ECO_SOURCES := $(BUILD)/src
-BENCH_SOURCES := $(wildcard tb/*.sv) tb/files.f
-
-$(ECO_SOURCES)/patched: $(call stamp,$(ECO_PATCHES) $(RTL_LIST) $(RTL) $(BENCH_SOURCES) design.json eco/design.py)
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	sed 's@^rtl/@$(ECO_SOURCES)/rtl/@' $(RTL_LIST) > $(ECO_SOURCES)/rtl/files.f
-	python3 eco/design.py design.json $(ECO_SOURCES) $(BUILD)/design.json
-	touch $@
-
-synth: $(BUILD)/synth.v
-
-$(BUILD)/synth.v: $(ECO_SOURCES)/patched $(call stamp,$(SDC) tools/synth.tcl) | $(REPORTS) $(LOGS)
-	rm -rf $(BUILD)/synth_stages
-	$(call synthesize_list,$(ECO_SOURCES)/rtl/files.f) 2>&1 | tee $(LOGS)/synth.log
-
-# The start is the previous level's final database, which that level's make builds.
-finish: $(BUILD)/final.gds
-
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_power.v $(BUILD)/final.gds \
-  $(REPORTS)/scan_chains.rpt &: $(call stamp,$(BASE)/final.odb $(BASE)/reports/scan_chains.rpt $(SDC) \
-  $(ECO_SCRIPT) flow/eco_common.tcl flow/eco_finish.tcl flow/stream_gds.py $(SETUP)) | $(REPORTS) $(LOGS)
-	$(run_eco)
-
 else
 $(error LEVEL must be one of $(LEVELS))
 endif
@@ -148,15 +105,10 @@ endif
 # LAYOUT PICTURES
 # The floorplan (macros, keep-out, pin groups, spare cells, cell density) and the routed
 # layout, both drawn for a width of 640 pixels.
-# On the ECO level a third picture shows the wiring of the nets that the ECO routed and the spare
-# cells that it took.
-ECO_PICTURE := $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(REPORTS)/eco.png)
-ECO_LISTS := $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(REPORTS)/eco_nets.rpt $(REPORTS)/eco_cells.rpt)
+picture: $(REPORTS)/floorplan.png $(REPORTS)/routed.png
 
-picture: $(REPORTS)/floorplan.png $(REPORTS)/routed.png $(ECO_PICTURE)
-
-$(REPORTS)/floorplan.png $(REPORTS)/routed.png $(ECO_PICTURE) &: $(BUILD)/final.def flow/picture.py | $(REPORTS) $(LOGS)
-	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(REPORTS) $(ECO_LISTS) > $(LOGS)/picture.log 2>&1
+$(REPORTS)/floorplan.png $(REPORTS)/routed.png &: $(BUILD)/final.def flow/picture.py | $(REPORTS) $(LOGS)
+	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(REPORTS) > $(LOGS)/picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Everything that chip integration takes, in one folder, from the final database. These stages
@@ -228,17 +180,43 @@ $(BUILD)/equivalence/passed: $(BUILD)/place.v $(RTL_LIST) $(RTL) tools/equivalen
 	$(call prove_equivalence,$(BUILD)/equivalence,$(BUILD)/place.v)
 	touch $@
 
-# The ECO level is not placed in CI, so its constraints are judged on its synthesized netlist.
-EARLY_INPUT := $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/synth.v,$(BUILD)/place.def)
+# The RTL of record, as synthesized, against release 1.3's RTL: release 1.1's RTL from the design
+# commit of 1.3 with both ECOs' RTL patches applied, as the released levels build it. The checker
+# reads a netlist of cells only, so the RTL of record enters through its synthesis. This holds
+# only while the RTL keeps 1.3's function cycle for cycle.
+.PHONY: fold-equivalence
 
-early: $(EARLY_INPUT)
-	signoff run $(CONFIG) --early $(EARLY_INPUT) -j $(THREADS)
+FOLD := $(BUILD)/fold_equivalence
+
+fold-equivalence: $(FOLD)/passed
+
+$(FOLD)/passed: $(BUILD)/synth.v tools/equivalence.tcl
+	rm -rf $(FOLD)
+	mkdir -p $(FOLD)/in $(FOLD)/release_1.3
+	git archive $(RELEASED_COMMIT) rtl eco | tar -x -C $(FOLD)/release_1.3
+	for patch in eco/rtl.patch eco/eco2/rtl.patch; do \
+	  patch -s -p1 -d $(FOLD)/release_1.3 < $(FOLD)/release_1.3/$$patch || exit 1; \
+	done
+	sed 's@^rtl/@$(FOLD)/release_1.3/rtl/@' $(FOLD)/release_1.3/rtl/files.f > $(FOLD)/release_1.3/files.f
+	$(call write_reference_of,$(FOLD)/release_1.3/files.f,$(FOLD)/in/findings.txt,$(FOLD)/in/reference.v)
+	$(call prove_equivalence,$(FOLD),$(BUILD)/synth.v)
+	touch $@
+
+early: $(BUILD)/place.def
+	signoff run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS)
 
 check-floorplan: $(BUILD)/place.odb scripts/check_floorplan.tcl
 	$(call check_floorplan,$(BUILD)/place.odb)
 
 check-final: $(BUILD)/final.odb scripts/check_floorplan.tcl
 	$(call check_floorplan,$(BUILD)/final.odb)
+
+# The hub slot: outline, pins and blockages of the final DEF against release 1.3's, which
+# scripts/compare_pins.py extract wrote from 1.3's final DEF into scripts/slot_release_1.3.txt.
+.PHONY: check-slot
+
+check-slot: $(BUILD)/final.def scripts/compare_pins.py scripts/slot_release_1.3.txt
+	python3 scripts/compare_pins.py compare scripts/slot_release_1.3.txt $(BUILD)/final.def
 
 # Insertion delay and skew of both clocks, and the SLVT share, on the routed database.
 check-clocks: $(BUILD)/final.odb scripts/check_clocks.tcl
@@ -268,8 +246,11 @@ scan-shift: scripts/scan_shift.sv $(SIM_DIR)/scan_chains.svh $(NETLIST_MODELS) |
 reset-x: scripts/reset_x_check.sv $(NETLIST_MODELS) | $(LOGS)
 	$(call simulate_netlist,reset_x_check_tb,scripts/reset_x_check.sv $(NETLIST_MODELS),$(LOGS)/reset_x_check.log)
 
-bus-plan: $(BUILD)/final.odb scripts/bus_plan.tcl | $(LOGS)
-	$(call check_bus_plan,$(BUILD)/final.odb)
+# BUS_PLAN_DB names another database, such as a released level's.
+BUS_PLAN_DB ?= $(BUILD)/final.odb
+
+bus-plan: $(BUS_PLAN_DB) scripts/bus_plan.tcl | $(LOGS)
+	$(call check_bus_plan,$(BUS_PLAN_DB))
 
 # HOLD BUFFERS
 # The buffers that hold repair added, by kind and by the registers or SRAM pins that they serve,
@@ -281,18 +262,16 @@ hold-buffers: $(REPORTS)/hold_buffers.rpt
 $(REPORTS)/hold_buffers.rpt: $(BUILD)/final.odb scripts/hold_buffers.tcl $(SDC) $(SETUP) | $(REPORTS) $(LOGS)
 	$(call count_hold_buffers)
 
-# PATHS OF THE ECO
-# Setup at SS and hold at FF on the sign-off's parasitics of this level: the block's worst and,
-# on the ECO level, the worst path through each cell that the ECO took. A report of figures.
-.PHONY: eco-paths
+# TIMING OF A ROUTED DATABASE AGAINST THIS CHECKOUT'S CONSTRAINTS
+# Failing endpoints by path class and unit in each mode, at SS on the flow's extraction. RETIME_DB
+# names the database: for the timing plan of the 1 GHz grade, release 1.3's final one.
+.PHONY: retime
 
-# On a level before an ECO, ECO_REPORTS names that ECO's reports, so that the figures before come from
-# the same paths. It defaults to ECO 1's, and ECO 2's figures before need
-# make LEVEL=home_engine_eco1 eco-paths ECO_REPORTS=build/home_engine_eco2/reports.
-ECO_REPORTS ?= $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(REPORTS),build/$(ECO)/reports)
+RETIME_DB ?= $(BUILD)/final.odb
 
-eco-paths: $(BUILD)/final.odb scripts/eco_paths.tcl $(SDC) $(SETUP) | $(REPORTS) $(LOGS)
-	$(call report_eco_paths)
+retime: $(SDC) scripts/retime.tcl | $(REPORTS) $(LOGS)
+	$(call retime,$(RETIME_DB),func)
+	$(call retime,$(RETIME_DB),shift)
 
 # SUPPLY FEED POINTS
 # Where the hub's bump pads cover the M9 straps, written as sign-off's power sources.
@@ -339,12 +318,12 @@ $(IR_LANDINGS_DIR)/%/out/report.json: $(IR_LANDINGS_DIR)/%/landing.toml
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench: $(if $(filter $(ECO_LEVELS),$(LEVEL)),$(BUILD)/src/patched)
+bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(LEVEL).bench -j $(THREADS)
 
 # SIGN-OFF
 # The project's own checks follow the sign-off command.
-OWN_CHECKS := check-final check-clocks scan-shift reset-x bus-plan check-views
+OWN_CHECKS := check-final check-slot check-clocks scan-shift reset-x bus-plan check-views
 
 # The own checks run even when the sign-off command fails, and a level fails if either does.
 signoff-level: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.def views
@@ -353,25 +332,57 @@ signoff-level: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.def views
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# Every level: each is built in turn, since each ECO starts from the level before, then they are
-# signed off two at a time, each with THREADS threads and a log of its own. Three sign-offs side by
-# side need more memory than the machine has.
-SIGNOFF_JOBS ?= 2
-
+# The newest level, the 1 GHz grade. The released levels have a target of their own (RELEASED
+# LEVELS below).
 signoff:
-	$(MAKE) LEVEL=$(DESIGN) finish views
-	$(MAKE) LEVEL=$(ECO) finish views synth
-	$(MAKE) LEVEL=$(ECO2) finish views synth
+	$(MAKE) LEVEL=$(GRADE) finish views
+	$(MAKE) LEVEL=$(GRADE) signoff-level
+
+# RELEASED LEVELS
+# Releases 1.1, 1.2 and 1.3 (levels home_engine, home_engine_eco1 and home_engine_eco2) are rebuilt
+# from the design commit of 1.3, which holds 1.1's RTL, flow and settings unchanged and the patches
+# and scripts of both ECOs. Its files are written to build/released/src, whose own make builds the
+# three levels in turn. Their bench is derived from the project's: the ECO test patches reversed.
+# Each final DEF must equal the one of closing run r24. The sign-off of each level runs from the
+# project's root, so that it compares the project's lock, with the released configuration's paths
+# moved into the released files; then the released make runs the project's own checks of that level.
+# The sign-offs run one at a time: one took up to 27.6 GB, and two side by side were stopped by the
+# kernel for want of memory on a 47 GB machine (runs r24 and r25).
+.PHONY: released
+
+RELEASED_COMMIT := 2fab9b3
+RELEASED := build/released
+RELEASED_SOURCE := $(RELEASED)/src
+RELEASED_LEVELS := home_engine home_engine_eco1 home_engine_eco2
+RELEASED_DEFS := home_engine:7056d81f5461d571d3512b53118b76c6 home_engine_eco1:5c66736d08658e9a01ef0224cbcf6219 \
+  home_engine_eco2:6907f8864fab7511612d45ffbcb1af5b
+RELEASED_TEST_PATCHES := eco/eco2/tb.patch eco/tb.patch
+OWN_CHECKS_RELEASED := check-final check-clocks scan-shift reset-x bus-plan check-views
+
+released:
+	python3 scripts/released.py export --commit $(RELEASED_COMMIT) --out $(RELEASED_SOURCE) --bench tb \
+	  --reverse $(RELEASED_TEST_PATCHES)
+	$(MAKE) -C $(RELEASED_SOURCE) LEVEL=home_engine finish views THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASED_SOURCE) LEVEL=home_engine_eco1 finish views synth THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASED_SOURCE) LEVEL=home_engine_eco2 finish views synth THREADS=$(THREADS)
 	status=0; \
-	running=0; \
-	for level in $(LEVELS); do \
-	  if [ $$running -ge $(SIGNOFF_JOBS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
-	  $(MAKE) LEVEL=$$level signoff-level > build/signoff_$$level.log 2>&1 & \
-	  running=$$((running + 1)); \
+	for entry in $(RELEASED_DEFS); do \
+	  level=$${entry%%:*}; \
+	  found=$$(md5sum < $(RELEASED_SOURCE)/build/$$level/final.def | cut -c1-32); \
+	  if [ "$$found" = "$${entry#*:}" ]; then echo "$$level: final DEF $$found, as r24"; \
+	  else echo "$$level: final DEF $$found differs from r24's $${entry#*:}"; status=1; fi; \
 	done; \
-	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
-	for level in $(LEVELS); do \
+	for level in $(RELEASED_LEVELS); do \
+	  python3 scripts/released.py configure --export $(RELEASED_SOURCE) --out $(RELEASED)/config --level $$level || \
+	    { status=1; continue; }; \
+	  signoff run $(RELEASED)/config/$$level.toml --out build/signoff/$$level -j $(THREADS) $(SIGNOFF_ARGS) \
+	    > build/signoff_$$level.log 2>&1 || status=1; \
+	  $(MAKE) -C $(RELEASED_SOURCE) LEVEL=$$level -k $(OWN_CHECKS_RELEASED) THREADS=$(THREADS) \
+	    > build/checks_$$level.log 2>&1 || status=1; \
+	done; \
+	for level in $(RELEASED_LEVELS); do \
 	  echo "=== $$level"; grep -E '^SIGNOFF|passed, .* failed|FAIL|Error' build/signoff_$$level.log; \
+	  grep -E 'Error|FAIL' build/checks_$$level.log || echo "own checks: no failure printed"; \
 	done; \
 	exit $$status
 
@@ -383,8 +394,8 @@ signoff:
 # another microcode image. The tables go to reports/regress.rst and reports/regress_ci.rst.
 .PHONY: regress regress-ci
 
-REGRESS_DESIGN := $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/design.json)
-REGRESS_SOURCES := $(if $(filter $(DESIGN),$(LEVEL)),,$(BUILD)/src/patched)
+REGRESS_DESIGN ?= design.json
+REGRESS_SOURCES ?=
 REGRESS_MODELS := $(wildcard models/*.v)
 regress_run = python3 scripts/regress.py --level $(LEVEL) --design $(REGRESS_DESIGN) --subset $(1) \
   --out $(BUILD)/regress --report $(REPORTS)/$(2).rst -j $(THREADS) $(if $(REGRESS_CPUS),--cpus $(REGRESS_CPUS)) \
@@ -400,40 +411,22 @@ regress-ci: $(REGRESS_SOURCES) | $(REPORTS)
 
 # CONTINUOUS INTEGRATION
 # Two lanes. The bench lane runs the sign-off command's bench checks (with coverage and mutants)
-# on release 1.1, then the bench of each ECO level on its patched copy, then the CI subset of the
-# seed regression on ECO 2, and on ECO 1 with the workaround image. Releases 1.1 and 1.2 carry
-# the fault that ECO 2 fixes, so their shipped handlers are not regressed. The flow lane runs synthesis and the flow to the placed
-# database, then ECO 2's synthesis and the early checks on that netlist; ECO 2's patches hold
-# ECO 1's. The patched copies are made first, so that the lanes never make them at once. Each
-# lane keeps its own thread count, so the two fill 14 cores.
+# on the 1 GHz grade, then the CI subset of the seed regression. The flow lane runs synthesis and
+# the flow to the placed database, the equivalence of the placed netlist, the early checks and
+# the floorplan check. Each lane keeps its own thread count, so the two fill 14 cores.
 CI_BENCH_THREADS := 6
 CI_FLOW_THREADS := 8
 CI_FLOW_STEPS := tools synth place equivalence early check-floorplan
-CI_ECO_FLOW_STEPS := synth early
-CI_ECO_BENCH_CHECKS := lock,design,bench
-WORKAROUND_IMAGE := ucode/workaround.hex
 
 ci:
 	@mkdir -p build; \
-	for level in $(ECO_LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level build/$$level/src/patched > build/ci_patched.log 2>&1 || \
-	    { cat build/ci_patched.log; echo "=== patched copy of $$level FAILED"; exit 1; }; \
-	done; \
 	{ $(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) && \
-	  for level in $(ECO_LEVELS); do \
-	    $(MAKE) --no-print-directory LEVEL=$$level bench BENCH_CHECKS=$(CI_ECO_BENCH_CHECKS) \
-	      THREADS=$(CI_BENCH_THREADS) || exit 1; \
-	  done && \
-	  $(MAKE) --no-print-directory LEVEL=$(ECO2) regress-ci THREADS=$(CI_BENCH_THREADS) && \
-	  $(MAKE) --no-print-directory LEVEL=$(ECO) regress-ci UCODE=$(WORKAROUND_IMAGE) \
-	    THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
+	  $(MAKE) --no-print-directory regress-ci THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
 	bench_job=$$!; \
 	passed=0; failed=0; \
-	for step in $(CI_FLOW_STEPS) $(addprefix $(ECO2):,$(CI_ECO_FLOW_STEPS)); do \
-	  level=$(DESIGN); target=$$step; \
-	  case $$step in *:*) level=$${step%%:*}; target=$${step#*:};; esac; \
+	for step in $(CI_FLOW_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory LEVEL=$$level $$target THREADS=$(CI_FLOW_THREADS); then \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(CI_FLOW_THREADS); then \
 	    passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
