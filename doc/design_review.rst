@@ -688,9 +688,10 @@ the netlist change matches the RTL for every register value. The findings:
      - ``multicast_header_held`` leaves out the slot's data flag, which chooses between the
        launch and the queued path.
      - low
-     - Not added: the RTL change is frozen at the release's design commit. The flag is
-       written by the same gated clock as the header, which ``slot_free`` covers.
-     - ``slot_free``
+     - Not added in 1.3, whose RTL change was frozen at its design commit. The RTL of record
+       of the 1 GHz grade adds the flag to the assertion; a probe variant that inverts only
+       the flag on the writes that the fix holds back fails it in run ``acks`` (run r26).
+     - ``multicast_header_held``, run r26
    * - G9
      - Every empty multicast that met a full queue came from the directed case; no random
        run produced one.
@@ -698,3 +699,127 @@ the netlist change matches the RTL for every register value. The findings:
      - Noted in run r22 and in the README's weaknesses.
      - run r22
 
+Timing plan of the 1 GHz grade
+------------------------------
+
+A reader with no part in the plan read doc/timing_plan.rst against the requirements, the grade's
+limits and the specification, and checked its figures against the reports of run r26. The
+figures were found right but for those corrected below; the causes of the claim and lookup
+paths and three of the four RTL candidates were wrong or already in 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The plan took F1 and F2 in turn at placement, but trial a (F1) already closed at the
+       flow's extraction, and F2 lost 9 ps of setup after routing at the flow.
+     - high
+     - Steps are now judged by the sign-off's own slack. Both trials were timed by it: a +23.8 /
+       +6.4 ps, b +18.3 / +3.1 ps (setup SS / hold FF). F2 is kept for the placed bar, with its
+       cost stated.
+     - run r26, Trials
+   * - P2
+     - The claim candidate sped up the set compare of a DIRWR, which writes ``claim_valid`` only
+       at the edge; the 164 failing endpoints read the claim of the context in EX.
+     - high
+     - C4 and the candidate now name the read of ``claim_valid[ex_ctx]`` and its corrections. Not
+       taken: no claim path is short after F1 and F2.
+     - Timing plan, C4 and F5; run r26
+   * - P3
+     - Registering the next head's address a cycle ahead is already in 1.3; the failing inbound
+       paths start at the head's message type.
+     - high
+     - C4 says so; the candidate is now the reply decode a cycle ahead. Not taken.
+     - Timing plan, C4 and F5
+   * - P4
+     - Registering the round-robin pick adds a selection stage (wake 3 to 4 cycles, lower
+       throughput); forming it a cycle early loads paths that already fail.
+     - high
+     - Candidate withdrawn. F5 now rules out any change that adds a cycle to the issue loop or
+       the wake.
+     - Timing plan, F5
+   * - P5
+     - Moving SRAM feed points later trades read paths for write paths and raises the hold of
+       every SRAM input, as in release 1.0 (1,657 hold buffers); the skew range 13 to 93 ps was
+       wrong.
+     - high
+     - F3 moves no feed point; a group is timed both ways and its hold buffers counted first, and
+       no offset goes below the macro derate (24 ps). C2 gives 40 to 63 ps on register paths, 75
+       to 93 ps into SRAMs and 12 ps out of the directory.
+     - Timing plan, C2 and F3
+   * - P6
+     - Figures on paths through the typical-only SRAM views were not marked as estimates.
+     - medium
+     - Marked in the plan and in run r26.
+     - Timing plan, Release 1.3 at 1.000 ns
+   * - P7
+     - The clock-gate enable class had no fix, and it limits trial a (+11.1 ps into a
+       program-counter gate).
+     - medium
+     - C5 added; F3 names cloning the gate nearer its registers. Not needed: the class passes at
+       the sign-off.
+     - Timing plan, C5 and F3; run r26
+   * - P8
+     - The table of worst pairs left out directory to context store (-44.9 ps) and directory to
+       write-back room (-37.4 ps), where no station may be added.
+     - medium
+     - Both rows added; F5 rules out a station on the write-back room path.
+     - Timing plan
+   * - P9
+     - The directory write candidate aimed at trial a's correction path, not 1.3's write from EX,
+       and moved logic into MEM, whose read paths fail most.
+     - medium
+     - Candidate now splits the encoder in EX and keeps the correction's edges. Not taken.
+     - Timing plan, C3 and F5
+   * - P10
+     - Fold equivalence was assumed for candidates that add registers; model runs and review rows
+       were not scheduled.
+     - medium
+     - F5 requires the proof before a change is taken, the models, and a review row. No RTL
+       change was made, and the proof of record stands.
+     - Timing plan, F5; make fold-equivalence
+   * - P11
+     - The test list for RTL changes had no reset, mode, gating or error cases.
+     - medium
+     - F5 lists the four-state run, scan shift, resets of each domain in traffic and the error
+       cases.
+     - Timing plan, F5
+   * - P12
+     - The repairs after the tree bar SLVT and swap it out again, so F1's SLVT lever is undone;
+       the 1.6% and depth figures were off.
+     - medium
+     - C1 corrected (tree stage 6.0% on 1.3, 1.6% routed; 12 to 24 cells). The share after
+       routing is counted by ``make check-clocks`` in each closing run; SLVT stays barred after
+       the tree while timing passes.
+     - Timing plan, C1 and F1; closing run
+   * - P13
+     - The shift-mode reasoning was wrong: the flow reads only the func constraints and holds the
+       test controls at 0 in its hold repairs.
+     - medium
+     - Corrected. ``make retime`` now reports hold at FF as well as setup at SS in each mode, and
+       the sign-off times shift at every corner.
+     - Timing plan, Risks; scripts/retime.tcl
+   * - P14
+     - The crossing figure was wrong (175.7 ps at 1.111 ns on 1.1), and the core reset's bound
+       was missing.
+     - low
+     - Corrected: about 65 ps at 1.000 ns on 1.3's database; the reset bound is listed.
+     - Timing plan
+   * - P15
+     - No hold margin was given; at 900 MHz the flow's +8.1 ps meant +1.0 to +1.6 ps at the
+       sign-off.
+     - low
+     - The repair on extracted wires keeps 15 ps (was 8 ps).
+     - tools/pnr_hooks.tcl; closing run
+   * - P16
+     - Areas quoted as standard cells included the macros; r26 did not exist; the specification's
+       clock table read 1.111 ns; the throughput, handler-length and IR bars were missing.
+     - low
+     - Corrected; the specification's clock table names both grades; the bars are listed.
+     - Timing plan; specification, Clocks, resets and modes

@@ -5,8 +5,9 @@ The home engine keeps the lines of one address-interleaved home slice coherent f
 to 64 nodes. Requests arrive from the hub crossbar, each one takes a handler context,
 and microcode runs the protocol: it reads and updates the directory, sends messages
 to nodes or to home memory, and suspends the context until the reply comes back. The
-hub carries four copies. The block is closed once, flat, as ``home_engine``, in
-ASAP7 at 900 MHz, with 22 SRAM macros.
+hub carries four copies. The block is closed flat, as ``home_engine``, in ASAP7 with
+22 SRAM macros, in two speed grades of the same RTL, outline and pins: 900 MHz
+(releases 1.1 to 1.3) and 1 GHz (level ``home_engine_1g``).
 
 What is seen at the ports and registers is in the interface document (Interface of
 the home engine); this document says how the engine produces it, and derives the main
@@ -920,7 +921,7 @@ Clocks, resets and modes
      - ``shift``
    * - core
      - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.000 ns (1 GHz grade); 1.111 ns (900 MHz grade, releases 1.1 to 1.3)
      - 10 ns
    * - ring
      - ``ring_clk``

@@ -217,6 +217,13 @@ with_test_controls_free {
     set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
     repair_design
 }
+
+# SETUP REPAIR BEFORE THE TREE
+# repair_design sizes for slew and load alone. At 1 GHz that left the directory ways' write data,
+# one net to eight SRAMs 138 um apart, on two INVx1 of 203 and 363 ps (placed slack -122 ps in
+# the first trial). Sizing and buffering for setup here, with ideal clocks and without SLVT,
+# which stays kept for the repair after the tree.
+repair_timing -setup -setup_margin 0
 report_design_area
 
 # DETAILED PLACEMENT
