@@ -10,8 +10,6 @@ synthesize_list = $(SYNTH) tools/synth.tcl $(BUILD) $(1)
 # PLACE AND ROUTE
 PNR := laypnr -exit -no_init -no_splash
 run_stage = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl
-run_eco = HE_BUILD=$(BUILD) HE_BASE=$(BASE) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/eco.log \
-  $(ECO_SCRIPT)
 run_views = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(1) $(PNR) -threads $(THREADS) -log $(LOGS)/views_$(1).log flow/views.tcl
 write_view_sdc = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=$(2) HE_MODE=$(1) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/view_sdc_$(1).log flow/view_sdc.tcl
@@ -25,9 +23,6 @@ check_bus_plan = HE_BUILD=$(BUILD) HE_CHECK_DB=$(1) HE_THREADS=$(THREADS) $(PNR)
   -log $(LOGS)/bus_plan.log scripts/bus_plan.tcl
 count_hold_buffers = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/hold_buffers.log \
   scripts/hold_buffers.tcl
-report_eco_paths = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_PARASITICS=build/signoff/$(LEVEL)/parasitics \
-  HE_ECO_REPORTS=$(ECO_REPORTS) $(PNR) \
-  -threads $(THREADS) -log $(LOGS)/eco_paths.log scripts/eco_paths.tcl
 retime = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CHECK_DB=$(1) HE_MODE=$(2) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/retime_$(2).log scripts/retime.tcl
 find_feed_points = HE_BUILD=$(BUILD) $(PNR) -log $(1) scripts/feed_points.tcl
