@@ -279,9 +279,26 @@ for {set round 0} {$round <= $sram_levels} {incr round} {
     detailed_placement
 }
 
+# A lift that took an SRAM further from the mean than the level below it is undone: at 1 GHz
+# one line-buffer lane went from +0.8 to -48.9 ps, 49 ps ahead of every register.
+set returned {}
+dict for {index entry} $sram_feeds {
+    lassign $entry name pin besides offsets
+    if {[llength $offsets] >= 2 && abs([lindex $offsets end]) > abs([lindex $offsets end-1])} {
+        set besides [lrange $besides 0 end-1]
+        hang_sram_driver $index [lindex $besides end]
+        dict set sram_feeds $index [list $name $pin $besides $offsets]
+        lappend returned $name
+    }
+}
+if {[llength $returned] > 0} {
+    detailed_placement
+}
+
 set report [open $reports/cts_sram_clocks.rpt w]
 puts $report [format "mean arrival at the registers (FF): %.1f ps" $mean]
 puts $report "input register gates a level higher: [join $input_gates { }]"
+puts $report "SRAMs back one level after a lift that overshot: [join $returned { }]"
 dict for {index entry} $sram_feeds {
     lassign $entry name pin besides offsets
     puts $report [format "%-56s levels up %d  offsets from the mean (FF) %s ps" $name [expr {[llength $besides] - 1}] \

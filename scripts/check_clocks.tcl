@@ -25,9 +25,8 @@ proc result {name ok detail} {
 # register, or an arrival that the timer cannot give, fails.
 # Sinks are the clock pins of flops and SRAMs; the clock gates' own pins sit higher in the tree.
 # The timer gives the arrival of the first corner, so the figures are at SS. The bound on the
-# spread of arrivals over all sinks is a tenth of the period: the tree is built to 40 ps, and the
-# timing checks judge the skew that matters, between launch and capture.
-set skew_limit {clk 0.111 ring_clk 1.0}
+# spread of arrivals over all sinks is a tenth of the clock's period in the SDC: the tree is
+# built to 40 ps, and the timing checks judge the skew that matters, between launch and capture.
 set sink_cells [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ DFF* || ref_name =~ fake*"]
 set sinks [get_pins -of_objects $sink_cells -filter "is_clock == 1"]
 foreach clock {clk ring_clk} {
@@ -56,9 +55,9 @@ foreach clock {clk ring_clk} {
         set low [tcl::mathfunc::min {*}$arrivals]
         set high [tcl::mathfunc::max {*}$arrivals]
         set skew [expr {$high - $low}]
+        set skew_limit [expr {[get_property [get_clocks $clock] period] / 10.0}]
         result latency_${clock}_$corner 1 [format "%d sinks, insertion %.1f to %.1f ps, latest at %s" [llength $arrivals] $low $high $latest]
-        result skew_${clock}_$corner [expr {$skew <= 1000 * [dict get $skew_limit $clock]}] \
-            [format "%.1f ps, at most %.0f ps" $skew [expr {1000 * [dict get $skew_limit $clock]}]]
+        result skew_${clock}_$corner [expr {$skew <= $skew_limit}] [format "%.1f ps, at most %.0f ps" $skew $skew_limit]
     }
 }
 
