@@ -89,11 +89,16 @@ request slot is written while a multicast is under way or the request queue is f
 Building earlier releases
 -------------------------
 
-Main builds releases 1.1 (``LEVEL=home_engine``), 1.2 (``home_engine_eco1``) and 1.3
-(``home_engine_eco2``); ``make signoff`` builds and signs off all three. 1.1's RTL, flow and
-settings are those of its design commit, and its final DEF is the same. Its bench differs
-from 1.1's in one respect: the ring clock's period and first edge come from plusargs, whose
-defaults give 1.1's runs exactly, so that the seed regression can vary them on every level.
+``make released`` rebuilds releases 1.1 (level ``home_engine``), 1.2 (``home_engine_eco1``)
+and 1.3 (``home_engine_eco2``) from the design commit of 1.3, 2fab9b3, which holds 1.1's RTL,
+flow and settings unchanged and both ECOs as patches and scripts. It writes that commit's files
+to ``build/released/src`` and builds the three levels there with that commit's own make, then
+checks each final DEF against closing run r24, signs each level off from the project's root so
+that the sign-off compares the project's lock, and runs that level's own checks with the
+released make. The sign-offs run one at a time, since two side by side ran out of memory on a
+47 GB machine in r24 and r25. The bench of each level is derived from the locked bench of 1.3
+by reversing the ECOs' test changes; it equals the bench of 2fab9b3 file by file. The target
+needs the full history of the clone. Run r26 records its first run against today's lock.
+
 Release 1.0 is built from its release commit: ``git checkout 9bc4692`` (tag ``v1.0``), then
 ``make signoff``.
-
