@@ -244,6 +244,43 @@ views are abstract and typical only.
      - none
      - 0
      - as r24
+   * - r26 RTL of record, released levels, 1.3 at 1.000 ns
+     - 48e73aa to 5895e9a
+     - fold proved and regressed; 1.1, 1.2 and 1.3 rebuilt by make released, SIGNOFF PASS
+       against today's lock; 1.3's routed database timed at 1.000 ns
+     - -66.5 (1.3 at 1.000 ns, flow's extraction)
+     - -15,005
+     - 0 failing (FF)
+     - none
+     - 0
+     - as r24
+   * - r26 trial a, 1 GHz
+     - 48e73aa, flow of 1.3
+     - routed and finished; sign-off timing checks
+     - placed -122.2; flow +11.1; sign-off +23.8
+     - placed -690.4; 0 after routing
+     - flow +8.2, sign-off +6.4 (FF)
+     - none
+     - not run
+     - 26,414 placed (design area, with macros)
+   * - r26 trial b, 1 GHz
+     - ab8a0dd (setup repair before the tree)
+     - routed and finished; sign-off timing checks
+     - placed +16.1; flow +2.0; sign-off +18.3
+     - 0
+     - flow +8.1, sign-off +3.1 (FF)
+     - none
+     - not run
+     - 26,418 placed
+   * - r26 trial c, 1 GHz
+     - 5895e9a (hold margin 15 ps, SRAM lifts that overshoot undone)
+     - routed, finished, the project's checks
+     - placed +16.1; flow +3.0
+     - 0
+     - flow +15.1 (FF)
+     - none
+     - not run
+     - 26,711 routed; clock spread 93.0 ps
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -253,6 +290,7 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r15_release.rst``, ``r16_reset_turn_fault.rst``, ``r17_eco_trials.rst``,
 ``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``,
 ``r21_empty_multicast_fault.rst``, ``r22_eco2_tests_and_first_signoff.rst``,
-``r23_failed_closing.rst``, ``r24_closing_signoff.rst``, ``r25_release.rst``.
+``r23_failed_closing.rst``, ``r24_closing_signoff.rst``, ``r25_release.rst``,
+``r26_fold_plan_trials.rst``.
 ``signoff.csv`` holds r24's figures for all three levels, against which the next whole run of
 each level is compared.
