@@ -45,7 +45,7 @@ Each sign-off compared the project's lock (``lock`` 3 of 3) and the figures of r
 22 of 22). The released make's own checks then passed on each level: floorplan 32 of 32,
 clocks 5 of 5, scan shift through 16 chains, reset-x, bus plan 17 of 17, and the timing
 models against the block (1,338 ports, none beyond 2 ps, at SS and FF). The whole target took
-1 hour 34 minutes on seven threads, the three sign-offs one after another (about 22, 26 and 26
+1 hour 34 minutes on seven threads, the three sign-offs one after another (about 25, 27 and 30
 minutes), with other work on the machine.
 
 1.3 at 1.000 ns
