@@ -143,19 +143,15 @@ clocked from their pins.
 Measured figures
 ----------------
 
-The figures come from ECO 2's routed database of run r24 (release 1.3, see the run table),
-the closing run from a clean clone at d8dad08, measured by ``make bus-plan`` in that run. They
-equal those of release 1.2 in the same run but for four slacks: ``outbound_data`` 106.0 ps
-(107.6), ``send_header`` 121.1 ps (122.0) on its worst hop, ``out_header_q[53]`` to its
-output pin, and two that moved by 0.1 ps. ECO 2's wiring lies beside the outbound port, but
-none of those hops' nets is among its nets; the cause was not traced, as for the 2.4 ps of
-release 1.2 against 1.1 (122.0 against 124.4 ps). Slack
-is the worst setup slack at the slow corner in the functional mode, with the flow's
+The figures come from the routed database of the 1 GHz grade, the closing run r27 from a clean
+clone, measured by ``make bus-plan`` (the final DEF of r27 equals the one measured). Slack is
+the worst setup slack at the slow corner in the functional mode at 1.000 ns, with the flow's
 extraction, over every hop of the bus. The extent is the box around the bus's source, station
 and end pins. Wire counts the routed length of every net between two stages, and a net that
 also feeds another bus is counted whole, so the three buses from the line buffers show nearly
 the same length. Figures of buses that start or end at an SRAM rest on the abstract SRAM
-views and are estimates.
+views and are estimates. The grade keeps 1.3's stations, layers and macro places; only the
+repeaters and the sizes of the cells between them differ.
 
 .. list-table::
    :header-rows: 1
@@ -171,147 +167,206 @@ views and are estimates.
    * - writeback
      - 256
      - 5
-     - 265 x 93
+     - 265 x 95
      - M2 17%, M3 16%, M4 35%, M5 6%, M6 26%, M7 1%
-     - 92665
-     - 601 (0)
-     - 124.4
+     - 93442
+     - 705 (40)
+     - 84.2
    * - writeback_address
      - 40
      - 5
-     - 265 x 50
-     - M2 13%, M3 16%, M4 27%, M5 10%, M6 32%, M7 2%
-     - 16551
-     - 146 (1)
-     - 204.0
+     - 265 x 48
+     - M2 17%, M3 17%, M4 29%, M5 8%, M6 27%, M7 2%
+     - 16287
+     - 160 (5)
+     - 141.5
    * - read_return
      - 256
      - 1
      - 80 x 93
-     - M2 12%, M3 15%, M4 21%, M5 24%, M6 17%, M7 11%
-     - 35514
-     - 527 (269)
-     - 397.4
+     - M2 14%, M3 12%, M4 20%, M5 24%, M6 18%, M7 13%
+     - 36606
+     - 926 (667)
+     - 322.1
    * - line_fill
      - 256
      - 1
-     - 224 x 91
-     - M2 12%, M3 11%, M4 32%, M5 10%, M6 30%, M7 5%
-     - 78747
-     - 345 (0)
-     - 124.4
+     - 225 x 92
+     - M2 12%, M3 9%, M4 32%, M5 10%, M6 31%, M7 6%
+     - 79423
+     - 459 (50)
+     - 84.2
    * - lookup
      - 40
      - 2
-     - 177 x 74
-     - M2 14%, M3 23%, M4 28%, M5 11%, M6 21%, M7 3%
-     - 40162
-     - 421 (0)
-     - 72.8
+     - 179 x 60
+     - M2 14%, M3 23%, M4 28%, M5 12%, M6 19%, M7 4%
+     - 39712
+     - 439 (7)
+     - 54.9
    * - request_header
      - 64
      - 1
-     - 177 x 52
-     - M2 9%, M3 15%, M4 23%, M5 13%, M6 35%, M7 5%
-     - 19631
-     - 167 (55)
-     - 204.0
+     - 179 x 66
+     - M2 11%, M3 16%, M4 25%, M5 13%, M6 30%, M7 5%
+     - 19147
+     - 217 (108)
+     - 141.5
    * - directory_read
      - 128
      - 1
-     - 121 x 67
-     - M2 11%, M3 11%, M4 20%, M5 22%, M6 25%, M7 11%
-     - 77057
-     - 61 (0)
-     - 68.9
+     - 121 x 68
+     - M2 8%, M3 12%, M4 18%, M5 22%, M6 28%, M7 12%
+     - 82010
+     - 33 (0)
+     - 30.7
    * - directory_write
      - 128
      - 0
-     - 138 x 133
-     - M2 5%, M3 11%, M4 13%, M5 20%, M6 33%, M7 17%
-     - 58563
-     - 753 (0)
-     - 80.6
+     - 130 x 131
+     - M2 6%, M3 11%, M4 15%, M5 18%, M6 33%, M7 17%
+     - 55649
+     - 563 (0)
+     - 43.6
    * - result_write
      - 64
      - 0
-     - 96 x 94
-     - M2 11%, M3 16%, M4 17%, M5 28%, M6 14%, M7 14%
-     - 31776
-     - 281 (1)
-     - 276.4
+     - 98 x 94
+     - M2 10%, M3 14%, M4 17%, M5 27%, M6 16%, M7 16%
+     - 32229
+     - 241 (0)
+     - 207.9
    * - result_bypass
      - 64
      - 1
-     - 80 x 70
-     - M2 12%, M3 16%, M4 19%, M5 26%, M6 15%, M7 11%
-     - 16569
-     - 177 (0)
-     - 450.6
+     - 83 x 71
+     - M2 13%, M3 12%, M4 20%, M5 23%, M6 18%, M7 14%
+     - 18445
+     - 184 (0)
+     - 330.6
    * - microcode_fetch
      - 64
      - 1
-     - 87 x 86
-     - M2 4%, M3 15%, M4 11%, M5 29%, M6 29%, M7 12%
-     - 11116
-     - 12 (0)
-     - 506.0
+     - 94 x 83
+     - M2 4%, M3 16%, M4 14%, M5 28%, M6 26%, M7 12%
+     - 11906
+     - 19 (0)
+     - 300.9
    * - lock_address
      - 40
      - 1
-     - 91 x 69
-     - M2 7%, M3 10%, M4 23%, M5 18%, M6 27%, M7 15%
-     - 9961
-     - 112 (0)
-     - 470.0
+     - 81 x 50
+     - M2 6%, M3 10%, M4 23%, M5 21%, M6 25%, M7 15%
+     - 10009
+     - 93 (0)
+     - 476.2
    * - line_word_write
      - 64
      - 0
-     - 111 x 70
-     - M2 5%, M3 14%, M4 17%, M5 28%, M6 18%, M7 18%
-     - 27336
-     - 143 (0)
-     - 321.3
+     - 103 x 63
+     - M2 4%, M3 10%, M4 16%, M5 28%, M6 22%, M7 20%
+     - 27940
+     - 186 (48)
+     - 265.9
    * - line_word_read
      - 64
      - 1
-     - 89 x 67
-     - M2 4%, M3 7%, M4 16%, M5 15%, M6 40%, M7 18%
-     - 92611
-     - 0 (0)
-     - 410.9
+     - 90 x 66
+     - M2 3%, M3 7%, M4 15%, M5 17%, M6 41%, M7 17%
+     - 96164
+     - 1 (0)
+     - 282.8
    * - memory_write
      - 256
      - 1
      - 53 x 75
-     - M2 4%, M3 7%, M4 16%, M5 15%, M6 39%, M7 18%
-     - 94212
+     - M2 4%, M3 7%, M4 15%, M5 16%, M6 41%, M7 17%
+     - 97869
      - 0 (0)
-     - 599.0
+     - 488.7
    * - outbound_data
      - 256
      - 1
      - 211 x 186
-     - M2 4%, M3 7%, M4 16%, M5 16%, M6 39%, M7 18%
-     - 98317
-     - 307 (0)
-     - 106.0
+     - M2 4%, M3 8%, M4 15%, M5 17%, M6 41%, M7 17%
+     - 98041
+     - 259 (0)
+     - 243.2
    * - send_header
      - 64
      - 2
-     - 170 x 72
-     - M2 11%, M3 16%, M4 25%, M5 14%, M6 25%, M7 10%
-     - 22632
-     - 265 (0)
-     - 121.1
+     - 173 x 71
+     - M2 10%, M3 16%, M4 24%, M5 16%, M6 26%, M7 8%
+     - 22774
+     - 227 (1)
+     - 71.7
 
-The tightest buses are the directory read, which ends at ``wb_word`` with 68.9 ps to spare on
-a path from way 7 through the tag compare and the hit select, of which about 240 ps is the
-clock-to-output of the abstract SRAM view with its 10% derate, and the lock match from the
-two lookahead address registers, 72.8 ps into the dispatcher's ``putx_target_q``. The
-directory write data has 80.6 ps, from EX's owner operand into way 7, and the outbound data
-reaches the west output pins with 107.6 ps. The write-back stream has 124.4 ps on its worst
-hop, the input pin to ``in_flit_q``.
+Release 1.3's routed database, timed the same way at 1.000 ns (run r26), falls short on three
+buses; the grade closes them by sizing and by the clock tree, with no new station:
+
+.. list-table:: Worst slack (ps) at 1.000 ns
+   :header-rows: 1
+
+   * - bus
+     - 1 GHz grade (r27)
+     - 1.3 at 1.000 ns (r26)
+   * - ``writeback``
+     - 84.2
+     - 68.4
+   * - ``writeback_address``
+     - 141.5
+     - 148.0
+   * - ``read_return``
+     - 322.1
+     - 331.4
+   * - ``line_fill``
+     - 84.2
+     - 68.4
+   * - ``lookup``
+     - 54.9
+     - -38.2
+   * - ``request_header``
+     - 141.5
+     - 148.0
+   * - ``directory_read``
+     - 30.7
+     - -42.1
+   * - ``directory_write``
+     - 43.6
+     - -30.4
+   * - ``result_write``
+     - 207.9
+     - 165.4
+   * - ``result_bypass``
+     - 330.6
+     - 339.6
+   * - ``microcode_fetch``
+     - 300.9
+     - 395.0
+   * - ``lock_address``
+     - 476.2
+     - 359.0
+   * - ``line_word_write``
+     - 265.9
+     - 210.3
+   * - ``line_word_read``
+     - 282.8
+     - 299.9
+   * - ``memory_write``
+     - 488.7
+     - 488.0
+   * - ``outbound_data``
+     - 243.2
+     - 50.0
+   * - ``send_header``
+     - 71.7
+     - 65.1
+
+The tightest buses of the grade are the directory read, 30.7 ps into ``wb_word`` through the
+tag compare and the hit select, of which about 240 ps is the clock-to-output of the abstract
+SRAM view with its 10% derate, the directory write data from EX's operands, 43.6
+ps, and the lock match from the two lookahead address registers, 54.9 ps. At 900 MHz, in
+release 1.3, the same three had 68.9, 80.6 and 72.8 ps.
 
 Check
 -----

@@ -287,7 +287,10 @@ and the clock gates of the pipeline, lock table, line-buffer path and context st
   84 um from the nearest row in the north row. The driver is fed by a BUFx12 beside a tree
   buffer, on that buffer's input net, and SRAMs that meet at one tree buffer share it. The
   feed starts beside the leaf buffer nearest the pin and climbs the tree, three levels at
-  most, until the SRAM pin is no later than the registers' mean arrival at FF.
+  most, until the SRAM pin is no later than the registers' mean arrival at FF. A climb that
+  leaves the pin further from the mean than the level below is taken back: at 1 GHz one
+  line-buffer lane went from +0.8 to -48.9 ps, and the spread of all sink arrivals broke the
+  tenth of the period (100 ps). With ten SRAMs a level lower it is 93.0 ps (run r26).
 - The placement estimate gives a driver's wire over a north-row macro twice the delay that
   it has once routed (64 against 30 ps at FF on directory way 0), so half of that wire's
   estimate is taken off before the comparison. Aimed at the estimate alone, the north row
@@ -429,7 +432,10 @@ addresses 119 to 17, the outbound header slots 112 to 57, ``wdata_q`` 122 to 4 a
 request FIFO 107 to 2. The largest group left is the microcode write data into the two fetch
 banks (470 buffers), where the macros' 50 ps hold time meets write-data registers a few
 cells away. Those paths carry over 600 ps of setup slack, so a later clock leaf for the
-write-data registers would take most of these buffers off. That change is untried.
+write-data registers would take most of these buffers off. That change is untried. On the 1
+GHz grade the fetch banks hang a level lower and the repair on extracted wires keeps 15 ps of
+margin, so fetch bank 1's write data takes 631 buffers and ``fill_data_q`` 619, of 2,267 in
+all (run r27).
 
 Scan chains
 -----------
