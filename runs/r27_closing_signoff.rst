@@ -82,6 +82,20 @@ other two random starts and the all-ones start give the same)::
 ``make retime`` on the final database reads no failing endpoint in either mode, setup at SS or
 hold at FF, at the flow's extraction.
 
+Hold buffers by kind and by the group that they serve (``make hold-buffers``, from the head
+of ``reports/hold_buffers.rpt``)::
+
+    total 2267, area 177.1 um2
+      scan_hop          726     54.5 um2
+      sram_input        761     60.8 um2
+      input_pin         733     58.3 um2
+      register           47      3.5 um2
+         631       0  u_pipeline.u_fetch.g_bank[1].u_bank.u_macro wd_in
+         619       0  u_front.u_memory_port.fill_data_q[]
+         111     108  u_front.u_outbound.g_queue[].g_slot[].header_q[]
+         101     101  u_front.u_lock_table.g_address[].value_q[]
+          86      86  u_front.u_inbound.u_response_fifo.g_entry[].value_q[]
+
 The sign-off's proof against the RTL leaves 239 of 42,246 compare points to its random runs,
 which found no difference (the groups are in r26). The hold buffers went from 1,266 to 2,267:
 631 sit on the microcode write data into fetch bank 1 and 619 on the memory read data into
