@@ -11,6 +11,61 @@ Figures that rest on the SRAM macros (their timing, power and IR drop) are estim
 the macros are abstract views with a typical timing view alone and no layout beyond
 their pins and obstructions.
 
+The 1 GHz grade
+---------------
+
+Release 2.0 is the block at 1 GHz, level ``home_engine_1g``. It drops into the same hub slot as
+release 1.3: the same outline, keep-out, macro places, pin positions and layers, checked
+against 1.3's final DEF by ``make check-slot`` (1,344 pins, the outline and the 30 blockages
+equal). No pin moved. Its function, registers and microcode image are 1.3's, since both ECOs
+are folded into its RTL; it carries ``STATUS.corrected`` and the fix of the empty multicast in
+its own logic, and needs no workaround image.
+
+What differs from 1.3 for the hub:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1 GHz grade
+     - 1.3 (900 MHz)
+   * - core clock
+     - 1.000 ns
+     - 1.111 ns
+   * - port budgets, crossbar and memory, input and output delay
+     - 500 ps and 400 ps
+     - 555 ps and 445 ps
+   * - scan ports of chains 0 to 14 in ``func``
+     - 500 ps
+     - 555 ps
+   * - crossings between the clocks and the core reset, from the pin
+     - 1.000 ns
+     - 1.111 ns
+   * - clock insertion at SS, registers and SRAMs
+     - 233.6 to 326.6 ps
+     - 244.2 to 336.1 ps
+   * - SLVT cells
+     - 761, 1.3%
+     - 905, 1.6%
+   * - hold buffers
+     - 2,267
+     - 1,266
+   * - power at the workload, typical corner
+     - 104.1 mW (SRAMs 94.6 mW)
+     - 94.1 mW
+   * - static IR drop at the assumed landing, VDD and VSS
+     - 1.76% and 2.08%
+     - 1.59% and 1.87%
+   * - scan chains of 839 flops, which invert from ``scan_in`` to ``scan_out``
+     - 0 and 7
+     - 0 and 10
+
+The ring, its budgets (4 ns against ``ring_clk``) and the shift mode at 100 MHz are the same.
+The grade's netlist, placement and tree are its own, so its timing models, parasitics and scan
+patterns must come from its own views, never from 1.3's. Its views come from ``make views``
+(the default level) in ``build/home_engine_1g/views/``, with the same file names; those of the
+900 MHz releases come from ``make released``, in ``build/released/src/build/<level>/views/``.
+
 Views
 -----
 
@@ -18,13 +73,12 @@ Release 1.3 is ECO 2 (doc/eco2.rst) on release 1.2's routed block, and 1.2 is EC
 (doc/eco.rst) on 1.1's: the same outline, pins, placement, base layers, clock tree and power
 grid in all three. ECO 1 adds ``STATUS.corrected`` (interface document, Registers); ECO 2 keeps
 a multicast with an empty mask out of the request slots, which fixes the fault of 1.1 and 1.2
-described below. Both are built from spare cells and wired on M1 to M4. The views of 1.3 come
-from its level, ``make LEVEL=home_engine_eco2 views``, in ``build/home_engine_eco2/views/``;
-those of 1.2 and 1.1 stay in ``build/home_engine_eco1/views/`` and ``build/home_engine/views/``.
-The file names are the same.
+described below. Both are built from spare cells and wired on M1 to M4. ``make released``
+writes the views of 1.1, 1.2 and 1.3 into ``build/released/src/build/<level>/views/``, and
+``make views`` those of the 1 GHz grade into ``build/home_engine_1g/views/``. The file names
+are the same.
 
-``make views`` writes every view into ``build/home_engine/views/`` from the final
-database of the routed block. The models, the parasitics and the constraints come from
+Each level's views are written from the final database of the routed block. The models, the parasitics and the constraints come from
 sessions of the router's timer, one corner or one mode at a time.
 
 .. list-table::
@@ -394,11 +448,17 @@ banks of the south band. The ECOs of releases 1.2 and 1.3 change no supply shape
 power by under 1 uW; at the origin the drop of 1.3 is 1.586% on VDD and 1.874% on VSS, as
 1.1's (run r24).
 
+On the 1 GHz grade (run r27 and ``make ir-landings`` on the same database) the drop at the
+origin above is 1.76% on VDD and 2.08% on VSS. Over the 32 landings the worst rail lies between
+1.91% (offset (62.5, 37.5) um) and 2.51% (offset (87.5, 12.5) um), again at the context-store
+banks; run r28's record holds the table.
+
 The block is one level, so its static IR limit of 3% per rail is its own. A hub that
 adds its own drop to the block's must share the 3% between its levels.
 
-Power at the testbench's workload, typical corner, from run r24's sign-off of release 1.3 (the
-same as 1.1's in r14 and 1.2's in r19): 94.1 mW, of
+Power at the testbench's workload, typical corner: 104.1 mW on the 1 GHz grade (run r27), of
+which the SRAMs take 94.6 mW, and on release 1.3 (run r24's sign-off, the same as 1.1's in r14
+and 1.2's in r19) 94.1 mW, of
 which the 22 SRAMs take 85.5 mW at their Liberty power (2.55 mW for each 256 x 128,
 4.97 mW for each 64 x 64 and 4.98 mW for each 128 x 64 register file; estimates).
 
@@ -414,7 +474,7 @@ Clocks and port budgets
      - ``shift``
    * - core
      - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.000 ns (1 GHz grade); 1.111 ns (900 MHz, releases 1.1 to 1.3)
      - 10 ns
    * - ring
      - ``ring_clk``
@@ -430,19 +490,19 @@ Clocks and port budgets
      - ``shift``
    * - ``xbar_*``
      - ``clk``
-     - 555 ps
-     - 555 ps
+     - 500 ps (900 MHz: 555 ps)
+     - as ``func``
    * - ``mem_*``
      - ``clk``
-     - 445 ps
-     - 445 ps
+     - 400 ps (900 MHz: 445 ps)
+     - as ``func``
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 4 ns
      - 4 ns
    * - ``scan_in*``, ``scan_out*``
      - ``clk`` (chain 15: ``ring_clk``)
-     - 555 ps
+     - 500 ps (900 MHz: 555 ps)
      - 4 ns
 
 Setup uncertainty is 35 ps and hold 8 ps on both clocks, with 5% OCV. Delays count
@@ -634,6 +694,10 @@ one flop of each other in length. In ``shift`` both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1; ``test_mode`` also hands the reset pins straight to
 the logic, and the clock gates open on ``scan_en``. ``make scan-shift`` shifts a pattern
 through every chain of the final netlist.
+
+The 1 GHz grade stitches its own chains: chains 0 and 7 hold 839 flops and invert from
+``scan_in`` to ``scan_out``, the others of chains 0 to 14 hold 840 and do not, and chain 15
+holds the 210 ring flops. Its patterns come from its own netlist.
 
 In release 1.2 the ECO's register ``STATUS.corrected`` sits on chain 5, which grows from 839
 to 840 flops. Every hop inverts, so chain 5's polarity at ``scan_out[5]`` is the opposite of

@@ -41,6 +41,13 @@ release run is ``signoff run signoff/<level>.toml --release`` on that build, for
      - r25 (``runs/r25_release.rst``), three levels
      - ``SIGNOFF PASS`` for ``home_engine`` (1.1) and ``home_engine_eco1`` (1.2), both rebuilt
        with the same final DEFs, and ``home_engine_eco2`` (ECO 2), none open
+   * - 2.0
+     - the commit that adds this row
+     - 5895e9a
+     - r27 (``runs/r27_closing_signoff.rst``)
+     - r28 (``runs/r28_release.rst``)
+     - ``SIGNOFF PASS`` for ``home_engine_1g`` (the 1 GHz grade), 28 passed in r27 and
+       29 in r28, none open; the released levels passed against the same lock in r26
 
 Release 1.1 carries the request turn, the spare cells and the findings of the review of
 1.0. The commits between its design commit and its commit add run records, documents and the
@@ -65,6 +72,14 @@ which adds only documents to 2fab9b3; ECO 1's sign-off in it was stopped by the 
 want of memory and was run again alone in the same build. Every change of function since 1.3
 also passes the seed regression (``make regress``) on the newest level. Its commit is the one
 that adds its row (``git log --format=%h -S r25_release -- doc/releases.rst``).
+
+Release 2.0 is the 1 GHz grade, level ``home_engine_1g``: release 1.3's function with both ECOs
+folded into the RTL of record, built from synthesis to GDS at 1.000 ns in the same hub slot
+(Timing plan). Its design commit holds that RTL, the locked bench of 1.3 and the grade's flow
+and configuration; main no longer builds the 900 MHz levels itself, and ``make released``
+rebuilds them from 2fab9b3. The closing run r27 was made from a clean clone of b836a89, which
+adds only a document to 5895e9a. Its commit is the one that adds its row (``git log
+--format=%h -S r28_release -- doc/releases.rst``).
 
 Fault in releases 1.1 and 1.2
 -----------------------------

@@ -164,7 +164,7 @@ with SLVT barred, so that the routed netlist kept 1.6% (905 of 56,200 cells). Th
 are 12 to 24 cells deep and mostly RVT and LVT, but already hold some SLVT (7 of 23 cells on
 the claim path), so sizing alone is not sure to close them.
 
-C2. Clock skew against the path. On the worst register paths above the capturing register is
+C2. Clock skew against the path. On the worst register paths above, the capturing register is
 clocked 40 to 63 ps before the launching one; into the SRAMs the capture is 75 to 93 ps
 early. Out of the directory ways the skew helps (launch 280 ps, capture 267 to 268 ps, 12 ps
 against the path). The tree of 1.3 hangs each SRAM's clock at the registers' mean arrival at
@@ -293,3 +293,15 @@ it the placed timing meets the bar with no RTL change, and after routing it cost
 setup and 3.3 ps of hold at the sign-off against trial a. We keep F2 and pay the hold with a
 margin of 15 ps in the repair on extracted wires (Risks at the limits). No path is left short,
 so F3 to F5 are not taken and the RTL keeps 1.3's function cycle for cycle.
+
+Outcome
+-------
+
+Trial c added the two changes that the project's checks called for on trial b: an SRAM clock
+lift that overshoots the registers' mean is undone (the spread over all sinks fell from 109.1
+to 93.0 ps, under a tenth of the period), and the repair on extracted wires keeps 15 ps of
+hold margin. The closing run r27 built the same database from a clean clone and passed the
+sign-off at +14.6 ps of setup (SS) and +12.5 ps of hold (FF), with 1.3% SLVT, no RTL change and
+no ECO stage, since no violation was left after routing. Release 1.3's three short bus groups
+pass with 54.9 (``lookup``), 30.7 (``directory_read``) and 43.6 ps (``directory_write``) at the
+flow's extraction.

@@ -281,6 +281,24 @@ views are abstract and typical only.
      - none
      - not run
      - 26,711 routed; clock spread 93.0 ps
+   * - r27 closing sign-off of 2.0
+     - b836a89 (clean clone, design commit 5895e9a)
+     - the 1 GHz grade with views, SIGNOFF PASS, recorded
+     - +14.6 (sign-off)
+     - 0
+     - +12.5 (FF)
+     - none
+     - 0
+     - 9,534.6 standard cells, 54.3%
+   * - r28 release 2.0
+     - b836a89 with r27's build
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - as r27
+     - 0
+     - as r27
+     - none
+     - 0
+     - as r27
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -291,6 +309,6 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``,
 ``r21_empty_multicast_fault.rst``, ``r22_eco2_tests_and_first_signoff.rst``,
 ``r23_failed_closing.rst``, ``r24_closing_signoff.rst``, ``r25_release.rst``,
-``r26_fold_plan_trials.rst``.
-``signoff.csv`` holds r24's figures for all three levels, against which the next whole run of
-each level is compared.
+``r26_fold_plan_trials.rst``, ``r27_closing_signoff.rst``, ``r28_release.rst``.
+``signoff.csv`` holds r24's figures for the three 900 MHz levels and r27's for the 1 GHz grade,
+against which the next whole run of each level is compared.
