@@ -16,6 +16,12 @@ and wake 3 cycles, 48,431 cells in synthesis, 9,534.6 um2 of standard cells.
 
 The released 900 MHz levels passed against the same lock in run r26 (``make released``).
 
+The protocol models ran on the same commit: ``make model`` gave ``protocol: PASS, 409005 states``
+and ``pipeline: PASS, 11149089 states``, and ``model/run.sh variants`` saw each of the 17
+switched-off rules fail (the last, ``pipeline_MULTICAST_TURN``, with ``assertion multicast
+accepted out of the order of refusals``). The model checker was installed from the
+distribution's package (rumur 2025.02.02) for this run, since the machine had none.
+
 The IR drop at all 32 landings of the hub's bump grid was measured on the same final DEF
 (``d695d205``) with ``make ir-landings`` in the working tree at 5895e9a, three and later eight
 at a time, in about two hours beside the closing and release runs. Every landing holds 3% on
