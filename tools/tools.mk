@@ -61,4 +61,22 @@ write_reference_of = $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALEN
   --findings $(2) -o $(3) -f $(1)
 prove_equivalence = tclsh tools/equivalence.tcl $(2) $(1) $(EQUIVALENCE_LIBS) && \
   cd "$$(realpath $(1))" && eqcheck --config job.yaml
+check_gate_enables = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(if $(1),HE_CHECK_DB=$(1)) $(PNR) -threads $(THREADS) \
+  -log $(LOGS)/gate_enables.log scripts/gate_enables.tcl
 check_clocks = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
+
+# SRAM CLOCK GATES
+# A gated SRAM wrapper against its ungated form, with the macro's model read as RTL in place of its
+# box. The clock gate stays the kit's cell, as the checker knows it from the library.
+MODEL_LIBS := $(filter-out $(NLDM)/fake%,$(EQUIVALENCE_LIBS))
+write_model_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(MODEL_LIBS)) --findings $(2)/in/findings.txt \
+  -o $(2)/in/reference.v $(3)
+synthesize_model = $(SYNTH) --top $(1)_ungated $(addprefix --lib ,$(MODEL_LIBS)) --same-polarity --mem-max-bits 32768 \
+  --threads 4 --stages $(2)/in/stages -o $(2)/in/netlist.v $(3)
+prove_model = cd "$$(realpath $(2))" && printf '%s\n' "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)_ungated'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach library,$(MODEL_LIBS),'$(library)'))]" \
+  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" "budget_wall_s: 600" "threads: 4" \
+  "report_json: 'report.json'" "log_file: 'equivalence.log'" "hints: ['in/stages']" > job.yaml && eqcheck --config job.yaml
+comma := ,
