@@ -222,6 +222,12 @@ check-slot: $(BUILD)/final.def scripts/compare_pins.py scripts/slot_release_1.3.
 check-clocks: $(BUILD)/final.odb scripts/check_clocks.tcl
 	$(check_clocks)
 
+# Power by group and the SRAM ports' enable duty, from the level's own sign-off run.
+.PHONY: power-groups
+
+power-groups: scripts/power_groups.py | $(REPORTS)
+	python3 scripts/power_groups.py build/signoff/$(LEVEL)/power $(REPORTS)/power_groups.rst --netlist $(BUILD)/final.v
+
 # CHECKS OF THE FINAL NETLIST AND LAYOUT
 # Cell models are written from the slow-corner Liberty of the three thresholds, as sign-off does.
 .PHONY: scan-shift reset-x bus-plan
