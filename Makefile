@@ -349,46 +349,61 @@ signoff:
 # from the design commit of 1.3, which holds 1.1's RTL, flow and settings unchanged and the patches
 # and scripts of both ECOs. Its files are written to build/released/src, whose own make builds the
 # three levels in turn. Their bench is derived from the project's: the ECO test patches reversed.
-# Each final DEF must equal the one of closing run r24. The sign-off of each level runs from the
-# project's root, so that it compares the project's lock, with the released configuration's paths
-# moved into the released files; then the released make runs the project's own checks of that level.
-# The sign-offs run one at a time: one took up to 27.6 GB, and two side by side were stopped by the
-# kernel for want of memory on a 47 GB machine (runs r24 and r25).
+# Release 2.0 (level home_engine_1g at 1 GHz) is rebuilt from its own design commit in
+# build/released/src_2.0, with the project's bench as it stands, since the grade took the locked
+# bench unchanged. Each final DEF must equal the one of its closing run (r24 for the 900 MHz
+# levels, r27 for 2.0). The sign-off of each level runs from the project's root, so that it
+# compares the project's lock, with the released configuration's paths moved into the released
+# files; then the released make runs the project's own checks of that level. The sign-offs run one
+# at a time: one took up to 27.6 GB, and two side by side were stopped by the kernel for want of
+# memory on a 47 GB machine (runs r24 and r25).
 .PHONY: released
 
 RELEASED_COMMIT := 2fab9b3
 RELEASED := build/released
 RELEASED_SOURCE := $(RELEASED)/src
 RELEASED_LEVELS := home_engine home_engine_eco1 home_engine_eco2
-RELEASED_DEFS := home_engine:7056d81f5461d571d3512b53118b76c6 home_engine_eco1:5c66736d08658e9a01ef0224cbcf6219 \
-  home_engine_eco2:6907f8864fab7511612d45ffbcb1af5b
 RELEASED_TEST_PATCHES := eco/eco2/tb.patch eco/tb.patch
+GRADE_RELEASED_COMMIT := 5895e9a
+GRADE_RELEASED_SOURCE := $(RELEASED)/src_2.0
+# level, source folder, final DEF of its closing run
+RELEASED_BUILDS := home_engine:$(RELEASED_SOURCE):7056d81f5461d571d3512b53118b76c6 \
+  home_engine_eco1:$(RELEASED_SOURCE):5c66736d08658e9a01ef0224cbcf6219 \
+  home_engine_eco2:$(RELEASED_SOURCE):6907f8864fab7511612d45ffbcb1af5b \
+  home_engine_1g:$(GRADE_RELEASED_SOURCE):d695d205b0e23b7dc2ccdccd6bcd49b3
 OWN_CHECKS_RELEASED := check-final check-clocks scan-shift reset-x bus-plan check-views
+OWN_CHECKS_GRADE_RELEASED := check-final check-slot check-clocks scan-shift reset-x bus-plan check-views
 
 released:
 	python3 scripts/released.py export --commit $(RELEASED_COMMIT) --out $(RELEASED_SOURCE) --bench tb \
 	  --reverse $(RELEASED_TEST_PATCHES)
+	python3 scripts/released.py export --commit $(GRADE_RELEASED_COMMIT) --out $(GRADE_RELEASED_SOURCE) --bench tb
 	$(MAKE) -C $(RELEASED_SOURCE) LEVEL=home_engine finish views THREADS=$(THREADS)
 	$(MAKE) -C $(RELEASED_SOURCE) LEVEL=home_engine_eco1 finish views synth THREADS=$(THREADS)
 	$(MAKE) -C $(RELEASED_SOURCE) LEVEL=home_engine_eco2 finish views synth THREADS=$(THREADS)
+	$(MAKE) -C $(GRADE_RELEASED_SOURCE) LEVEL=home_engine_1g finish views THREADS=$(THREADS)
 	status=0; \
-	for entry in $(RELEASED_DEFS); do \
-	  level=$${entry%%:*}; \
-	  found=$$(md5sum < $(RELEASED_SOURCE)/build/$$level/final.def | cut -c1-32); \
-	  if [ "$$found" = "$${entry#*:}" ]; then echo "$$level: final DEF $$found, as r24"; \
-	  else echo "$$level: final DEF $$found differs from r24's $${entry#*:}"; status=1; fi; \
+	for entry in $(RELEASED_BUILDS); do \
+	  IFS=: read -r level source expected <<< "$$entry"; \
+	  found=$$(md5sum < $$source/build/$$level/final.def | cut -c1-32); \
+	  if [ "$$found" = "$$expected" ]; then echo "$$level: final DEF $$found, as its closing run"; \
+	  else echo "$$level: final DEF $$found differs from its closing run's $$expected"; status=1; fi; \
 	done; \
-	for level in $(RELEASED_LEVELS); do \
-	  python3 scripts/released.py configure --export $(RELEASED_SOURCE) --out $(RELEASED)/config --level $$level || \
+	for entry in $(RELEASED_BUILDS); do \
+	  IFS=: read -r level source expected <<< "$$entry"; \
+	  checks="$(OWN_CHECKS_RELEASED)"; \
+	  [ $$level = home_engine_1g ] && checks="$(OWN_CHECKS_GRADE_RELEASED)"; \
+	  python3 scripts/released.py configure --export $$source --out $(RELEASED)/config/$$level --level $$level || \
 	    { status=1; continue; }; \
-	  signoff run $(RELEASED)/config/$$level.toml --out build/signoff/$$level -j $(THREADS) $(SIGNOFF_ARGS) \
-	    > build/signoff_$$level.log 2>&1 || status=1; \
-	  $(MAKE) -C $(RELEASED_SOURCE) LEVEL=$$level -k $(OWN_CHECKS_RELEASED) THREADS=$(THREADS) \
-	    > build/checks_$$level.log 2>&1 || status=1; \
+	  signoff run $(RELEASED)/config/$$level/$$level.toml --out build/signoff/released_$$level -j $(THREADS) \
+	    $(SIGNOFF_ARGS) > build/signoff_released_$$level.log 2>&1 || status=1; \
+	  $(MAKE) -C $$source LEVEL=$$level -k $$checks THREADS=$(THREADS) \
+	    > build/checks_released_$$level.log 2>&1 || status=1; \
 	done; \
-	for level in $(RELEASED_LEVELS); do \
-	  echo "=== $$level"; grep -E '^SIGNOFF|passed, .* failed|FAIL|Error' build/signoff_$$level.log; \
-	  grep -E 'Error|FAIL' build/checks_$$level.log || echo "own checks: no failure printed"; \
+	for entry in $(RELEASED_BUILDS); do \
+	  level=$${entry%%:*}; \
+	  echo "=== $$level"; grep -E '^SIGNOFF|passed, .* failed|FAIL|Error' build/signoff_released_$$level.log; \
+	  grep -E 'Error|FAIL' build/checks_released_$$level.log || echo "own checks: no failure printed"; \
 	done; \
 	exit $$status
 

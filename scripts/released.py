@@ -1,9 +1,9 @@
-"""Rebuild of the released 900 MHz levels from their design commit.
+"""Rebuild of the released levels from their design commit.
 
   released.py export --commit C --out DIR --bench tb --reverse P [P ...]
       Writes the files of commit C to DIR (its build folder is kept), then replaces DIR/tb by the
-      project's bench with the patches P reversed in the order given, and says whether that
-      derived bench equals the bench of C.
+      project's bench with the patches P, if any, reversed in the order given, and says whether
+      that derived bench equals the bench of C.
 
   released.py configure --export DIR --out CONF --level L
       Writes CONF/L.toml, a copy of DIR/signoff/L.toml for a sign-off run from the project's
@@ -27,8 +27,8 @@ import tempfile
 
 # Paths into the released files. The locked limits, ucode/ and tests/ are the project's.
 RELEASED_PREFIXES = ("build/", "rtl/", "tb/", "models/", "eco/", "doc/", "constraints/", "flow/", "scripts/")
-RELEASED_FILES = ("design.json", "Makefile", "signoff/home_engine.common.toml")
-LOCKED = ("signoff/home_engine.limits.toml",)
+RELEASED_FILES = ("design.json", "Makefile", "signoff/home_engine.common.toml", "signoff/home_engine_1g.common.toml")
+LOCKED = ("signoff/home_engine.limits.toml", "signoff/home_engine_1g.limits.toml")
 
 
 def fail(message):
@@ -100,8 +100,8 @@ class Mover:
             return self.sdc(value)
         if value.startswith("eco/faults/"):
             return self.fault(value)
-        if value == "signoff/home_engine.common.toml":
-            return self.toml(value, "home_engine.common.toml")
+        if value.startswith("signoff/") and value.endswith(".common.toml"):
+            return self.toml(value, os.path.basename(value))
         if value.startswith("build/") and value.endswith("design.json"):
             return self.design(value)
         if value == "design.json":
