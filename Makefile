@@ -202,6 +202,56 @@ $(FOLD)/passed: $(BUILD)/synth.v tools/equivalence.tcl
 	$(call prove_equivalence,$(FOLD),$(BUILD)/synth.v)
 	touch $@
 
+# The RTL of release 2.1, as synthesized, against the RTL of record of release 2.0. Release 2.1
+# puts a clock gate in front of every SRAM clock pin, and those 34 pins cannot match 2.0's clk. A
+# macro whose clock is shut does nothing, nor does one whose port is disabled, so the gated macro
+# acts as the same macro on clk with its port enable ANDed with the gate's enable (or scan_en).
+# Each SRAM wrapper is first proved against that ungated form, with the macro's model in place of
+# its box. The netlist is then rewritten into that form and proved against 2.0, where each macro
+# enable pin holds only if its gate covers every access of its port in every reachable state.
+.PHONY: power-equivalence
+
+RECORD_2.0 := 48e73aa
+POWER := $(BUILD)/power_equivalence
+POWER_NETLIST ?= $(BUILD)/synth.v
+POWER_WRAPPERS := he_sram_256x128 he_sram_64x64 he_sram_128x64
+POWER_MODELS := models/fakeram_256x128.v models/fakeregfile_64x64.v models/fakeregfile_128x64.v
+
+power-equivalence: $(POWER)/passed
+
+$(POWER)/passed: $(POWER_NETLIST) $(POWER_WRAPPERS:%=rtl/%.sv) rtl/he_clock_gate.sv $(POWER_MODELS) \
+  scripts/ungated_srams.sv scripts/macro_clock_enables.tcl tools/equivalence.tcl
+	rm -rf $(POWER)
+	for wrapper in $(POWER_WRAPPERS); do \
+	  mkdir -p $(POWER)/$${wrapper}/in && \
+	  $(call write_model_reference,$${wrapper},$(POWER)/$${wrapper},rtl/he_clock_gate.sv $(POWER_MODELS) rtl/$${wrapper}.sv) && \
+	  $(call synthesize_model,$${wrapper},$(POWER)/$${wrapper},$(POWER_MODELS) scripts/ungated_srams.sv) && \
+	  ($(call prove_model,$${wrapper},$(POWER)/$${wrapper})) || exit 1; \
+	done
+	mkdir -p $(POWER)/in $(POWER)/release_2.0 $(POWER)/netlist
+	git archive $(RECORD_2.0) rtl | tar -x -C $(POWER)/release_2.0
+	sed 's@^rtl/@$(POWER)/release_2.0/rtl/@' $(POWER)/release_2.0/rtl/files.f > $(POWER)/release_2.0/files.f
+	$(call write_reference_of,$(POWER)/release_2.0/files.f,$(POWER)/in/findings.txt,$(POWER)/in/reference.v)
+	tclsh scripts/macro_clock_enables.tcl $(POWER_NETLIST) $(POWER)/netlist/synth.v > $(POWER)/macro_clocks.txt
+	if [ -d $(dir $(POWER_NETLIST))synth_stages ]; then cp -r $(dir $(POWER_NETLIST))synth_stages $(POWER)/netlist; fi
+	$(call prove_equivalence,$(POWER),$(POWER)/netlist/synth.v)
+	touch $@
+
+# SRAM CLOCK GATE PROBE
+# The wrappers' clock assertions must catch a gate that misses an access. The probe patch opens the
+# microcode banks' clock on fetches alone, so every microcode load write is dropped. The reload run
+# must fail on a_clock_on_access with the patch and pass on the RTL as it stands. CLOCK_PROBE_PATCH
+# names another patch.
+.PHONY: check-clock-gates
+
+CLOCK_PROBE_PATCH ?= scripts/probe_sram_clock.patch
+
+check-clock-gates:
+	python3 scripts/probe_clock_gates.py --design $(REGRESS_DESIGN) --patch $(CLOCK_PROBE_PATCH) --run '+test=reload' \
+	  --assertion a_clock_on_access --out $(BUILD)/probe -j $(THREADS) --compile '$(compile_bench)' \
+	  --executable '$(bench_executable)' --seed-option '$(BENCH_SEED_OPTION)' --trailer '$(BENCH_TRAILER)' \
+	  --error '$(BENCH_ERRORS)' --models $(REGRESS_MODELS)
+
 early: $(BUILD)/place.def
 	signoff run $(CONFIG) --early $(BUILD)/place.def -j $(THREADS)
 

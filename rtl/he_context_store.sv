@@ -3,6 +3,7 @@ module he_context_store
   import he_pkg::*;
 (
   input  logic                clk,
+  input  logic                scan_en,
 
   // READ IN SEL
   input  logic                sel_valid,
@@ -11,6 +12,7 @@ module he_context_store
   output logic [63:0]         if_header,
 
   // HEADER WRITE
+  input  logic                alloc_try,      // a superset of alloc_valid, known earlier
   input  logic                alloc_valid,
   input  logic [CTX_BITS-1:0] alloc_ctx,
   input  logic [63:0]         alloc_header,
@@ -30,27 +32,35 @@ module he_context_store
     assign wdata = write_second[bank] ? write_second_data : write_data;
 
     he_sram_64x64 u_bank (
-      .clk   (clk),
-      .read  (sel_valid),
-      .raddr (sel_ctx),
-      .rdata (if_registers[bank]),
-      .write (write_bank[bank]),
-      .waddr (write_ctx),
-      .wdata (wdata),
-      .wmask ('1)
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .read_clock_enable  (sel_valid),
+      .read               (sel_valid),
+      .raddr              (sel_ctx),
+      .rdata              (if_registers[bank]),
+      .write_clock_enable (write_bank[bank]),
+      .write              (write_bank[bank]),
+      .waddr              (write_ctx),
+      .wdata              (wdata),
+      .wmask              ('1)
     );
   end
 
   // HEADER BANK
+  // The write clock opens on every allocation attempt. The allocation itself settles too late in
+  // the cycle for the gate's enable, which is due before the macro's own.
   he_sram_64x64 u_header (
-    .clk   (clk),
-    .read  (sel_valid),
-    .raddr (sel_ctx),
-    .rdata (if_header),
-    .write (alloc_valid),
-    .waddr (alloc_ctx),
-    .wdata (alloc_header),
-    .wmask ('1)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_clock_enable  (sel_valid),
+    .read               (sel_valid),
+    .raddr              (sel_ctx),
+    .rdata              (if_header),
+    .write_clock_enable (alloc_try),
+    .write              (alloc_valid),
+    .waddr              (alloc_ctx),
+    .wdata              (alloc_header),
+    .wmask              ('1)
   );
 
 endmodule

@@ -159,12 +159,14 @@ module he_directory
                            | (ex_write && ex_way == 3'(way));
 
     he_sram_256x128 u_way (
-      .clk     (clk),
-      .enable  (way_enable[way]),
-      .write   (way_write),
-      .address (way_address),
-      .wdata   (way_wdata),
-      .rdata   (way_rdata[way])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .clock_enable (way_enable[way]),
+      .enable       (way_enable[way]),
+      .write        (way_write),
+      .address      (way_address),
+      .wdata        (way_wdata),
+      .rdata        (way_rdata[way])
     );
   end
 

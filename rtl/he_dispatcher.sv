@@ -61,6 +61,7 @@ module he_dispatcher
   input  logic [CONTEXTS-1:0]               sel_grant,
 
   // PIPELINE
+  output logic                              alloc_try,
   output logic                              alloc_valid,
   output logic [CTX_BITS-1:0]               alloc_ctx,
   output logic [HEADER_BITS-1:0]            alloc_header,
@@ -194,6 +195,7 @@ module he_dispatcher
   assign putx_hold = putx_lookup & any_match & ~holder_freeing;
   assign alloc_take = request_take | putx_stream;
 
+  assign alloc_try = lookup_request | putx_lookup;
   assign alloc_valid = alloc_take;
   assign alloc_ctx = index_of(alloc_candidate);
   assign alloc_header = putx_lookup ? response_header : request_header;

@@ -3,6 +3,7 @@ module he_fetch
   import he_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               sel_valid,
   input  logic [PC_BITS-1:0] sel_pc,
   input  logic               ucode_write,
@@ -13,6 +14,7 @@ module he_fetch
 
   logic [7:0]   bank_address;
   logic [1:0]   bank_enable;
+  logic         bank_clock_enable;
   logic [127:0] bank_rdata [2];
   logic         if_bank;
   logic         if_half;
@@ -24,14 +26,20 @@ module he_fetch
   assign bank_enable[0] = ucode_write ? ~ucode_write_pair[8] : sel_valid & ~sel_pc[9];
   assign bank_enable[1] = ucode_write ? ucode_write_pair[8] : sel_valid & sel_pc[9];
 
+  // Both bank clocks open on any fetch, since the bank bit of the selected program counter comes
+  // too late for the gates.
+  assign bank_clock_enable = sel_valid | ucode_write;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     he_sram_256x128 u_bank (
-      .clk     (clk),
-      .enable  (bank_enable[bank]),
-      .write   (ucode_write),
-      .address (bank_address),
-      .wdata   (ucode_write_data),
-      .rdata   (bank_rdata[bank])
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .clock_enable (bank_clock_enable),
+      .enable       (bank_enable[bank]),
+      .write        (ucode_write),
+      .address      (bank_address),
+      .wdata        (ucode_write_data),
+      .rdata        (bank_rdata[bank])
     );
   end
 

@@ -43,6 +43,7 @@ module he_front
   output logic                  sel_valid,
   output logic [CTX_BITS-1:0]   sel_ctx,
   output logic [PC_BITS-1:0]    sel_pc,
+  output logic                  alloc_try,
   output logic                  alloc_valid,
   output logic [CTX_BITS-1:0]   alloc_ctx,
   output logic [63:0]           alloc_header,
@@ -265,6 +266,7 @@ module he_front
     .pc                   (pc),
     .sel_valid            (sel_valid),
     .sel_grant            (sel_grant),
+    .alloc_try            (alloc_try),
     .alloc_valid          (alloc_valid),
     .alloc_ctx            (alloc_ctx),
     .alloc_header         (alloc_header),
@@ -335,6 +337,7 @@ module he_front
 
   he_line_buffer u_line_buffer (
     .clk           (clk),
+    .scan_en       (scan_en),
     .fill_valid    (fill_valid),
     .fill_ctx      (fill_ctx),
     .fill_beat     (fill_beat),

@@ -3,6 +3,7 @@ module he_line_buffer
   import he_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
 
   // MEMORY READ RETURN
   input  logic                 fill_valid,
@@ -118,14 +119,17 @@ module he_line_buffer
     end
 
     he_sram_128x64 u_lane (
-      .clk   (clk),
-      .read  (read_enable),
-      .raddr (read_address),
-      .rdata (lane_data[l]),
-      .write (lane_write),
-      .waddr (write_address),
-      .wdata (lane_wdata),
-      .wmask (lane_wmask)
+      .clk                (clk),
+      .scan_en            (scan_en),
+      .read_clock_enable  (read_enable),
+      .read               (read_enable),
+      .raddr              (read_address),
+      .rdata              (lane_data[l]),
+      .write_clock_enable (lane_write),
+      .write              (lane_write),
+      .waddr              (write_address),
+      .wdata              (lane_wdata),
+      .wmask              (lane_wmask)
     );
 
     assign line_data[64*l+63:64*l] = lane_data[l];

@@ -10,6 +10,7 @@ module he_pipeline
   input  logic                  sel_valid,
   input  logic [CTX_BITS-1:0]   sel_ctx,
   input  logic [PC_BITS-1:0]    sel_pc,
+  input  logic                  alloc_try,
   input  logic                  alloc_valid,
   input  logic [CTX_BITS-1:0]   alloc_ctx,
   input  logic [63:0]           alloc_header,
@@ -91,6 +92,7 @@ module he_pipeline
 
   he_fetch u_fetch (
     .clk              (clk),
+    .scan_en          (scan_en),
     .sel_valid        (sel_valid),
     .sel_pc           (sel_pc),
     .ucode_write      (ucode_write),
@@ -110,10 +112,12 @@ module he_pipeline
 
   he_context_store u_context_store (
     .clk               (clk),
+    .scan_en           (scan_en),
     .sel_valid         (sel_valid),
     .sel_ctx           (sel_ctx),
     .if_registers      (if_registers),
     .if_header         (if_header),
+    .alloc_try         (alloc_try),
     .alloc_valid       (alloc_valid),
     .alloc_ctx         (alloc_ctx),
     .alloc_header      (alloc_header),

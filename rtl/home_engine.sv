@@ -67,6 +67,7 @@ module home_engine
   logic                  sel_valid;
   logic [CTX_BITS-1:0]   sel_ctx;
   logic [PC_BITS-1:0]    sel_pc;
+  logic                  alloc_try;
   logic                  alloc_valid;
   logic [CTX_BITS-1:0]   alloc_ctx;
   logic [63:0]           alloc_header;
@@ -165,6 +166,7 @@ module home_engine
     .sel_valid        (sel_valid),
     .sel_ctx          (sel_ctx),
     .sel_pc           (sel_pc),
+    .alloc_try        (alloc_try),
     .alloc_valid      (alloc_valid),
     .alloc_ctx        (alloc_ctx),
     .alloc_header     (alloc_header),
@@ -224,6 +226,7 @@ module home_engine
     .sel_valid        (sel_valid),
     .sel_ctx          (sel_ctx),
     .sel_pc           (sel_pc),
+    .alloc_try        (alloc_try),
     .alloc_valid      (alloc_valid),
     .alloc_ctx        (alloc_ctx),
     .alloc_header     (alloc_header),

@@ -66,6 +66,49 @@ module reset_x_check_tb;
     .ring_out_data   (ring_out_data)
   );
 
+  // GATED SRAM CLOCKS
+  // Each of the 34 SRAM clock pins sits behind a clock gate. Its level is sampled in the middle of
+  // both phases of clk, so an unknown in a gate's latch or on its enable shows as an unknown clock.
+  logic [33:0] sram_clocks;
+
+  assign sram_clocks = {
+    dut.\u_pipeline.u_context_store.g_register[0].u_bank.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.g_register[0].u_bank.u_macro .wclk,
+    dut.\u_pipeline.u_context_store.g_register[1].u_bank.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.g_register[1].u_bank.u_macro .wclk,
+    dut.\u_pipeline.u_context_store.g_register[2].u_bank.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.g_register[2].u_bank.u_macro .wclk,
+    dut.\u_pipeline.u_context_store.g_register[3].u_bank.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.g_register[3].u_bank.u_macro .wclk,
+    dut.\u_pipeline.u_context_store.g_register[4].u_bank.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.g_register[4].u_bank.u_macro .wclk,
+    dut.\u_pipeline.u_context_store.g_register[5].u_bank.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.g_register[5].u_bank.u_macro .wclk,
+    dut.\u_pipeline.u_context_store.g_register[6].u_bank.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.g_register[6].u_bank.u_macro .wclk,
+    dut.\u_pipeline.u_context_store.u_header.u_macro .rclk,
+    dut.\u_pipeline.u_context_store.u_header.u_macro .wclk,
+    dut.\u_front.u_line_buffer.g_lane[0].u_lane.u_macro .rclk,
+    dut.\u_front.u_line_buffer.g_lane[0].u_lane.u_macro .wclk,
+    dut.\u_front.u_line_buffer.g_lane[1].u_lane.u_macro .rclk,
+    dut.\u_front.u_line_buffer.g_lane[1].u_lane.u_macro .wclk,
+    dut.\u_front.u_line_buffer.g_lane[2].u_lane.u_macro .rclk,
+    dut.\u_front.u_line_buffer.g_lane[2].u_lane.u_macro .wclk,
+    dut.\u_front.u_line_buffer.g_lane[3].u_lane.u_macro .rclk,
+    dut.\u_front.u_line_buffer.g_lane[3].u_lane.u_macro .wclk,
+    dut.\u_pipeline.u_directory.g_way[0].u_way.u_macro .clk,
+    dut.\u_pipeline.u_directory.g_way[1].u_way.u_macro .clk,
+    dut.\u_pipeline.u_directory.g_way[2].u_way.u_macro .clk,
+    dut.\u_pipeline.u_directory.g_way[3].u_way.u_macro .clk,
+    dut.\u_pipeline.u_directory.g_way[4].u_way.u_macro .clk,
+    dut.\u_pipeline.u_directory.g_way[5].u_way.u_macro .clk,
+    dut.\u_pipeline.u_directory.g_way[6].u_way.u_macro .clk,
+    dut.\u_pipeline.u_directory.g_way[7].u_way.u_macro .clk,
+    dut.\u_pipeline.u_fetch.g_bank[0].u_bank.u_macro .clk,
+    dut.\u_pipeline.u_fetch.g_bank[1].u_bank.u_macro .clk
+  };
+
+
   int unknown;
 
   task automatic expect_known(string name, logic [319:0] value, int cycle);
@@ -88,7 +131,12 @@ module reset_x_check_tb;
     // The data buses count only while their valid is high. scan_out is left out, because outside
     // shift it shows the last flop of each chain, which is often a data register without reset.
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
+      @(posedge clk);
+      #(CORE_PERIOD / 4);
+      expect_known("an SRAM clock, high phase", sram_clocks, cycle);
       @(negedge clk);
+      #(CORE_PERIOD / 4);
+      expect_known("an SRAM clock, low phase", sram_clocks, cycle);
       expect_known("xbar_in_credit", xbar_in_credit, cycle);
       expect_known("xbar_link_up", xbar_link_up, cycle);
       expect_known("xbar_out_valid", xbar_out_valid, cycle);
@@ -109,11 +157,12 @@ module reset_x_check_tb;
 
     // RESULT
     // Seen to fail on a copy of the routed netlist whose out_valid_q loads its own output instead of
-    // its reset logic, where xbar_out_valid stayed unknown in all 400 cycles.
+    // its reset logic, where xbar_out_valid stayed unknown in all 400 cycles, and on a copy whose
+    // microcode bank 0 gate took an unknown enable, where that clock was unknown from cycle 0.
     if (unknown > 0)
       $error("RESET X CHECK FAILED: %0d unknown samples in %0d cycles", unknown, CHECK_CYCLES);
     else
-      $display("RESET X CHECK PASSED: control outputs known for %0d cycles after reset", CHECK_CYCLES);
+      $display("RESET X CHECK PASSED: control outputs and SRAM clocks known for %0d cycles after reset", CHECK_CYCLES);
     $finish;
   end
 
