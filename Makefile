@@ -272,6 +272,13 @@ check-slot: $(BUILD)/final.def scripts/compare_pins.py scripts/slot_release_1.3.
 check-clocks: $(BUILD)/final.odb scripts/check_clocks.tcl
 	$(check_clocks)
 
+# The enables of the SRAM clock gates, a class of their own: setup at SS and hold at FF on the
+# flow's extraction, worst first. GATE_DB names another database (with its .spef beside it).
+.PHONY: gate-enables
+
+gate-enables: $(BUILD)/final.odb scripts/gate_enables.tcl | $(REPORTS) $(LOGS)
+	$(call check_gate_enables,$(GATE_DB))
+
 # Power by group and the SRAM ports' enable duty, from the level's own sign-off run.
 .PHONY: power-groups
 
@@ -341,8 +348,9 @@ $(BUILD)/feed_points.toml: $(BUILD)/final.odb scripts/feed_points.tcl | $(LOGS)
 # IR DROP AT EVERY LANDING OF THE BUMP GRID
 # The hub may land its bump grid anywhere. One period of the checkerboard is covered in steps of
 # 12.5 um: 8 offsets in x and 4 in y from the origin in the integration notes. Each landing gets
-# its own feed points, a copy of the sign-off configuration with those sources, and a sign-off
-# run of the ir check alone in a folder of its own. Run with -j to take several at once.
+# its own feed points, a copy of the sign-off configuration with those sources and 2 mW more on
+# every SRAM (the specification's figure for an active one), and a sign-off run of the ir check
+# alone in a folder of its own. Run with -j to take several at once.
 .PHONY: ir-landings
 
 IR_LANDINGS_DIR := $(BUILD)/ir_landings
@@ -379,7 +387,7 @@ bench:
 
 # SIGN-OFF
 # The project's own checks follow the sign-off command.
-OWN_CHECKS := check-final check-slot check-clocks scan-shift reset-x bus-plan check-views
+OWN_CHECKS := check-final check-slot check-clocks gate-enables scan-shift reset-x bus-plan check-views
 
 # The own checks run even when the sign-off command fails, and a level fails if either does.
 signoff-level: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.def views

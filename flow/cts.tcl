@@ -7,30 +7,15 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder gives macros a tree of their own, which clocked the SRAMs well before the
-# flops beside them. The SRAM clock pins are taken off their net here and hung on the register
-# tree once it is built.
-set sram_clock_pins {clk rclk wclk}
+# SRAM CLOCK GATES OFF THE TREE
+# The tree builder gives a gate's branch a tree of its own, which clocked the SRAMs well before
+# the flops beside them. The clock pins of the SRAM gates are taken off their net here and hung
+# on the register tree once it is built.
 set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} {
-        continue
-    }
-    set pins {}
-    foreach pin $sram_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            lappend pins $pin
-        }
-    }
-    if {[llength $pins] == 0} {
-        continue
-    }
-    lappend sram_clocks [list [$inst getName] $pins]
-    foreach pin $pins {
-        [$inst findITerm $pin] disconnect
-    }
+foreach entry [sram_clock_gates] {
+    lassign $entry macro pin gate
+    [$gate findITerm CLK] disconnect
+    lappend sram_clocks [list [$macro getName] $pin [$gate getName]]
 }
 
 # CLOCK TREES
@@ -153,11 +138,12 @@ foreach inst [$block getInsts] {
 
 # SRAMS ON THE REGISTER TREE
 # An SRAM clock pin loads 25 fF at the top corner of its macro, 84 um from the nearest row in
-# the north row, and the macros need 50 ps of hold on every input. Each SRAM gets a driver in the
-# row nearest its pin, fed by a buffer beside a tree buffer on that buffer's input net. The feed
-# starts beside the leaf buffer nearest the pin and climbs the tree, at most three levels, until
-# the pin is no later than the registers' mean arrival at FF, where hold is decided. SRAMs that
-# meet at one tree buffer share its feed, so no tree net takes more than one input more.
+# the north row, and the macros need 50 ps of hold on every input. Each SRAM clock pin gets its
+# gate and a driver in the row nearest the pin, and the gate is fed by a buffer beside a tree
+# buffer on that buffer's input net. The feed starts beside the leaf buffer nearest the pin and
+# climbs the tree, at most three levels, until the pin is no later than the registers' mean
+# arrival at FF, where hold is decided. Pins that meet at one tree buffer share its feed, so no
+# tree net takes more than one input more.
 # The estimate gives the driver's wire over a north-row macro twice its routed delay (64 against
 # 30 ps at FF on directory way 0), so half of that wire's estimate is taken off the arrival.
 # Aimed at the estimate alone, the north row came 90 ps early at SS.
@@ -166,11 +152,13 @@ set sram_feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set sram_feeds {}
+set macro_leaf {}
 set index 0
 foreach entry $sram_clocks {
-    lassign $entry name pins
+    lassign $entry name pin gate_name
     set macro [$block findInst $name]
-    set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
+    set gate [$block findInst $gate_name]
+    set pin_box [[$macro findITerm $pin] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set box [$macro getBBox]
@@ -182,27 +170,37 @@ foreach entry $sram_clocks {
         set spot [list $pin_x $below]
     }
 
-    set nearest ""
-    set best 1e30
-    foreach leaf $leaf_buffers {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
+    # The read and write clocks of a register file climb together from one leaf, so that both
+    # pins see one edge, as on the single driver of 2.0.
+    if {[dict exists $macro_leaf $name]} {
+        set nearest [dict get $macro_leaf $name]
+    } else {
+        set nearest ""
+        set best 1e30
+        foreach leaf $leaf_buffers {
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
         }
+        dict set macro_leaf $name $nearest
     }
 
     set driver [odb::dbInst_create $block $sram_driver sram_clock_driver_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
+    set gated [[$macro findITerm $pin] getNet]
+    [$macro findITerm $pin] disconnect
+    [$driver findITerm A] connect $gated
     [$driver findITerm Y] connect $net
-    foreach pin $pins {
-        [$macro findITerm $pin] connect $net
-    }
+    [$macro findITerm $pin] connect $net
     $driver setLocation {*}$spot
     $driver setPlacementStatus PLACED
-    dict set sram_feeds $index [list $name [lindex $pins 0] [list $nearest] {}]
+    $gate setLocation {*}$spot
+    $gate setPlacementStatus PLACED
+    dict set sram_feeds $index [list $name $pin [list $nearest] {} $gate_name]
     incr index
 }
 
@@ -216,11 +214,11 @@ proc tree_driver {inst} {
     return NULL
 }
 
-# Feed an SRAM driver from the feed buffer beside a tree buffer, made when first needed.
+# Feed an SRAM clock gate from the feed buffer beside a tree buffer, made when first needed.
 # The feed net is named apart from its buffer, since a Verilog module has one name space for
 # nets and instances and the netlist readers of sign-off refuse a clash.
 set feed_buffers {}
-proc hang_sram_driver {index beside} {
+proc hang_sram_gate {index beside} {
     global feed_buffers sram_feed_master
     set block [ord::get_db_block]
     set key [$beside getName]
@@ -235,7 +233,7 @@ proc hang_sram_driver {index beside} {
         $buffer setPlacementStatus PLACED
         dict set feed_buffers $key $buffer
     }
-    set input [[$block findInst sram_clock_driver_$index] findITerm A]
+    set input [[$block findInst [lindex [dict get $::sram_feeds $index] 4]] findITerm CLK]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
@@ -243,7 +241,7 @@ proc hang_sram_driver {index beside} {
 }
 
 dict for {index entry} $sram_feeds {
-    hang_sram_driver $index [lindex $entry 2 0]
+    hang_sram_gate $index [lindex $entry 2 0]
 }
 global_connect
 detailed_placement
@@ -253,9 +251,9 @@ set mean [mean_clock_arrival clk ff]
 set sram_levels 3
 for {set round 0} {$round <= $sram_levels} {incr round} {
     estimate_parasitics -placement
-    set moves {}
+    set latest {}
     dict for {index entry} $sram_feeds {
-        lassign $entry name pin besides offsets
+        lassign $entry name pin besides offsets gate_name
         if {[llength $offsets] == [llength $besides]} {
             continue
         }
@@ -263,31 +261,61 @@ for {set round 0} {$round <= $sram_levels} {incr round} {
         set wire [expr {$arrival - [clock_arrival_at [get_pins sram_clock_driver_$index/Y] ff]}]
         set offset [expr {$arrival - $wire / 2 - $mean}]
         lappend offsets $offset
+        dict set sram_feeds $index [list $name $pin $besides $offsets $gate_name]
+        if {![dict exists $latest $name] || $offset > [dict get $latest $name]} {
+            dict set latest $name $offset
+        }
+    }
+    set moves {}
+    dict for {index entry} $sram_feeds {
+        lassign $entry name pin besides offsets gate_name
+        if {![dict exists $latest $name]} {
+            continue
+        }
         set above [tree_driver [lindex $besides end]]
-        if {$offset > 0 && $round < $sram_levels && $above ne "NULL"} {
+        if {[dict get $latest $name] > 0 && $round < $sram_levels && $above ne "NULL"} {
             lappend moves $index $above
             lappend besides $above
+            dict set sram_feeds $index [list $name $pin $besides $offsets $gate_name]
         }
-        dict set sram_feeds $index [list $name $pin $besides $offsets]
     }
     if {[llength $moves] == 0} {
         break
     }
     foreach {index above} $moves {
-        hang_sram_driver $index $above
+        hang_sram_gate $index $above
     }
     detailed_placement
 }
 
 # A lift that took an SRAM further from the mean than the level below it is undone: at 1 GHz
 # one line-buffer lane went from +0.8 to -48.9 ps, 49 ps ahead of every register.
+# The two pins of a register file are judged by the further of them.
+set spread {}
+dict for {index entry} $sram_feeds {
+    lassign $entry name pin besides offsets gate_name
+    if {[llength $offsets] < 2} {
+        continue
+    }
+    set last 0
+    set before 0
+    if {[dict exists $spread $name]} {
+        lassign [dict get $spread $name] last before
+    }
+    dict set spread $name [list [expr {max($last, abs([lindex $offsets end]))}] \
+        [expr {max($before, abs([lindex $offsets end-1]))}]]
+}
 set returned {}
 dict for {index entry} $sram_feeds {
-    lassign $entry name pin besides offsets
-    if {[llength $offsets] >= 2 && abs([lindex $offsets end]) > abs([lindex $offsets end-1])} {
+    lassign $entry name pin besides offsets gate_name
+    if {![dict exists $spread $name]} {
+        continue
+    }
+    lassign [dict get $spread $name] last before
+    if {$last > $before} {
         set besides [lrange $besides 0 end-1]
-        hang_sram_driver $index [lindex $besides end]
-        dict set sram_feeds $index [list $name $pin $besides $offsets]
+        hang_sram_gate $index [lindex $besides end]
+        dict set sram_feeds $index [list $name $pin $besides $offsets $gate_name]
         lappend returned $name
     }
 }
@@ -300,8 +328,8 @@ puts $report [format "mean arrival at the registers (FF): %.1f ps" $mean]
 puts $report "input register gates a level higher: [join $input_gates { }]"
 puts $report "SRAMs back one level after a lift that overshot: [join $returned { }]"
 dict for {index entry} $sram_feeds {
-    lassign $entry name pin besides offsets
-    puts $report [format "%-56s levels up %d  offsets from the mean (FF) %s ps" $name [expr {[llength $besides] - 1}] \
+    lassign $entry name pin besides offsets gate_name
+    puts $report [format "%-64s levels up %d  offsets from the mean (FF) %s ps" $name/$pin [expr {[llength $besides] - 1}] \
         [join [lmap offset $offsets {format %+.1f $offset}] " "]]
 }
 close $report
@@ -317,7 +345,7 @@ dict for {key buffer} $feed_buffers {
 }
 global_connect
 detailed_placement
-puts "SRAMs on the register tree: [dict size $sram_feeds], from [dict size $feed_buffers] feed buffers"
+puts "SRAM clock gates on the register tree: [dict size $sram_feeds], from [dict size $feed_buffers] feed buffers"
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
@@ -335,7 +363,9 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 10
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 5
+with_hold_cells {
+    repair_timing -hold -hold_margin 5
+}
 
 # DETAILED PLACEMENT
 detailed_placement

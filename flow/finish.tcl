@@ -17,7 +17,8 @@ global_connect
 check_placement -verbose
 
 # PORT BUFFERS
-# Every port meets one buffer of its own, or the root of its clock tree, and nothing else.
+# Every port meets one buffer of its own, or the root of its clock tree, and nothing else. Hold
+# repair may have sized an input's buffer into a delay cell, which serves the same.
 set unbuffered {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -25,7 +26,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         continue
     }
     set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || ![regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    if {[llength $iterms] != 1 || ![regexp {^(BUF|INV|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         lappend unbuffered [$bterm getName]
     }
 }

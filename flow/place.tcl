@@ -14,6 +14,18 @@ if {[llength $unmatched] > 0} {
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SRAM CLOCK GATES AHEAD OF THE TREE
+# The tree sets each SRAM clock pin near the registers' mean arrival, and the pin's gate drives
+# it through a driver in the nearest row, so the gate is clocked about 60 ps before the
+# registers at SS. The ideal clocks are told so here, so that repair before the tree works on
+# the gates' enables with their real budget.
+set sram_gate_clocks {}
+foreach entry [sram_clock_gates] {
+    lappend sram_gate_clocks [get_pins [[lindex $entry 2] getName]/CLK]
+}
+set_clock_latency -60 $sram_gate_clocks
+puts "SRAM clock gates: [llength $sram_gate_clocks], clocked 60 ps early for repair"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 

@@ -19,7 +19,9 @@ with_test_controls_free {
     repair_design
 }
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 {*}$hold_options
+with_hold_cells {
+    repair_timing -hold -hold_margin 5 {*}$hold_options
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -37,7 +39,9 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 # REPAIR ON EXTRACTED WIRES
 # The router's hooks may repair once more after routing.
 if {[info procs repair_on_extraction] ne ""} {
-    repair_on_extraction
+    with_hold_cells {
+        repair_on_extraction
+    }
 }
 
 # ANTENNAS

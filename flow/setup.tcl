@@ -77,6 +77,57 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set slvt_cells *_ASAP7_75t_SL
 set_dont_use [concat $dont_use_cells $slvt_cells]
 
+# HOLD CELLS
+# The kit's delay cells are fractional drives, so the list above bars them. Hold repair frees
+# them for its own run: one delay cell stands for several buffers on a path with setup to spare,
+# such as the microcode write data and the line fills into the SRAMs.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc with_hold_cells {script} {
+    unset_dont_use $::hold_cells
+    uplevel 1 $script
+    set_dont_use $::hold_cells
+}
+
+# SRAM CLOCK GATES
+# Each SRAM clock pin has a clock gate of its own, which drives nothing else but, once the
+# tree is built, the pin's driver. Returns {macro pin gate} for each.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc sram_clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_masters} {
+            continue
+        }
+        foreach pin {clk rclk wclk} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set gate [net_driver [$iterm getNet]]
+            if {$gate ne "" && [string match sram_clock_driver_* [$gate getName]]} {
+                set gate [net_driver [[$gate findITerm A] getNet]]
+            }
+            if {$gate ne "" && ![string match ICG* [[$gate getMaster] getName]]} {
+                set gate ""
+            }
+            if {$gate eq ""} {
+                error "SRAM clock pin [$inst getName]/$pin is not driven by a clock gate"
+            }
+            lappend gates [list $inst $pin $gate]
+        }
+    }
+    return $gates
+}
+
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -6,14 +6,22 @@ from pathlib import Path
 
 LIMIT_PCT = 3.0
 
+# The specification takes each SRAM as 2 mW when active. With gated clocks a macro draws less at
+# the workload, so each landing adds 2 mW to every macro on top of its own power.
+SRAM_ACTIVE_MW = 2.0
+
 
 def with_sources(text, feed, name):
     text = re.sub(r'^sources\.(VDD|VSS) = \[.*?^\]\n', '', text, flags=re.S | re.M)
     if 'sources.' in text:
         sys.exit(f'{name}: sources left after removing the power sources')
+    macros = re.findall(r'^\[\[macro\]\]\nname = "([^"]+)"', text, flags=re.M)
+    if not macros:
+        sys.exit(f'{name}: no [[macro]] to give its active power')
+    active = ''.join(f'macro_mw.{macro} = {SRAM_ACTIVE_MW}\n' for macro in macros)
     start = text.index('[power]\n')
     end = text.index('\n[', start + 1)
-    return text[:end + 1] + Path(feed).read_text() + text[end + 1:]
+    return text[:end + 1] + Path(feed).read_text() + active + text[end + 1:]
 
 
 # The [power] table may stand in the configuration or in a file that it includes. That file is

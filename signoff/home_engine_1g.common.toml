@@ -101,6 +101,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # POWER
+# Release 2.1 gates the SRAM clocks; its power at the workload is held to 35 mW (2.0: 104.1 mW).
+[[goal]]
+figure = "power_mw"
+max = 35
+
 [power]
 workload = "test=workload"
 # Points on the M9 straps under the hub's bump pads, as make feed-points writes them
