@@ -823,3 +823,94 @@ paths and three of the four RTL candidates were wrong or already in 1.3.
      - low
      - Corrected; the specification's clock table names both grades; the bars are listed.
      - Timing plan; specification, Clocks, resets and modes
+
+Power plan of release 2.1
+-------------------------
+
+A reader with no part in the plan read doc/power_plan.rst against the requirements, the
+specification, the timing plan of the 1 GHz grade and the integration notes, together with the
+RTL and flow changes and 2.0's sign-off reports. The reader found that every gate enable covers
+its port in every state, through reset, directory initialization and correction writes,
+microcode loads and ring resets, and that the plan's slacks and power figures match 2.0's
+reports. The faults were in the timing of the enables, the tree, the checks meant to show them,
+and the figures for integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - Q1
+     - ``alloc_try`` is not as early as the plan says: ``lookup_request`` holds ``~ex_lock_req``,
+       which reads the claim of the context in EX, the cone of the header's worst path in 2.0
+       (+65.4 ps from ``claim_valid[8]``).
+     - high
+     - Kept: timed at its gate, the header's write enable has +225.7 ps at SS in trial a, so the
+       claim cone is not its worst path there. ``request_known & look_request_q | putx_lookup``
+       stays the fallback.
+     - ``make gate-enables``, runs r30 and r31
+   * - Q2
+     - ``make gate-enables`` could not run after the tree, because the macro pin's net is then
+       driven by the pin's driver and not by the gate.
+     - high
+     - Fixed before any routed run: ``sram_clock_gates`` follows the driver to its gate. The
+       check runs on the final database and fails on 2.0's, which has no gates.
+     - ``make gate-enables``, run r30
+   * - Q3
+     - By the plan's figures a gate costs 67 to 85 ps against the macro pin, so the directory
+       ways (+94.5 to +111.2 ps in 2.0) are near the edge too and not named.
+     - medium
+     - Measured: the worst gate enables in trial a are line-buffer lane 1's write (+56.2 ps) and
+       directory way 6 (+56.9 ps) at SS on the flow's extraction, none below +50 ps.
+     - ``make gate-enables``, runs r30 and r31
+   * - Q4
+     - A lift moves a pin by a tree level, so with the gate inside each branch the pins cannot
+       land where 2.0 put them; hold on the macro inputs, the directory's read paths and the
+       clock spread rest on no figure.
+     - medium
+     - Measured in the closing run: the tree stage's offsets for the 34 pins, the clock spread of
+       ``make check-clocks`` and the hold buffers by group (see the closing run's record).
+     - ``make check-clocks``, ``make hold-buffers``, run r31
+   * - Q5
+     - ``make reset-x`` looks only at the block's outputs, so an unknown on a gated SRAM clock
+       would pass.
+     - medium
+     - The check now samples the 34 SRAM clock pins in both phases of every cycle for 400 cycles
+       after reset. It fails on a netlist copy whose microcode bank 0 gate takes an unknown
+       enable.
+     - ``make reset-x``
+   * - Q6
+     - With gated clocks a macro draws 0.3 to 1 mW at the workload, below the 2 mW per active
+       SRAM that the requirements take for the IR drop, and the block's power now follows its
+       traffic up to 2.0's 104 mW. The integration notes give only 104.1 mW.
+     - medium
+     - The integration notes give the workload figure, the idle figure and the ceiling with every
+       SRAM port enabled, and the IR drop is run at all 32 landings with every SRAM at 2 mW or
+       more on top of its workload power.
+     - Integration notes, 2.1; ``make ir-landings``
+   * - Q7
+     - The header's write clock may open in most cycles on the saturated workload, which would
+       cost close to a free-running pin (2.69 mW, not 2.5 as the plan said).
+     - low
+     - Measured by the sign-off's power run and ``make power-groups``; the plan's figure for a
+       free-running pin is corrected to 2.69 mW.
+     - ``make power-groups``, run r31
+   * - Q8
+     - Only ``a_clock_on_access`` was shown to fire; the read and write forms and the wider
+       header enable were not probed.
+     - low
+     - Probes in run workload: reads of address 5 dropped from the header's read gate, the
+       header write gate on ``putx_lookup`` alone, and a lane's write gate held open each fail
+       their assertion. ``make check-clock-gates`` keeps the microcode probe.
+     - ``make check-clock-gates``; RTL change, run r30
+   * - Q9
+     - A register file's read and write clocks now have gates, drivers and climbs of their own,
+       so a read and a write of one entry in one cycle could see two edges.
+     - low
+     - The tree stage hangs both gates of a register file on one feed from one leaf and lifts
+       them together, judged by the later pin, so both see one edge.
+     - flow/cts.tcl; tree stage report of run r31

@@ -153,7 +153,7 @@ at its gate. Two do:
 - The header bank's write enable ``alloc_valid`` comes through the free-context search and the
   lock-table match (+65.4 ps). Its clock opens on ``alloc_try = lookup_request |
   putx_lookup``, the cycles in which the dispatcher tries an allocation, a superset of
-  ``alloc_valid``. It costs what the tries without an allocation cost, at most the 2.5 mW of
+  ``alloc_valid``. It costs what the tries without an allocation cost, at most the 2.69 mW of
   a free-running pin.
 
 Placement is told that the SRAM gates are clocked 60 ps early, so that the repair before the
