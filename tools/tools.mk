@@ -64,6 +64,8 @@ prove_equivalence = tclsh tools/equivalence.tcl $(2) $(1) $(EQUIVALENCE_LIBS) &&
 check_gate_enables = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(if $(1),HE_CHECK_DB=$(1)) $(PNR) -threads $(THREADS) \
   -log $(LOGS)/gate_enables.log scripts/gate_enables.tcl
 check_clocks = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) $(PNR) -threads $(THREADS) -log $(LOGS)/check_clocks.log scripts/check_clocks.tcl
+idle_power = HE_BUILD=$(BUILD) HE_THREADS=$(THREADS) HE_CORNER=tt $(PNR) -threads $(THREADS) -log $(LOGS)/idle_power.log \
+  scripts/idle_power.tcl
 
 # SRAM CLOCK GATES
 # A gated SRAM wrapper against its ungated form, with the macro's model read as RTL in place of its
