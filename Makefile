@@ -285,6 +285,13 @@ gate-enables: $(BUILD)/final.odb scripts/gate_enables.tcl | $(REPORTS) $(LOGS)
 power-groups: scripts/power_groups.py | $(REPORTS)
 	python3 scripts/power_groups.py build/signoff/$(LEVEL)/power $(REPORTS)/power_groups.rst --netlist $(BUILD)/final.v
 
+# Power of an idle engine at TT on the final database and its extraction, with the activity that
+# the report states, and the ceiling of the SRAM clocks with every SRAM gate open.
+.PHONY: idle-power
+
+idle-power: $(BUILD)/final.odb scripts/idle_power.tcl | $(REPORTS) $(LOGS)
+	$(idle_power)
+
 # CHECKS OF THE FINAL NETLIST AND LAYOUT
 # Cell models are written from the slow-corner Liberty of the three thresholds, as sign-off does.
 .PHONY: scan-shift reset-x bus-plan
@@ -424,6 +431,9 @@ RELEASED_LEVELS := home_engine home_engine_eco1 home_engine_eco2
 RELEASED_TEST_PATCHES := eco/eco2/tb.patch eco/tb.patch
 GRADE_RELEASED_COMMIT := 5895e9a
 GRADE_RELEASED_SOURCE := $(RELEASED)/src_2.0
+# The level's name now carries 2.1's figures of record, so 2.0 is signed off under a name of its
+# own, whose rows in runs/signoff.csv are 2.0's (closing run r27).
+GRADE_RELEASED_NAME := home_engine_1g-2.0
 # level, source folder, final DEF of its closing run
 RELEASED_BUILDS := home_engine:$(RELEASED_SOURCE):7056d81f5461d571d3512b53118b76c6 \
   home_engine_eco1:$(RELEASED_SOURCE):5c66736d08658e9a01ef0224cbcf6219 \
@@ -450,8 +460,9 @@ released:
 	for entry in $(RELEASED_BUILDS); do \
 	  IFS=: read -r level source expected <<< "$$entry"; \
 	  checks="$(OWN_CHECKS_RELEASED)"; \
-	  [ $$level = home_engine_1g ] && checks="$(OWN_CHECKS_GRADE_RELEASED)"; \
-	  python3 scripts/released.py configure --export $$source --out $(RELEASED)/config/$$level --level $$level || \
+	  name=""; \
+	  if [ $$level = home_engine_1g ]; then checks="$(OWN_CHECKS_GRADE_RELEASED)"; name="--name $(GRADE_RELEASED_NAME)"; fi; \
+	  python3 scripts/released.py configure --export $$source --out $(RELEASED)/config/$$level --level $$level $$name || \
 	    { status=1; continue; }; \
 	  signoff run $(RELEASED)/config/$$level/$$level.toml --out build/signoff/released_$$level -j $(THREADS) \
 	    $(SIGNOFF_ARGS) > build/signoff_released_$$level.log 2>&1 || status=1; \

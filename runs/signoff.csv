@@ -39,6 +39,26 @@ home_engine_1g,synth_cells,48431
 home_engine_1g,throughput_ratio,1.06614
 home_engine_1g,timed_endpoints,57945
 home_engine_1g,wire_length_um,809897
+home_engine_1g-2.0,bench_contexts,48
+home_engine_1g-2.0,bench_cycles,46060
+home_engine_1g-2.0,bench_microinstructions_per_request,4.187
+home_engine_1g-2.0,bench_requests_per_kcycle,177.69
+home_engine_1g-2.0,bench_wake_cycles,3
+home_engine_1g-2.0,bench_writeback_cycles,4
+home_engine_1g-2.0,cell_area_um2,9534.62
+home_engine_1g-2.0,core_area_um2,49175.9
+home_engine_1g-2.0,die_area_um2,50152.4
+home_engine_1g-2.0,excepted_endpoints,4128
+home_engine_1g-2.0,exceptions,9
+home_engine_1g-2.0,hold_slack_ns,0.012506
+home_engine_1g-2.0,max_delays_ns,11
+home_engine_1g-2.0,period_ns,1
+home_engine_1g-2.0,power_mw,104.1
+home_engine_1g-2.0,setup_slack_ns,0.014637
+home_engine_1g-2.0,synth_cells,48431
+home_engine_1g-2.0,throughput_ratio,1.06614
+home_engine_1g-2.0,timed_endpoints,57945
+home_engine_1g-2.0,wire_length_um,809897
 home_engine_eco1,bench_contexts,48
 home_engine_eco1,bench_cycles,43123
 home_engine_eco1,bench_microinstructions_per_request,4.193

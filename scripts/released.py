@@ -5,9 +5,11 @@
       project's bench with the patches P, if any, reversed in the order given, and says whether
       that derived bench equals the bench of C.
 
-  released.py configure --export DIR --out CONF --level L
+  released.py configure --export DIR --out CONF --level L [--name N]
       Writes CONF/L.toml, a copy of DIR/signoff/L.toml for a sign-off run from the project's
-      root, so that the run compares the project's lock. Every path into the released files is
+      root, so that the run compares the project's lock. N names the run where the level's own
+      name now belongs to a later release, so that its figures are held against its own rows
+      of runs/signoff.csv. Every path into the released files is
       moved into DIR; the locked limits, the microcode image and the bench data stay the
       project's own, which the lock keeps equal to the released ones. SDC files and fault patches
       are copied with their own paths moved, and so is the design description.
@@ -158,6 +160,9 @@ def configure(arguments):
     text = mover.read(f"signoff/{arguments.level}.toml")
     header = (f"# Written by scripts/released.py from signoff/{arguments.level}.toml of the released files in\n"
               f"# {arguments.export}, with their paths moved there. Do not edit.\n")
+    if arguments.name:
+        header += f'name = "{arguments.name}"\n'
+
     path = mover.write(f"{arguments.level}.toml", header + mover.rewrite_toml(text))
     print(path)
 
@@ -174,6 +179,7 @@ def main():
     step.add_argument("--export", required=True)
     step.add_argument("--out", required=True)
     step.add_argument("--level", required=True)
+    step.add_argument("--name")
     arguments = parser.parse_args()
     {"export": export, "configure": configure}[arguments.command](arguments)
 
