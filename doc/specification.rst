@@ -952,6 +952,15 @@ Integrated clock gates (ICGx1, test enable from ``scan_en``) gate the pipeline s
 registers, the lock-table entries, the line-buffer data path and the per-context
 state.
 
+From release 2.1 each of the 34 SRAM clock pins has a gate of its own inside its wrapper,
+enabled by its port's enable: the context store's read and write clocks, the line-buffer lanes'
+read and write clocks, the directory ways and the microcode banks. Two gates take a wider enable
+that settles earlier: both microcode banks open on ``sel_valid | ucode_write``, and the header
+bank's write clock opens on ``alloc_try`` (``lookup_request | putx_lookup``), a superset of
+``alloc_valid``. A macro whose clock does not tick does nothing, so the function is that of an
+ungated macro. Each wrapper asserts that its gated clock ticks at every edge at which its port is
+enabled, and passes an edge only with its gate's enable (Power plan of release 2.1).
+
 Directory initialization: after core reset the directory writes all eight ways of
 every set with the all-zero entry, which is a valid codeword in state I, one set a
 cycle. The links stay low until it is done.

@@ -299,6 +299,52 @@ views are abstract and typical only.
      - none
      - 0
      - as r27
+   * - r29 released levels with 2.0
+     - 828cedb (from dadacfb)
+     - four levels rebuilt to their closing DEFs; sign-offs stopped (a second run and the
+       kernel's memory limit)
+     - not judged
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - r30 trial of 2.1, gated SRAM clocks
+     - ad9929d with 57a90d9's flow
+     - routed and finished; sign-off slack, power, clocks, electrical, gatesim
+     - placed +6.95; flow +9.45; sign-off +26.2
+     - 0
+     - flow +15.07, sign-off +9.0 (FF)
+     - none
+     - not run
+     - 26,386 placed; 24.804 mW
+   * - r31 closing sign-off of 2.1
+     - ae3d73f (clean clone, design commit 57a90d9)
+     - the grade with views, SIGNOFF PASS with the power goal, recorded
+     - +26.2 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0
+     - 9,447.8 standard cells, 54.1%; 24.8 mW
+   * - r32 release 2.1
+     - ae3d73f with r31's build
+     - whole sign-off with the release bars
+     - as r31
+     - 0
+     - as r31
+     - none
+     - 0
+     - as r31
+   * - r33 released levels with 2.0
+     - 601ae56
+     - make released: four levels, each signed off alone, with their own checks
+     - as r24 and r27
+     - 
+     - 
+     - none
+     - 
+     - as r24 and r27
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -309,6 +355,10 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r18_eco_signoff.rst``, ``r19_closing_signoff.rst``, ``r20_release.rst``,
 ``r21_empty_multicast_fault.rst``, ``r22_eco2_tests_and_first_signoff.rst``,
 ``r23_failed_closing.rst``, ``r24_closing_signoff.rst``, ``r25_release.rst``,
-``r26_fold_plan_trials.rst``, ``r27_closing_signoff.rst``, ``r28_release.rst``.
-``signoff.csv`` holds r24's figures for the three 900 MHz levels and r27's for the 1 GHz grade,
-against which the next whole run of each level is compared.
+``r26_fold_plan_trials.rst``, ``r27_closing_signoff.rst``, ``r28_release.rst``,
+``r29_released_collision.rst``, ``r30_power_trial.rst``, ``r31_closing_signoff.rst``,
+``r32_release.rst`` (with r33, the rebuild of the released levels, and the IR drop at all 32
+landings).
+``signoff.csv`` holds r24's figures for the three 900 MHz levels, r31's for the 1 GHz grade
+(release 2.1) and r27's for release 2.0 under ``home_engine_1g-2.0``, against which the next
+whole run of each is compared.

@@ -25,20 +25,20 @@ home_engine_1g,bench_microinstructions_per_request,4.187
 home_engine_1g,bench_requests_per_kcycle,177.69
 home_engine_1g,bench_wake_cycles,3
 home_engine_1g,bench_writeback_cycles,4
-home_engine_1g,cell_area_um2,9534.62
+home_engine_1g,cell_area_um2,9447.75
 home_engine_1g,core_area_um2,49175.9
 home_engine_1g,die_area_um2,50152.4
-home_engine_1g,excepted_endpoints,4128
+home_engine_1g,excepted_endpoints,4126
 home_engine_1g,exceptions,9
-home_engine_1g,hold_slack_ns,0.012506
+home_engine_1g,hold_slack_ns,0.009003
 home_engine_1g,max_delays_ns,11
 home_engine_1g,period_ns,1
-home_engine_1g,power_mw,104.1
-home_engine_1g,setup_slack_ns,0.014637
-home_engine_1g,synth_cells,48431
+home_engine_1g,power_mw,24.8044
+home_engine_1g,setup_slack_ns,0.026227
+home_engine_1g,synth_cells,48748
 home_engine_1g,throughput_ratio,1.06614
-home_engine_1g,timed_endpoints,57945
-home_engine_1g,wire_length_um,809897
+home_engine_1g,timed_endpoints,58012
+home_engine_1g,wire_length_um,813829
 home_engine_1g-2.0,bench_contexts,48
 home_engine_1g-2.0,bench_cycles,46060
 home_engine_1g-2.0,bench_microinstructions_per_request,4.187
