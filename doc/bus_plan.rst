@@ -134,24 +134,27 @@ west-east runs on the horizontal layers M4 and M6, and the runs between the macr
 the logic band on M5 and M7. Repeaters are the buffers and inverters that placement, tree and
 routing repair put on a bus. None is placed by hand.
 
-Most repeaters are buffers for wire and fanout. Hold buffers are left mainly between the
-``mem_rdata`` pins, whose minimum input delay is 0, and ``fill_data_q`` (269 in run r14,
-about 650 in release 1.0). The line-buffer write data, which ``read_return``, ``line_fill``
-and ``line_word_write`` share, had about 700 in 1.0 and has none since its SRAMs are
-clocked from their pins.
+Most repeaters are buffers for wire and fanout. In run r31 the hold cells on the buses sit
+mainly on the line-buffer write data, which ``read_return``, ``line_fill`` and
+``line_word_write`` share, with 187 over the four lanes (about 700 in release 1.0). Between the
+``mem_rdata`` pins, whose minimum input delay is 0, and ``fill_data_q`` there are 34 (269 in
+run r14, about 650 in release 1.0). Hold repair also sized the input buffers of ``mem_rdata``
+into delay cells, which adds no cell.
 
 Measured figures
 ----------------
 
-The figures come from the routed database of the 1 GHz grade, the closing run r27 from a clean
-clone, measured by ``make bus-plan`` (the final DEF of r27 equals the one measured). Slack is
-the worst setup slack at the slow corner in the functional mode at 1.000 ns, with the flow's
-extraction, over every hop of the bus. The extent is the box around the bus's source, station
-and end pins. Wire counts the routed length of every net between two stages, and a net that
-also feeds another bus is counted whole, so the three buses from the line buffers show nearly
-the same length. Figures of buses that start or end at an SRAM rest on the abstract SRAM
-views and are estimates. The grade keeps 1.3's stations, layers and macro places; only the
-repeaters and the sizes of the cells between them differ.
+The figures are those of release 2.1, from the routed database of its closing run r31. That
+run was made from a clean clone, and ``make bus-plan`` measured the database as one of the
+checks that ``make signoff`` runs (the final DEF of r31, ``2a4aec58``, equals the one measured).
+Slack is the worst setup slack at the slow corner in the functional mode at 1.000 ns, with the
+flow's extraction, over every hop of the bus. The extent is the box around the bus's source,
+station and end pins. Wire counts the routed length of every net between two stages, and a net
+that also feeds another bus is counted whole, so the three buses from the line buffers show
+nearly the same length. Figures of buses that start or end at an SRAM rest on the abstract SRAM
+views and are estimates. Release 2.1 keeps 2.0's stations, layers and macro places, as 2.0 kept
+1.3's. Only the repeaters, the sizes of the cells and the hold cells differ, since hold repair
+may now use the kit's delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -167,206 +170,226 @@ repeaters and the sizes of the cells between them differ.
    * - writeback
      - 256
      - 5
-     - 265 x 95
-     - M2 17%, M3 16%, M4 35%, M5 6%, M6 26%, M7 1%
-     - 93442
-     - 705 (40)
-     - 84.2
+     - 265 x 92
+     - M2 17%, M3 16%, M4 35%, M5 5%, M6 26%, M7 1%
+     - 92306
+     - 572 (0)
+     - 80.3
    * - writeback_address
      - 40
      - 5
-     - 265 x 48
-     - M2 17%, M3 17%, M4 29%, M5 8%, M6 27%, M7 2%
-     - 16287
-     - 160 (5)
-     - 141.5
+     - 265 x 50
+     - M2 15%, M3 15%, M4 29%, M5 9%, M6 29%, M7 2%
+     - 16188
+     - 155 (11)
+     - 139.2
    * - read_return
      - 256
      - 1
      - 80 x 93
-     - M2 14%, M3 12%, M4 20%, M5 24%, M6 18%, M7 13%
-     - 36606
-     - 926 (667)
-     - 322.1
+     - M2 13%, M3 14%, M4 21%, M5 23%, M6 18%, M7 10%
+     - 39298
+     - 533 (221)
+     - 292.5
    * - line_fill
      - 256
      - 1
-     - 225 x 92
-     - M2 12%, M3 9%, M4 32%, M5 10%, M6 31%, M7 6%
-     - 79423
-     - 459 (50)
-     - 84.2
+     - 226 x 90
+     - M2 12%, M3 10%, M4 31%, M5 10%, M6 32%, M7 5%
+     - 82595
+     - 559 (187)
+     - 80.3
    * - lookup
      - 40
      - 2
-     - 179 x 60
-     - M2 14%, M3 23%, M4 28%, M5 12%, M6 19%, M7 4%
-     - 39712
-     - 439 (7)
-     - 54.9
+     - 179 x 59
+     - M2 14%, M3 22%, M4 27%, M5 11%, M6 20%, M7 5%
+     - 39264
+     - 395 (15)
+     - 66.9
    * - request_header
      - 64
      - 1
-     - 179 x 66
-     - M2 11%, M3 16%, M4 25%, M5 13%, M6 30%, M7 5%
-     - 19147
-     - 217 (108)
-     - 141.5
+     - 179 x 51
+     - M2 12%, M3 16%, M4 25%, M5 12%, M6 31%, M7 4%
+     - 19060
+     - 205 (86)
+     - 139.2
    * - directory_read
      - 128
      - 1
-     - 121 x 68
-     - M2 8%, M3 12%, M4 18%, M5 22%, M6 28%, M7 12%
-     - 82010
-     - 33 (0)
-     - 30.7
+     - 121 x 65
+     - M2 12%, M3 12%, M4 19%, M5 22%, M6 24%, M7 12%
+     - 74145
+     - 35 (0)
+     - 22.1
    * - directory_write
      - 128
      - 0
-     - 130 x 131
-     - M2 6%, M3 11%, M4 15%, M5 18%, M6 33%, M7 17%
-     - 55649
-     - 563 (0)
-     - 43.6
+     - 125 x 132
+     - M2 5%, M3 12%, M4 14%, M5 19%, M6 33%, M7 16%
+     - 54629
+     - 582 (1)
+     - 32.0
    * - result_write
      - 64
      - 0
-     - 98 x 94
-     - M2 10%, M3 14%, M4 17%, M5 27%, M6 16%, M7 16%
-     - 32229
-     - 241 (0)
-     - 207.9
+     - 94 x 93
+     - M2 10%, M3 15%, M4 16%, M5 28%, M6 15%, M7 16%
+     - 30691
+     - 279 (2)
+     - 233.3
    * - result_bypass
      - 64
      - 1
-     - 83 x 71
-     - M2 13%, M3 12%, M4 20%, M5 23%, M6 18%, M7 14%
-     - 18445
-     - 184 (0)
-     - 330.6
+     - 76 x 68
+     - M2 11%, M3 15%, M4 19%, M5 24%, M6 16%, M7 14%
+     - 15459
+     - 185 (0)
+     - 388.5
    * - microcode_fetch
      - 64
      - 1
-     - 94 x 83
-     - M2 4%, M3 16%, M4 14%, M5 28%, M6 26%, M7 12%
-     - 11906
-     - 19 (0)
-     - 300.9
+     - 98 x 87
+     - M2 6%, M3 17%, M4 15%, M5 27%, M6 24%, M7 11%
+     - 11978
+     - 20 (0)
+     - 324.1
    * - lock_address
      - 40
      - 1
-     - 81 x 50
-     - M2 6%, M3 10%, M4 23%, M5 21%, M6 25%, M7 15%
-     - 10009
-     - 93 (0)
-     - 476.2
+     - 92 x 53
+     - M2 7%, M3 9%, M4 21%, M5 16%, M6 30%, M7 17%
+     - 9568
+     - 89 (0)
+     - 472.8
    * - line_word_write
      - 64
      - 0
-     - 103 x 63
-     - M2 4%, M3 10%, M4 16%, M5 28%, M6 22%, M7 20%
-     - 27940
-     - 186 (48)
-     - 265.9
+     - 98 x 61
+     - M2 5%, M3 12%, M4 17%, M5 26%, M6 24%, M7 16%
+     - 32624
+     - 370 (187)
+     - 197.4
    * - line_word_read
      - 64
      - 1
-     - 90 x 66
-     - M2 3%, M3 7%, M4 15%, M5 17%, M6 41%, M7 17%
-     - 96164
-     - 1 (0)
-     - 282.8
+     - 89 x 64
+     - M2 3%, M3 6%, M4 14%, M5 16%, M6 42%, M7 18%
+     - 97724
+     - 0 (0)
+     - 265.0
    * - memory_write
      - 256
      - 1
-     - 53 x 75
-     - M2 4%, M3 7%, M4 15%, M5 16%, M6 41%, M7 17%
-     - 97869
+     - 56 x 74
+     - M2 4%, M3 6%, M4 15%, M5 16%, M6 42%, M7 18%
+     - 99057
      - 0 (0)
-     - 488.7
+     - 453.2
    * - outbound_data
      - 256
      - 1
      - 211 x 186
-     - M2 4%, M3 8%, M4 15%, M5 17%, M6 41%, M7 17%
-     - 98041
-     - 259 (0)
-     - 243.2
+     - M2 4%, M3 7%, M4 14%, M5 16%, M6 41%, M7 18%
+     - 99564
+     - 258 (0)
+     - 125.5
    * - send_header
      - 64
      - 2
-     - 173 x 71
-     - M2 10%, M3 16%, M4 24%, M5 16%, M6 26%, M7 8%
-     - 22774
-     - 227 (1)
-     - 71.7
+     - 177 x 72
+     - M2 9%, M3 16%, M4 24%, M5 13%, M6 27%, M7 10%
+     - 22526
+     - 219 (1)
+     - 98.7
 
-Release 1.3's routed database, timed the same way at 1.000 ns (run r26), falls short on three
-buses; the grade closes them by sizing and by the clock tree, with no new station:
+The table below gives each bus's worst slack in 2.1 and 2.0 and on release 1.3's routed
+database, timed the same way at 1.000 ns (run r26). Release 1.3 falls short on three buses,
+which the grade closes by sizing and by the clock tree with no new station.
 
 .. list-table:: Worst slack (ps) at 1.000 ns
    :header-rows: 1
 
    * - bus
-     - 1 GHz grade (r27)
+     - 2.1 (r31)
+     - 2.0 (r27)
      - 1.3 at 1.000 ns (r26)
    * - ``writeback``
+     - 80.3
      - 84.2
      - 68.4
    * - ``writeback_address``
+     - 139.2
      - 141.5
      - 148.0
    * - ``read_return``
+     - 292.5
      - 322.1
      - 331.4
    * - ``line_fill``
+     - 80.3
      - 84.2
      - 68.4
    * - ``lookup``
+     - 66.9
      - 54.9
      - -38.2
    * - ``request_header``
+     - 139.2
      - 141.5
      - 148.0
    * - ``directory_read``
+     - 22.1
      - 30.7
      - -42.1
    * - ``directory_write``
+     - 32.0
      - 43.6
      - -30.4
    * - ``result_write``
+     - 233.3
      - 207.9
      - 165.4
    * - ``result_bypass``
+     - 388.5
      - 330.6
      - 339.6
    * - ``microcode_fetch``
+     - 324.1
      - 300.9
      - 395.0
    * - ``lock_address``
+     - 472.8
      - 476.2
      - 359.0
    * - ``line_word_write``
+     - 197.4
      - 265.9
      - 210.3
    * - ``line_word_read``
+     - 265.0
      - 282.8
      - 299.9
    * - ``memory_write``
+     - 453.2
      - 488.7
      - 488.0
    * - ``outbound_data``
+     - 125.5
      - 243.2
      - 50.0
    * - ``send_header``
+     - 98.7
      - 71.7
      - 65.1
 
-The tightest buses of the grade are the directory read, 30.7 ps into ``wb_word`` through the
-tag compare and the hit select, of which about 240 ps is the clock-to-output of the abstract
-SRAM view with its 10% derate, the directory write data from EX's operands, 43.6
-ps, and the lock match from the two lookahead address registers, 54.9 ps. At 900 MHz, in
-release 1.3, the same three had 68.9, 80.6 and 72.8 ps.
+The tightest buses of 2.1 are the directory read, 22.1 ps into ``wb_word`` through the tag
+compare and the hit select, the directory write data from EX's operands, 32.0 ps, and the lock
+match from the two lookahead address registers, 66.9 ps (run r31). In 2.0 the same three had
+30.7, 43.6 and 54.9 ps (run r27), and at 900 MHz, in release 1.3, they had 68.9, 80.6 and
+72.8 ps. Of the directory read's path, about 240 ps is the clock-to-output of the abstract
+SRAM view with its 10% derate (run r27).
 
 Check
 -----

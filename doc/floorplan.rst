@@ -291,6 +291,14 @@ and the clock gates of the pipeline, lock table, line-buffer path and context st
   leaves the pin further from the mean than the level below is taken back: at 1 GHz one
   line-buffer lane went from +0.8 to -48.9 ps, and the spread of all sink arrivals broke the
   tenth of the period (100 ps). With ten SRAMs a level lower it is 93.0 ps (run r26).
+- From release 2.1 each SRAM clock pin has its own clock gate (Power plan of release 2.1). The
+  gates' clock pins, not the macros', leave the clock before the tree; each gate is placed with
+  the pin's BUFx16f driver in the row nearest the pin and drives it, and the feed climbs as
+  above to the gate's clock pin, aiming the macro pin at the mean. The read and write gates of a
+  register file start from one leaf and climb together, judged by the later pin, so both pins
+  see one edge. The 34 pins end between -11.6 and +5.7 ps of the mean at FF, and the spread of all
+  sinks is 64.5 ps (run r31). Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67),
+  which left 1,140 hold buffers against 2,267 in 2.0.
 - The placement estimate gives a driver's wire over a north-row macro twice the delay that
   it has once routed (64 against 30 ps at FF on directory way 0), so half of that wire's
   estimate is taken off before the comparison. Aimed at the estimate alone, the north row
