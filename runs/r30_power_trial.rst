@@ -40,7 +40,7 @@ Gate enables on the routed database (``make gate-enables``): 34 gates, worst set
 SS (line-buffer lane 1's write clock; directory way 6 +56.9 ps), worst hold +114.2 ps at FF. On
 2.0's final database the check stops, since no SRAM clock pin there is driven by a gate::
 
-    Error: gate_enables.tcl, 19 SRAM clock pin u_front.u_line_buffer.g_lane\[0\].u_lane.u_macro/rclk is not driven by a clock gate
+    SRAM clock pin u_front.u_line_buffer.g_lane\[0\].u_lane.u_macro/rclk is not driven by a clock gate
 
 Hold buffers (``make hold-buffers``): 1,140, of which 930 are delay cells, against 2.0's 2,267.
 The reset check with the 34 SRAM clocks sampled passed on this netlist and failed on a copy
