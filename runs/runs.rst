@@ -338,13 +338,54 @@ views are abstract and typical only.
      - as r31
    * - r33 released levels with 2.0
      - 601ae56
-     - make released: four levels, each signed off alone, with their own checks
+     - make released: four levels rebuilt to their closing DEFs; 1.1 to 1.3 SIGNOFF PASS with
+       their own checks; 2.0's sign-off stopped by the machine's shutdown
+     - as r24; 2.0 not judged
+     - 
+     - 
+     - none
+     - 
+     - as r24 and r27
+   * - r34 closing sign-off of 2.1, repeated
+     - da63435 (clean clone, design commit 57a90d9), new machine
+     - the grade with views, SIGNOFF PASS with the power goal, recorded; figures and final DEF
+       as r31
+     - +26.2 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0
+     - as r31
+   * - r35 release 2.1, repeated
+     - da63435 with r34's build
+     - whole sign-off with the release bars, record 22 of 22
+     - as r31
+     - 0
+     - as r31
+     - none
+     - 0
+     - as r31
+   * - r36 released levels with 2.0
+     - da63435 (working tree of the release documents)
+     - make released: four levels rebuilt to their closing DEFs, 1.1, 1.2 and 2.0 SIGNOFF PASS
+       with their records and own checks; 1.3's sign-off stopped by the memory limit, then
+       run again alone: SIGNOFF PASS, record 22 of 22
      - as r24 and r27
      - 
      - 
      - none
      - 
      - as r24 and r27
+   * - r37 IR drop at 32 landings, repeated
+     - da63435 with r34's final DEF
+     - IR check at 32 landings, 2 mW added to every SRAM: 32 of 32 within 3%, worst 1.39%;
+       the same table as r32
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -358,7 +399,8 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r26_fold_plan_trials.rst``, ``r27_closing_signoff.rst``, ``r28_release.rst``,
 ``r29_released_collision.rst``, ``r30_power_trial.rst``, ``r31_closing_signoff.rst``,
 ``r32_release.rst`` (with r33, the rebuild of the released levels, and the IR drop at all 32
-landings).
+landings), ``r34_r35_repeat.rst`` (with r37, the IR drop at all 32 landings again),
+``r36_released.rst``.
 ``signoff.csv`` holds r24's figures for the three 900 MHz levels, r31's for the 1 GHz grade
 (release 2.1) and r27's for release 2.0 under ``home_engine_1g-2.0``, against which the next
 whole run of each is compared.
