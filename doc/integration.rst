@@ -11,6 +11,61 @@ Figures that rest on the SRAM macros (their timing, power and IR drop) are estim
 the macros are abstract views with a typical timing view alone and no layout beyond
 their pins and obstructions.
 
+Release 2.1: gated SRAM clocks
+------------------------------
+
+Release 2.1 takes the place of 2.0 in the same hub slot: the same level ``home_engine_1g``,
+outline, keep-out, macro places, pin positions, layers, function, registers, microcode image,
+latencies and port budgets (``make check-slot``: 1,344 pins, the outline and the 30 blockages
+equal to 1.3's). Each of its 34 SRAM clock pins has a clock gate of its own that opens only in a
+cycle in which the pin's port is enabled, so its power follows the traffic. Its views come from
+``make views`` in ``build/home_engine_1g/views/``; never mix them with 2.0's, which
+``make released`` writes to ``build/released/src_2.0/build/home_engine_1g/views/``.
+
+What differs from 2.0 for the hub:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 2.1
+     - 2.0
+   * - power at the sign-off's workload, typical corner (run r31)
+     - 24.8 mW (SRAMs 15.9 mW)
+     - 104.1 mW (SRAMs 94.6 mW)
+   * - power of an idle engine (after reset and microcode load, no request), typical corner
+     - 9.1 mW, from the project's own run (``make idle-power``) with its stated activity:
+       clocks running, every other input and register output still, every clock gate closed
+     - about 101 mW (every SRAM clock runs)
+   * - ceiling with every SRAM port enabled in every cycle
+     - about 101 mW (the same run with every SRAM gate open)
+     - the same
+   * - static IR drop, 2 mW added to every SRAM, all 32 landings
+     - 1.11% at the assumed landing, 1.03% to 1.39% over the 32 landings (run r32, repeated as r37)
+     - 2.51% at the worst landing (workload power alone)
+   * - clock insertion at SS, registers and SRAMs, and spread
+     - 261.3 to 325.8 ps, 64.5 ps
+     - 233.6 to 326.6 ps, 93.0 ps
+   * - hold buffers
+     - 1,140
+     - 2,267
+   * - SLVT cells
+     - 591, 1.0%
+     - 761, 1.3%
+
+The hub's power grid must carry the ceiling, since a burst of traffic that enables every SRAM
+port runs the block at 2.0's power; the average follows the workload. The 256 cycles of
+directory initialization after each core reset enable all eight directory ways.
+
+Test behaviour of the gated SRAM clocks:
+
+- In shift (``scan_en`` high) every gate is open, so the macros are clocked as in 2.0, and
+  their contents are not kept across a shift.
+- In capture (``scan_en`` low, ``test_mode`` high) the gates follow their enables, as all of
+  the block's clock gates do. The macros stay black boxes to scan.
+- The scan chains, their order and their inversions are 2.1's own (``reports/scan_chains.rpt``
+  of the build), 16 chains with the ring flops alone on chain 15. Patterns of 2.0 do not apply.
+
 The 1 GHz grade
 ---------------
 

@@ -48,6 +48,14 @@ release run is ``signoff run signoff/<level>.toml --release`` on that build, for
      - r28 (``runs/r28_release.rst``)
      - ``SIGNOFF PASS`` for ``home_engine_1g`` (the 1 GHz grade), 28 passed in r27 and
        29 in r28, none open; the released levels passed against the same lock in r26
+   * - 2.1
+     - the commit that adds this row
+     - 57a90d9
+     - r31 (``runs/r31_closing_signoff.rst``), repeated as r34 (``runs/r34_r35_repeat.rst``)
+     - r32 (``runs/r32_release.rst``), repeated as r35
+     - ``SIGNOFF PASS`` for ``home_engine_1g`` with the power goal (24.8 mW, at most 35),
+       28 passed in r31 and r34, 29 in r32 and r35, none open; the released levels and 2.0
+       passed against the same lock in r36
 
 Release 1.1 carries the request turn, the spare cells and the findings of the review of
 1.0. The commits between its design commit and its commit add run records, documents and the
@@ -80,6 +88,14 @@ and configuration; main no longer builds the 900 MHz levels itself, and ``make r
 rebuilds them from 2fab9b3. The closing run r27 was made from a clean clone of b836a89, which
 adds only a document to 5895e9a. Its commit is the one that adds its row (``git log
 --format=%h -S r28_release -- doc/releases.rst``).
+
+Release 2.1 is the 1 GHz grade with its 34 SRAM clock pins gated, each on its port's enable
+(Power plan of release 2.1): 24.8 mW at the sign-off's workload against 2.0's 104.1 mW, with
+2.0's function, latencies, throughput, timing, outline, keep-out, pins and layers. Its RTL is
+proved against 2.0's RTL of record (``make power-equivalence``). The RTL freeze of 2.1 is at
+ad9929d, and its design commit 57a90d9 adds the flow. The closing run r31 was made from a clean
+clone of ae3d73f, which adds only the design review to 57a90d9. Its commit is the one that adds
+its row (``git log --format=%h -S r32_release -- doc/releases.rst``).
 
 Fault in releases 1.1 and 1.2
 -----------------------------
@@ -115,5 +131,14 @@ released make. The sign-offs run one at a time, since two side by side ran out o
 by reversing the ECOs' test changes; it equals the bench of 2fab9b3 file by file. The target
 needs the full history of the clone. Run r26 records its first run against today's lock.
 
+The same target rebuilds release 2.0 (level ``home_engine_1g``) from its design commit, 5895e9a,
+in ``build/released/src_2.0``, with the locked bench as it stands (2.0 took it unchanged; the
+script checks that it equals 5895e9a's file by file). Its final DEF must equal r27's
+(``d695d205``), and it is signed off under the name ``home_engine_1g-2.0``, since the level's
+rows in ``runs/signoff.csv`` hold 2.1's figures and that name's rows hold 2.0's from r27. It is
+checked with 5895e9a's own checks, the hub slot included. Run r36 records the four levels'
+rebuild against today's lock; r29, the first attempt, was stopped (its record says why), and
+r33 lost 2.0's sign-off when its machine was shut down.
+
 Release 1.0 is built from its release commit: ``git checkout 9bc4692`` (tag ``v1.0``), then
-``make signoff``.
+``make signoff``. Release 2.1 is built by ``make signoff`` on main.
