@@ -264,7 +264,7 @@ Risks at the limits
 - Power and IR: SLVT raises leakage; power at the workload and IR at all 32 landings (3% bar)
   are measured again on the routed grade.
 - The bench's goals (write-back at most 4 cycles, wake at most 5, at most 6.0 microinstructions
-  a request, throughput ratio at least 0.95) are read on every bench run of the grade.
+  a request, throughput ratio at least 1.0) are read on every bench run of the grade.
 
 Trials
 ------

@@ -72,7 +72,7 @@ max = 6.0
 [[goal]]
 figure = "throughput_ratio"             # sustained requests against min(contexts/240, 1/6)
 value = "bench_requests_per_kcycle / min(1000 * bench_contexts / 240, 1000 / 6)"
-min = 0.95
+min = 1.0
 
 # OUTLINE FROZEN AT RTL FREEZE
 [[goal]]

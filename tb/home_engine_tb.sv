@@ -482,7 +482,7 @@ module home_engine_tb;
     if (1000.0 / length < goal)
       goal = 1000.0 / length;
     $display("workload: %0d handlers started, %0d completed in %0d cycles; goal %0.2f per kcycle",
-             handlers[1] - handlers[0], done[1] - done[0], edges[1] - edges[0], 0.95 * goal);
+             handlers[1] - handlers[0], done[1] - done[0], edges[1] - edges[0], goal);
 
     // With a backlog beyond the contexts, every request context must have served a read.
     for (int context_id = 0; context_id < 47; context_id++)
