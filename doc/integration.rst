@@ -574,8 +574,10 @@ running. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and pass two-f
 synchronizers; hold each for at least four cycles of its clock.
 
 - A core reset alone drops both links, clears every context and lock, and writes
-  every directory set invalid (256 cycles). The ring node keeps forwarding, and a core
-  register access is answered *not ready* until the core is out of reset.
+  every directory set invalid (256 cycles). The ring node keeps forwarding. Until the core
+  is out of reset, a read of a readable core register or a write to a writable one is
+  answered *not ready* within a ring register's three to five edges; other accesses answer
+  status 2.
 - A ring reset alone abandons a ring access under way (its core side completes) and
   never changes a core register. The core keeps serving requests.
 

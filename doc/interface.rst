@@ -33,7 +33,8 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - core clock, 900 MHz (1.111 ns) in functional mode, 100 MHz in scan shift
+     - core clock in functional mode: 1.000 ns (1 GHz grade); 1.111 ns (900 MHz, releases
+       1.1 to 1.3); 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -220,13 +221,13 @@ Timing at the ports
      - edge
    * - ``xbar_*``
      - ``clk``
-     - 555 ps
-     - 555 ps
+     - 500 ps (900 MHz: 555 ps)
+     - 500 ps (900 MHz: 555 ps)
      - west; inbound on the lower half, outbound on the upper half
    * - ``mem_*``
      - ``clk``
-     - 445 ps
-     - 445 ps
+     - 400 ps (900 MHz: 445 ps)
+     - 400 ps (900 MHz: 445 ps)
      - east
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
@@ -244,8 +245,8 @@ address of the next lock lookup one cycle ahead, so that the lock match starts f
 register. The selects on that path come from registers alone. ``xbar_in_valid``,
 ``xbar_in_vc`` and the type bits of ``xbar_in_flit`` (3:0) set only the two one-bit
 registers that say whether the lookup serves a PUTX or the request head.
-``mem_req_ready`` gates the load of the memory output registers, so that a write's
-second beat follows its first by one cycle. These paths are timed against the port
+``mem_req_ready`` gates the load of the memory output registers, so that a request that
+is not taken stays on the port unchanged. These paths are timed against the port
 budgets above.
 
 Flits
@@ -408,10 +409,11 @@ A read is one request; the controller returns both beats of the line, each as on
 cycle of ``mem_rvalid`` with the request's tag in ``mem_rtag`` and the beat number in
 ``mem_rbeat``, beat 0 first, in any later cycles. A write is two requests, beat 0
 then beat 1, each with its data and byte mask; other requests may not be placed
-between them by the engine. The controller keeps requests in the order it takes them,
-so a read returns the data of every write taken before it. Read data is never
-refused: every context has at most one read outstanding and its line buffer is
-reserved for it. Read returns of different tags may interleave.
+between them by the engine. Idle cycles may separate the two beats of a write. Every
+write of the engine enables all 32 bytes of each beat. The controller keeps requests in
+the order it takes them, so a read returns the data of every write taken before it.
+Read data is never refused: every context has at most one read outstanding and its line
+buffer is reserved for it. Read returns of different tags may interleave.
 
 Links and resets
 ----------------
@@ -461,10 +463,11 @@ is then lost with the abandoned response. Whether a read in flight when
 node through its synchronizer up to two ``ring_clk`` edges later, so the next read of
 ``STATUS`` may return either value.
 
-Core reset alone. The ring node keeps forwarding. A read or write of a core register
-is answered at once with status *not ready* and has no effect. Ring registers keep
-their values. The ring side learns that the core has left reset up to three
-``ring_clk`` cycles after it has, so a master retries an access answered not
+Core reset alone. The ring node keeps forwarding. A read of a readable core register or
+a write to a writable one is answered with status *not ready* within a ring register's
+three to five edges and has no effect; other accesses answer status 2 (Registers).
+Ring registers keep their values. The ring side learns that the core has left reset up
+to three ``ring_clk`` cycles after it has, so a master retries an access answered not
 ready.
 
 Ring
@@ -497,9 +500,9 @@ packet into passing traffic.
      - register address; copied into the response
 
 The data word is the write data in a write request, don't-care in a read request,
-and the register's value in a response (the written value for a write, 0 for a
-status other than done). A node forwards every packet that is not for it
-unchanged but for its hops, which arrive decremented at the next node. A word
+and the register's value in a response (the request's data word for a write, 0 for a
+status other than done). A node forwards every packet that is not for it unchanged,
+except that the hops of a request arrive decremented at the next node. A word
 sampled at one edge is loaded into the output register at the next, so the next
 node samples it two edges after this one. The addressed node does not forward the
 request; it sends its response downstream when the access is done (see Registers
@@ -578,7 +581,7 @@ Core registers sit in the ``clk`` domain and are reached through the handshake
      - read, write
      - 0
      - bits 8:0 the pair of microinstructions (address / 2) that the next commit writes;
-       it increments after every commit
+       it increments after every commit, from 0x1ff to 0
    * - 0x10 to 0x17
      - ``UCODE_DATA0`` to ``UCODE_DATA7``
      - ring
@@ -605,10 +608,12 @@ Core registers sit in the ``clk`` domain and are reached through the handshake
      - core
      - read
      - 0
-     - 32-bit count of handlers started (requests and unlocked write-backs); read as
-       ``ISSUED``
+     - 32-bit count that counts each context allocated (requests, also those that wait
+       for a locked line, and unlocked write-backs); read as ``ISSUED``
 
-Writes to a read-only register and accesses to other addresses answer status 2.
+Bits that a row does not name read as 0, and writes to them are ignored. Writes to a
+read-only register and accesses to other addresses answer status 2, also while the core
+is in reset.
 Injection: the next directory write by a microinstruction inverts each armed bit of
 the stored 128-bit word and disarms it. Arming both with different bits gives an
 uncorrectable word; the same bit in both cancels out. The
@@ -642,9 +647,10 @@ Replies to a context that is not waiting
    Every reply is recorded against its context when it arrives, whether the context
    waits, runs or has not yet issued its wait. INV_ACK counts down the context's
    acknowledgement count, which a handler raises by the number of invalidations it
-   sends, all at once before the first leaves; INV_ACKs may arrive before the last
-   invalidation has left. A wait ends
-   once when its condition holds, even if it already held when the wait issued.
+   sends (a multicast: the number of flits sent, whatever the message type), all at
+   once before the first leaves; INV_ACKs may arrive before the last invalidation has
+   left. A wait ends once when its condition holds, even if it already held when the
+   wait issued. A CLRF in the cycle in which a reply sets the same flag leaves it set.
 
 Write-back of an unlocked line
    A PUTX whose line is not locked is written to memory at once, and a write-back
@@ -725,7 +731,7 @@ Request-channel messages of several handlers
    the engine holds fewer than four, and at most 46 messages can be ahead. The bound
    holds while no microcode is written. A core reset or a microcode write drops the
    order, and the handlers then take new places. Response-channel messages are never
-   held by it. A multicast to no node sends nothing, never waits, and changes no
+   held by it. A multicast to no node sends nothing, is never refused, and changes no
    message that is queued or under way.
 
 Latencies

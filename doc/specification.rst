@@ -491,7 +491,8 @@ every one of them uses.
      - LOCK
      - lock line a in a free victim entry: rd = entry + 1 (1 to 4); 0 if the line is
        locked already, or if a write has reached the set since this context's last
-       DIRRD; 0x10 if every victim entry is busy
+       DIRRD; 0x10 if the line is not locked, the claim is valid and every victim
+       entry is busy
    * - 0x25
      - UNLOCK
      - free victim entry a - 1; a request waiting behind it starts
@@ -553,7 +554,8 @@ Status word of DIRRD (and source of DIRWR):
 
 The victim is the first valid way that is not T, starting from a pointer that
 advances by one at every DIRRD that reports a victim. A DIRRD cancelled in EX reads
-nothing, and one cancelled in MEM by a syndrome moves no pointer; both run again.
+nothing, and one cancelled in MEM by a syndrome moves no pointer; both run again. The
+victim pointer is 0 after a core reset.
 
 Cases of a DIRRD with case dispatch. Each case has four instructions, so a short path
 runs inside its table without a jump. The case is formed in WB from the status word
@@ -589,12 +591,13 @@ Multicast SEND. The operand b comes from register rb and is a node mask; with po
 bit 4 the requester is taken out of it. The outbound port sends message aux for line
 a to every node of the mask, lowest node first, one flit a cycle as credits allow,
 each with this context's number. When the SEND commits, the acknowledgement count
-rises by the number of INVs sent, which is the number of nodes in the mask after the
-requester is taken out with pos bit 4, and with the requester when pos bit 4 is clear
-(an S victim's multicast). A WAIT on the count therefore cannot see zero before every
-flit has left and been answered. An empty mask sends nothing, and its SEND is
-accepted at once, whatever the port is doing, and raises the count by 0. It changes no
-slot that holds a message, so a multicast under way and every queued message keep
+rises by the number of flits sent, whatever the message type, which is the number of
+nodes in the mask after the requester is taken out with pos bit 4, and with the
+requester when pos bit 4 is clear (an S victim's multicast). A WAIT on the count
+therefore cannot see zero before every flit has left and been answered. An empty mask
+sends nothing, and its SEND is accepted at once, whatever the port is doing, and
+raises the count by 0; with the wait bit its context then waits as after any SEND. It
+changes no slot that holds a message, so a multicast under way and every queued message keep
 their headers: no request slot is written while a multicast is under way or the
 request queue is full (releases 1.1 and 1.2 wrote the slot under the write pointer
 then, as Releases describes). While a multicast is under way it is the head of the request
@@ -853,7 +856,8 @@ WB. A DIRWR with claim fails when its context's claim is not valid. Every DIRWR,
 successful or not, leaves the writer's own claim cleared.
 
 The victim pointer is one for the whole directory. For status ``none`` the way is 0,
-the entry fields are zero and the address is the set alone.
+the entry fields are zero and the address is the set alone. For a free way the fields
+are those stored in it.
 
 Dispatcher and lock table
 -------------------------
