@@ -8,10 +8,10 @@ a directory macro that keeps needing corrections before it fails for good. The f
 in the specification (Correction report) and the interface document (``STATUS``). This
 note covers how the change is built.
 
-The files and make targets that this note names are those of the design commit of release
-1.3 (2fab9b3). Main now holds the RTL of record, into which both ECOs are folded, and rebuilds
-the released levels from that commit with ``make released`` (Releases, Building earlier
-releases).
+The patches and scripts that this note names stand in the tree as at the design commit of
+release 1.3 (2fab9b3), outside main's build and CI, and its make targets are that commit's: they
+run at 2fab9b3, from which ``make released`` rebuilds the released levels (Releases, Building
+earlier releases). Main holds the RTL of record, into which both ECOs are folded.
 
 The level ``home_engine`` stays release 1.1: its RTL, flow scripts and settings are those of
 1.1, and ``make`` rebuilds its final database. The level ``home_engine_eco1`` is the ECO.

@@ -8,10 +8,10 @@ accepted at once, and the outbound port wrote its header into the request slot u
 write pointer. While another context's multicast is under way, that slot holds the active
 multicast's header, so its remaining INVs left with the other handler's line and context.
 
-The files and make targets that this note names are those of the design commit of release
-1.3 (2fab9b3). Main now holds the RTL of record, into which both ECOs are folded, and rebuilds
-the released levels from that commit with ``make released`` (Releases, Building earlier
-releases).
+The patches and scripts that this note names stand in the tree as at the design commit of
+release 1.3 (2fab9b3), outside main's build and CI, and its make targets are that commit's: they
+run at 2fab9b3, from which ``make released`` rebuilds the released levels (Releases, Building
+earlier releases). Main holds the RTL of record, into which both ECOs are folded.
 
 The level ``home_engine_eco2`` is the ECO. The levels ``home_engine`` (1.1) and
 ``home_engine_eco1`` (1.2) stay as released, and ``make`` rebuilds both.
