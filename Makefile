@@ -357,8 +357,9 @@ $(BUILD)/feed_points.toml: $(BUILD)/final.odb scripts/feed_points.tcl | $(LOGS)
 # 12.5 um: 8 offsets in x and 4 in y from the origin in the integration notes. Each landing gets
 # its own feed points, a copy of the sign-off configuration with those sources and 2 mW more on
 # every SRAM (the specification's figure for an active one), and a sign-off run of the ir check
-# alone in a folder of its own. Run with -j to take several at once.
-.PHONY: ir-landings
+# alone in a folder of its own. The table fails if any landing is missing, unread, failed or
+# above 3% on either rail. Run with -j to take several at once; make signoff runs it.
+.PHONY: ir-landings check-ir-landings
 
 IR_LANDINGS_DIR := $(BUILD)/ir_landings
 IR_OFFSETS_X := 0 12.5 25 37.5 50 62.5 75 87.5
@@ -387,13 +388,28 @@ $(IR_LANDINGS_DIR)/%/out/report.json: $(IR_LANDINGS_DIR)/%/landing.toml
 	signoff run $< --only ir --out $(@D) -j 1 > $(IR_LANDINGS_DIR)/$*/run.log 2>&1 || true
 	test -f $@
 
+# The check seen to fail on a bad input: the assumed landing with 12 mW on every SRAM in place of
+# 2 mW must run, be read and fail the 3% bar.
+IR_PROBE_DIR := $(BUILD)/ir_probe
+IR_PROBE_SRAM_MW := 12
+
+check-ir-landings: $(IR_LANDINGS_DIR)/x0_y0/feed.toml $(CONFIG) scripts/ir_landings.py
+	rm -rf $(IR_PROBE_DIR) && mkdir -p $(IR_PROBE_DIR)/x0_y0
+	python3 scripts/ir_landings.py configure $(CONFIG) $< $(IR_PROBE_DIR)/x0_y0/landing.toml $(IR_PROBE_SRAM_MW)
+	signoff run $(IR_PROBE_DIR)/x0_y0/landing.toml --only ir --out $(IR_PROBE_DIR)/x0_y0/out -j 1 \
+	  > $(IR_PROBE_DIR)/x0_y0/run.log 2>&1 || true
+	! python3 scripts/ir_landings.py table $(IR_PROBE_DIR) $(IR_PROBE_DIR)/table.rst x0_y0
+	python3 scripts/ir_landings.py expect-fail $(IR_PROBE_DIR) x0_y0
+
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(LEVEL).bench -j $(THREADS)
 
 # SIGN-OFF
-# The project's own checks follow the sign-off command.
+# The project's own checks follow the sign-off command, and then the IR drop with 2 mW added to
+# every SRAM at all 32 landings, THREADS landings at a time (3.4 GB each): after the sign-off
+# command has ended, since both side by side may exceed the machine's memory.
 OWN_CHECKS := check-final check-slot check-clocks gate-enables scan-shift reset-x bus-plan check-views
 
 # The own checks run even when the sign-off command fails, and a level fails if either does.
@@ -401,6 +417,7 @@ signoff-level: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.def views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -j $(THREADS) ir-landings || status=1; \
 	exit $$status
 
 # The newest level, the 1 GHz grade. The released levels have a target of their own (RELEASED

@@ -11,14 +11,14 @@ LIMIT_PCT = 3.0
 SRAM_ACTIVE_MW = 2.0
 
 
-def with_sources(text, feed, name):
+def with_sources(text, feed, name, sram_mw):
     text = re.sub(r'^sources\.(VDD|VSS) = \[.*?^\]\n', '', text, flags=re.S | re.M)
     if 'sources.' in text:
         sys.exit(f'{name}: sources left after removing the power sources')
     macros = re.findall(r'^\[\[macro\]\]\nname = "([^"]+)"', text, flags=re.M)
     if not macros:
         sys.exit(f'{name}: no [[macro]] to give its active power')
-    active = ''.join(f'macro_mw.{macro} = {SRAM_ACTIVE_MW}\n' for macro in macros)
+    active = ''.join(f'macro_mw.{macro} = {sram_mw}\n' for macro in macros)
     start = text.index('[power]\n')
     end = text.index('\n[', start + 1)
     return text[:end + 1] + Path(feed).read_text() + active + text[end + 1:]
@@ -26,16 +26,16 @@ def with_sources(text, feed, name):
 
 # The [power] table may stand in the configuration or in a file that it includes. That file is
 # copied beside the landing's configuration with the landing's sources.
-def configure(config, feed, out):
+def configure(config, feed, out, sram_mw=SRAM_ACTIVE_MW):
     text = Path(config).read_text()
     if '[power]\n' in text:
-        Path(out).write_text(with_sources(text, feed, config))
+        Path(out).write_text(with_sources(text, feed, config, sram_mw))
         return
     for included in re.findall(r'"([^"]+\.toml)"', text.split('\n', 1)[0]):
         included_text = Path(included).read_text()
         if '[power]\n' in included_text:
             copy = Path(out).with_name(Path(included).name)
-            copy.write_text(with_sources(included_text, feed, included))
+            copy.write_text(with_sources(included_text, feed, included, sram_mw))
             Path(out).write_text(text.replace(f'"{included}"', f'"{copy}"', 1))
             return
     sys.exit(f'{config}: no [power] table in it or in its includes')
@@ -90,9 +90,28 @@ def table(folder, landings, out):
     return 1 if failures or len(rows) != len(landings) else 0
 
 
+# The probe of the check: a landing given too much SRAM power must have run, been read and
+# failed on the bar, not on a missing or unparsed report.
+def expect_fail(folder, landing):
+    report = Path(folder) / landing / 'out' / 'report.json'
+    try:
+        status, drops = drop_of(report)
+    except (OSError, ValueError, KeyError) as error:
+        print(f'IR PROBE FAILED: {landing}: {error}')
+        return 1
+    worst = max(drop[0] for drop in drops.values())
+    if worst <= LIMIT_PCT:
+        print(f'IR PROBE FAILED: {landing}: worst {worst:.2f}%, within {LIMIT_PCT}%, status {status}')
+        return 1
+    print(f'IR PROBE PASSED: {landing}: worst {worst:.2f}% beyond {LIMIT_PCT}%, ir check {status}')
+    return 0
+
+
 if __name__ == '__main__':
     if sys.argv[1] == 'configure':
-        configure(*sys.argv[2:5])
+        configure(*sys.argv[2:5], *[float(value) for value in sys.argv[5:6]])
+    elif sys.argv[1] == 'expect-fail':
+        sys.exit(expect_fail(sys.argv[2], sys.argv[3]))
     elif sys.argv[1] == 'table':
         sys.exit(table(sys.argv[2], sys.argv[4:], sys.argv[3]))
     else:
