@@ -386,6 +386,35 @@ views are abstract and typical only.
      - 
      - 
      - 
+   * - r38 bench lane, throughput goal at 1.0
+     - c0e8051
+     - lock, design, bench 16 of 16, coverage, mutants 28 of 30 and 19 of 20; 177.69 requests
+       per 1,000 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r39 make signoff with the IR bar of 2 mW per SRAM
+     - 3fdf9a1 (design 57a90d9)
+     - SIGNOFF PASS, 29 passed, record 22 of 22, throughput 1.066; own checks pass; 32 of 32
+       landings within 3%, worst 1.39%
+     - +26.2 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0
+     - as r31
+   * - r40 IR bar on a bad input
+     - 3fdf9a1 with r39's final DEF
+     - assumed landing with 12 mW on every SRAM: 4.82%, the table fails as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -400,7 +429,7 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r29_released_collision.rst``, ``r30_power_trial.rst``, ``r31_closing_signoff.rst``,
 ``r32_release.rst`` (with r33, the rebuild of the released levels, and the IR drop at all 32
 landings), ``r34_r35_repeat.rst`` (with r37, the IR drop at all 32 landings again),
-``r36_released.rst``.
+``r36_released.rst``, ``r38_r40_bars.rst``.
 ``signoff.csv`` holds r24's figures for the three 900 MHz levels, r31's for the 1 GHz grade
 (release 2.1) and r27's for release 2.0 under ``home_engine_1g-2.0``, against which the next
 whole run of each is compared.
