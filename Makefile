@@ -24,7 +24,7 @@ SDC := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 SETUP := flow/setup.tcl $(wildcard tools/pnr_hooks.tcl)
 CONFIG := signoff/$(LEVEL).toml
 
-.PHONY: all tools model ucode picture synth floorplan place cts route finish views equivalence early check-floorplan check-final bench signoff signoff-level ci clean
+.PHONY: all tools model ucode picture synth floorplan place cts route finish views equivalence early check-floorplan check-final bench directed faults signoff signoff-level ci clean
 
 all: finish
 
@@ -406,6 +406,10 @@ BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff/$(LEVEL).bench -j $(THREADS)
 
+# The faults of tests/faults, each planted in a copy of the project, with its build folder.
+faults:
+	signoff run $(CONFIG) --only faults --out build/signoff/$(LEVEL).faults -j $(THREADS)
+
 # SIGN-OFF
 # The project's own checks follow the sign-off command, and then the IR drop with 2 mW added to
 # every SRAM at all 32 landings, THREADS landings at a time (3.4 GB each): after the sign-off
@@ -505,7 +509,7 @@ REGRESS_DESIGN ?= design.json
 REGRESS_SOURCES ?=
 REGRESS_MODELS := $(wildcard models/*.v)
 regress_run = python3 scripts/regress.py --level $(LEVEL) --design $(REGRESS_DESIGN) --subset $(1) \
-  --out $(BUILD)/regress --report $(REPORTS)/$(2).rst -j $(THREADS) $(if $(REGRESS_CPUS),--cpus $(REGRESS_CPUS)) \
+  --out $(BUILD)/$(or $(3),regress) --report $(REPORTS)/$(2).rst $(4) -j $(THREADS) $(if $(REGRESS_CPUS),--cpus $(REGRESS_CPUS)) \
   $(if $(UCODE),--ucode $(UCODE)) --compile '$(compile_bench)' --executable '$(bench_executable)' \
   --seed-option '$(BENCH_SEED_OPTION)' --trailer '$(BENCH_TRAILER)' --error '$(BENCH_ERRORS)' \
   --models $(REGRESS_MODELS)
@@ -516,11 +520,26 @@ regress: $(REGRESS_SOURCES) | $(REPORTS)
 regress-ci: $(REGRESS_SOURCES) | $(REPORTS)
 	$(call regress_run,ci,regress_ci)
 
+# DIRECTED BENCH
+# The directed bench (the level's [[extra_bench]], tests/home_engine_directed_tb.sv) holds checks
+# that need a register or a directory way in a known state, which the locked bench's runs do not
+# set up. The sign-off command runs it only within coverage and mutants, so this target runs each
+# of its runs at the nominal period and at 1.3 ns, and fails if one fails; the table goes to
+# reports/directed.rst. The faults of tests/faults are planted under it by the sign-off command.
+.PHONY: directed
+
+DIRECTED_CONFIG := signoff/$(LEVEL).common.toml
+DIRECTED_TOP := home_engine_directed_tb
+
+directed: | $(REPORTS)
+	$(call regress_run,directed,directed,directed,--extra-bench $(DIRECTED_CONFIG) $(DIRECTED_TOP))
+
 # CONTINUOUS INTEGRATION
 # Two lanes. The bench lane runs the sign-off command's bench checks (with coverage and mutants)
-# on the 1 GHz grade, then the CI subset of the seed regression. The flow lane runs synthesis and
-# the flow to the placed database, the equivalence of the placed netlist, the early checks and
-# the floorplan check. Each lane keeps its own thread count, so the two fill 14 cores.
+# on the 1 GHz grade, then the CI subset of the seed regression and the directed bench. The flow
+# lane runs synthesis and the flow to the placed database, the equivalence of the placed netlist,
+# the early checks and the floorplan check. Each lane keeps its own thread count, so the two fill
+# 14 cores. The faults come last, once both lanes have ended, since each copies the build folder.
 CI_BENCH_THREADS := 6
 CI_FLOW_THREADS := 8
 CI_FLOW_STEPS := tools synth place equivalence early check-floorplan
@@ -528,7 +547,8 @@ CI_FLOW_STEPS := tools synth place equivalence early check-floorplan
 ci:
 	@mkdir -p build; \
 	{ $(MAKE) --no-print-directory bench THREADS=$(CI_BENCH_THREADS) && \
-	  $(MAKE) --no-print-directory regress-ci THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
+	  $(MAKE) --no-print-directory regress-ci THREADS=$(CI_BENCH_THREADS) && \
+	  $(MAKE) --no-print-directory directed THREADS=$(CI_BENCH_THREADS); } > build/ci_bench.log 2>&1 & \
 	bench_job=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_FLOW_STEPS); do \
@@ -547,6 +567,12 @@ ci:
 	fi; \
 	cat build/ci_bench.log; \
 	echo "=== bench $$status"; \
+	echo "=== faults"; \
+	if $(MAKE) --no-print-directory faults THREADS=$(CI_FLOW_THREADS); then \
+	  passed=$$((passed + 1)); echo "=== faults passed"; \
+	else \
+	  failed=$$((failed + 1)); echo "=== faults FAILED"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -9,6 +9,7 @@ import subprocess
 import sys
 import threading
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor, as_completed
 from dataclasses import dataclass
 from pathlib import Path
@@ -81,6 +82,24 @@ def ci_matrix(entries, nominal):
                 for seed in CI_RANDOM_SEEDS:
                     runs.append(Run(entry, seed, period, RING_DEFAULT))
     return runs
+
+
+# A directed bench has few runs: each once at the nominal period and once at the CI period.
+def directed_matrix(entries, nominal):
+    return [Run(entry, 1, period, RING_DEFAULT) for entry in entries for period in (nominal, CI_PERIOD)]
+
+
+# A bench other than the design description's: an [[extra_bench]] entry of a sign-off
+# configuration, found by its top. Missing keys take the sign-off command's defaults.
+def extra_bench(config, top):
+    with open(config, "rb") as file:
+        entries = tomllib.load(file).get("extra_bench", [])
+    found = [entry for entry in entries if entry.get("top") == top]
+    if len(found) != 1:
+        sys.exit(f"regress: {config} has {len(found)} [[extra_bench]] entries with top {top}, expected 1")
+    entry = found[0]
+    return {"top": top, "files": entry["files"], "inc": entry.get("inc", []),
+            "timescale": entry.get("timescale"), "plusargs": entry["plusargs"]}
 
 
 def unique(runs):
@@ -258,7 +277,7 @@ def summary(level, subset, runs, wall, jobs):
 
 
 def write_report(path, level, line, runs, arguments):
-    title = f"Seed regression of {level}"
+    title = f"{'Directed bench' if arguments.subset == 'directed' else 'Seed regression'} of {level}"
     text = [title, "=" * len(title), "", line + "."]
     if arguments.ucode:
         text += ["", f"Microcode image: ``{arguments.ucode}``."]
@@ -281,7 +300,9 @@ def main():
     parser.add_argument("--seed-option", required=True, help="run option that seeds the simulator, with {seed}")
     parser.add_argument("--trailer", required=True, help="pattern of the simulator's own closing lines")
     parser.add_argument("--error", required=True, help="pattern of the simulator's error lines")
-    parser.add_argument("--subset", choices=["full", "ci"], default="full")
+    parser.add_argument("--subset", choices=["full", "ci", "directed"], default="full")
+    parser.add_argument("--extra-bench", nargs=2, metavar=("CONFIG", "TOP"),
+                        help="run the [[extra_bench]] of CONFIG whose top is TOP instead of the design's bench")
     parser.add_argument("--ucode", default="")
     parser.add_argument("-j", "--jobs", type=int, default=1)
     parser.add_argument("--cpus", default="", help="CPUs to pin the runs to, such as 0-7")
@@ -290,6 +311,8 @@ def main():
 
     with open(arguments.design) as file:
         design = json.load(file)
+    if arguments.extra_bench:
+        design["bench"] = extra_bench(*arguments.extra_bench)
     entries = design["bench"]["plusargs"]
     nominal = design["clocks"][0]["period_ns"]
     if arguments.ucode and not Path(arguments.ucode).is_file():
@@ -303,7 +326,7 @@ def main():
     out = Path(arguments.out)
     executable = build_bench(design, arguments, out)
 
-    matrix = full_matrix if arguments.subset == "full" else ci_matrix
+    matrix = {"full": full_matrix, "ci": ci_matrix, "directed": directed_matrix}[arguments.subset]
     runs = unique(matrix(entries, nominal))
     logs = out / f"logs_{arguments.subset}"
     logs.mkdir(parents=True, exist_ok=True)

@@ -592,3 +592,29 @@ reason = "the ring master sends the next request only after the last response ha
 module = "he_ring_node"
 text = ["default: begin"]
 reason = "no input leads to an unused state code of the access control; the text also takes in the default of the response case, which every response reaches"
+
+# DIRECTED BENCH
+# Checks that need a register or a directory way in a known state, which the locked bench's
+# runs do not set up: the high halves of ISSUED and HANDLERS read 0 after a reset, and a full
+# set gives up its ways in the order of the victim pointer.
+[[extra_bench]]
+top = "home_engine_directed_tb"
+files = ["tb/he_ring_if.sv", "tb/he_ref_model.sv", "tb/he_tb_pkg.sv", "tests/home_engine_directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=counters", "+test=victim_order"]
+
+# FAULTS
+# One-line faults of the RTL that the locked bench's runs pass. The sign-off command runs the
+# directed bench only within coverage and mutants, so each fault is judged by the project's own
+# run of it, make directed, which must fail with the directed bench's message.
+[[fault]]
+name = "victim_pointer_down"
+patch = "tests/faults/victim_pointer_down.patch"
+command = "make directed THREADS=2"
+says = "evicted line"
+
+[[fault]]
+name = "issued_high_reset_ones"
+patch = "tests/faults/issued_high_reset_ones.patch"
+command = "make directed THREADS=2"
+says = "reads ffff after the power-on reset"
