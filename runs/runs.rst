@@ -415,6 +415,16 @@ views are abstract and typical only.
      - 
      - 
      - 
+   * - r41 CI with the directed bench and its faults
+     - cf6905c
+     - 8 passed in 5 min 59 s: bench 16 of 16, coverage, mutants 28 of 30 and 19 of 20,
+       directed bench 4 of 4, faults 2 of 2 (each fails make directed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
@@ -429,7 +439,7 @@ request turn, with the current testbench's failures on 1.0's RTL), ``r12_trial_l
 ``r29_released_collision.rst``, ``r30_power_trial.rst``, ``r31_closing_signoff.rst``,
 ``r32_release.rst`` (with r33, the rebuild of the released levels, and the IR drop at all 32
 landings), ``r34_r35_repeat.rst`` (with r37, the IR drop at all 32 landings again),
-``r36_released.rst``, ``r38_r40_bars.rst``.
+``r36_released.rst``, ``r38_r40_bars.rst``, ``r41_r42_directed_bench.rst``.
 ``signoff.csv`` holds r24's figures for the three 900 MHz levels, r31's for the 1 GHz grade
 (release 2.1) and r27's for release 2.0 under ``home_engine_1g-2.0``, against which the next
 whole run of each is compared.

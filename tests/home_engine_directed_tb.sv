@@ -6,10 +6,11 @@
 // not set up. Each run is selected by +test=NAME:
 //
 //   counters      ISSUED_HIGH and HANDLERS_HIGH read 0 after a power-on reset and after a core
-//                 reset, before any read of their low halves (Interface, Registers: reset value 0).
+//                 reset, before any read of their low halves ("Interface of the home engine",
+//                 section Registers: reset value 0).
 //   victim_order  a full set whose eight ways all hold a valid line that is not T gives up its
 //                 ways in the order of the victim pointer, 0 after reset and one further at every
-//                 DIRRD that reports a victim (Specification, Pipeline).
+//                 DIRRD that reports a victim ("Home engine specification", section Pipeline).
 module home_engine_directed_tb;
   import he_ref_pkg::*;
   import he_tb_pkg::*;
