@@ -56,3 +56,27 @@ The second miss into the full set took way 7 (tag 7) in place of way 1. With
 
 The clean copy passed ``make directed`` (4 of 4) in the same check. The read after the core
 reset was not seen to fail on its own: the planted fault already fails at the first read.
+
+r42: ``make signoff``
+---------------------
+
+``make signoff THREADS=8`` from a clean clone of cf6905c with an empty build folder: exit 0 in
+99 minutes 29 seconds. The flow rebuilt r31's final DEF (``2a4aec58``). The sign-off command,
+now with the two faults:
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 1345 s
+    PASS  mutants      2 of 2 items passed, 1624 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 13 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS home_engine_1g: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    figures: ... power_mw=24.804 period_ns=1 setup_slack_ns=0.026227 hold_slack_ns=0.009003 ... throughput_ratio=1.0661
+
+Every figure as r39 (setup +26.2 ps, hold +9.0 ps, 24.804 mW, throughput ratio 1.0661); the
+faults check is the 30th check passed (r39: 29, with no fault to plant). The own checks passed
+as in r39 (floorplan 32 of 32, clocks 5 of 5, the bus plan 17 of 17, scan shift through 16
+chains, reset X), and the IR drop with 2 mW per SRAM read 32 of 32 landings within 3%, worst
+1.39% at offset (37.5, 12.5) um, as r39. The gate-level simulation runs the locked bench's
+twelve runs alone (24 items: two netlists); the directed bench is not run on gates.

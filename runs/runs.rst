@@ -425,6 +425,16 @@ views are abstract and typical only.
      - 
      - 
      - 
+   * - r42 make signoff with the two faults
+     - cf6905c (design 57a90d9)
+     - SIGNOFF PASS, 30 passed (faults 2 of 2), record 22 of 22, throughput 1.066; own checks
+       pass; 32 of 32 landings within 3%, worst 1.39%
+     - +26.2 (sign-off)
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0
+     - as r31
 
 Records: ``r2_trial_layout.rst``, ``r3_first_signoff.rst``, ``r5_second_signoff.rst``,
 ``r6_signoff_pass.rst``, ``r7_r8_trial_layouts.rst``, ``r9_closing_signoff.rst``, ``r10_release.rst``,
